@@ -1,0 +1,133 @@
+.. _review:
+
+Design review
+#############
+
+The plan was reviewed before design work against the statement of work, by working concrete cases through it
+and recomputing its budgets. Each finding below has a failing case that could be shown. R1 to R10 came from
+the review of the first plan, S1 to S4 from a second review of the changes that followed. The fixes are part
+of :ref:`the specification <spec>`. A test marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 11 30 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - The broadcast reached a lane through two tile registers and the chain through one, so lane j of tile i
+       worked on lag 16i + j - 1. Lag 0 entered the metric and lag 127 was never formed. With Ga = 31 at span
+       samples 5 and 6 and zero elsewhere, hypothesis 7 was given where 6 is right.
+     - Lags are defined at the multiplier (k = i × LANES + j), and the chain head reaches tile 0 one cycle
+       after the broadcast ports.
+     - Directed two-impulse spans at distances 1, 15, 16, 17, 63, 64 and 127 and a full-scale constant span,
+       against the model (planned). Tile bench comparing each lane's sum with the model's R(k) (planned).
+   * - R2
+     - serious
+     - Every register reset synchronously, but clock-gate enables were low during reset, so registers behind a
+       gate kept their values. A write of round_shift = 7 survived ``rst_n``, and after power-on the chain valid
+       bits stayed unknown until the first search.
+     - The synchronized reset forces every functional clock-gate enable on, and the minimum reset length
+       includes the gate's latch.
+     - Four-state simulation from all unknown, no control output unknown after reset and a correct first
+       result (planned). Write, ``rst_n``, read back the reset value (planned).
+   * - R3
+     - serious
+     - ``rst_n`` during a read cleared the core's acknowledge and read data. Depending on the clock phase,
+       ``cfg_ack`` stayed high for 4 ns over cleared data, or a 2 ns acknowledge was missed and the transfer
+       was repeated after the reset.
+     - The core's request synchronizer, acknowledge and read-data hold are cleared only while the synchronized
+       request is low. An acknowledged transfer completes with its data, and an unacknowledged one waits and is
+       served against reset values.
+     - ``rst_n`` in every ``clk`` cycle of a read and of a write at several ``clk_cfg`` phases, with assertions
+       that ``cfg_rdata`` is stable while ``cfg_ack`` is high and that each request gets one acknowledge. Each
+       reset at its minimum length, alone and together (planned).
+   * - R4
+     - serious at 12 to 15 lanes
+     - With a one-bit window tag at 12 lanes, second-pass Ga operands still in the chain matched the next
+       hypothesis's first-pass Ga broadcast, so lags 33 to 95 took up to 63 false products each.
+     - The tag is pass and window, with a valid bit. The chain head sends valid low where the delayed
+       second-pass stream has no operand.
+     - Build at ``LANES`` = 12 with random spans, against the model (planned).
+   * - R5
+     - serious at 12 to 15 lanes
+     - The tile had no pass input. Lane 0 of tile 0 was masked in both passes (lag 96 lost), lags above 127
+       were counted, both passes summed into one accumulator (316 products of -32 wrapped 20 bits), and the top
+       compared 32 half-metrics.
+     - ``bc_pass`` port, masks from tile index, lane and pass, first and last for each pass, and the result path
+       adds both passes before the compare.
+     - ``LANES`` = 12 with every operand at -32, then random spans, all 16 metrics against the model
+       (planned).
+   * - R6
+     - serious
+     - A packet that lost ``mrk_last`` stayed open, took the next packet's occurrences, and one result was
+       given for two packets.
+     - A packet closes after 256 valid words without a marker past span sample 143 of its latest occurrence,
+       and TIMEOUT_COUNT counts it.
+     - Bench case with a packet without ``mrk_last`` and then a normal packet, both giving results and
+       TIMEOUT_COUNT reading 1 (planned).
+   * - R7
+     - minor
+     - The plan's average of 0.11 µm² a cell left out at least 178 scan registers a lane at 0.36 µm². At
+       0.10 µm² for the rest the tile is about 98 × 65 µm and four of them no longer fit the planned die width
+       of 414 µm.
+     - Tile area from the register count and the first synthesis. Die (4W + 30 + 16) × (2H + 40 + 8) µm,
+       about 448 × 183 µm, an estimate until RTL freeze.
+     - Cell and area count of the first synthesis in a run record, and the floorplan check in CI (channels at
+       most 12 µm, margins, utilization) (planned).
+   * - R8
+     - minor
+     - Sign-off adds each SRAM's 3 mW to its own Liberty clock power (1.345 pJ a clock edge, 5.4 mW with free
+       running clocks), about 8.5 mW a macro, more than the IR budget assumed.
+     - Each SRAM's read and write clocks are gated while the port is idle, and IR is budgeted on Liberty power
+       plus 3 mW.
+     - Sign-off macro power and the top-level IR check (planned).
+   * - R9
+     - minor
+     - Back-to-back packets of 16 Ga and 9 Gb occurrences (about 1,818 cycles apart) queue behind a running
+       search. The search time measured from the input was about 6,400 cycles against the goal of 4,160, and
+       every third packet was dropped.
+     - ``search_cycles`` is measured on a packet that closes with the feeder idle, and the specification gives
+       the minimum packet spacing without drops.
+     - Workload run printing ``search_cycles`` for an idle-feeder packet, and a back-to-back run checking
+       queueing and the drop counter (planned).
+   * - R10
+     - rejected
+     - The cell ceilings of 56,000 and 24,000 were read as twice the estimate where sign-off allows 1.5 times.
+     - No change. The ceiling is the locked cell value, twice the estimate because synthesis settings alone
+       move the count by half, and sign-off allows 1.5 times that value. ``LANES`` is set to the value whose
+       first tile count comes nearest 28,000.
+     - Sign-off size check on the first synthesized netlist of each level (planned).
+   * - S1
+     - serious
+     - A dropped packet gave no sign at the result port, so the consumer could not tell which packet a result
+       belonged to after a drop.
+     - Every packet is numbered at its first marker. Results carry ``res_pkt``, and a drop pulses ``res_drop``
+       with ``res_drop_pkt``.
+     - Back-to-back run with drops, checking every packet number once on either port (planned).
+   * - S2
+     - serious
+     - A write of ``round_shift`` during a search changed the operand scale in mid-search, so one metric mixed
+       two scales.
+     - ``round_shift`` is copied when a search starts and held to its end.
+     - Bench case writing CONFIG during a search, result checked against the model at the old scale
+       (planned).
+   * - S3
+     - serious
+     - ``rst_cfg_n`` during a write cleared the address and data registers while the core could still see the
+       request, so a waiting write could be performed with cleared or new values.
+     - The holding registers are not cleared by ``rst_cfg_n`` and load only when a new request is raised. A
+       cancelled write writes its original values or nothing.
+     - ``rst_cfg_n`` in every ``clk_cfg`` cycle of a write, then a read-back that must give the old or the
+       written value (planned).
+   * - S4
+     - serious
+     - The M6 tracks reserved for the chip were kept free over the tiles only. Top wires and straps in the
+       channels and margins between and beside the tiles cut the chip's east-west buses.
+     - M6 routing blockages, for signals and straps, over the middle third of each tile row, across the full
+       width of the top including channels and margins.
+     - Floorplan check in CI on the blockage bands and the routed M6 wires (planned).

@@ -1,0 +1,513 @@
+.. _interface:
+
+Breithorn-PTS interface
+#######################
+
+This part of the specification gives what is seen at the ports of ``pts_top`` and ``pts_tile`` and at the
+registers. Function, formats and cycle numbers are in :ref:`the specification <spec>`.
+
+Timing budgets are external delays from the mean clock arrival at the block's registers. Every input and
+output of the top is driven by a BUFx2 cell and loaded with 5 fF in the constraints. "Static" ports hold one
+value in functional operation and are set by case analysis.
+
+
+.. _interface-top:
+
+``pts_top`` ports
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 9 14 49
+
+   * - name
+     - dir
+     - width
+     - clock
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 1.0 ns period
+     - core clock
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - 4.0 ns period
+     - register-port clock, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - core reset, active low, at least 16 ``clk`` cycles
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     -
+     - register-port reset, active low, at least 8 ``clk_cfg`` cycles
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - in 0.40 ns
+     - the word on ``smp_data`` is taken
+   * - ``smp_data``
+     - in
+     - 32
+     - ``clk``
+     - in 0.40 ns
+     - [7:0] I0, [15:8] Q0, [23:16] I1, [31:24] Q1, sample 0 first
+   * - ``mrk_valid``
+     - in
+     - 1
+     - ``clk``
+     - in 0.40 ns
+     - an occurrence starts in this word (counts only with ``smp_valid``)
+   * - ``mrk_gb``
+     - in
+     - 1
+     - ``clk``
+     - in 0.40 ns
+     - the occurrence is Gb (else Ga)
+   * - ``mrk_neg``
+     - in
+     - 1
+     - ``clk``
+     - in 0.40 ns
+     - the occurrence is inverted
+   * - ``mrk_odd``
+     - in
+     - 1
+     - ``clk``
+     - in 0.40 ns
+     - the occurrence starts at sample 1 of the word
+   * - ``mrk_last``
+     - in
+     - 1
+     - ``clk``
+     - in 0.40 ns
+     - last occurrence of the packet
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - out 0.55 ns
+     - high for one cycle per result
+   * - ``res_hyp``
+     - out
+     - 4
+     - ``clk``
+     - out 0.55 ns
+     - hypothesis with the smallest metric, held until the next result
+   * - ``res_metric``
+     - out
+     - 19
+     - ``clk``
+     - out 0.55 ns
+     - that metric, held
+   * - ``res_pkt``
+     - out
+     - 8
+     - ``clk``
+     - out 0.55 ns
+     - number of the searched packet, held
+   * - ``res_drop``
+     - out
+     - 1
+     - ``clk``
+     - out 0.55 ns
+     - high for one cycle per dropped packet
+   * - ``res_drop_pkt``
+     - out
+     - 8
+     - ``clk``
+     - out 0.55 ns
+     - number of the dropped packet, held until the next drop
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``clk_cfg``
+     - in 1.8 ns
+     - request level
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``clk_cfg``
+     - in 1.8 ns
+     - write (else read)
+   * - ``cfg_addr``
+     - in
+     - 8
+     - ``clk_cfg``
+     - in 1.8 ns
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``clk_cfg``
+     - in 1.8 ns
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``clk_cfg``
+     - out 1.8 ns
+     - acknowledge level, from a ``clk_cfg`` register
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``clk_cfg``
+     - out 1.8 ns
+     - read data, from a ``clk_cfg`` register, valid while ``cfg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - static in func
+     - scan enable and clock-gate test enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - static
+     - reset pins bypass their synchronizers
+   * - ``scan_in``
+     - in
+     - 5
+     - shift
+     - shift mode
+     - chains 0 to 3 on ``clk``, chain 4 on ``clk_cfg``
+   * - ``scan_out``
+     - out
+     - 5
+     - shift
+     - shift mode
+     - chain outputs, tied to 0 in the RTL
+
+The reset pins are asynchronous. Their only timing is the bound on the path to the first synchronizer stage
+that the crossing constraints set. The scan ports are timed in shift mode only, at 100 MHz.
+
+After ``rst_n`` the result outputs are 0 and ``res_valid`` and ``res_drop`` are low. After ``rst_cfg_n``
+``cfg_ack`` is low.
+
+
+.. _interface-tile:
+
+``pts_tile`` ports
+==================
+
+The tile's timing budget is 0.65 ns of external delay on every port in functional mode (6.5 ns in shift
+mode), so 0.35 ns of each period is left inside the tile. The derivation is in the specification's
+floorplan section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 8 10 52
+
+   * - name
+     - dir
+     - width
+     - edge
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - in 0.65 ns
+     - synchronized core reset from the top, registered once inside
+   * - ``tile_index``
+     - in
+     - 3
+     - south
+     - in 0.65 ns
+     - tile number i, tied at the top
+   * - ``bc_data``
+     - in
+     - 12
+     - south
+     - in 0.65 ns
+     - broadcast operand, [5:0] I, [11:6] Q
+   * - ``bc_tag``
+     - in
+     - 2
+     - south
+     - in 0.65 ns
+     - [1] pass, [0] window (Ga 0, Gb 1)
+   * - ``bc_valid``
+     - in
+     - 1
+     - south
+     - in 0.65 ns
+     - the broadcast operand is valid
+   * - ``bc_first``
+     - in
+     - 1
+     - south
+     - in 0.65 ns
+     - first operand of a hypothesis or pass, accumulators load
+   * - ``bc_last``
+     - in
+     - 1
+     - south
+     - in 0.65 ns
+     - last operand of a hypothesis or pass, sums are final
+   * - ``bc_pass``
+     - in
+     - 1
+     - south
+     - in 0.65 ns
+     - pass 1 (selects the masks)
+   * - ``chain_in_data``
+     - in
+     - 12
+     - west
+     - in 0.65 ns
+     - chain operand into stage 0
+   * - ``chain_in_tag``
+     - in
+     - 2
+     - west
+     - in 0.65 ns
+     - its tag
+   * - ``chain_in_valid``
+     - in
+     - 1
+     - west
+     - in 0.65 ns
+     - its valid bit
+   * - ``chain_out_data``
+     - out
+     - 12
+     - east
+     - out 0.65 ns
+     - chain stage ``LANES`` - 1
+   * - ``chain_out_tag``
+     - out
+     - 2
+     - east
+     - out 0.65 ns
+     - its tag
+   * - ``chain_out_valid``
+     - out
+     - 1
+     - east
+     - out 0.65 ns
+     - its valid bit
+   * - ``psum_valid``
+     - out
+     - 1
+     - south
+     - out 0.65 ns
+     - high for one cycle per pass of a hypothesis
+   * - ``psum_data``
+     - out
+     - 16
+     - south
+     - out 0.65 ns
+     - sum of the tile's lane magnitudes
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - static in func
+     - clock-gate test enable, and scan enable after stitching
+   * - ``scan_in``
+     - in
+     - 4
+     - south
+     - in 6.5 ns (shift)
+     - four chains, unused in the RTL
+   * - ``scan_out``
+     - out
+     - 4
+     - south
+     - out 6.5 ns (shift)
+     - tied to 0 in the RTL
+
+The parameter ``LANES`` (16, accepted 12 to 16) sets the number of lanes. In the top, tile i gets
+``tile_index`` = i, its ``chain_in_*`` comes from tile i - 1 (tile 0 from the chain head) and its
+``scan_in[c]`` from tile i - 1's ``scan_out[c]`` (tile 0 from the top's ``scan_in[c]``).
+
+
+.. _interface-registers:
+
+Register map
+============
+
+Registers are 32-bit words at word addresses on ``cfg_addr``. They live in the ``clk`` domain and are cleared
+by ``rst_n`` only. ``rst_cfg_n`` keeps their contents. Bits not listed read 0. An unmapped address reads 0. A
+write to an unmapped address or to a read-only register is acknowledged and has no effect. Counters are 16 bits
+and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 16 50
+
+   * - addr
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ID
+     - RO
+     - 0x5054_5310
+     - 0x5054_5300 + ``LANES``
+   * - 0x01
+     - CONFIG
+     - RW
+     - 0x0000_0004
+     - [3:0] ``round_shift``. A write of a value above 10 stores 10. Bits [31:4] of the write data are
+       ignored. Copied by each search at its start.
+   * - 0x02
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [1:0] bank A state, [3:2] bank B state (0 free, 1 averaging, 2 full, 3 searching), [4] a packet is
+       open, [5] the feeder is busy
+   * - 0x03
+     - PKT_COUNT
+     - RO
+     - 0
+     - [15:0] packets numbered, accepted and dropped
+   * - 0x04
+     - DROP_COUNT
+     - RO
+     - 0
+     - [15:0] packets dropped
+   * - 0x05
+     - TIMEOUT_COUNT
+     - RO
+     - 0
+     - [15:0] packets closed by the time-out
+   * - 0x06
+     - MARKER_ERRORS
+     - RO
+     - 0
+     - [15:0] markers ignored inside an open packet
+   * - 0x07
+     - RESULT_COUNT
+     - RO
+     - 0
+     - [15:0] results given
+   * - 0x08
+     - LAST_RESULT
+     - RO
+     - 0
+     - [18:0] metric, [22:19] hypothesis, [30:23] packet number of the latest result
+
+STATUS bit 4 is high from a packet's first marker to its close, for dropped packets too. Bit 5 is high from the
+start of a search until the feeder's last read of the bank.
+
+
+.. _interface-handshake:
+
+Register-port handshake
+=======================
+
+The port uses a four-phase level handshake on ``clk_cfg``.
+
+#. The master raises ``cfg_req`` only while ``cfg_ack`` is low, and holds ``cfg_we``, ``cfg_addr`` and
+   ``cfg_wdata`` from the rise of ``cfg_req`` until it sees ``cfg_ack`` high.
+#. The port performs the access once and raises ``cfg_ack``. ``cfg_rdata`` is valid and stable while
+   ``cfg_ack`` is high (for a write it holds the previous read's data).
+#. The master drops ``cfg_req``.
+#. The port drops ``cfg_ack``. A new request may then be raised.
+
+Every request gets exactly one acknowledge. A request takes about 4 ``clk_cfg`` cycles from the rise of
+``cfg_req`` to ``cfg_ack``, and as long again for the return to idle.
+
+Inside, the ``clk_cfg`` side registers the inputs. Its request level register is cleared by ``rst_cfg_n``, and
+rises when the registered ``cfg_req`` is high, the port is out of reset and the acknowledge returning from the
+core reads low. The address, write-enable and write-data holding registers load only when the request level
+rises, and ``rst_cfg_n`` does not clear them. The core side synchronizes the request level and performs the
+access once for each request, in the first ``clk`` cycle outside core reset in which the synchronized request
+is high and its acknowledge level is low. A read copies the register into the core's read-data hold. The
+acknowledge level crosses back through a ``pts_sync``, and ``cfg_rdata`` is loaded from the read-data hold when
+the synchronized acknowledge rises. ``cfg_ack`` is the synchronized acknowledge, registered, and is low while
+the ``clk_cfg`` side is in reset.
+
+
+.. _interface-collisions:
+
+Requests that meet
+==================
+
+The outcome is fixed wherever two requests meet on one register or resource, unless the table says that the
+order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - CONFIG written while a search runs
+     - The search goes on with the ``round_shift`` it copied at its start. The new value applies from the
+       next search, and a read returns it at once.
+   * - CONFIG written in the cycle a search starts
+     - The search uses the value held before the write.
+   * - a register read in the cycle in which the register changes
+     - The read returns the value from before or after the change. Which one is free, because it depends on
+       the crossing. The value is never a mix of both.
+   * - a marker while the previous occurrence's span is still open (its samples 128 to 143 arriving)
+     - Accepted when its start is at least 128 samples after the previous start. Both are kept, the earlier
+       span's last 16 samples in the tail registers and the new occurrence in SRAM words 0 to 7.
+   * - a marker less than 128 samples after the previous occurrence's start
+     - Ignored and counted in MARKER_ERRORS.
+   * - a marker after ``mrk_last`` while the packet is still open
+     - Ignored and counted in MARKER_ERRORS.
+   * - a first marker while both banks are busy
+     - The packet is numbered and dropped. ``res_drop`` pulses with its number, DROP_COUNT and PKT_COUNT
+       count it, and its later markers store nothing until it closes.
+   * - a packet without ``mrk_last``
+     - It closes 256 valid words after the word with span sample 143 of its latest occurrence, if those
+       words hold no marker. TIMEOUT_COUNT counts it, and it is searched and gives a result like any other.
+   * - ``res_valid`` and ``res_drop`` in the same cycle
+     - Both are high, each with its own packet number on ``res_pkt`` and ``res_drop_pkt``. RESULT_COUNT and
+       DROP_COUNT both count.
+   * - a marker in the first two ``clk`` cycles after ``rst_n`` rises
+     - Ignored, and no packet opens. From the eighth cycle on, words are taken.
+   * - a request pending across ``rst_n``
+     - If the core had not performed it when the reset arrived, it waits, and it is performed once after the
+       reset ends, against the reset values. If the core had performed it, the acknowledge and the read data
+       are kept and the transfer completes with the data read before the reset. A write performed before the
+       reset is then cleared by it.
+   * - a request pending across ``rst_cfg_n``
+     - The request level is cleared, so the transfer is cancelled. A cancelled write is performed once with
+       its original address and data, or not at all. A cancelled read has no effect. After the reset
+       ``cfg_ack`` is low and a new request is served normally.
+   * - a request raised during or in the first cycle after either reset
+     - It waits while its side or the core is in reset and is then served once.
+   * - both resets together
+     - Both domains are cleared, and the outcomes above apply to each side. The register contents take their
+       reset values.
+
+
+.. _interface-reset:
+
+Reset rules of the register port
+================================
+
+The core side's request synchronizer, acknowledge level and read-data hold are cleared by ``rst_n`` only while
+the synchronized request is low. A transfer already acknowledged therefore completes with the data read before
+the reset, and a request not yet acknowledged waits until the reset ends and is then served against the reset
+values. Whatever the phase of ``rst_n``, ``cfg_ack`` does not fall before ``cfg_req`` has fallen, and
+``cfg_rdata`` does not change while ``cfg_ack`` is high.
+
+``rst_cfg_n`` clears the request level register and ``cfg_ack``, and keeps the holding registers. The core side
+sees the request fall, drops its acknowledge and returns to idle within the minimum length of ``rst_cfg_n``.
+Because the holding registers load only when a new request is raised, a write that the core performs during the
+reset carries the address and data of the original request.

@@ -1,0 +1,701 @@
+.. _spec:
+
+Breithorn-PTS specification
+###########################
+
+Breithorn-PTS is the preamble fine-timing synchronizer of one receive chain. It averages the Ga and Gb
+occurrences of a packet's preamble into two spans of 144 complex samples and then tries 16 timing
+hypotheses on them. For hypothesis h (0 to 15) and lag k, Ra(k) and Rb(k) are the aperiodic
+autocorrelations of the 128-sample windows that start at span sample h of the Ga and of the Gb span. The
+metric of h is the sum over k = 1 to 127 of floor(sqrt(\|round12(Ra(k) + Rb(k))\|²)), and the result is
+the hypothesis with the smallest metric. The block is built in ASAP7 for a 1.0 GHz core clock.
+
+The design has two levels. The top, ``pts_top``, holds the input stage, the averaging lanes, four span
+SRAMs, the feeder, the result path and the register port in a spine between two rows of correlator tiles.
+The tile, ``pts_tile``, is hardened once and placed eight times (``u_tile_0`` to ``u_tile_7``). Each tile
+holds ``LANES`` multiply-accumulate lanes, one per lag. ``LANES`` is 16 in the plan and may be set between
+12 and 16 at the first cell count. Unless a section says otherwise, the figures below are for 16 lanes.
+
+Ports, the register map and the register-port handshake are specified in
+:ref:`Breithorn-PTS interface <interface>`, which is part of this specification.
+
+
+.. _spec-arithmetic:
+
+Arithmetic
+==========
+
+Every quantity is a two's complement integer unless the table says unsigned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - quantity
+     - format and rule
+   * - input sample
+     - 8-bit I and Q, two samples a word
+   * - span sample
+     - 16-bit I and Q. The first occurrence of its type in the packet is written, later ones are added
+       with saturation to -32768..32767 in each of I and Q. An occurrence with ``mrk_neg`` set is negated
+       before it is written or added.
+   * - operand
+     - 6-bit I and Q. operand = sat(round(span / 2^round_shift)) to -32..31. Rounding is half away from
+       zero, r = (\|x\| + 2^(s-1)) >> s with the sign of x put back. With round_shift = 0 the span sample
+       is only saturated.
+   * - lane product
+     - p = b · conj(c) for broadcast operand b and chain operand c, so pI = bI·cI + bQ·cQ and
+       pQ = bQ·cI - bI·cQ, 13 bits each
+   * - lane accumulator
+     - 20-bit I and Q, wrapping. A lane with lag k ≥ 1 sums at most 2 × (128 - k) ≤ 254 products of
+       magnitude at most 2048, so its sum (at most 520,192) is exact. Lane 0 of tile 0 (lag 0) may wrap and
+       is masked.
+   * - rounded correlation
+     - x12 = sat(round(acc / 256)) to -2048..2047, half away from zero as above, for I and Q. The largest
+       value reached is 2,032, so the saturation never acts for k ≥ 1.
+   * - lane magnitude
+     - floor(sqrt(x12I² + x12Q²)), 12 bits unsigned, at most 2,896. A masked lane gives 0.
+   * - tile partial
+     - ``psum_data``, the sum of the tile's lane magnitudes, 16 bits unsigned (at most 46,336)
+   * - metric
+     - sum of the 8 partials of a hypothesis (of both passes below 16 lanes), 19 bits unsigned
+       (at most 370,688)
+
+
+.. _spec-packets:
+
+Packets and averaging
+=====================
+
+Samples and markers
+-------------------
+
+A sample word is taken when ``smp_valid`` is high. Word bits [15:0] hold sample 0 (I in [7:0], Q in
+[15:8]) and bits [31:16] hold sample 1, which follows it. Samples are numbered along the valid words,
+so sample 2n is the first and 2n + 1 the second sample of valid word n.
+
+A marker counts only in a cycle with both ``smp_valid`` and ``mrk_valid`` high. It announces an occurrence
+of 128 samples whose first sample is in that word, at start sample 2n + ``mrk_odd``. ``mrk_gb`` selects Gb
+(else Ga), ``mrk_neg`` marks an inverted occurrence and ``mrk_last`` the last occurrence of the packet.
+Span sample s (0 to 143) of an occurrence is input sample start + s, so a span runs 16 samples past its
+occurrence into the next one.
+
+Packet framing
+--------------
+
+A marker opens a packet when no packet is open. Every packet is numbered at that first marker with an
+8-bit packet number, which is 0 for the first packet after ``rst_n`` and wraps after 255. The number is
+given to accepted and dropped packets alike.
+
+Within an open packet the following markers are ignored and counted in MARKER_ERRORS:
+
+* a marker whose start sample is less than 128 samples after the start sample of the packet's previous
+  occurrence, of either type,
+* a marker that follows the packet's ``mrk_last`` marker while the packet is still open.
+
+A packet closes in one of two ways:
+
+* Its ``mrk_last`` occurrence is complete. Framing ends with the word that carries span sample 143 of that
+  occurrence, and the close-out then writes both tails into the bank (:ref:`spec-spans`).
+* Time-out. Let W be the valid word that carries span sample 143 of the packet's latest occurrence. If the
+  256 valid words after W carry no marker, the packet closes after the 256th of them, and TIMEOUT_COUNT
+  is incremented. A marker in that 256th word still belongs to the packet. A time-out closes the packet
+  exactly as ``mrk_last`` would, and the packet is searched and gives a result.
+
+The time-out keeps a packet that lost its ``mrk_last`` from absorbing the next packet. The next marker after
+the close opens a new packet. A close-out that is still writing tails does not delay it, because the new
+packet takes the other bank.
+
+Bank choice and drops
+---------------------
+
+The span memory has two banks, A and B, each a Ga SRAM and a Gb SRAM. At its first marker a packet takes a
+free bank (A when both are free). When neither bank is free the packet is dropped. In the cycle in which the
+drop is decided ``res_drop`` is high for one cycle with the packet's number on ``res_drop_pkt``, and
+DROP_COUNT is incremented. A dropped packet is framed exactly like an accepted one (marker rules, close,
+time-out and their counters), but its samples are not stored and it gives no result.
+
+.. _spec-spans:
+
+Span storage
+------------
+
+SRAM word w of a span holds span samples 2w and 2w + 1 as [15:0] I(2w), [31:16] Q(2w), [47:32] I(2w+1) and
+[63:48] Q(2w+1). Words 0 to 63 (span samples 0 to 127) are kept in the SRAM by a read-modify-write while the
+occurrence streams in. An occurrence with an odd start sample is realigned to these word boundaries.
+
+Span samples 128 to 143 of an occurrence arrive in the same cycles as samples 0 to 15 of the next one, and
+the SRAM allows one read-modify-write a cycle. Words 64 to 71 of each span are therefore accumulated in tail
+registers (eight words for Ga and eight for Gb) and written into the bank at the close-out, Ga and Gb in
+parallel over eight cycles. A span type with no occurrence in the packet is streamed by the feeder as
+zeros, whatever its SRAM holds.
+
+Bank states
+-----------
+
+Each bank is in one of four states, which STATUS shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - code
+     - state
+     - entered when
+   * - 0
+     - free
+     - after ``rst_n``, and when the feeder has read the bank for the last time in a search
+   * - 1
+     - averaging
+     - an accepted packet takes the bank at its first marker
+   * - 2
+     - full
+     - the packet's close-out has written both tails
+   * - 3
+     - searching
+     - the feeder starts on the bank
+
+The feeder and the averaging lanes never use the same bank. When both banks are full the one that became full
+first is searched first. A full bank is searched as soon as the feeder is free.
+
+
+.. _spec-search:
+
+Search
+======
+
+Feeder order
+------------
+
+A search streams 16 hypotheses in order. For hypothesis h it sends Ga span samples h to h + 127 as window 0
+and then Gb span samples h to h + 127 as window 1, 256 operands with no gap. ``bc_first`` is high on
+operand 0 and ``bc_last`` on operand 255 of each hypothesis (of each pass, below 16 lanes). At 16 lanes the
+search is 4,096 operand cycles. Operands are formed as given in :ref:`spec-arithmetic` with the
+``round_shift`` value copied from CONFIG when the search starts and held to its end, so a CONFIG write
+during a search applies from the next one. If CONFIG is written in the cycle in which a search starts, the
+search uses the value held before the write.
+
+Each operand carries ``bc_valid`` and a two-bit tag, ``bc_tag[1]`` = pass and ``bc_tag[0]`` = window
+(Ga 0, Gb 1). Every tile's ``bc_*`` ports carry an operand in the same cycle. Tile 0's ``chain_in_*``
+ports carry the same operand one cycle later.
+
+Lag alignment
+-------------
+
+The lag of a lane is defined at its multiplier. Lane j of tile i multiplies the broadcast operand b(t) by
+the conjugate of the chain operand b(t - k), with
+
+* k = i × LANES + j in pass 0,
+* k = 8 × LANES + i × LANES + j in pass 1.
+
+The register depth from the feeder to the multiplier is equal for the broadcast and for chain stage 0 of tile
+0. The broadcast passes two tile registers (input and lane-group) and the chain one (stage 0), which is why
+the chain head reaches tile 0 one cycle after the broadcast ports. Chain stage j feeds lane j and
+``chain_out_*`` comes from stage ``LANES`` - 1, so the chain advances one lag per stage across the tile
+boundaries, including the turn from tile 3 into tile 4.
+
+Lanes
+-----
+
+A product is accumulated only when it matches, that is when the broadcast and the chain operand are both
+valid and carry equal tags. As every lag is shorter than a window, this gives the aperiodic correlation
+inside each window and keeps operands of another window, pass or hypothesis out. On ``bc_first`` the
+accumulator loads the product (or 0 without a match), otherwise it adds it (or 0). On ``bc_last`` the sum
+is final and passes to rounding, squaring and the square root.
+
+A lane's magnitude is 0 when it is masked:
+
+* lane 0 of tile 0 in pass 0 (lag 0, the span energy),
+* every lane whose pass-1 lag k exceeds 127.
+
+``psum_valid`` is high for one cycle once per pass of each hypothesis, with the tile's partial on
+``psum_data``.
+
+.. _spec-two-pass:
+
+Two passes below 16 lanes
+-------------------------
+
+With fewer than 16 lanes the array holds 8 × LANES lags, and each hypothesis takes two passes of 256
+operands, pass 0 and then pass 1. The broadcast stream is the same in both passes. In pass 1 the chain head
+sends the stream delayed by 8 × LANES operands, with ``bc_valid`` low on the chain for the first 8 × LANES
+operands of the pass, where the delayed stream has no operand. Both passes carry ``bc_pass`` and the tag's
+pass bit, and ``bc_first`` and ``bc_last`` mark each pass. The pass bit keeps operands of a second pass that
+remain in the chain out of the next hypothesis. The result path adds the two passes' sums of a hypothesis
+before the compare. A search is then 8,192 operand cycles, and the search-cycle goal is set again for that
+value of ``LANES``.
+
+Result
+------
+
+The result path captures the partials of all tiles, adds them into the metric and keeps the smallest
+metric with its hypothesis. A later hypothesis replaces the kept one only with a strictly smaller metric,
+so a tie goes to the earlier hypothesis. After hypothesis 15, ``res_valid`` is high for one cycle with
+``res_hyp``, ``res_metric`` and ``res_pkt`` (the searched packet's number), which are held until the next
+result. RESULT_COUNT and LAST_RESULT are updated in the same cycle. Results leave in packet order, because
+banks are searched in the order in which they became full.
+
+
+.. _spec-pipeline:
+
+Pipeline and latency
+====================
+
+Cycle 0 is the cycle in which an operand is at the tiles' ``bc_*`` ports, driven from a top register. A
+register is listed at the cycle in which its output holds the operand's value or what follows from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - cycle
+     - level
+     - register
+   * - 0
+     - top
+     - broadcast register of the tile column, at the ``bc_*`` ports
+   * - 1
+     - top
+     - chain head, at tile 0's ``chain_in_*``
+   * - 1
+     - tile
+     - broadcast input register (all ``bc_*``)
+   * - 2
+     - tile
+     - lane-group register, one copy of data, tag, valid, first, last and pass for each four lanes, and
+       chain stage 0 of tile 0. Both feed the multipliers in this cycle.
+   * - 3
+     - tile
+     - product register (13-bit I and Q) with match, first and last
+   * - 4
+     - tile
+     - accumulator. For the last operand of a pass it now holds the final sum.
+   * - 5
+     - tile
+     - rounded 12-bit correlation
+   * - 6
+     - tile
+     - squares and their sum (24 bits)
+   * - 7 to 9
+     - tile
+     - square root in three stages, lane magnitude at 9
+   * - 10 to 12
+     - tile
+     - adder tree, ``psum_valid`` and ``psum_data`` from a register at 12
+   * - 13
+     - top
+     - partial capture registers under each tile column
+   * - 14 and 15
+     - top
+     - adder tree of the eight partials (and the pass sum below 16 lanes)
+   * - 16
+     - top
+     - metric compare and minimum register
+   * - 17
+     - top
+     - ``res_*`` registers, ``res_valid`` high
+
+The result latency, from the last operand of hypothesis 15 at the ``bc_*`` ports to ``res_valid``, is 17
+cycles against the limit of 40. An assertion in the RTL fails any result that comes later than 40 cycles.
+
+.. _spec-search-cycles:
+
+Search cycles
+-------------
+
+``search_cycles`` is counted from the cycle in which the input word that carries span sample 143 of the
+packet's last occurrence is at the pins to the cycle in which ``res_valid`` is high, for a packet that closes
+while the feeder is idle. The goal is at most 4,160 at 16 lanes. The plan's budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles (estimate)
+   * - input register, tail update of span sample 143
+     - 3
+   * - close-out, eight tail words written in each SRAM
+     - 8
+   * - bank full, search start, first SRAM read
+     - 3
+   * - operand rounding, feeder register, column broadcast register
+     - 3
+   * - 4,096 operands, first to last at the ``bc_*`` ports
+     - 4,095
+   * - result latency
+     - 17
+   * - total, against the goal of 4,160
+     - 4,129
+
+The testbench measures the figure and prints it as ``FIGURE search_cycles N``. The first three rows are
+estimates until the RTL fixes them.
+
+.. _spec-spacing:
+
+Packet spacing
+--------------
+
+A bank is held by a packet from its first marker until the feeder has read it for the last time, and the
+feeder serves one bank at a time. Let L be a packet's length from its first marker to the end of its
+close-out, and F the feeder's time on one bank, from the start of a search to its last read (at 16 lanes
+4,096 operand cycles plus the start-up of about 6 cycles, F ≈ 4,102). For packets that arrive every P cycles,
+measured from first marker to first marker, two conditions must hold.
+
+* The feeder must keep up, so P ≥ F. Otherwise full banks queue and the queue grows without bound.
+* Packet n + 2 needs the bank of packet n, which is free at the end of that packet's search. With an idle
+  feeder at its close this is L + F cycles after the first marker of packet n, so 2P ≥ L + F.
+
+The minimum spacing without drops is therefore max(F, (L + F) / 2). A preamble of 16 Ga and 9 Gb occurrences
+at a valid ratio of 0.88 gives L ≈ 1,830 cycles, well under F, so the bound is P ≥ F. The specification takes
+4,160 cycles from first marker to first marker (8,256 with two passes), the search-cycle goal, as the
+spacing that never drops a packet with L ≤ 4,000. Closer packets queue behind the running search, which
+lengthens their search time as seen from the input, and every packet that finds both banks busy is dropped.
+The sustained workload of the testbench reports the spacing, ``search_cycles`` and the drops.
+
+
+.. _spec-clocks-resets:
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk`` runs the core at 1.0 GHz. ``clk_cfg`` runs the register port's own side at 250 MHz and is
+asynchronous to ``clk``. In scan shift both run at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
+Both clocks run while either reset is asserted.
+
+The only crossings are the two reset pins and the register port. The register port's request and acknowledge
+levels each pass through a ``pts_sync``. Address, write data and read data cross as qualified data, held
+stable by the four-phase handshake from one side's level change until the other side has seen it.
+
+Reset structure
+---------------
+
+Both resets are active low and asynchronous at the pins. Each passes through a two-stage ``pts_sync`` in its
+own domain. Every flip-flop has a synchronous reset or none, because the kit's scan flip-flops have no reset
+pin. The synchronized core reset is registered again before it fans out, once or twice for each region of
+the top and once at each tile's ``rst_n`` input. While the synchronized reset is active it forces every
+functional clock-gate enable on, so that registers behind a gate see the reset. In ``test_mode`` each reset
+pin bypasses its synchronizer through a multiplexer placed after it.
+
+What each reset does alone
+--------------------------
+
+``rst_n`` alone clears the core domain:
+
+* the input stage ignores sample words and markers,
+* both banks become free, any open packet is discarded, and a running search ends without a result,
+* all counters, LAST_RESULT and the packet number become 0, and CONFIG becomes 4,
+* ``res_valid`` and ``res_drop`` are low and the other result outputs are 0,
+* the tiles' valid, first, last and ``psum_valid`` registers are cleared,
+* the core side of the register port follows the rule in :ref:`interface-reset`, so a transfer that was
+  already acknowledged completes and one that was not waits for the end of the reset.
+
+SRAM contents are not cleared, because a free bank is always written before it is read.
+
+``rst_cfg_n`` alone clears the register port's ``clk_cfg`` side. The request level and ``cfg_ack`` go low,
+while the address, write and read-data holding registers keep their values. The register contents, which live
+in the core domain, are kept, and the core goes on. A transfer cut by ``rst_cfg_n`` is performed once with its
+original address and data or not at all (:ref:`interface-reset`).
+
+Minimum lengths
+---------------
+
+``rst_n`` must be low for at least 16 ``clk`` cycles and ``rst_cfg_n`` for at least 8 ``clk_cfg`` cycles.
+Each minimum is long enough for the reset to reach every register it clears and for every handshake level it
+governs to settle.
+
+.. list-table:: ``rst_n``, in ``clk`` edges after the pin falls
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - edges
+   * - synchronizer, including an edge missed by the asynchronous fall
+     - 3
+   * - reset pipeline registers of a top region
+     - 2
+   * - tile ``rst_n`` input register
+     - 1
+   * - clock-gate enables forced on, latched while ``clk`` is low
+     - 1
+   * - registers behind a clock gate take the reset
+     - 1
+   * - path
+     - 8
+
+The minimum of 16 is twice the path, so that a reset pipeline register added for fan-out in the layout does
+not change the specification.
+
+.. list-table:: ``rst_cfg_n``, in ``clk_cfg`` edges after the pin falls
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - edges
+   * - synchronizer, including an edge missed by the asynchronous fall
+     - 3
+   * - request level register cleared
+     - 1
+   * - core side sees the request fall and drops its acknowledge (three ``clk`` edges and one more, within one
+       ``clk_cfg`` cycle)
+     - 1
+   * - acknowledge synchronizer
+     - 2
+   * - ``cfg_ack`` register
+     - 1
+   * - path
+     - 8
+
+After 8 cycles a transfer cut by the reset has finished on the core side, and every handshake level is low
+when the reset ends.
+
+Leaving reset
+-------------
+
+Sample words and markers in the first two ``clk`` cycles after ``rst_n`` rises are ignored. Every word from
+the eighth cycle after the rise on is taken. Whether a word in between is taken is not specified, so traffic
+must not start there. A register request raised at any time during or after either reset is served once the
+reset has ended (:ref:`interface-reset`).
+
+
+.. _spec-dft:
+
+Design for test
+===============
+
+The design is fully scanned. Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched
+by location after the first global placement. The RTL has the scan ports only, with outputs tied to 0 at the
+tile and the tile chains joined in series at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - level
+     - chains
+     - content
+   * - tile
+     - 4
+     - ``clk`` flip-flops of the tile, ``scan_in[c]`` to ``scan_out[c]``
+   * - top
+     - 0 to 3
+     - ``clk`` flip-flops of the top, then chain c of tiles 0 to 7 in chain order
+   * - top
+     - 4
+     - ``clk_cfg`` flip-flops
+
+A chain never mixes clock domains and never ends on the first stage of a synchronizer. Every clock gate is a
+``pts_clock_gate`` whose test enable is ``scan_en``, so all gated clocks run during shift. In ``test_mode``
+both reset pins bypass their synchronizers, which makes reset directly controllable. ``scan_en`` and
+``test_mode`` are held low in functional operation. The SRAMs are not in the chains.
+
+At about 3,100 flip-flops a tile (estimate), each tile chain holds about 780 flip-flops and a top chain 0 to
+3 about 6,800, which is 68 µs a load at 100 MHz.
+
+
+.. _spec-floorplan:
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile outline is fixed at RTL freeze from the first synthesis. Until then it is the estimate below.
+
+* Registers. A lane holds at least 178 registers, 2,848 for 16 lanes, at 0.36 µm² for the scan flip-flop
+  gives 1,025 µm².
+* Other cells. The remaining 25,150 of about 28,000 cells at about 0.10 µm² give 2,515 µm².
+* The shared registers (broadcast, lane groups, adder tree) bring the total to about 3,600 µm².
+* At 56% starting utilization the core is 6,430 µm².
+
+The die has a margin of 1.08 µm (four rows) around the core for the pins, and is 1.5 times as wide as it is
+high. The core height is rounded to pairs of rows (0.54 µm) and its width to sites (0.054 µm). With the
+estimate this gives a core of 98.39 × 65.34 µm and a tile outline of 100.55 × 67.50 µm. The lanes stand in
+``LANES`` columns from west to east in chain order, each compact in its column, because the lanes' 20- and
+24-bit buses are short of long tracks.
+
+.. list-table:: Tile pins
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - ``chain_in_*`` (15), a few µm above the south edge
+   * - east
+     - M4
+     - ``chain_out_*`` (15), at the same height as ``chain_in_*``
+   * - south
+     - M5
+     - ``bc_*`` (18), ``psum_*`` (17), ``clk``, ``rst_n``, ``tile_index`` (3), ``scan_en``, ``scan_in`` (4),
+       ``scan_out`` (4), 49 in all, in a cluster around the centre of the edge
+   * - M6 straps
+     - M6
+     - ``VDD`` and ``VSS``
+
+Pins stand five tracks (0.24 µm) apart. The chain pins start about 3 µm above the south edge, and each
+``chain_out_*`` bit lies at exactly the height of its ``chain_in_*`` twin, so the chain crosses a channel
+straight. The south cluster is about 11.5 µm wide and holds, from west to east, ``scan_in``, ``scan_en``,
+``tile_index``, ``rst_n``, the ``bc_*`` pins, ``clk``, the ``psum_*`` pins and ``scan_out``. The broadcast input
+registers and the adder tree sit behind the south pins, chain stage 0 behind the west pins and stage
+``LANES`` - 1 behind the east pins.
+
+The middle third of the tile's height carries no tile wiring or straps on M6. M6 is horizontal with a pitch of
+0.064 µm, so a tile of 67.50 µm has 1,054 M6 tracks, and the band of 22.5 µm keeps 351 of them for the chip's
+sample and result buses. The middle third is chosen because it stays in place when the tile is rotated by 180°.
+
+The tile grid is M1 and M2 rails, vertical M5 straps and horizontal M6 straps at a pitch of 5.4 µm, the M6
+straps in the outer thirds only, with the supply pins on those M6 straps. The tile routes signals on M1 to M6.
+
+Top
+---
+
+For a tile of W × H µm the top die is (4W + 30 + 16) × (2H + 40 + 8) µm, which is 448.2 × 183.0 µm with the
+estimated tile. The terms are:
+
+* four tiles in a row, three channels of 10 µm and a margin of 8 µm at the west and east edges,
+* two tile rows, a spine of 40 µm between them and a margin of 4 µm at the north and south edges.
+
+The channel width of 10 µm keeps within the limit of 12 µm and is set by the chain wires and the taps, which
+must lie within 30 µm of every cell. The spine height is set by the SRAM (8.36 × 33.60 µm) with a halo and a
+row of logic on each side. The east margin of 8 µm carries the chain's turn from the north to the south row.
+
+.. list-table:: Tile placement
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - row
+     - orientation
+     - tiles, west to east
+   * - north
+     - R0
+     - 0, 1, 2, 3
+   * - south
+     - R180
+     - 7, 6, 5, 4
+
+Every tile's south edge faces the spine. The chain runs east along the north row, turns down the east margin
+into tile 4 and runs west along the south row. Because R180 keeps the centre of the south edge in place, the
+pin clusters of tile c and tile 7 - c lie opposite each other across the spine, so one column of broadcast
+and partial registers serves both over the same length.
+
+The spine holds, from west to east: the sample, marker and register pins with their input registers, the
+averaging lanes, the two SRAM pairs, the feeder, the chain head, the adder tree and comparator, and the result
+register beside the ``res_*`` pins on the east edge. Each SRAM pair is one bank (Ga and Gb), placed so that
+both macros' pin edges face a shared logic channel between them, the west macro mirrored (MY) and the east
+one in R0. The broadcast registers and partial capture registers of each tile column sit under the column's
+pin clusters. The spine's standard-cell rows run the full width between the tile rows, and the channels and
+margins are cut into rows for taps and repeaters.
+
+The top routes signals on M1 to M7. M8 and M9 carry power only, and M7 straps connect down to the tiles' M6
+supply pins. The M6 bands over the tiles are routing blockages at the top, for signals and straps, and run
+across the full width of the top, over the channels and margins too, so that the chip's buses pass without a
+jog. With the estimated tile they lie at y = 26.5 to 49.0 µm (south row) and y = 134.0 to 156.5 µm (north
+row).
+
+The static IR drop limit of 3% per rail is shared out as 1% inside the tile, from its M6 pins to its cells,
+and 2% at the top, from the M9 pins to the tiles' pins and the top's cells. Each SRAM counts as 3 mW on top of
+its Liberty clock power of 1.345 pJ a clock edge, so its read and write clocks are gated while the port is
+idle.
+
+Clocking
+--------
+
+The ``clk`` tree of the top reaches the top's registers, the eight SRAM clock gates and the eight tiles'
+``clk`` pins. Each tile has its own tree from its south-edge ``clk`` pin, and its insertion delay, given by its
+timing view, is balanced against the top's own sinks. The ``clk_cfg`` tree reaches only the register port's
+``clk_cfg`` side at the west end of the spine. Clock gates are ``pts_clock_gate`` instances on the lane
+post-processing, the MAC array between searches, the tail registers, the register file and the SRAM ports.
+
+Tile port budgets
+-----------------
+
+Every tile input goes straight to a register and every output comes straight from one. The tile's timing
+constraints therefore give the outside 65% of the period on every port, 0.65 ns as input and output delay from
+the mean clock arrival, and leave 0.35 ns less the uncertainty of 30 ps inside the tile. In shift mode the
+same fraction gives 6.5 ns.
+
+A path between two tiles is inside the budgets when the sender's share, the wiring and the receiver's share fit
+in the period. The input and output delays add up to 1.30 ns, which is 0.33 ns more than the 0.97 ns that a
+period leaves after the uncertainty, and this margin is what the wiring and the skew between the two tiles'
+clocks may use. The estimates at the slow corner are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - path
+     - sender
+     - wiring and skew
+     - receiver
+   * - chain, tile i to tile i + 1 across a 10 µm channel
+     - 0.07 ns
+     - 0.04 ns
+     - 0.04 ns
+   * - chain turn, tile 3 to tile 4 (about 55 µm, one buffer)
+     - 0.07 ns
+     - 0.09 ns
+     - 0.04 ns
+   * - broadcast, column register to the ``bc_*`` pins (about 25 µm, one buffer)
+     - 0.07 ns
+     - 0.07 ns
+     - 0.04 ns
+   * - partial, ``psum_*`` pins to the capture register
+     - 0.07 ns
+     - 0.07 ns
+     - 0.04 ns
+   * - budget
+     - 0.35 ns
+     - 0.33 ns
+     - 0.35 ns
+
+Every estimate uses well under half of its budget. The path from the feeder register to the farthest column
+register, about 330 µm along the spine, stays inside the top and is repeated. If it misses the period, every
+column gets a second register, which keeps the operand's arrival equal at all tiles and moves the search cycle
+count by 1. Flat timing across both levels checks all these paths on the routed layout.
+
+Vt mix and leakage
+------------------
+
+Synthesis and repair may use RVT, LVT and SLVT cells. When timing closes, a recovery stage returns cells with
+slack to RVT, those with the most slack first, until SLVT is at most 32% and RVT at least 30% of the cells at
+each level. Setup and hold are timed again at the slow and fast corners after recovery. The run record gives
+the leakage at the typical corner before and after.
+
+Cell ceilings are 56,000 for a tile and 24,000 for the top's own cells, twice the estimates of 28,000 and
+12,000.
+
+
+.. _spec-estimates:
+
+Estimates and frozen values
+===========================
+
+The following are estimates, to be replaced by the first synthesis or layout:
+
+* the tile's register and cell counts, its area and outline, and from them the top die and the M6 band
+  positions,
+* the chain lengths,
+* the first three rows of the search-cycle budget (the testbench measures the total),
+* the feeder start-up in the packet spacing,
+* the port path delays in the budget table,
+* power and IR drop figures, which rest on a typical-only SRAM view.
+
+.. list-table:: Frozen values
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - ``LANES``
+     - 16 (planned), to be confirmed at the first cell count
+   * - RTL freeze commit
+     - not yet frozen
+   * - tile outline
+     - not yet frozen (estimate 100.55 × 67.50 µm)
