@@ -1,0 +1,58 @@
+export PROJECT_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR := $(abspath $(PROJECT_FLOW_DIR)/..)
+
+export DESIGN_NAME = pts_top
+export DESIGN_NICKNAME = pts_top
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/pts_top.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/pts_top.sdc
+
+# libraries: slow corner for setup, fast for hold, LVT first for flops and clock buffers
+# the SRAM has a typical view only, read at both corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# tile views: the tile flow's once written, else the provisional ones
+TILE_VIEWS ?= $(if $(wildcard $(PROJECT_DIR)/build/views/pts_tile.lef),$(PROJECT_DIR)/build/views,$(PROJECT_DIR)/build/pts_top/provisional)
+export TILE_LEF = $(TILE_VIEWS)/pts_tile.lef
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/pts_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/pts_tile_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan: two rows of four tiles about a spine, sized from the tile outline
+export TOP_CHANNEL = 10
+export TOP_SPINE = 40
+export TOP_MARGIN_X = 8
+export TOP_MARGIN_Y = 4
+TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_LEF) 2>/dev/null)
+export DIE_AREA := $(shell echo $(TILE_SIZE) | awk '{printf "0 0 %.3f %.3f", 4 * $$1 + 3 * $(TOP_CHANNEL) + 2 * $(TOP_MARGIN_X), 2 * $$2 + $(TOP_SPINE) + 2 * $(TOP_MARGIN_Y)}')
+export CORE_AREA := $(shell echo $(TILE_SIZE) | awk '{printf "1.080 %.3f %.3f %.3f", $(TOP_MARGIN_Y), 4 * $$1 + 3 * $(TOP_CHANNEL) + 2 * $(TOP_MARGIN_X) - 1.08, 2 * $$2 + $(TOP_SPINE) + $(TOP_MARGIN_Y)}')
+
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/pts_top/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_FLOW_DIR)/pts_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/pts_top/macros.tcl
+export PDN_TCL = $(PROJECT_FLOW_DIR)/pts_top/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# signals to M7, M8 and M9 carry the grid alone
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.40
+export TNS_END_PERCENT = 100
+
+# clock tree: repair runs in the hook, once the SRAM clock pins are back
+export SKIP_CTS_REPAIR_TIMING = 1
+# SRAM clock pins leave the tree build and rejoin on the register tree
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_top/sram_clock_off.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_top/sram_clock_on.tcl
+
+export NUM_CORES = 8

@@ -1,0 +1,1 @@
+source $::env(PROJECT_FLOW_DIR)/scan_swap.tcl

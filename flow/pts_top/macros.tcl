@@ -1,0 +1,174 @@
+global block tech dbu
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# track pattern of a layer as {offset pitch} in database units
+proc track_pattern {layer direction} {
+    set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+    set lines [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+
+# moves a placed instance so that the centre of its first pin on a layer lies on that layer's tracks
+proc snap_to_tracks {inst layer direction} {
+    lassign [track_pattern $layer $direction] offset pitch
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set layers [lmap box [[lindex [$mterm getMPins] 0] getGeometry] { [$box getTechLayer] getName }]
+        if {$layer ni $layers} continue
+        set box [[$inst findITerm [$mterm getName]] getBBox]
+        if {$direction eq "x"} {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        } else {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set shift [expr {($offset - $centre) % $pitch}]
+        if {$shift > $pitch / 2} {
+            set shift [expr {$shift - $pitch}]
+        }
+        lassign [$inst getLocation] x y
+        if {$direction eq "x"} {
+            $inst setLocation [expr {$x + $shift}] $y
+        } else {
+            $inst setLocation $x [expr {$y + $shift}]
+        }
+        return
+    }
+    error "macros: [[$inst getMaster] getName] has no signal pin on $layer"
+}
+
+proc place_block {inst x y orient layers} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    foreach {layer direction} $layers {
+        snap_to_tracks $inst $layer $direction
+    }
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts [format "macros: %s at (%.3f, %.3f) %s" [$inst getName] [expr {$x / double($::dbu)}] \
+        [expr {$y / double($::dbu)}] $orient]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set channel [um $::env(TOP_CHANNEL)]
+set spine [um $::env(TOP_SPINE)]
+set margin_x [um $::env(TOP_MARGIN_X)]
+set margin_y [um $::env(TOP_MARGIN_Y)]
+
+# tiles
+# tile i < 4 in the north row, column i, R0; tile i >= 4 in the south row, column 7 - i, R180,
+# so that every south edge faces the spine
+set tiles [instances_of pts_tile]
+if {[llength $tiles] != 8} {
+    error "macros: [llength $tiles] pts_tile instances, not 8"
+}
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [$tile_master getWidth]
+set tile_height [$tile_master getHeight]
+set south_y [expr {[$die yMin] + $margin_y}]
+set north_y [expr {$south_y + $tile_height + $spine}]
+foreach inst $tiles {
+    if {![regexp {u_tile_(\d+)$} [$inst getName] -> index]} {
+        error "macros: no tile index in [$inst getName]"
+    }
+    if {$index < 4} {
+        set column $index
+        set y $north_y
+        set orient R0
+    } else {
+        set column [expr {7 - $index}]
+        set y $south_y
+        set orient R180
+    }
+    set x [expr {[$die xMin] + $margin_x + $column * ($tile_width + $channel)}]
+    place_block $inst $x $y $orient {M5 x M4 y}
+}
+
+# spine between the rows, as placed
+set spine_low [expr {$south_y + $tile_height}]
+set spine_high $north_y
+foreach inst $tiles {
+    set box [$inst getBBox]
+    if {[$box yMin] < $spine_low && [$box yMax] > $spine_low - $tile_height / 2} {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+    }
+    if {[$box yMin] > $spine_low} {
+        set spine_high [expr {min($spine_high, [$box yMin])}]
+    }
+}
+
+# SRAM pairs in the west part of the spine, bank A then bank B
+# within a pair the Ga macro stands west and the Gb macro east, pins facing the shared logic channel
+set sram_start [expr {[$die xMin] + $margin_x + [um 30]}]
+set sram_channel [um 16]
+set pair_gap [um 10]
+set srams [instances_of fakeregfile_128x64]
+if {[llength $srams] != 4} {
+    error "macros: [llength $srams] fakeregfile_128x64 instances, not 4"
+}
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [$sram_master getWidth]
+set sram_height [$sram_master getHeight]
+
+# pin side of the master: west if its signal pins lie in the west half
+set pin_x {}
+foreach mterm [$sram_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [$mterm getBBox]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set pins_west [expr {[tcl::mathfunc::max {*}$pin_x] < $sram_width / 2}]
+set faces_east [expr {$pins_west ? "MY" : "R0"}]
+set faces_west [expr {$pins_west ? "R0" : "MY"}]
+
+set sram_y [expr {($spine_low + $spine_high - $sram_height) / 2}]
+foreach inst $srams {
+    if {![regexp {u_ram_([ab])_(ga|gb)} [$inst getName] -> bank span]} {
+        error "macros: no bank in [$inst getName]"
+    }
+    set pair_x [expr {$sram_start + ($bank eq "b" ? 2 * $sram_width + $sram_channel + $pair_gap : 0)}]
+    if {$span eq "ga"} {
+        place_block $inst $pair_x $sram_y $faces_east {M4 y}
+    } else {
+        place_block $inst [expr {$pair_x + $sram_width + $sram_channel}] $sram_y $faces_west {M4 y}
+    }
+}
+
+# M6 bands over the middle third of each tile row, across channels and margins,
+# for signals and straps alike
+set m6 [$tech findLayer M6]
+set rows {}
+foreach inst $tiles {
+    dict set rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}
+dict for {low high} $rows {
+    set band_low [expr {$low + ($high - $low) / 3}]
+    set band_high [expr {$low + 2 * ($high - $low) / 3}]
+    odb::dbObstruction_create $block $m6 [$die xMin] $band_low [$die xMax] $band_high
+    puts [format "band: M6 blockage from y %.3f to %.3f um over the die width" \
+        [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}]]
+}
+
+# halos: placement blockages around every macro
+set halo [um 1.08]
+foreach inst [concat $tiles $srams] {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {max([$die xMin], [$box xMin] - $halo)}] [expr {max([$die yMin], [$box yMin] - $halo)}] \
+        [expr {min([$die xMax], [$box xMax] + $halo)}] [expr {min([$die yMax], [$box yMax] + $halo)}]
+}

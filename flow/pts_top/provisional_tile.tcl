@@ -1,0 +1,41 @@
+set platform $::env(PLATFORM_DIR)
+set tile_flow $::env(PROJECT_FLOW_DIR)/pts_tile
+set out $::env(PROVISIONAL_DIR)
+set corner $::env(PROVISIONAL_CORNER)
+
+# libraries of one corner
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+            read_liberty $lib
+        }
+    }
+}
+
+read_verilog $::env(TILE_NETLIST)
+link_design pts_tile
+
+# outline, pins, band and grid by the tile flow's own hooks
+unset -nocomplain ::env(DIE_AREA) ::env(CORE_AREA)
+source $tile_flow/outline.tcl
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+source $tile_flow/floorplan.tcl
+source $tile_flow/pins.tcl
+source $tile_flow/pdn.tcl
+pdngen
+
+# views
+# the tile SDC sets no driving cell on clk, so no clock-port cell delay enters the arcs
+source $platform/setRC.tcl
+read_sdc $::env(TILE_SDC)
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name pts_tile_$corner $out/pts_tile_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/pts_tile.lef
+}
