@@ -1,0 +1,75 @@
+# pts_top: synthesis by gatesyn on tools/synth.tcl with the tiles and SRAMs as library cells,
+# layout by the ORFS flow on laypnr, pictures by openroad
+
+TOP_BUILD := $(BUILD)/pts_top
+TOP_SDC := constraints/pts_top.sdc
+TOP_RTL = rtl/pts_pkg.sv $(filter-out rtl/pts_pkg.sv $(TILE_RTL),$(wildcard rtl/pts_*.sv))
+TOP_NETLIST ?= $(TOP_BUILD)/synth/pts_top.v
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/pts_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/pts_top/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/pts_top/base
+PROVISIONAL := $(TOP_BUILD)/provisional
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# tile views: the tile flow's in build/views once written, else provisional ones from the tile netlist
+TILE_VIEWS ?= $(if $(wildcard $(BUILD)/views/pts_tile.lef),$(BUILD)/views,$(PROVISIONAL))
+
+.PHONY: provisional-tile synth-top place-top timing-top picture-top
+
+provisional-tile: $(PROVISIONAL)/pts_tile.lef
+
+$(PROVISIONAL)/pts_tile.lef: $(TILE_NETLIST) $(TILE_SDC) flow/pts_top/provisional_tile.tcl flow/pts_tile/outline.tcl \
+		flow/pts_tile/floorplan.tcl flow/pts_tile/pins.tcl flow/pts_tile/pdn.tcl
+	mkdir -p $(@D)
+	for corner in fast slow; do \
+	    PROJECT_FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) PROVISIONAL_DIR=$(abspath $(@D)) \
+	    PROVISIONAL_CORNER=$$corner TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
+	    SIGNOFF_MODE=func $(LAYPNR) -exit -threads $(THREADS) flow/pts_top/provisional_tile.tcl \
+	        > $(@D)/$$corner.log 2>&1 || { tail -30 $(@D)/$$corner.log; exit 1; }; \
+	done
+
+# the tile and SRAM views are read ahead of the synthesis script's cell libraries; the tile's
+# Liberty is in ps, as the cells are, so the time unit stays that of the constraints
+synth-top: $(TOP_BUILD)/synth/pts_top.v
+
+$(TOP_BUILD)/synth/pts_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/pts_tile.lef
+	mkdir -p $(@D)
+	SYNTH_TOP=pts_top SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_RTL)" SYNTH_PARAMS="" \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_KEEP="" \
+	SYNTH_DONT_USE="$(DONT_USE_SYNTH)" SIGNOFF_MODE=func \
+	$(GATESYN) -e "read_liberty $(TILE_VIEWS)/pts_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	    "source tools/synth.tcl" > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[012]" $(@D)/synth.log || true
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/pts_top/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)) \
+	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+	TOP_SDC=$(abspath $(TOP_SDC)) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(THREADS) \
+	SIGNOFF_MODE=$(SIGNOFF_MODE)
+
+# the layout starts afresh from each new netlist, SDC or tile view
+top-inputs: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS)/pts_tile.lef
+	mkdir -p $(TOP_RESULTS)
+	if ! cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc \
+	    || [ $(TILE_VIEWS)/pts_tile.lef -nt $(TOP_RESULTS)/1_2_yosys.v ]; then \
+	    rm -f $(TOP_RESULTS)/*; \
+	    cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v; \
+	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
+	fi
+
+place-top: top-inputs
+	$(TOP_ORFS) do-1_synth do-floorplan do-place
+
+# setup at SS and hold at FF with the SDC's derates on the placed design; also writes its DEF
+timing-top:
+	cd $(TOP_BUILD) && PLACE_ODB=$(abspath $(TOP_RESULTS))/3_place.odb PLACE_SDC=$(abspath $(TOP_SDC)) \
+	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func \
+	    $(LAYPNR) -exit -threads $(THREADS) $(abspath scripts/top_timing.tcl) > timing.log 2>&1 \
+	    || { tail -30 timing.log; exit 1; }
+	grep -E "^(top_timing|wns|tns|hold)" $(TOP_BUILD)/timing.log
+
+picture-top: timing-top
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TOP_RESULTS))/3_place.def PICTURE=$(abspath runs/pts_top_place.png) \
+	TILE_LEF=$(abspath $(TILE_VIEWS))/pts_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) -exit -threads $(THREADS) scripts/top_picture.tcl
