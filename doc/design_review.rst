@@ -24,8 +24,9 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        samples 5 and 6 and zero elsewhere, hypothesis 7 was given where 6 is right.
      - Lags are defined at the multiplier (k = i × LANES + j), and the chain head reaches tile 0 one cycle
        after the broadcast ports.
-     - Directed two-impulse spans at distances 1, 15, 16, 17, 63, 64 and 127 and a full-scale constant span,
-       against the model (planned). Tile bench comparing each lane's sum with the model's R(k) (planned).
+     - Testbench run ``test=directed``: two impulses at distances 1, 15, 16, 17, 63, 64 and 127 and
+       full-scale constant spans, against the model. Tile unit bench: every lane's accumulator and magnitude
+       against R(k) for the same impulses.
    * - R2
      - serious
      - Every register reset synchronously, but clock-gate enables were low during reset, so registers behind a
@@ -33,8 +34,9 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        bits stayed unknown until the first search.
      - The synchronized reset forces every functional clock-gate enable on, and the minimum reset length
        includes the gate's latch.
-     - Four-state simulation from all unknown, no control output unknown after reset and a correct first
-       result (planned). Write, ``rst_n``, read back the reset value (planned).
+     - Testbench run ``test=regmap``: write, ``rst_n``, read back the reset value and check the first result
+       after it. Four-state simulation from all unknown with no control output unknown after reset
+       (planned).
    * - R3
      - serious
      - ``rst_n`` during a read cleared the core's acknowledge and read data. Depending on the clock phase,
@@ -43,16 +45,17 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
      - The core's request synchronizer, acknowledge and read-data hold are cleared only while the synchronized
        request is low. An acknowledged transfer completes with its data, and an unacknowledged one waits and is
        served against reset values.
-     - ``rst_n`` in every ``clk`` cycle of a read and of a write at several ``clk_cfg`` phases, with assertions
-       that ``cfg_rdata`` is stable while ``cfg_ack`` is high and that each request gets one acknowledge. Each
-       reset at its minimum length, alone and together (planned).
+     - Testbench run ``test=cfg_reset``: ``rst_n``, ``rst_cfg_n`` and both at 34 offsets across a read and a
+       write, at the minimum lengths, with the monitor's checks of one acknowledge per request and stable
+       ``cfg_rdata`` while ``cfg_ack`` is high. Run ``test=reset_traffic`` for each reset in mid-traffic.
    * - R4
      - serious at 12 to 15 lanes
      - With a one-bit window tag at 12 lanes, second-pass Ga operands still in the chain matched the next
        hypothesis's first-pass Ga broadcast, so lags 33 to 95 took up to 63 false products each.
      - The tag is pass and window, with a valid bit. The chain head sends valid low where the delayed
        second-pass stream has no operand.
-     - Build at ``LANES`` = 12 with random spans, against the model (planned).
+     - Tile unit bench at ``LANES`` = 12 (two passes, with stale second-pass operands in the chain). Top
+       testbench at ``LANES`` = 12 with random spans (planned).
    * - R5
      - serious at 12 to 15 lanes
      - The tile had no pass input. Lane 0 of tile 0 was masked in both passes (lag 96 lost), lags above 127
@@ -60,7 +63,8 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        compared 32 half-metrics.
      - ``bc_pass`` port, masks from tile index, lane and pass, first and last for each pass, and the result path
        adds both passes before the compare.
-     - ``LANES`` = 12 with every operand at -32, then random spans, all 16 metrics against the model
+     - Tile unit bench at ``LANES`` = 12 with full-scale operands, per lane and pass. Top testbench at
+       ``LANES`` = 12 with every operand at -32 and random spans, all 16 metrics against the model
        (planned).
    * - R6
      - serious
@@ -68,8 +72,8 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        given for two packets.
      - A packet closes after 256 valid words without a marker past span sample 143 of its latest occurrence,
        and TIMEOUT_COUNT counts it.
-     - Bench case with a packet without ``mrk_last`` and then a normal packet, both giving results and
-       TIMEOUT_COUNT reading 1 (planned).
+     - Testbench run ``test=timeout``: a packet without ``mrk_last``, a marker in the last word before the
+       time-out, idle words, then a normal packet, both with results and TIMEOUT_COUNT checked.
    * - R7
      - minor
      - The plan's average of 0.11 µm² a cell left out at least 178 scan registers a lane at 0.36 µm². At
@@ -77,8 +81,8 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        of 414 µm.
      - Tile area from the register count and the first synthesis. Die (4W + 30 + 16) × (2H + 40 + 8) µm,
        about 448 × 183 µm, an estimate until RTL freeze.
-     - Cell and area count of the first synthesis in a run record, and the floorplan check in CI (channels at
-       most 12 µm, margins, utilization) (planned).
+     - Floorplan check of the placed tile (outline, pins, band, layers). Cell and area count of the first
+       synthesis in a run record, and the top floorplan check (channels, margins, utilization) (planned).
    * - R8
      - minor
      - Sign-off adds each SRAM's 3 mW to its own Liberty clock power (1.345 pJ a clock edge, 5.4 mW with free
@@ -93,8 +97,8 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        every third packet was dropped.
      - ``search_cycles`` is measured on a packet that closes with the feeder idle, and the specification gives
        the minimum packet spacing without drops.
-     - Workload run printing ``search_cycles`` for an idle-feeder packet, and a back-to-back run checking
-       queueing and the drop counter (planned).
+     - Testbench run ``test=workload`` prints ``search_cycles`` for an idle-feeder packet and reports spacing
+       and drops. Run ``test=backtoback`` checks queueing, the bank states and the drops.
    * - R10
      - rejected
      - The cell ceilings of 56,000 and 24,000 were read as twice the estimate where sign-off allows 1.5 times.
@@ -108,26 +112,27 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        belonged to after a drop.
      - Every packet is numbered at its first marker. Results carry ``res_pkt``, and a drop pulses ``res_drop``
        with ``res_drop_pkt``.
-     - Back-to-back run with drops, checking every packet number once on either port (planned).
+     - Testbench run ``test=backtoback``: the dropped packets and their numbers on ``res_drop_pkt``, and the
+       results' numbers on ``res_pkt``.
    * - S2
      - serious
      - A write of ``round_shift`` during a search changed the operand scale in mid-search, so one metric mixed
        two scales.
      - ``round_shift`` is copied when a search starts and held to its end.
-     - Bench case writing CONFIG during a search, result checked against the model at the old scale
-       (planned).
+     - Testbench run ``test=shift``: CONFIG written during a search, that result against the model at the
+       old scale and the next one at the new scale.
    * - S3
      - serious
      - ``rst_cfg_n`` during a write cleared the address and data registers while the core could still see the
        request, so a waiting write could be performed with cleared or new values.
      - The holding registers are not cleared by ``rst_cfg_n`` and load only when a new request is raised. A
        cancelled write writes its original values or nothing.
-     - ``rst_cfg_n`` in every ``clk_cfg`` cycle of a write, then a read-back that must give the old or the
-       written value (planned).
+     - Testbench run ``test=cfg_reset``: ``rst_cfg_n`` at 34 offsets across a write, then a read-back that
+       must give the old or the written value.
    * - S4
      - serious
      - The M6 tracks reserved for the chip were kept free over the tiles only. Top wires and straps in the
        channels and margins between and beside the tiles cut the chip's east-west buses.
      - M6 routing blockages, for signals and straps, over the middle third of each tile row, across the full
        width of the top including channels and margins.
-     - Floorplan check in CI on the blockage bands and the routed M6 wires (planned).
+     - Floorplan check of the top on the blockage bands and the routed M6 wires (planned).

@@ -193,7 +193,7 @@ The reset pins are asynchronous. Their only timing is the bound on the path to t
 that the crossing constraints set. The scan ports are timed in shift mode only, at 100 MHz.
 
 After ``rst_n`` the result outputs are 0 and ``res_valid`` and ``res_drop`` are low. After ``rst_cfg_n``
-``cfg_ack`` is low.
+``cfg_ack`` is low and ``cfg_rdata`` is 0.
 
 
 .. _interface-tile:
@@ -429,15 +429,14 @@ The port uses a four-phase level handshake on ``clk_cfg``.
 Every request gets exactly one acknowledge. A request takes about 4 ``clk_cfg`` cycles from the rise of
 ``cfg_req`` to ``cfg_ack``, and as long again for the return to idle.
 
-Inside, the ``clk_cfg`` side registers the inputs. Its request level register is cleared by ``rst_cfg_n``, and
-rises when the registered ``cfg_req`` is high, the port is out of reset and the acknowledge returning from the
-core reads low. The address, write-enable and write-data holding registers load only when the request level
-rises, and ``rst_cfg_n`` does not clear them. The core side synchronizes the request level and performs the
-access once for each request, in the first ``clk`` cycle outside core reset in which the synchronized request
-is high and its acknowledge level is low. A read copies the register into the core's read-data hold. The
-acknowledge level crosses back through a ``pts_sync``, and ``cfg_rdata`` is loaded from the read-data hold when
-the synchronized acknowledge rises. ``cfg_ack`` is the synchronized acknowledge, registered, and is low while
-the ``clk_cfg`` side is in reset.
+Inside, the ``clk_cfg`` side registers ``cfg_req`` as the request level, which ``rst_cfg_n`` clears. The
+address, write-enable and write-data holding registers load in the cycle in which the request level rises, and
+``rst_cfg_n`` does not clear them. The core side synchronizes the request level and performs the access once
+for each request, in the first ``clk`` cycle outside core reset in which the synchronized request is high and
+its acknowledge level is low. A read copies the register into the core's read-data hold. The acknowledge level
+falls when the synchronized request is low, crosses back through a ``pts_sync``, and ``cfg_rdata`` is loaded
+from the read-data hold when the synchronized acknowledge rises. ``cfg_ack`` is the synchronized acknowledge,
+registered. ``rst_cfg_n`` clears the acknowledge synchronizer, ``cfg_ack`` and ``cfg_rdata``.
 
 
 .. _interface-collisions:
@@ -488,7 +487,9 @@ order is free.
    * - a request pending across ``rst_cfg_n``
      - The request level is cleared, so the transfer is cancelled. A cancelled write is performed once with
        its original address and data, or not at all. A cancelled read has no effect. After the reset
-       ``cfg_ack`` is low and a new request is served normally.
+       ``cfg_ack`` is low and ``cfg_rdata`` is 0. A master in the register domain drops ``cfg_req`` during
+       the reset. A request still held high after it is served as a new request, so a cancelled write can
+       then be performed a second time with the same values.
    * - a request raised during or in the first cycle after either reset
      - It waits while its side or the core is in reset and is then served once.
    * - both resets together
@@ -507,7 +508,7 @@ the reset, and a request not yet acknowledged waits until the reset ends and is 
 values. Whatever the phase of ``rst_n``, ``cfg_ack`` does not fall before ``cfg_req`` has fallen, and
 ``cfg_rdata`` does not change while ``cfg_ack`` is high.
 
-``rst_cfg_n`` clears the request level register and ``cfg_ack``, and keeps the holding registers. The core side
-sees the request fall, drops its acknowledge and returns to idle within the minimum length of ``rst_cfg_n``.
-Because the holding registers load only when a new request is raised, a write that the core performs during the
-reset carries the address and data of the original request.
+``rst_cfg_n`` clears the request level, ``cfg_ack`` and ``cfg_rdata``, and keeps the holding registers. The
+core side sees the request fall, drops its acknowledge and returns to idle within the minimum length of
+``rst_cfg_n``. The holding registers load only when the request level rises outside reset, so a write that the
+core performs during the reset carries the address and data of the original request.

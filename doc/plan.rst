@@ -218,8 +218,8 @@ Two passes below 16 lanes
 
 With fewer than 16 lanes the array holds 8 × LANES lags, and each hypothesis takes two passes of 256
 operands, pass 0 and then pass 1. The broadcast stream is the same in both passes. In pass 1 the chain head
-sends the stream delayed by 8 × LANES operands, with ``bc_valid`` low on the chain for the first 8 × LANES
-operands of the pass, where the delayed stream has no operand. Both passes carry ``bc_pass`` and the tag's
+sends the stream delayed by 8 × LANES operands, with ``chain_in_valid`` low for the first 8 × LANES operands
+of the pass, where the delayed stream has no operand. Both passes carry ``bc_pass`` and the tag's
 pass bit, and ``bc_first`` and ``bc_last`` mark each pass. The pass bit keeps operands of a second pass that
 remain in the chain out of the next hypothesis. The result path adds the two passes' sums of a hypothesis
 before the compare. A search is then 8,192 operand cycles, and the search-cycle goal is set again for that
@@ -262,11 +262,11 @@ register is listed at the cycle in which its output holds the operand's value or
      - broadcast input register (all ``bc_*``)
    * - 2
      - tile
-     - lane-group register, one copy of data, tag, valid, first, last and pass for each four lanes, and
-       chain stage 0 of tile 0. Both feed the multipliers in this cycle.
+     - lane-group register, a copy of the broadcast operand and its control for each four lanes, and chain
+       stage 0 of tile 0. Both feed the multipliers in this cycle.
    * - 3
      - tile
-     - product register (13-bit I and Q) with match, first and last
+     - product register, 13-bit I and Q, zero without a match
    * - 4
      - tile
      - accumulator. For the last operand of a pass it now holds the final sum.
@@ -287,13 +287,14 @@ register is listed at the cycle in which its output holds the operand's value or
      - partial capture registers under each tile column
    * - 14 and 15
      - top
-     - adder tree of the eight partials (and the pass sum below 16 lanes)
+     - adder tree of the eight partials, four sums and then two
    * - 16
      - top
-     - metric compare and minimum register
+     - metric register, the last sum plus the pass-0 sum below 16 lanes
    * - 17
      - top
-     - ``res_*`` registers, ``res_valid`` high
+     - minimum register and ``res_*`` registers, ``res_valid`` high. The compare of the metric with the
+       kept minimum lies between 16 and 17.
 
 The result latency, from the last operand of hypothesis 15 at the ``bc_*`` ports to ``res_valid``, is 17
 cycles against the limit of 40. An assertion in the RTL fails any result that comes later than 40 cycles.
@@ -313,45 +314,49 @@ while the feeder is idle. The goal is at most 4,160 at 16 lanes. The plan's budg
 
    * - step
      - cycles (estimate)
-   * - input register, tail update of span sample 143
+   * - input register and close detection, to the start of the tail write-out
      - 3
    * - close-out, eight tail words written in each SRAM
      - 8
-   * - bank full, search start, first SRAM read
-     - 3
-   * - operand rounding, feeder register, column broadcast register
-     - 3
+   * - bank full and search start
+     - 2
+   * - feeder sequencer, SRAM read, sample select, bias, shift and saturate
+     - 6
+   * - column broadcast register, first operand at the ``bc_*`` ports
+     - 1
    * - 4,096 operands, first to last at the ``bc_*`` ports
      - 4,095
    * - result latency
      - 17
    * - total, against the goal of 4,160
-     - 4,129
+     - 4,132
 
-The testbench measures the figure and prints it as ``FIGURE search_cycles N``. The first three rows are
-estimates until the RTL fixes them.
+The testbench measures the figure and prints it as ``FIGURE search_cycles N``. The rows before the operands
+follow the RTL's registers, and the measured figure replaces the total.
 
 .. _spec-spacing:
 
 Packet spacing
 --------------
 
-A bank is held by a packet from its first marker until the feeder has read it for the last time, and the
-feeder serves one bank at a time. Let L be a packet's length from its first marker to the end of its
-close-out, and F the feeder's time on one bank, from the start of a search to its last read (at 16 lanes
-4,096 operand cycles plus the start-up of about 6 cycles, F ≈ 4,102). For packets that arrive every P cycles,
-measured from first marker to first marker, two conditions must hold.
+A bank is held by a packet from its first marker until the feeder releases it, and the feeder serves one bank
+at a time. The feeder releases a bank when its sequencer passes the last operand, 4,096 cycles after the
+search starts (8,192 with two passes), and can start the next search in the following cycle, so one search
+occupies it for S = 4,097 cycles. A search starts two cycles after the close-out when the feeder is idle. Let L
+be a packet's length from its first marker to the end of its close-out. For packets whose first markers are P
+cycles apart, two conditions must hold.
 
-* The feeder must keep up, so P ≥ F. Otherwise full banks queue and the queue grows without bound.
-* Packet n + 2 needs the bank of packet n, which is free at the end of that packet's search. With an idle
-  feeder at its close this is L + F cycles after the first marker of packet n, so 2P ≥ L + F.
+* The feeder must keep up, so P ≥ S. Otherwise full banks queue and the queue grows without bound.
+* Packet n + 2 needs the bank of packet n. With an idle feeder at its close, that bank is free L + 2 + 4,096
+  cycles after the first marker of packet n and is seen free one cycle later, so 2P ≥ L + 4,099.
 
-The minimum spacing without drops is therefore max(F, (L + F) / 2). A preamble of 16 Ga and 9 Gb occurrences
-at a valid ratio of 0.88 gives L ≈ 1,830 cycles, well under F, so the bound is P ≥ F. The specification takes
-4,160 cycles from first marker to first marker (8,256 with two passes), the search-cycle goal, as the
-spacing that never drops a packet with L ≤ 4,000. Closer packets queue behind the running search, which
-lengthens their search time as seen from the input, and every packet that finds both banks busy is dropped.
-The sustained workload of the testbench reports the spacing, ``search_cycles`` and the drops.
+The minimum spacing without drops is therefore max(4,097, (L + 4,099) / 2) at 16 lanes. A preamble of 16 Ga
+and 9 Gb occurrences at a valid ratio of 0.88 gives L ≈ 1,840 cycles, well under a search, so the bound is
+4,097 cycles from first marker to first marker. The specification guarantees that packets whose first
+markers are at least 4,160 cycles apart (8,256 with two passes) are never dropped when L ≤ 4,200. Closer
+packets queue behind the running search, which lengthens their search time as seen from the input, and every
+packet that finds both banks busy is dropped. The sustained workload of the testbench reports the spacing,
+``search_cycles`` and the drops.
 
 
 .. _spec-clocks-resets:
@@ -389,14 +394,15 @@ What each reset does alone
 * both banks become free, any open packet is discarded, and a running search ends without a result,
 * all counters, LAST_RESULT and the packet number become 0, and CONFIG becomes 4,
 * ``res_valid`` and ``res_drop`` are low and the other result outputs are 0,
-* the tiles' valid, first, last and ``psum_valid`` registers are cleared,
+* the tiles' valid and last-operand registers, ``psum_valid`` and ``psum_data`` are cleared,
 * the core side of the register port follows the rule in :ref:`interface-reset`, so a transfer that was
   already acknowledged completes and one that was not waits for the end of the reset.
 
 SRAM contents are not cleared, because a free bank is always written before it is read.
 
-``rst_cfg_n`` alone clears the register port's ``clk_cfg`` side. The request level and ``cfg_ack`` go low,
-while the address, write and read-data holding registers keep their values. The register contents, which live
+``rst_cfg_n`` alone clears the register port's ``clk_cfg`` side. The request level and ``cfg_ack`` go low
+and ``cfg_rdata`` becomes 0, while the address, write-enable and write-data holding registers keep their
+values. The register contents, which live
 in the core domain, are kept, and the core goes on. A transfer cut by ``rst_cfg_n`` is performed once with its
 original address and data or not at all (:ref:`interface-reset`).
 
@@ -437,6 +443,8 @@ not change the specification.
      - edges
    * - synchronizer, including an edge missed by the asynchronous fall
      - 3
+   * - reset register of the ``clk_cfg`` side
+     - 1
    * - request level register cleared
      - 1
    * - core side sees the request fall and drops its acknowledge (three ``clk`` edges and one more, within one
@@ -444,13 +452,12 @@ not change the specification.
      - 1
    * - acknowledge synchronizer
      - 2
-   * - ``cfg_ack`` register
-     - 1
    * - path
      - 8
 
-After 8 cycles a transfer cut by the reset has finished on the core side, and every handshake level is low
-when the reset ends.
+After 8 cycles a transfer cut by the reset has finished on the core side and the synchronized acknowledge is
+low. The internal reset holds ``cfg_ack`` low for at least three more edges after the pin rises, so every
+handshake level is low when the reset ends.
 
 Leaving reset
 -------------
