@@ -83,7 +83,7 @@ set tile_height [$tile_master getHeight]
 set south_y [expr {[$die yMin] + $margin_y}]
 set north_y [expr {$south_y + $tile_height + $spine}]
 foreach inst $tiles {
-    if {![regexp {u_tile_(\d+)$} [$inst getName] -> index]} {
+    if {![regexp {tile\D*?(\d+)} [$inst getName] -> index]} {
         error "macros: no tile index in [$inst getName]"
     }
     if {$index < 4} {

@@ -1,0 +1,26 @@
+# Breithorn-PTS build
+#
+#   make synth-tile        synthesis of pts_tile at LANES (16 unless given); netlist, cell count and
+#                          timing estimate in build/pts_tile/synth/
+#   make place-tile        floorplan, power grid, scan flops and placement of pts_tile, then the
+#                          placement checks, which fail on an unconstrained endpoint, a constraint
+#                          that matches nothing, an illegal macro or an unconnected supply
+#   make floorplan-check   holds the placed tile to its floorplan (outline, pins, band, layers)
+#   make cts-tile          clock tree of pts_tile on the placed database
+#   make picture-tile      small picture of the placed tile in runs/
+#
+# Every step runs with THREADS threads at most. The tools behind each step, and their options,
+# are in tools/ (tools/README.rst).
+
+LANES ?= 16
+THREADS ?= 8
+SIGNOFF_MODE ?= func
+
+BUILD := build
+TILE_BUILD := $(BUILD)/pts_tile
+TILE_RTL := rtl/pts_clock_gate.sv rtl/pts_lane.sv rtl/pts_tile.sv
+TILE_SDC := constraints/pts_tile.sdc
+
+.DELETE_ON_ERROR:
+
+include tools/flow.mk

@@ -1,0 +1,32 @@
+export PROJECT_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR := $(abspath $(PROJECT_FLOW_DIR)/..)
+
+export DESIGN_NAME = pts_tile
+export DESIGN_NICKNAME = pts_tile
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/pts_clock_gate.sv $(PROJECT_DIR)/rtl/pts_lane.sv $(PROJECT_DIR)/rtl/pts_tile.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/pts_tile.sdc
+
+# libraries: slow corner for setup, fast for hold, LVT first for flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_FLOW_DIR)/pts_tile/pins.tcl
+export PDN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement, scan chains stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+
+export NUM_CORES = 8
