@@ -1,0 +1,65 @@
+# synthesis runs gatesyn on tools/synth.tcl, layout runs the ORFS flow with laypnr in place of openroad
+
+GATESYN := $(shell command -v gatesyn)
+LAYPNR := $(shell command -v laypnr)
+OPENROAD := $(shell command -v openroad)
+
+# flops without scan twins, latches and the platform's crowding cells are barred; scan flops are
+# barred in synthesis only, so that repair may size them once the floorplan hook has swapped them in
+DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+DONT_USE_SYNTH := $(DONT_USE_LAYOUT) SDF*
+
+SYNTH_EFFORT ?= medium
+TILE_KEEP ?=
+
+TILE_NETLIST := $(TILE_BUILD)/synth/pts_tile.v
+TILE_RESULTS := $(TILE_BUILD)/results/asap7/pts_tile/base
+TILE_REPORTS := $(TILE_BUILD)/reports/asap7/pts_tile/base
+
+.PHONY: synth-tile place-tile cts-tile floorplan-check picture-tile
+
+synth-tile: $(TILE_NETLIST)
+
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=pts_tile SYNTH_OUT=$(@D) SYNTH_RTL="$(TILE_RTL)" SYNTH_PARAMS="LANES $(LANES)" \
+	SYNTH_SDC=$(TILE_SDC) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_KEEP="$(TILE_KEEP)" \
+	SYNTH_DONT_USE="$(DONT_USE_SYNTH)" SIGNOFF_MODE=func \
+	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[012]" $(@D)/synth.log || true
+
+# the ORFS flow is told that its own synthesis results are old (-o), and takes the netlist above
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/pts_tile/config.mk) WORK_HOME=$(abspath $(TILE_BUILD)) \
+	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
+	DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) \
+	-o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc
+
+# a new netlist or SDC starts the layout afresh
+tile-inputs: $(TILE_NETLIST) $(TILE_SDC)
+	mkdir -p $(TILE_RESULTS)
+	if ! cmp -s $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v || ! cmp -s $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc; then \
+	    rm -f $(TILE_RESULTS)/*; \
+	    cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v; \
+	    cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc; \
+	fi
+
+place-tile: tile-inputs
+	$(TILE_ORFS) place
+	cd $(TILE_BUILD) && PLACE_ODB=$(abspath $(TILE_RESULTS))/3_place.odb PLACE_DEF=$(abspath $(TILE_RESULTS))/3_place.def \
+	    PLACE_SDC=$(abspath $(TILE_SDC)) SIGNOFF_MODE=$(SIGNOFF_MODE) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(LAYPNR) --no-guess --allow STA-1122,STA-1556 -exit -threads $(THREADS) $(abspath flow/check_place.tcl) > check_place.log 2>&1 \
+	    || { tail -30 check_place.log; exit 1; }
+	tail -12 $(TILE_BUILD)/check_place.log
+
+cts-tile: place-tile
+	$(TILE_ORFS) cts
+
+floorplan-check:
+	python3 scripts/check_floorplan.py --def $(TILE_RESULTS)/3_place.def --config flow/pts_tile/config.mk \
+	    --netlist $(TILE_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+picture-tile:
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TILE_RESULTS))/3_place.def PICTURE=$(abspath runs/pts_tile_place.png) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -exit -threads $(THREADS) flow/picture.tcl
