@@ -1,0 +1,231 @@
+module pts_tile #(
+  parameter int LANES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [2:0]  tile_index,
+  input  logic        scan_en,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
+  input  logic [11:0] bc_data,
+  input  logic [1:0]  bc_tag,
+  input  logic        bc_valid,
+  input  logic        bc_first,
+  input  logic        bc_last,
+  input  logic        bc_pass,
+  input  logic [11:0] chain_in_data,
+  input  logic [1:0]  chain_in_tag,
+  input  logic        chain_in_valid,
+  output logic [11:0] chain_out_data,
+  output logic [1:0]  chain_out_tag,
+  output logic        chain_out_valid,
+  output logic        psum_valid,
+  output logic [15:0] psum_data
+);
+
+  localparam int GROUPS = (LANES + 3) / 4;
+
+  // scan chains are stitched after placement
+  assign scan_out = 4'd0;
+
+  // reset and position
+  logic       reset;
+  logic [2:0] position;
+
+  always_ff @(posedge clk) begin
+    reset <= ~rst_n;
+    position <= tile_index;
+  end
+
+  // broadcast input register
+  logic [11:0] bc_data_q;
+  logic [1:0]  bc_tag_q;
+  logic        bc_valid_q;
+  logic        bc_first_q;
+  logic        bc_last_q;
+  logic        bc_pass_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      bc_valid_q <= 1'b0;
+    else
+      bc_valid_q <= bc_valid;
+    bc_data_q <= bc_data;
+    bc_tag_q <= bc_tag;
+    bc_first_q <= bc_first;
+    bc_last_q <= bc_last;
+    bc_pass_q <= bc_pass;
+  end
+
+  // operand and result tracking, indexed by cycle
+  logic [3:2]  valid_at;
+  logic [11:2] last_at;
+  logic [4:2]  pass_at;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_at <= '0;
+      last_at <= '0;
+      psum_valid <= 1'b0;
+    end else begin
+      valid_at <= {valid_at[2], bc_valid_q};
+      last_at <= {last_at[10:2], bc_valid_q & bc_last_q};
+      psum_valid <= last_at[11];
+    end
+    pass_at <= {pass_at[3:2], bc_pass_q};
+  end
+
+  // clock enables, all forced on during reset so that every register sees it
+  logic mac_enable;
+  logic post_enable;
+
+  assign mac_enable = reset | bc_valid_q | (|valid_at);
+  assign post_enable = reset | (|last_at[11:4]);
+
+  // lane groups: clock gates and a copy of the broadcast register
+  logic [GROUPS-1:0] mac_clock;
+  logic [GROUPS-1:0] post_clock;
+  logic [11:0]       group_data [GROUPS];
+  logic [1:0]        group_tag [GROUPS];
+  logic [GROUPS-1:0] group_valid;
+  logic [GROUPS-1:0] group_first;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    pts_clock_gate u_gate_mac (
+      .clk         (clk),
+      .enable      (mac_enable),
+      .test_enable (scan_en),
+      .gated_clk   (mac_clock[g])
+    );
+
+    pts_clock_gate u_gate_post (
+      .clk         (clk),
+      .enable      (post_enable),
+      .test_enable (scan_en),
+      .gated_clk   (post_clock[g])
+    );
+
+    logic [11:0] data;
+    logic [1:0]  tag;
+    logic        valid;
+    logic        first;
+
+    always_ff @(posedge mac_clock[g]) begin
+      if (reset)
+        valid <= 1'b0;
+      else
+        valid <= bc_valid_q;
+      data <= bc_data_q;
+      tag <= bc_tag_q;
+      first <= bc_first_q;
+    end
+
+    assign group_data[g] = data;
+    assign group_tag[g] = tag;
+    assign group_valid[g] = valid;
+    assign group_first[g] = first;
+  end
+
+  // chain and lanes
+  logic [11:0]      chain_data [LANES];
+  logic [1:0]       chain_tag [LANES];
+  logic [LANES-1:0] chain_valid;
+  logic [LANES-1:0] lane_mask;
+  logic [11:0]      magnitude [16];
+
+  for (genvar j = 0; j < LANES; j++) begin : lane
+    logic [11:0] previous_data;
+    logic [1:0]  previous_tag;
+    logic        previous_valid;
+    logic [11:0] data;
+    logic [1:0]  tag;
+    logic        valid;
+    logic        energy;
+    logic        beyond;
+
+    if (j == 0) begin : head
+      assign previous_data = chain_in_data;
+      assign previous_tag = chain_in_tag;
+      assign previous_valid = chain_in_valid;
+    end else begin : link
+      assign previous_data = chain_data[j - 1];
+      assign previous_tag = chain_tag[j - 1];
+      assign previous_valid = chain_valid[j - 1];
+    end
+
+    always_ff @(posedge mac_clock[j / 4]) begin
+      if (reset)
+        valid <= 1'b0;
+      else
+        valid <= previous_valid;
+      data <= previous_data;
+      tag <= previous_tag;
+    end
+
+    assign chain_data[j] = data;
+    assign chain_tag[j] = tag;
+    assign chain_valid[j] = valid;
+
+    // lag 0 in the first pass, lags past 127 in the second
+    assign energy = (j == 0) && (position == 3'd0);
+    assign beyond = 32'(position) * LANES + 8 * LANES + j > 127;
+    assign lane_mask[j] = pass_at[4] ? beyond : energy;
+
+    pts_lane u_lane (
+      .clk_mac         (mac_clock[j / 4]),
+      .clk_post        (post_clock[j / 4]),
+      .broadcast_data  (group_data[j / 4]),
+      .broadcast_tag   (group_tag[j / 4]),
+      .broadcast_valid (group_valid[j / 4]),
+      .broadcast_first (group_first[j / 4]),
+      .chain_data      (chain_data[j]),
+      .chain_tag       (chain_tag[j]),
+      .chain_valid     (chain_valid[j]),
+      .mask            (lane_mask[j]),
+      .magnitude       (magnitude[j])
+    );
+  end
+
+  for (genvar j = LANES; j < 16; j++) begin : absent
+    assign magnitude[j] = 12'd0;
+  end
+
+  assign chain_out_data = chain_data[LANES - 1];
+  assign chain_out_tag = chain_tag[LANES - 1];
+  assign chain_out_valid = chain_valid[LANES - 1];
+
+  // adder tree
+  logic        tree_clock;
+  logic [14:0] west_sum;
+  logic [14:0] east_sum;
+  logic [14:0] west_half;
+  logic [14:0] east_half;
+  logic [15:0] total;
+
+  pts_clock_gate u_gate_tree (
+    .clk         (clk),
+    .enable      (post_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tree_clock)
+  );
+
+  always_comb begin
+    west_sum = '0;
+    east_sum = '0;
+    for (int k = 0; k < 8; k++) begin
+      west_sum = west_sum + 15'(magnitude[k]);
+      east_sum = east_sum + 15'(magnitude[k + 8]);
+    end
+  end
+
+  always_ff @(posedge tree_clock) begin
+    west_half <= west_sum;
+    east_half <= east_sum;
+    total <= 16'(west_half) + 16'(east_half);
+    if (reset)
+      psum_data <= 16'd0;
+    else if (last_at[11])
+      psum_data <= total;
+  end
+
+endmodule

@@ -1,0 +1,5 @@
+`verilator_config
+lint_off -rule UNUSEDSIGNAL -file "*rtl/pts_tile.sv" -match "*'scan_in'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/pts_lane.sv" -match "*'biased'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/pts_lane.sv" -match "*'less_*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/pts_lane.sv" -match "*'step_*"
