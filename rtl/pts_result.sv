@@ -1,0 +1,137 @@
+module pts_result #(
+  parameter int LANES = 16
+) (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic [7:0]      psum_valid,
+  input  logic [7:0][15:0] psum_data,
+  input  logic [7:0]      search_packet,
+  output logic            res_valid,
+  output logic [3:0]      res_hyp,
+  output logic [18:0]     res_metric,
+  output logic [7:0]      res_pkt
+);
+
+  localparam int PASSES = (LANES < 16) ? 2 : 1;
+  localparam int POSITION_BITS = (PASSES == 2) ? 5 : 4;
+
+  logic                     capture_valid;
+  logic [7:0][15:0]         capture;
+  logic                     level1_valid;
+  logic [3:0][16:0]         level1;
+  logic                     level2_valid;
+  logic [1:0][17:0]         level2;
+  logic [POSITION_BITS-1:0] position;
+  logic                     position_final;
+  logic [3:0]               position_hypothesis;
+  logic [18:0]              earlier_pass;
+  logic                     total_valid;
+  logic [18:0]              total;
+  logic [3:0]               total_hypothesis;
+  logic [7:0]               packet;
+  logic [18:0]              best_metric;
+  logic [3:0]               best_hypothesis;
+  logic                     better;
+
+  // capture under each tile column
+  always_ff @(posedge clk) begin
+    if (reset)
+      capture_valid <= 1'b0;
+    else
+      capture_valid <= psum_valid[0];
+  end
+
+  always_ff @(posedge clk) begin
+    capture <= psum_data;
+  end
+
+  // adder tree
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level1_valid <= 1'b0;
+      level2_valid <= 1'b0;
+    end else begin
+      level1_valid <= capture_valid;
+      level2_valid <= level1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 4; pair++)
+      level1[pair] <= {1'b0, capture[2*pair]} + {1'b0, capture[2*pair+1]};
+    for (int pair = 0; pair < 2; pair++)
+      level2[pair] <= {1'b0, level1[2*pair]} + {1'b0, level1[2*pair+1]};
+  end
+
+  // position of the sum in the search: hypothesis, then pass
+  always_ff @(posedge clk) begin
+    if (reset)
+      position <= '0;
+    else if (level2_valid)
+      position <= position + 1'b1;
+  end
+
+  assign position_hypothesis = position[POSITION_BITS-1 -: 4];
+  if (PASSES == 2) begin : g_two_pass
+    assign position_final = position[0];
+    assign earlier_pass = position[0] ? total : 19'd0;
+  end else begin : g_one_pass
+    assign position_final = 1'b1;
+    assign earlier_pass = 19'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      total_valid <= 1'b0;
+    else
+      total_valid <= level2_valid & position_final;
+  end
+
+  always_ff @(posedge clk) begin
+    if (level2_valid) begin
+      total <= {1'b0, level2[0]} + {1'b0, level2[1]} + earlier_pass;
+      total_hypothesis <= position_hypothesis;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (level2_valid & (position == '0))
+      packet <= search_packet;
+  end
+
+  // compare, the earlier hypothesis kept on a tie
+  assign better = (total_hypothesis == 4'd0) | (total < best_metric);
+
+  always_ff @(posedge clk) begin
+    if (total_valid & better) begin
+      best_metric <= total;
+      best_hypothesis <= total_hypothesis;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      res_valid <= 1'b0;
+      res_hyp <= 4'd0;
+      res_metric <= 19'd0;
+      res_pkt <= 8'd0;
+    end else begin
+      res_valid <= total_valid & (total_hypothesis == 4'd15);
+      if (total_valid & (total_hypothesis == 4'd15)) begin
+        res_hyp <= better ? total_hypothesis : best_hypothesis;
+        res_metric <= better ? total : best_metric;
+        res_pkt <= packet;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((psum_valid == 8'h00) | (psum_valid == 8'hff))
+        else $error("tiles disagree on psum_valid");
+    end
+  end
+`endif
+
+endmodule
