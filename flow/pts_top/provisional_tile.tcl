@@ -4,10 +4,6 @@ set out $::env(PROVISIONAL_DIR)
 set corner $::env(PROVISIONAL_CORNER)
 
 # libraries of one corner
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
 set tag [dict get {slow SS fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -17,23 +13,49 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 
-read_verilog $::env(TILE_NETLIST)
-link_design pts_tile
+if {$::env(TILE_ODB) ne "" && [file exists $::env(TILE_ODB)]} {
+    # the tile flow's own floorplan or placement
+    read_db $::env(TILE_ODB)
+} else {
+    # the synthesized netlist through the tile flow's outline, pin, band and grid hooks
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_verilog $::env(TILE_NETLIST)
+    link_design pts_tile
 
-# outline, pins, band and grid by the tile flow's own hooks
-unset -nocomplain ::env(DIE_AREA) ::env(CORE_AREA)
-source $tile_flow/outline.tcl
-initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
-source $tile_flow/floorplan.tcl
-source $tile_flow/pins.tcl
-source $tile_flow/pdn.tcl
-pdngen
+    set config [open $tile_flow/config.mk]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^export (OUTLINE_\w+) = (\S+)} $line -> name value]} {
+            set ::env($name) $value
+        }
+    }
+    close $config
+    unset -nocomplain ::env(DIE_AREA) ::env(CORE_AREA)
+    source $tile_flow/outline.tcl
+    initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site asap7sc7p5t
+    source $platform/openRoad/make_tracks.tcl
+    source $tile_flow/floorplan.tcl
+    source $tile_flow/pins.tcl
+    source $tile_flow/pdn.tcl
+    pdngen
+}
 
 # views
 # the tile SDC sets no driving cell on clk, so no clock-port cell delay enters the arcs
 source $platform/setRC.tcl
 read_sdc $::env(TILE_SDC)
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![$inst isFixed]} {
+        set placed 1
+        break
+    }
+}
+if {$placed} {
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name pts_tile_$corner $out/pts_tile_$corner.lib
 if {$corner eq "slow"} {
