@@ -3,7 +3,7 @@
 
 TOP_BUILD := $(BUILD)/pts_top
 TOP_SDC := constraints/pts_top.sdc
-TOP_RTL = rtl/pts_pkg.sv $(filter-out rtl/pts_pkg.sv $(TILE_RTL),$(wildcard rtl/pts_*.sv))
+TOP_RTL = $(wildcard rtl/pts_pkg.sv) $(filter-out rtl/pts_pkg.sv rtl/pts_lane.sv rtl/pts_tile.sv,$(wildcard rtl/pts_*.sv))
 TOP_NETLIST ?= $(TOP_BUILD)/synth/pts_top.v
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/pts_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/pts_top/base
@@ -18,13 +18,18 @@ TILE_VIEWS ?= $(if $(wildcard $(BUILD)/views/pts_tile.lef),$(BUILD)/views,$(PROV
 
 provisional-tile: $(PROVISIONAL)/pts_tile.lef
 
-$(PROVISIONAL)/pts_tile.lef: $(TILE_NETLIST) $(TILE_SDC) flow/pts_top/provisional_tile.tcl flow/pts_tile/outline.tcl \
-		flow/pts_tile/floorplan.tcl flow/pts_tile/pins.tcl flow/pts_tile/pdn.tcl
+# from the tile flow's placement or floorplan where one exists, else from its netlist
+TILE_ODB = $(firstword $(wildcard $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/2_floorplan.odb))
+
+$(PROVISIONAL)/pts_tile.lef: $(TILE_NETLIST) $(TILE_SDC) $(TILE_ODB) flow/pts_top/provisional_tile.tcl \
+		flow/pts_tile/config.mk flow/pts_tile/outline.tcl flow/pts_tile/floorplan.tcl flow/pts_tile/pins.tcl \
+		flow/pts_tile/pdn.tcl
 	mkdir -p $(@D)
 	for corner in fast slow; do \
 	    PROJECT_FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) PROVISIONAL_DIR=$(abspath $(@D)) \
 	    PROVISIONAL_CORNER=$$corner TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
-	    SIGNOFF_MODE=func $(LAYPNR) -exit -threads $(THREADS) flow/pts_top/provisional_tile.tcl \
+	    TILE_ODB=$(if $(TILE_ODB),$(abspath $(TILE_ODB))) SIGNOFF_MODE=func \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/pts_top/provisional_tile.tcl \
 	        > $(@D)/$$corner.log 2>&1 || { tail -30 $(@D)/$$corner.log; exit 1; }; \
 	done
 
