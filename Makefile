@@ -5,7 +5,9 @@
 #   make place-tile        floorplan, power grid, scan flops and placement of pts_tile, then the
 #                          placement checks, which fail on an unconstrained endpoint, a constraint
 #                          that matches nothing, an illegal macro or an unconnected supply
-#   make floorplan-check   holds the placed tile to its floorplan (outline, pins, band, layers)
+#   make floorplan-check   holds the placed tile to its floorplan (outline, pins, band, layers,
+#                          keep-outs, macro orientation, scan chains)
+#   make floorplan-case    runs that check on tests/cases/floorplan_pin_north.def, which must fail
 #   make cts-tile          clock tree of pts_tile on the placed database
 #   make picture-tile      small picture of the placed tile in runs/
 #

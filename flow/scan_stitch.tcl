@@ -1,7 +1,8 @@
 # scan chains stitched by location after global placement
 # the scan flops are cut into one vertical strip per chain, west to east; each chain climbs the west
 # half of its strip and comes down the east half, so that both of its ends lie near the south edge
-# SDFH has only QN, so every link inverts; scan_out gets a buffer in place of the tie cell of the RTL
+# SDFH has only QN, so every link inverts; scan_out gets a buffer in place of the tie cell of the RTL,
+# and scan_in one of its own, since port buffering found it unloaded
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -70,6 +71,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     set previous [inner_net scan_in\[$chain\]]
+    if {[$previous getBTerms] ne ""} {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain]
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+        [$buffer findITerm Y] connect $previous
+        $buffer setLocation {*}[[lindex $order 0 2] getLocation]
+        $buffer setPlacementStatus PLACED
+    }
     foreach flop $order {
         set inst [lindex $flop 2]
         [$inst findITerm SI] connect $previous

@@ -15,7 +15,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# floorplan
+# floorplan: outline at OUTLINE_ASPECT (width over height) and OUTLINE_UTILIZATION of the
+# synthesized area, frozen into DIE_AREA and CORE_AREA once the RTL is frozen
+export OUTLINE_UTILIZATION = 0.56
+export OUTLINE_ASPECT = 1.5
+export OUTLINE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_FLOW_DIR)/pts_tile/pins.tcl

@@ -1,9 +1,9 @@
 # tile outline from the synthesized cell area
 # every flop is counted at the area of its scan twin, which replaces it right after the floorplan
 
-set utilization 0.56
-set aspect 1.5
-set margin 1.08
+set utilization $::env(OUTLINE_UTILIZATION)
+set aspect $::env(OUTLINE_ASPECT)
+set margin $::env(OUTLINE_MARGIN)
 set row_pitch 0.54
 set site 0.054
 
