@@ -16,7 +16,7 @@ TILE_NETLIST := $(TILE_BUILD)/synth/pts_tile.v
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/pts_tile/base
 TILE_REPORTS := $(TILE_BUILD)/reports/asap7/pts_tile/base
 
-.PHONY: synth-tile place-tile cts-tile floorplan-check picture-tile
+.PHONY: synth-tile tile-inputs place-tile cts-tile floorplan-check floorplan-case picture-tile
 
 synth-tile: $(TILE_NETLIST)
 
@@ -59,7 +59,13 @@ floorplan-check:
 	python3 scripts/check_floorplan.py --def $(TILE_RESULTS)/3_place.def --config flow/pts_tile/config.mk \
 	    --netlist $(TILE_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
+floorplan-case:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_pin_north.def --config flow/pts_tile/config.mk \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(TILE_BUILD)/floorplan_case.log
+	grep -q "FAIL: pin tile_index\[1\] not on the south edge" $(TILE_BUILD)/floorplan_case.log
+
 picture-tile:
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TILE_RESULTS))/3_place.def PICTURE=$(abspath runs/pts_tile_place.png) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -exit -threads $(THREADS) flow/picture.tcl
+	convert runs/pts_tile_place.png -colors 32 runs/pts_tile_place.png
