@@ -1,0 +1,108 @@
+# times in ps, capacitance in fF (asap7 libraries)
+
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "pts_top.sdc: SIGNOFF_MODE must be func or shift, not '$mode'"
+}
+
+# core clock and register clock, asynchronous to each other
+if {$mode eq "func"} {
+    set core_period 1000
+    set config_period 4000
+} else {
+    set core_period 10000
+    set config_period 10000
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name clk_cfg -period $config_period [get_ports clk_cfg]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_clock_uncertainty -setup 120 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 10 [get_clocks clk_cfg]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test ports
+# in func the test pins are held low by the chip; in shift test_mode selects the reset pins past
+# their synchronizers, and scan_en is left free and timed as data, because a clock gate whose SE is
+# held at 1 passes no rising edge in the timer and would leave the gated registers untimed
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# port electrical
+set data_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 5 [all_outputs]
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set config [at_mean_arrival clk_cfg]
+
+# samples and markers: the front end abuts
+set stream [get_ports {smp_* mrk_*}]
+set_input_delay {*}$core -max 400 $stream
+set_input_delay {*}$core -min 0 $stream
+
+# results: the demodulator control sits across the die
+set_output_delay {*}$core -max 550 [get_ports res_*]
+set_output_delay {*}$core -min 0 [get_ports res_*]
+
+# register port on clk_cfg
+set_input_delay {*}$config -max 1800 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$config -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$config -max 1800 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$config -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# resets: each pin goes to the first stage of its own synchronizer (in shift, past it to the registers)
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$config -max 0 [get_ports rst_cfg_n]
+set_input_delay {*}$config -min 0 [get_ports rst_cfg_n]
+
+# scan: chains 0 to 3 on clk, chain 4 on clk_cfg, scan_en on both
+set core_scan [expr {0.4 * $core_period}]
+set config_scan [expr {0.4 * $config_period}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core -max $core_scan $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $core_scan $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$config -max $config_scan [get_ports {scan_in[4]}]
+set_input_delay {*}$config -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$config -max $config_scan [get_ports {scan_out[4]}]
+set_output_delay {*}$config -min 0 [get_ports {scan_out[4]}]
+set_input_delay {*}$core -max $core_scan [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$config -max $config_scan -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$config -min 0 -add_delay [get_ports {scan_en test_mode}]
+
+# crossings
+# the request level, the acknowledge level and both resets pass two-stage synchronizers, and address,
+# write data and read data are held from request to acknowledge, so one core period bounds every
+# crossing path and hold is not checked on it
+set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk] 1000
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_cfg] 1000
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_cfg]
+
+# the reset pins are asynchronous at the chip in func; the same bound holds up to the first synchronizer stage
+if {$mode eq "func"} {
+    set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_cfg_n}] 1000
+    set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
+}
