@@ -18,13 +18,14 @@ module pts_lane (
     logic [19:0] folded;
     logic [19:0] biased;
     logic [11:0] scaled;
+    logic        limit;
     negative = sum[19];
     folded = sum ^ {20{negative}};
     biased = folded + 20'd128 + {19'd0, negative};
     scaled = biased[19:8];
-    if (scaled[11] && !negative)
-      return 12'd2047;
-    return scaled;
+    // scaled never exceeds 2048, so bit 11 alone marks the one value that is out of range when positive
+    limit = scaled[11] & ~negative;
+    return {scaled[11] & negative, scaled[10:0] | {11{limit}}};
   endfunction
 
   // one radix-4 root digit: the largest d with (4q + d)^2 within the radicand

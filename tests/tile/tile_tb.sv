@@ -447,6 +447,12 @@ module tile_tb #(
     reset_tiles(16);
     idle(1);
     checking = 1'b1;
+    for (int tile = 0; tile < 2; tile++) begin
+      if ($isunknown({psum_valid[tile], psum_data[tile]}) || psum_valid[tile] || psum_data[tile] != 16'd0)
+        fail($sformatf("tile %0d: psum outputs %b %h after reset", position + tile, psum_valid[tile], psum_data[tile]));
+    end
+    if ($isunknown({link_valid, tail_valid, scan_out_a, scan_out_b}) || link_valid || tail_valid)
+      fail("chain or scan outputs unknown or valid after reset");
 
     // first search starts in the first cycle the tiles accept
     load_random();
