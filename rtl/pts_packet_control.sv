@@ -49,8 +49,8 @@ module pts_packet_control (
   localparam logic [1:0] FULL = 2'd2;
   localparam logic [1:0] SEARCHING = 2'd3;
 
-  // span_index is the span word that the latest occurrence gives with the next valid word; it stops at 384,
-  // past the time-out, so that the stop is two bits rather than a compare
+  // span_index is the span word that the latest occurrence gives with the next valid word. It stops at 384,
+  // past the time-out, so that the stop test is two bits rather than a compare.
   localparam logic [8:0] INDEX_NONE = 9'd384;
   localparam logic [8:0] INDEX_HEAD_END = 9'd63;
   localparam logic [8:0] INDEX_SPACING = 9'd64;

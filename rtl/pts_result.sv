@@ -63,7 +63,7 @@ module pts_result #(
       level2[pair] <= {1'b0, level1[2*pair]} + {1'b0, level1[2*pair+1]};
   end
 
-  // position of the sum in the search: hypothesis, then pass
+  // position in the search, pass in the low bit
   always_ff @(posedge clk) begin
     if (reset)
       position <= '0;

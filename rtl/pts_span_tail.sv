@@ -14,7 +14,7 @@ module pts_span_tail (
   logic [63:0] next_word;
 
   // word[0] is always the next tail word to add or write, so neither side needs a word select.
-  // a write-out step comes with a zero sample and first low, so it passes word[0] unchanged
+  // A write-out step comes with a zero sample and first low, which passes word[0] on unchanged.
   pts_clock_gate u_gate (
     .clk         (clk),
     .enable      (update | rotate | reset),
