@@ -9,7 +9,8 @@ module pts_result #(
   output logic            res_valid,
   output logic [3:0]      res_hyp,
   output logic [18:0]     res_metric,
-  output logic [7:0]      res_pkt
+  output logic [7:0]      res_pkt,
+  output logic            result_event
 );
 
   localparam int PASSES = (LANES < 16) ? 2 : 1;
@@ -102,6 +103,9 @@ module pts_result #(
   // compare, the earlier hypothesis kept on a tie
   assign better = (total_hypothesis == 4'd0) | (total < best_metric);
 
+  // RESULT_COUNT steps at the edge that raises res_valid and loads LAST_RESULT
+  assign result_event = total_valid & (total_hypothesis == 4'd15);
+
   always_ff @(posedge clk) begin
     if (total_valid & better) begin
       best_metric <= total;
@@ -116,8 +120,8 @@ module pts_result #(
       res_metric <= 19'd0;
       res_pkt <= 8'd0;
     end else begin
-      res_valid <= total_valid & (total_hypothesis == 4'd15);
-      if (total_valid & (total_hypothesis == 4'd15)) begin
+      res_valid <= result_event;
+      if (result_event) begin
         res_hyp <= better ? total_hypothesis : best_hypothesis;
         res_metric <= better ? total : best_metric;
         res_pkt <= packet;

@@ -125,6 +125,7 @@ module pts_top #(
   logic [31:0]      read_data;
   logic [3:0]       round_shift;
   logic [7:0]       packet_number;
+  logic             result_event;
 
   pts_reset u_reset (
     .clk            (clk),
@@ -382,7 +383,8 @@ module pts_top #(
     .res_valid     (res_valid),
     .res_hyp       (res_hyp),
     .res_metric    (res_metric),
-    .res_pkt       (res_pkt)
+    .res_pkt       (res_pkt),
+    .result_event  (result_event)
   );
 
   pts_register_port u_register_port (
@@ -418,7 +420,7 @@ module pts_top #(
     .drop_event         (res_drop),
     .timeout_event      (timeout_event),
     .marker_error_event (marker_error_event),
-    .result_event       (res_valid),
+    .result_event       (result_event),
     .bank_state_a       (bank_state_a),
     .bank_state_b       (bank_state_b),
     .packet_open        (packet_open),
