@@ -1,5 +1,5 @@
 module pts_tile #(
-  parameter int LANES = 16
+  parameter int LANES = pts_pkg::LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module pts_top #(
-  parameter int LANES = 16
+  parameter int LANES = pts_pkg::LANES
 ) (
   input  logic        clk,
   input  logic        clk_cfg,
@@ -343,34 +343,189 @@ module pts_top #(
   assign link_tag[0] = chain_tag;
   assign link_scan[0] = scan_in[3:0];
 
-  for (genvar tile = 0; tile < 8; tile++) begin : g_tile
-    localparam int COLUMN = (tile < 4) ? tile : 7 - tile;
+  pts_tile u_tile_0 (
+    .clk             (clk),
+    .rst_n           (tile_rst_n[0]),
+    .tile_index      (3'd0),
+    .scan_en         (scan_en),
+    .scan_in         (link_scan[0]),
+    .scan_out        (link_scan[1]),
+    .bc_data         (bc_data[0]),
+    .bc_tag          (bc_tag[0]),
+    .bc_valid        (bc_valid[0]),
+    .bc_first        (bc_first[0]),
+    .bc_last         (bc_last[0]),
+    .bc_pass         (bc_pass[0]),
+    .chain_in_data   (link_data[0]),
+    .chain_in_tag    (link_tag[0]),
+    .chain_in_valid  (link_valid[0]),
+    .chain_out_data  (link_data[1]),
+    .chain_out_tag   (link_tag[1]),
+    .chain_out_valid (link_valid[1]),
+    .psum_valid      (psum_valid[0]),
+    .psum_data       (psum_data[0])
+  );
 
-    pts_tile #(
-      .LANES (LANES)
-    ) u_tile (
-      .clk             (clk),
-      .rst_n           (tile_rst_n[COLUMN]),
-      .tile_index      (3'(tile)),
-      .scan_en         (scan_en),
-      .scan_in         (link_scan[tile]),
-      .scan_out        (link_scan[tile+1]),
-      .bc_data         (bc_data[COLUMN]),
-      .bc_tag          (bc_tag[COLUMN]),
-      .bc_valid        (bc_valid[COLUMN]),
-      .bc_first        (bc_first[COLUMN]),
-      .bc_last         (bc_last[COLUMN]),
-      .bc_pass         (bc_pass[COLUMN]),
-      .chain_in_data   (link_data[tile]),
-      .chain_in_tag    (link_tag[tile]),
-      .chain_in_valid  (link_valid[tile]),
-      .chain_out_data  (link_data[tile+1]),
-      .chain_out_tag   (link_tag[tile+1]),
-      .chain_out_valid (link_valid[tile+1]),
-      .psum_valid      (psum_valid[tile]),
-      .psum_data       (psum_data[tile])
-    );
-  end
+  pts_tile u_tile_1 (
+    .clk             (clk),
+    .rst_n           (tile_rst_n[1]),
+    .tile_index      (3'd1),
+    .scan_en         (scan_en),
+    .scan_in         (link_scan[1]),
+    .scan_out        (link_scan[2]),
+    .bc_data         (bc_data[1]),
+    .bc_tag          (bc_tag[1]),
+    .bc_valid        (bc_valid[1]),
+    .bc_first        (bc_first[1]),
+    .bc_last         (bc_last[1]),
+    .bc_pass         (bc_pass[1]),
+    .chain_in_data   (link_data[1]),
+    .chain_in_tag    (link_tag[1]),
+    .chain_in_valid  (link_valid[1]),
+    .chain_out_data  (link_data[2]),
+    .chain_out_tag   (link_tag[2]),
+    .chain_out_valid (link_valid[2]),
+    .psum_valid      (psum_valid[1]),
+    .psum_data       (psum_data[1])
+  );
+
+  pts_tile u_tile_2 (
+    .clk             (clk),
+    .rst_n           (tile_rst_n[2]),
+    .tile_index      (3'd2),
+    .scan_en         (scan_en),
+    .scan_in         (link_scan[2]),
+    .scan_out        (link_scan[3]),
+    .bc_data         (bc_data[2]),
+    .bc_tag          (bc_tag[2]),
+    .bc_valid        (bc_valid[2]),
+    .bc_first        (bc_first[2]),
+    .bc_last         (bc_last[2]),
+    .bc_pass         (bc_pass[2]),
+    .chain_in_data   (link_data[2]),
+    .chain_in_tag    (link_tag[2]),
+    .chain_in_valid  (link_valid[2]),
+    .chain_out_data  (link_data[3]),
+    .chain_out_tag   (link_tag[3]),
+    .chain_out_valid (link_valid[3]),
+    .psum_valid      (psum_valid[2]),
+    .psum_data       (psum_data[2])
+  );
+
+  pts_tile u_tile_3 (
+    .clk             (clk),
+    .rst_n           (tile_rst_n[3]),
+    .tile_index      (3'd3),
+    .scan_en         (scan_en),
+    .scan_in         (link_scan[3]),
+    .scan_out        (link_scan[4]),
+    .bc_data         (bc_data[3]),
+    .bc_tag          (bc_tag[3]),
+    .bc_valid        (bc_valid[3]),
+    .bc_first        (bc_first[3]),
+    .bc_last         (bc_last[3]),
+    .bc_pass         (bc_pass[3]),
+    .chain_in_data   (link_data[3]),
+    .chain_in_tag    (link_tag[3]),
+    .chain_in_valid  (link_valid[3]),
+    .chain_out_data  (link_data[4]),
+    .chain_out_tag   (link_tag[4]),
+    .chain_out_valid (link_valid[4]),
+    .psum_valid      (psum_valid[3]),
+    .psum_data       (psum_data[3])
+  );
+
+  pts_tile u_tile_4 (
+    .clk             (clk),
+    .rst_n           (tile_rst_n[3]),
+    .tile_index      (3'd4),
+    .scan_en         (scan_en),
+    .scan_in         (link_scan[4]),
+    .scan_out        (link_scan[5]),
+    .bc_data         (bc_data[3]),
+    .bc_tag          (bc_tag[3]),
+    .bc_valid        (bc_valid[3]),
+    .bc_first        (bc_first[3]),
+    .bc_last         (bc_last[3]),
+    .bc_pass         (bc_pass[3]),
+    .chain_in_data   (link_data[4]),
+    .chain_in_tag    (link_tag[4]),
+    .chain_in_valid  (link_valid[4]),
+    .chain_out_data  (link_data[5]),
+    .chain_out_tag   (link_tag[5]),
+    .chain_out_valid (link_valid[5]),
+    .psum_valid      (psum_valid[4]),
+    .psum_data       (psum_data[4])
+  );
+
+  pts_tile u_tile_5 (
+    .clk             (clk),
+    .rst_n           (tile_rst_n[2]),
+    .tile_index      (3'd5),
+    .scan_en         (scan_en),
+    .scan_in         (link_scan[5]),
+    .scan_out        (link_scan[6]),
+    .bc_data         (bc_data[2]),
+    .bc_tag          (bc_tag[2]),
+    .bc_valid        (bc_valid[2]),
+    .bc_first        (bc_first[2]),
+    .bc_last         (bc_last[2]),
+    .bc_pass         (bc_pass[2]),
+    .chain_in_data   (link_data[5]),
+    .chain_in_tag    (link_tag[5]),
+    .chain_in_valid  (link_valid[5]),
+    .chain_out_data  (link_data[6]),
+    .chain_out_tag   (link_tag[6]),
+    .chain_out_valid (link_valid[6]),
+    .psum_valid      (psum_valid[5]),
+    .psum_data       (psum_data[5])
+  );
+
+  pts_tile u_tile_6 (
+    .clk             (clk),
+    .rst_n           (tile_rst_n[1]),
+    .tile_index      (3'd6),
+    .scan_en         (scan_en),
+    .scan_in         (link_scan[6]),
+    .scan_out        (link_scan[7]),
+    .bc_data         (bc_data[1]),
+    .bc_tag          (bc_tag[1]),
+    .bc_valid        (bc_valid[1]),
+    .bc_first        (bc_first[1]),
+    .bc_last         (bc_last[1]),
+    .bc_pass         (bc_pass[1]),
+    .chain_in_data   (link_data[6]),
+    .chain_in_tag    (link_tag[6]),
+    .chain_in_valid  (link_valid[6]),
+    .chain_out_data  (link_data[7]),
+    .chain_out_tag   (link_tag[7]),
+    .chain_out_valid (link_valid[7]),
+    .psum_valid      (psum_valid[6]),
+    .psum_data       (psum_data[6])
+  );
+
+  pts_tile u_tile_7 (
+    .clk             (clk),
+    .rst_n           (tile_rst_n[0]),
+    .tile_index      (3'd7),
+    .scan_en         (scan_en),
+    .scan_in         (link_scan[7]),
+    .scan_out        (link_scan[8]),
+    .bc_data         (bc_data[0]),
+    .bc_tag          (bc_tag[0]),
+    .bc_valid        (bc_valid[0]),
+    .bc_first        (bc_first[0]),
+    .bc_last         (bc_last[0]),
+    .bc_pass         (bc_pass[0]),
+    .chain_in_data   (link_data[7]),
+    .chain_in_tag    (link_tag[7]),
+    .chain_in_valid  (link_valid[7]),
+    .chain_out_data  (link_data[8]),
+    .chain_out_tag   (link_tag[8]),
+    .chain_out_valid (link_valid[8]),
+    .psum_valid      (psum_valid[7]),
+    .psum_data       (psum_data[7])
+  );
 
   pts_result #(
     .LANES (LANES)
