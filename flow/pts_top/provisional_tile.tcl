@@ -7,9 +7,7 @@ set corner $::env(PROVISIONAL_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
-            read_liberty $lib
-        }
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
     }
 }
 
