@@ -14,7 +14,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # tile views: the tile flow's in build/views once written, else provisional ones from the tile netlist
 TILE_VIEWS ?= $(if $(wildcard $(BUILD)/views/pts_tile.lef),$(BUILD)/views,$(PROVISIONAL))
 
-.PHONY: provisional-tile synth-top place-top timing-top picture-top
+.PHONY: provisional-tile synth-top top-inputs place-top cts-top timing-top timing-top-cts picture-top
 
 provisional-tile: $(PROVISIONAL)/pts_tile.lef
 
@@ -65,6 +65,9 @@ top-inputs: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS)/pts_tile.lef
 place-top: top-inputs
 	$(TOP_ORFS) do-1_synth do-floorplan do-place
 
+cts-top:
+	$(TOP_ORFS) do-cts
+
 # setup at SS and hold at FF with the SDC's derates on the placed design; also writes its DEF
 timing-top:
 	cd $(TOP_BUILD) && PLACE_ODB=$(abspath $(TOP_RESULTS))/3_place.odb PLACE_SDC=$(abspath $(TOP_SDC)) \
@@ -72,6 +75,14 @@ timing-top:
 	    $(LAYPNR) -exit -threads $(THREADS) $(abspath scripts/top_timing.tcl) > timing.log 2>&1 \
 	    || { tail -30 timing.log; exit 1; }
 	grep -E "^(top_timing|wns|tns|hold)" $(TOP_BUILD)/timing.log
+
+# the same once the tree is built, with propagated clocks
+timing-top-cts:
+	cd $(TOP_BUILD) && PLACE_ODB=$(abspath $(TOP_RESULTS))/4_cts.odb PLACE_SDC=$(abspath $(TOP_SDC)) \
+	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func PROPAGATED_CLOCKS=1 \
+	    $(LAYPNR) -exit -threads $(THREADS) $(abspath scripts/top_timing.tcl) > timing_cts.log 2>&1 \
+	    || { tail -30 timing_cts.log; exit 1; }
+	grep -E "^top_timing" $(TOP_BUILD)/timing_cts.log
 
 picture-top: timing-top
 	mkdir -p runs
