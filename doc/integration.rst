@@ -42,8 +42,9 @@ Outline and pins
 ================
 
 The outline is (4W + 46) × (2H + 48) µm for a tile of W × H µm, about 448 × 183 µm until the tile outline is
-frozen. Signal pins stand on M4, five tracks (0.24 µm) apart, within the height of the spine in the middle of
-the west and east edges.
+frozen. Signal pins stand on M4 tracks, spread evenly over the 40 µm height of the spine in the middle of the
+west and east edges (129 pins about 0.29 µm apart on the west edge, 41 pins about 0.96 µm apart on the east
+edge).
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +52,12 @@ the west and east edges.
 
    * - edge
      - pins
-   * - west
-     - ``smp_*``, ``mrk_*``, ``cfg_*``, ``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``
-   * - east
-     - ``res_*``
+   * - west, north to south
+     - ``scan_out``, ``scan_in``, ``scan_en``, ``test_mode``, ``cfg_rdata``, ``cfg_ack``, ``cfg_wdata``,
+       ``cfg_addr``, ``cfg_we``, ``cfg_req``, ``rst_cfg_n``, ``clk_cfg``, ``mrk_*``, ``smp_data``,
+       ``smp_valid``, ``rst_n``, ``clk``
+   * - east, north to south
+     - ``res_drop_pkt``, ``res_drop``, ``res_pkt``, ``res_metric``, ``res_hyp``, ``res_valid``
    * - north, south
      - none
 

@@ -168,29 +168,30 @@ value in functional operation and are set by case analysis.
      - in
      - 1
      - both
-     - static in func
+     - 0 in func, in 4.0 ns in shift
      - scan enable and clock-gate test enable
    * - ``test_mode``
      - in
      - 1
-     -
-     - static
+     - both
+     - 0 in func, 1 in shift
      - reset pins bypass their synchronizers
    * - ``scan_in``
      - in
      - 5
-     - shift
-     - shift mode
+     - both
+     - in 4.0 ns in shift
      - chains 0 to 3 on ``clk``, chain 4 on ``clk_cfg``
    * - ``scan_out``
      - out
      - 5
-     - shift
-     - shift mode
+     - both
+     - out 4.0 ns in shift
      - chain outputs, tied to 0 in the RTL
 
-The reset pins are asynchronous. Their only timing is the bound on the path to the first synchronizer stage
-that the crossing constraints set. The scan ports are timed in shift mode only, at 100 MHz.
+The reset pins are asynchronous. In functional mode their only timing is a bound of 1.0 ns on the path to
+the first synchronizer stage. The scan ports are timed in shift mode, at 100 MHz, with 40% of the period
+outside the block.
 
 After ``rst_n`` the result outputs are 0 and ``res_valid`` and ``res_drop`` are low. After ``rst_cfg_n``
 ``cfg_ack`` is low and ``cfg_rdata`` is 0.
@@ -336,7 +337,8 @@ floorplan section.
      - out 6.5 ns (shift)
      - tied to 0 in the RTL
 
-The parameter ``LANES`` (16, accepted 12 to 16) sets the number of lanes. In the top, tile i gets
+The parameter ``LANES`` (16, accepted 12 to 16) sets the number of lanes and defaults to the package constant.
+In the top, tile i gets
 ``tile_index`` = i, its ``chain_in_*`` comes from tile i - 1 (tile 0 from the chain head) and its
 ``scan_in[c]`` from tile i - 1's ``scan_out[c]`` (tile 0 from the top's ``scan_in[c]``).
 
@@ -410,6 +412,11 @@ and wrap.
 
 STATUS bit 4 is high from a packet's first marker to its close, for dropped packets too. Bit 5 is high from the
 start of a search until the feeder's last read of the bank.
+
+RESULT_COUNT and LAST_RESULT take the new result in the cycle in which ``res_valid`` is high. The other
+counters step one cycle after their event is registered, for example PKT_COUNT and DROP_COUNT in the cycle
+after ``res_drop`` is high. A read returns the register's value in the ``clk`` cycle in which the core
+performs the access.
 
 
 .. _interface-handshake:

@@ -13,8 +13,9 @@ the hypothesis with the smallest metric. The block is built in ASAP7 for a 1.0 G
 The design has two levels. The top, ``pts_top``, holds the input stage, the averaging lanes, four span
 SRAMs, the feeder, the result path and the register port in a spine between two rows of correlator tiles.
 The tile, ``pts_tile``, is hardened once and placed eight times (``u_tile_0`` to ``u_tile_7``). Each tile
-holds ``LANES`` multiply-accumulate lanes, one per lag. ``LANES`` is 16 in the plan and may be set between
-12 and 16 at the first cell count. Unless a section says otherwise, the figures below are for 16 lanes.
+holds ``LANES`` multiply-accumulate lanes, one per lag. ``LANES`` is a constant of the design's package, 16 in
+the plan, and may be set between 12 and 16 at the first cell count. The tiles are instantiated without a
+parameter override, so that the hardened tile and its RTL agree. Unless a section says otherwise, the figures below are for 16 lanes.
 
 Ports, the register map and the register-port handshake are specified in
 :ref:`Breithorn-PTS interface <interface>`, which is part of this specification.
@@ -110,9 +111,9 @@ Bank choice and drops
 ---------------------
 
 The span memory has two banks, A and B, each a Ga SRAM and a Gb SRAM. At its first marker a packet takes a
-free bank (A when both are free). When neither bank is free the packet is dropped. In the cycle in which the
-drop is decided ``res_drop`` is high for one cycle with the packet's number on ``res_drop_pkt``, and
-DROP_COUNT is incremented. A dropped packet is framed exactly like an accepted one (marker rules, close,
+free bank (A when both are free). When neither bank is free the packet is dropped. ``res_drop`` is then high
+for one cycle, two cycles after the word with the first marker is at the pins, with the packet's number on
+``res_drop_pkt``, and DROP_COUNT counts the packet. A dropped packet is framed exactly like an accepted one (marker rules, close,
 time-out and their counters), but its samples are not stored and it gives no result.
 
 .. _spec-spans:
@@ -594,14 +595,18 @@ and partial registers serves both over the same length.
 
 The spine holds, from west to east: the sample, marker and register pins with their input registers, the
 averaging lanes, the two SRAM pairs, the feeder, the chain head, the adder tree and comparator, and the result
-register beside the ``res_*`` pins on the east edge. Each SRAM pair is one bank (Ga and Gb), placed so that
-both macros' pin edges face a shared logic channel between them, the west macro mirrored (MY) and the east
-one in R0. The broadcast registers and partial capture registers of each tile column sit under the column's
-pin clusters. The spine's standard-cell rows run the full width between the tile rows, and the channels and
-margins are cut into rows for taps and repeaters.
+register beside the ``res_*`` pins on the east edge. Each SRAM pair is one bank, with the Ga macro to the
+west, mirrored (MY), and the Gb macro to the east in R0, so that both pin edges face a logic channel of 16 µm
+between them. The bank A pair starts 30 µm inside the west margin, leaving room for the input stage, and the
+bank B pair follows 10 µm further east. The macros are centred in the spine's height and kept 1.08 µm clear of
+cells, as are the tiles. The broadcast registers and partial capture registers of each tile column sit under
+the column's pin clusters. The core's standard-cell rows cover the whole die inside a margin of 1.08 µm at the
+west and east edges, so the channels and margins hold rows for taps and repeaters too.
 
-The top routes signals on M1 to M7. M8 and M9 carry power only, and M7 straps connect down to the tiles' M6
-supply pins. The M6 bands over the tiles are routing blockages at the top, for signals and straps, and run
+The top routes signals on M1 to M7. Its grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 µm in
+the spine, channels and margins, M7 straps at 10.8 µm over the whole die, which connect down to the tiles' M6
+supply pins, and M8 and M9 straps at 21.6 µm, which carry power only. The SRAMs' M4 supply pins are reached by
+M5 straps at 2.16 µm over each macro. The M6 bands over the tiles are routing blockages at the top, for signals and straps, and run
 across the full width of the top, over the channels and margins too, so that the chip's buses pass without a
 jog. With the estimated tile they lie at y = 26.5 to 49.0 µm (south row) and y = 134.0 to 156.5 µm (north
 row).
