@@ -54,8 +54,8 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        hypothesis's first-pass Ga broadcast, so lags 33 to 95 took up to 63 false products each.
      - The tag is pass and window, with a valid bit. The chain head sends valid low where the delayed
        second-pass stream has no operand.
-     - Tile unit bench at ``LANES`` = 12 (two passes, with stale second-pass operands in the chain). Top
-       testbench at ``LANES`` = 12 with random spans (planned).
+     - Tile unit bench at ``LANES`` = 12 to 15 (two passes, with stale second-pass operands in the chain).
+       The top testbench runs at 16 lanes only, because the design's parameters are not overridden there.
    * - R5
      - serious at 12 to 15 lanes
      - The tile had no pass input. Lane 0 of tile 0 was masked in both passes (lag 96 lost), lags above 127
@@ -63,8 +63,8 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        compared 32 half-metrics.
      - ``bc_pass`` port, masks from tile index, lane and pass, first and last for each pass, and the result path
        adds both passes before the compare.
-     - Tile unit bench at ``LANES`` = 12 with full-scale operands, per lane and pass. Top testbench at
-       ``LANES`` = 12 with every operand at -32 and random spans, all 16 metrics against the model
+     - Tile unit bench at ``LANES`` = 12 to 15 with full-scale and random operands, every lane and pass
+       against the reference. Top-level run at ``LANES`` = 12 with all 16 metrics against the model
        (planned).
    * - R6
      - serious
@@ -80,9 +80,10 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        0.10 µm² for the rest the tile is about 98 × 65 µm and four of them no longer fit the planned die width
        of 414 µm.
      - Tile area from the register count and the first synthesis. Die (4W + 30 + 16) × (2H + 40 + 8) µm,
-       about 448 × 183 µm, an estimate until RTL freeze.
+       about 450 × 183 µm from the first synthesis, an estimate until RTL freeze.
      - Floorplan check of the placed tile (outline, pins, band, layers). Cell and area count of the first
-       synthesis in a run record, and the top floorplan check (channels, margins, utilization) (planned).
+       synthesis in its run record (24,958 cells, 3,618 µm²). Top floorplan check of channels, margins and
+       utilization (planned).
    * - R8
      - minor
      - Sign-off adds each SRAM's 3 mW to its own Liberty clock power (1.345 pJ a clock edge, 5.4 mW with free

@@ -41,7 +41,7 @@ that involves the SRAMs is an estimate.
 Outline and pins
 ================
 
-The outline is (4W + 46) × (2H + 48) µm for a tile of W × H µm, about 448 × 183 µm until the tile outline is
+The outline is (4W + 46) × (2H + 48) µm for a tile of W × H µm, about 450 × 183 µm until the tile outline is
 frozen. Signal pins stand on M4 tracks, spread evenly over the 40 µm height of the spine in the middle of the
 west and east edges (129 pins about 0.29 µm apart on the west edge, 41 pins about 0.96 µm apart on the east
 edge).
@@ -146,10 +146,10 @@ Scan
      - content (length estimated)
    * - 0 to 3
      - ``clk``
-     - top flip-flops, then tiles 0 to 7 (about 6,800 each)
+     - top flip-flops, then tiles 0 to 7 (about 7,030 each)
    * - 4
      - ``clk_cfg``
-     - register-port flip-flops on ``clk_cfg``
+     - register-port flip-flops on ``clk_cfg`` (about 50)
 
 The chip connects ``scan_in[c]`` and ``scan_out[c]`` to its test controller. In shift both clocks run at
 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` high makes both reset pins act directly, bypassing

@@ -337,10 +337,9 @@ floorplan section.
      - out 6.5 ns (shift)
      - tied to 0 in the RTL
 
-The parameter ``LANES`` (16, accepted 12 to 16) sets the number of lanes and defaults to the package constant.
-In the top, tile i gets
-``tile_index`` = i, its ``chain_in_*`` comes from tile i - 1 (tile 0 from the chain head) and its
-``scan_in[c]`` from tile i - 1's ``scan_out[c]`` (tile 0 from the top's ``scan_in[c]``).
+The parameter ``LANES`` (16, accepted 12 to 16) sets the number of lanes and defaults to the package
+constant. In the top, tile i gets ``tile_index`` = i, its ``chain_in_*`` comes from tile i - 1 (tile 0 from the
+chain head) and its ``scan_in[c]`` from tile i - 1's ``scan_out[c]`` (tile 0 from the top's ``scan_in[c]``).
 
 
 .. _interface-registers:
@@ -433,8 +432,9 @@ The port uses a four-phase level handshake on ``clk_cfg``.
 #. The master drops ``cfg_req``.
 #. The port drops ``cfg_ack``. A new request may then be raised.
 
-Every request gets exactly one acknowledge. A request takes about 4 ``clk_cfg`` cycles from the rise of
-``cfg_req`` to ``cfg_ack``, and as long again for the return to idle.
+Every request gets exactly one acknowledge. A request takes about five ``clk_cfg`` cycles from the rise of
+``cfg_req`` to ``cfg_ack`` (request register, request synchronizer and access within one ``clk_cfg`` cycle,
+acknowledge synchronizer, ``cfg_ack`` register), and as long again for the return to idle.
 
 Inside, the ``clk_cfg`` side registers ``cfg_req`` as the request level, which ``rst_cfg_n`` clears. The
 address, write-enable and write-data holding registers load in the cycle in which the request level rises, and

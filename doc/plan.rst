@@ -500,8 +500,9 @@ A chain never mixes clock domains and never ends on the first stage of a synchro
 both reset pins bypass their synchronizers, which makes reset directly controllable. ``scan_en`` and
 ``test_mode`` are held low in functional operation. The SRAMs are not in the chains.
 
-At about 3,100 flip-flops a tile (estimate), each tile chain holds about 780 flip-flops and a top chain 0 to
-3 about 6,800, which is 68 µs a load at 100 MHz.
+With the first synthesis counts (3,236 flip-flops a tile and 2,293 at the top, of which about 50 are on
+``clk_cfg``) each tile chain holds about 810 flip-flops, a top chain 0 to 3 about 7,030 and chain 4 about 50. A
+load of the long chains takes 70 µs at 100 MHz.
 
 
 .. _spec-floorplan:
@@ -512,19 +513,25 @@ Floorplan
 Tile
 ----
 
-The tile outline is fixed at RTL freeze from the first synthesis. Until then it is the estimate below.
+The tile outline is fixed at RTL freeze from the synthesized cell area. The plan's estimate was:
 
 * Registers. A lane holds at least 178 registers, 2,848 for 16 lanes, at 0.36 µm² for the scan flip-flop
   gives 1,025 µm².
 * Other cells. The remaining 25,150 of about 28,000 cells at about 0.10 µm² give 2,515 µm².
 * The shared registers (broadcast, lane groups, adder tree) bring the total to about 3,600 µm².
-* At 56% starting utilization the core is 6,430 µm².
 
-The die has a margin of 1.08 µm (four rows) around the core for the pins, and is 1.5 times as wide as it is
-high. The core height is rounded to pairs of rows (0.54 µm) and its width to sites (0.054 µm). With the
-estimate this gives a core of 98.39 × 65.34 µm and a tile outline of 100.55 × 67.50 µm. The lanes stand in
-``LANES`` columns from west to east in chain order, each compact in its column, because the lanes' 20- and
-24-bit buses are short of long tracks.
+The first synthesis gave 24,958 cells with 3,236 flip-flops (192 a lane, 177 in the lane and 15 in its chain
+stage) and 3,618 µm² with every flip-flop counted as its scan twin, so ``LANES`` stays at 16. The outline is
+derived from that area.
+
+* At 56% starting utilization the core is 6,461 µm².
+* The die has a margin of 1.08 µm (four rows) around the core for the pins, and is 1.5 times as wide as it is
+  high.
+* The core height is rounded to pairs of rows (0.54 µm) and its width to sites (0.054 µm).
+
+This gives a core of 98.87 × 65.34 µm and a tile outline of 101.03 × 67.50 µm (an estimate until RTL freeze).
+The lanes stand in ``LANES`` columns from west to east in chain order, each compact in its column, because the
+lanes' 20- and 24-bit buses are short of long tracks.
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -564,7 +571,7 @@ straps in the outer thirds only, with the supply pins on those M6 straps. The ti
 Top
 ---
 
-For a tile of W × H µm the top die is (4W + 30 + 16) × (2H + 40 + 8) µm, which is 448.2 × 183.0 µm with the
+For a tile of W × H µm the top die is (4W + 30 + 16) × (2H + 40 + 8) µm, which is 450.1 × 183.0 µm with the
 estimated tile. The terms are:
 
 * four tiles in a row, three channels of 10 µm and a margin of 8 µm at the west and east edges,
@@ -691,8 +698,7 @@ Estimates and frozen values
 
 The following are estimates, to be replaced by the first synthesis or layout:
 
-* the tile's register and cell counts, its area and outline, and from them the top die and the M6 band
-  positions,
+* the tile outline from the first synthesis, and from it the top die and the M6 band positions,
 * the chain lengths,
 * the first three rows of the search-cycle budget (the testbench measures the total),
 * the feeder start-up in the packet spacing,
@@ -706,8 +712,8 @@ The following are estimates, to be replaced by the first synthesis or layout:
    * - item
      - value
    * - ``LANES``
-     - 16 (planned), to be confirmed at the first cell count
+     - 16, set at the first synthesis (24,958 tile cells, nearest to 28,000)
    * - RTL freeze commit
      - not yet frozen
    * - tile outline
-     - not yet frozen (estimate 100.55 × 67.50 µm)
+     - not yet frozen (estimate 101.03 × 67.50 µm)
