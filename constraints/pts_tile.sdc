@@ -36,8 +36,7 @@ if {$mode eq "func"} {
 }
 
 # port electrical
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets

@@ -5,7 +5,7 @@ export DESIGN_NAME = pts_tile
 export DESIGN_NICKNAME = pts_tile
 export PLATFORM = asap7
 
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/pts_clock_gate.sv $(PROJECT_DIR)/rtl/pts_lane.sv $(PROJECT_DIR)/rtl/pts_tile.sv
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/pts_pkg.sv $(PROJECT_DIR)/rtl/pts_clock_gate.sv $(PROJECT_DIR)/rtl/pts_lane.sv $(PROJECT_DIR)/rtl/pts_tile.sv
 export SDC_FILE = $(PROJECT_DIR)/constraints/pts_tile.sdc
 
 # libraries: slow corner for setup, fast for hold, LVT first for flops and clock buffers
@@ -30,7 +30,16 @@ export MAX_ROUTING_LAYER = M6
 
 # placement, scan chains stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_FLOW_DIR)/pts_tile/resize.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
+
+# clock tree: skew bounded for the port budgets, timing repaired in the hook once the tree is built
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_tile/cts.tcl
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_tile/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SKIP_BUFFER_REMOVAL = 1
 
 export NUM_CORES = 8

@@ -45,7 +45,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# placement
+# placement, guided along the spine
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/pts_top/regions.tcl
 export PLACE_DENSITY = 0.40
 export TNS_END_PERCENT = 100
 
