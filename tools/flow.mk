@@ -9,7 +9,7 @@ OPENROAD := $(shell command -v openroad)
 DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 DONT_USE_SYNTH := $(DONT_USE_LAYOUT) SDF*
 
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 TILE_KEEP ?=
 
 TILE_NETLIST := $(TILE_BUILD)/synth/pts_tile.v
@@ -69,3 +69,14 @@ picture-tile:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TILE_RESULTS))/3_place.def PICTURE=$(abspath runs/pts_tile_place.png) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -exit -threads $(THREADS) flow/picture.tcl
 	convert runs/pts_tile_place.png -colors 32 runs/pts_tile_place.png
+
+# timing of a saved stage in both modes (STAGE = 3_place or 4_cts)
+STAGE ?= 4_cts
+timing-tile:
+	for mode in func shift; do \
+	    TIMING_ODB=$(abspath $(TILE_RESULTS))/$(STAGE).odb TIMING_SDC=$(abspath $(TILE_SDC)) SIGNOFF_MODE=$$mode \
+	    TIMING_CLOCK_TREE=$(if $(filter 4_% 5_% 6_%,$(STAGE)),1,0) TIMING_REPORT=$(abspath $(TILE_REPORTS))/$(STAGE)_$$mode.timing \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYPNR) -exit -threads $(THREADS) flow/report_timing.tcl \
+	    > $(TILE_BUILD)/timing_$(STAGE)_$$mode.log 2>&1 || { tail -20 $(TILE_BUILD)/timing_$(STAGE)_$$mode.log; exit 1; }; \
+	    cat $(TILE_REPORTS)/$(STAGE)_$$mode.timing; \
+	done
