@@ -333,7 +333,7 @@ while the feeder is idle. The goal is at most 4,160 at 16 lanes. The plan's budg
      - 4,132
 
 The testbench measures the figure and prints it as ``FIGURE search_cycles N``. The rows before the operands
-follow the RTL's registers, and the measured figure replaces the total.
+follow the RTL's registers, and the workload run of the testbench measures 4,132.
 
 .. _spec-spacing:
 
@@ -356,8 +356,9 @@ and 9 Gb occurrences at a valid ratio of 0.88 gives L ≈ 1,840 cycles, well und
 4,097 cycles from first marker to first marker. The specification guarantees that packets whose first
 markers are at least 4,160 cycles apart (8,256 with two passes) are never dropped when L ≤ 4,200. Closer
 packets queue behind the running search, which lengthens their search time as seen from the input, and every
-packet that finds both banks busy is dropped. The sustained workload of the testbench reports the spacing,
-``search_cycles`` and the drops.
+packet that finds both banks busy is dropped. Even at the guaranteed spacing a packet that is shorter than the
+one before it by more than P - 4,097 cycles closes while the feeder is busy and waits for it, without a drop.
+The sustained workload of the testbench reports the spacing, ``search_cycles`` and the drops.
 
 
 .. _spec-clocks-resets:
