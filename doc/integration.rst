@@ -12,7 +12,7 @@ in :ref:`the specification <spec>` and :ref:`the interface <interface>`.
 Views
 =====
 
-The Makefile's hand-off target builds every view from the checkout into ``build/handoff/``.
+``make handoff`` builds every view from the checkout into ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1

@@ -428,7 +428,7 @@ The port uses a four-phase level handshake on ``clk_cfg``.
 #. The master raises ``cfg_req`` only while ``cfg_ack`` is low, and holds ``cfg_we``, ``cfg_addr`` and
    ``cfg_wdata`` from the rise of ``cfg_req`` until it sees ``cfg_ack`` high.
 #. The port performs the access once and raises ``cfg_ack``. ``cfg_rdata`` is valid and stable while
-   ``cfg_ack`` is high (for a write it holds the previous read's data).
+   ``cfg_ack`` is high. For a write it holds the addressed register's value before the write.
 #. The master drops ``cfg_req``.
 #. The port drops ``cfg_ack``. A new request may then be raised.
 
