@@ -82,8 +82,8 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
      - Tile area from the register count and the first synthesis. Die (4W + 30 + 16) × (2H + 40 + 8) µm,
        about 450 × 183 µm from the first synthesis, an estimate until RTL freeze.
      - Floorplan check of the placed tile (outline, pins, band, layers). Cell and area count of the first
-       synthesis in its run record (24,958 cells, 3,618 µm²). Top floorplan check of channels, margins and
-       utilization (planned).
+       synthesis in its run record (24,958 cells, 3,618 µm²). Top floorplan check of the placed top
+       (channels, margins, spine, SRAM placement, pin edges).
    * - R8
      - minor
      - Sign-off adds each SRAM's 3 mW to its own Liberty clock power (1.345 pJ a clock edge, 5.4 mW with free
@@ -136,4 +136,5 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        channels and margins between and beside the tiles cut the chip's east-west buses.
      - M6 routing blockages, for signals and straps, over the middle third of each tile row, across the full
        width of the top including channels and margins.
-     - Floorplan check of the top on the blockage bands and the routed M6 wires (planned).
+     - Top floorplan check: both M6 bands span the die width on the placed top. A check of the routed M6
+       wires against the bands (planned).

@@ -609,7 +609,9 @@ between them. The bank A pair starts 30 µm inside the west margin, leaving room
 bank B pair follows 10 µm further east. The macros are centred in the spine's height and kept 1.08 µm clear of
 cells, as are the tiles. The broadcast registers and partial capture registers of each tile column sit under
 the column's pin clusters. The core's standard-cell rows cover the whole die inside a margin of 1.08 µm at the
-west and east edges, so the channels and margins hold rows for taps and repeaters too.
+west and east edges, so the channels and margins hold rows for taps and repeaters too. The top's own cells (about
+10,000 after placement) fill under 10% of these rows, which leaves the spine free for the broadcast repeaters
+and the wide buses between the units.
 
 The top routes signals on M1 to M7. Its grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 µm in
 the spine, channels and margins, M7 straps at 10.8 µm over the whole die, which connect down to the tiles' M6
