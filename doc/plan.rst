@@ -699,14 +699,15 @@ Cell ceilings are 56,000 for a tile and 24,000 for the top's own cells, twice th
 Estimates and frozen values
 ===========================
 
-The following are estimates, to be replaced by the first synthesis or layout:
+The following are estimates, to be replaced by the frozen outline, the routed layout or sign-off:
 
 * the tile outline from the first synthesis, and from it the top die and the M6 band positions,
-* the chain lengths,
-* the first three rows of the search-cycle budget (the testbench measures the total),
-* the feeder start-up in the packet spacing,
+* the scan chain lengths,
 * the port path delays in the budget table,
-* power and IR drop figures, which rest on a typical-only SRAM view.
+* power and IR drop figures, and every timing figure at the SRAMs, which rest on a typical-only SRAM view.
+
+The cycle numbers of the pipeline, the search-cycle budget and the packet spacing follow the RTL, and the
+testbench measures ``search_cycles``.
 
 .. list-table:: Frozen values
    :header-rows: 1
