@@ -1,13 +1,11 @@
-# placement guides along the spine, west to east, in the order of the data flow
+# placement guides at both ends of the spine
 # inclusive regions: the named cells stay inside, and any other cell may also go there
-global block spine_low spine_high
+global block spine_low spine_high inset
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# spine and SRAM extent as placed
-set spine_low [$die yMin]
-set spine_high [$die yMax]
+# spine between the tile rows and the west end of the SRAMs, as placed
 set tile_rows {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "pts_tile"} {
@@ -17,18 +15,20 @@ foreach inst [$block getInsts] {
 set bottoms [lsort -integer [dict keys $tile_rows]]
 set spine_low [dict get $tile_rows [lindex $bottoms 0]]
 set spine_high [lindex $bottoms end]
-set sram_east [$die xMin]
+set inset [expr {round(1.08 * $dbu)}]
+
+set sram_west [$die xMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-        set sram_east [expr {max($sram_east, [[$inst getBBox] xMax])}]
+        set sram_west [expr {min($sram_west, [[$inst getBBox] xMin])}]
     }
 }
 
 proc guide {name x_low x_high instances} {
-    global block spine_low spine_high
+    global block spine_low spine_high inset
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x_low $spine_low $x_high $spine_high
+    odb::dbBox_create $region $x_low [expr {$spine_low + $inset}] $x_high [expr {$spine_high - $inset}]
     set group [odb::dbGroup_create $region $name]
     foreach inst $instances {
         $group addInst $inst
@@ -53,11 +53,9 @@ proc cells_of {patterns} {
     return $found
 }
 
-# input registers, register port and averaging lanes west of the SRAMs and between them,
-# feeder just east of them
-set averaging_east [expr {$sram_east + round(10 * $dbu)}]
-guide west [$die xMin] $averaging_east [cells_of {u_input.* u_register_port.* u_registers.* u_average.*}]
-guide feeder [expr {$sram_east - round(40 * $dbu)}] [expr {$sram_east + round(40 * $dbu)}] [cells_of {u_feeder.*}]
+# input registers west of the SRAMs, beside their pins
+# the register port stays free: its core side reads the result and counters in one clk cycle
+guide west [$die xMin] [expr {$sram_west - round(2 * $dbu)}] [cells_of {u_input.*}]
 
 # result register beside the res_* pins on the east edge, found through any port buffers
 proc port_register {net} {
