@@ -8,7 +8,8 @@
 #   make floorplan-check   holds the placed tile to its floorplan (outline, pins, band, layers,
 #                          keep-outs, macro orientation, scan chains)
 #   make floorplan-case    runs that check on tests/cases/floorplan_pin_north.def, which must fail
-#   make cts-tile          clock tree of pts_tile on the placed database
+#   make cts-tile          clock tree of pts_tile on the placed database, timing repair in func and shift
+#   make timing-tile       setup (SS) and hold (FF) of a saved stage in both modes, STAGE=3_place or 4_cts
 #   make picture-tile      small picture of the placed tile in runs/
 #
 # Every step runs with THREADS threads at most. The tools behind each step, and their options,
@@ -20,7 +21,7 @@ SIGNOFF_MODE ?= func
 
 BUILD := build
 TILE_BUILD := $(BUILD)/pts_tile
-TILE_RTL := rtl/pts_clock_gate.sv rtl/pts_lane.sv rtl/pts_tile.sv
+TILE_RTL := rtl/pts_pkg.sv rtl/pts_clock_gate.sv rtl/pts_lane.sv rtl/pts_tile.sv
 TILE_SDC := constraints/pts_tile.sdc
 
 .DELETE_ON_ERROR:
