@@ -36,13 +36,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set cell_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
         incr cells
         set cell_area [expr {$cell_area + $area}]
     }
@@ -52,6 +55,10 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
 }
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+puts [format "top_timing: core %.0f um2, %.1f%% utilized by cells, taps and macros" \
+    $core_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts [format "top_timing: %d cells, %.0f um2 of cells, %.0f um2 of macros, %.0f um2 of rows, %.1f%% of the rows filled" \
     $cells $cell_area $macro_area $row_area [expr {100 * $cell_area / $row_area}]]
 
