@@ -45,8 +45,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# placement, guided along the spine
+# placement, guided at both ends of the spine; scan chains stitched by location after global placement
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/pts_top/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/pts_top/scan_stitch.tcl
 export PLACE_DENSITY = 0.40
 export TNS_END_PERCENT = 100
 
