@@ -14,7 +14,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # tile views: the tile flow's in build/views once written, else provisional ones from the tile netlist
 TILE_VIEWS ?= $(if $(wildcard $(BUILD)/views/pts_tile.lef),$(BUILD)/views,$(PROVISIONAL))
 
-.PHONY: provisional-tile synth-top top-inputs place-top cts-top timing-top timing-top-cts picture-top
+.PHONY: provisional-tile synth-top top-inputs place-top cts-top timing-top timing-top-cts picture-top \
+	floorplan-check-top scan-check-top
 
 provisional-tile: $(PROVISIONAL)/pts_tile.lef
 
@@ -89,3 +90,14 @@ picture-top: timing-top
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TOP_RESULTS))/3_place.def PICTURE=$(abspath runs/pts_top_place.png) \
 	TILE_LEF=$(abspath $(TILE_VIEWS))/pts_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(OPENROAD) -exit -threads $(THREADS) scripts/top_picture.tcl
+
+# the placed top held to the floorplan, and its scan chains traced
+floorplan-check-top: timing-top
+	python3 scripts/top_floorplan_check.py --def $(TOP_RESULTS)/3_place.def --config flow/pts_top/config.mk \
+	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+scan-check-top:
+	CHECK_ODB=$(abspath $(TOP_RESULTS))/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYPNR) -exit -threads $(THREADS) scripts/top_scan_check.tcl > $(TOP_BUILD)/scan_check.log 2>&1 \
+	    || { grep top_scan_check $(TOP_BUILD)/scan_check.log; exit 1; }
+	grep top_scan_check $(TOP_BUILD)/scan_check.log
