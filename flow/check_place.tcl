@@ -22,8 +22,8 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # constraints
-check_setup -verbose > $results/check_setup.rpt
-set report [open $results/check_setup.rpt]
+check_setup -verbose > $results/check_setup_$::env(SIGNOFF_MODE).rpt
+set report [open $results/check_setup_$::env(SIGNOFF_MODE).rpt]
 set text [read $report]
 close $report
 foreach line [split $text \n] {
@@ -69,8 +69,8 @@ foreach net {VDD VSS} {
 # setup at the slow corner (the first scene), hold at the fast one
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-report_checks -path_delay max -scenes slow -group_path_count 20 -digits 1 > $results/check_place_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $results/check_place_hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -digits 1 > $results/check_place_setup_$::env(SIGNOFF_MODE).rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $results/check_place_hold_$::env(SIGNOFF_MODE).rpt
 write_def $::env(PLACE_DEF)
 
 if {[llength $failures]} {

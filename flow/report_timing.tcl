@@ -14,8 +14,12 @@ read_db $::env(TIMING_ODB)
 set ::clock_tree_built $::env(TIMING_CLOCK_TREE)
 read_sdc $::env(TIMING_SDC)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$::env(TIMING_PARASITICS) eq "extract"} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report.setup
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report.hold

@@ -49,6 +49,14 @@ placed cell area, taps and repair buffers included.
      -
      -
      - 3,723
+   * - tile_routed_first (RTL 8557f57)
+     - GDS
+     - +20.8 (sign-off +26.6)
+     - 0.0
+     - +10.0 in both modes
+     - 7 tracks on 7 edges
+     - 0
+     - 3,759
 
-Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clock_tree_scan_enable.rst``, and
+Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clock_tree_scan_enable.rst``, ``tile_routed_first.rst``, and
 ``first_synthesis_lanes.rst`` for the choice of ``LANES``.

@@ -35,6 +35,8 @@ Each check was seen to fail once before it passed:
 
 * The placement check failed on the four ``scan_out`` buffers that the stitching added, whose supply pins were
   unconnected. The stitching now ends with ``global_connect``.
+* The placement check failed on a copy of the placed database with one inverter moved onto another
+  (``DPL-0033``, and the moved cell's rails open, ``PSM-0069``).
 * The placement check failed on an SDC without the ``psum_*`` output delays (17 outputs missing
   ``set_output_delay``, 17 unconstrained endpoints), and stops on an SDC object that matches nothing.
 * The floorplan check fails on ``tests/cases/floorplan_pin_north.def``, a trimmed copy of this placement (pins,
