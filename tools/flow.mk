@@ -16,7 +16,7 @@ TILE_NETLIST := $(TILE_BUILD)/synth/pts_tile.v
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/pts_tile/base
 TILE_REPORTS := $(TILE_BUILD)/reports/asap7/pts_tile/base
 
-.PHONY: synth-tile tile-inputs place-tile cts-tile floorplan-check floorplan-case picture-tile
+.PHONY: synth-tile tile-inputs place-tile cts-tile route-tile finish-tile timing-tile floorplan-check floorplan-case picture-tile
 
 synth-tile: $(TILE_NETLIST)
 
@@ -46,14 +46,22 @@ tile-inputs: $(TILE_NETLIST) $(TILE_SDC)
 
 place-tile: tile-inputs
 	$(TILE_ORFS) place
-	cd $(TILE_BUILD) && PLACE_ODB=$(abspath $(TILE_RESULTS))/3_place.odb PLACE_DEF=$(abspath $(TILE_RESULTS))/3_place.def \
-	    PLACE_SDC=$(abspath $(TILE_SDC)) SIGNOFF_MODE=$(SIGNOFF_MODE) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    $(LAYPNR) --no-guess --allow STA-1122,STA-1556 -exit -threads $(THREADS) $(abspath flow/check_place.tcl) > check_place.log 2>&1 \
-	    || { tail -30 check_place.log; exit 1; }
-	tail -12 $(TILE_BUILD)/check_place.log
+	for mode in func shift; do \
+	    cd $(abspath $(TILE_BUILD)) && PLACE_ODB=$(abspath $(TILE_RESULTS))/3_place.odb PLACE_DEF=$(abspath $(TILE_RESULTS))/3_place.def \
+	    PLACE_SDC=$(abspath $(TILE_SDC)) SIGNOFF_MODE=$$mode PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(LAYPNR) --no-guess --allow STA-1122,STA-1556 -exit -threads $(THREADS) $(abspath flow/check_place.tcl) \
+	    > check_place_$$mode.log 2>&1 || { tail -30 check_place_$$mode.log; exit 1; }; \
+	    grep -E "^(worst slack|tns|placement checks)" check_place_$$mode.log; \
+	done
 
 cts-tile: place-tile
 	$(TILE_ORFS) cts
+
+route-tile: cts-tile
+	$(TILE_ORFS) route
+
+finish-tile: route-tile
+	$(TILE_ORFS) finish
 
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(TILE_RESULTS)/3_place.def --config flow/pts_tile/config.mk \
@@ -70,12 +78,12 @@ picture-tile:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -exit -threads $(THREADS) flow/picture.tcl
 	convert runs/pts_tile_place.png -colors 32 runs/pts_tile_place.png
 
-# timing of a saved stage in both modes (STAGE = 3_place or 4_cts)
+# timing of a saved stage in both modes (STAGE = 3_place, 4_cts or 5_route)
 STAGE ?= 4_cts
 timing-tile:
 	for mode in func shift; do \
 	    TIMING_ODB=$(abspath $(TILE_RESULTS))/$(STAGE).odb TIMING_SDC=$(abspath $(TILE_SDC)) SIGNOFF_MODE=$$mode \
-	    TIMING_CLOCK_TREE=$(if $(filter 4_% 5_% 6_%,$(STAGE)),1,0) TIMING_REPORT=$(abspath $(TILE_REPORTS))/$(STAGE)_$$mode.timing \
+	    TIMING_CLOCK_TREE=$(if $(filter 4_% 5_% 6_%,$(STAGE)),1,0) TIMING_PARASITICS=$(if $(filter 5_% 6_%,$(STAGE)),extract,placement) TIMING_REPORT=$(abspath $(TILE_REPORTS))/$(STAGE)_$$mode.timing \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYPNR) -exit -threads $(THREADS) flow/report_timing.tcl \
 	    > $(TILE_BUILD)/timing_$(STAGE)_$$mode.log 2>&1 || { tail -20 $(TILE_BUILD)/timing_$(STAGE)_$$mode.log; exit 1; }; \
 	    cat $(TILE_REPORTS)/$(STAGE)_$$mode.timing; \
