@@ -9,7 +9,10 @@
 #                          keep-outs, macro orientation, scan chains)
 #   make floorplan-case    runs that check on tests/cases/floorplan_pin_north.def, which must fail
 #   make cts-tile          clock tree of pts_tile on the placed database, timing repair in func and shift
-#   make timing-tile       setup (SS) and hold (FF) of a saved stage in both modes, STAGE=3_place or 4_cts
+#   make route-tile        global and detailed routing of pts_tile
+#   make finish-tile       fill, final reports and GDS of pts_tile
+#   make timing-tile       setup (SS) and hold (FF) of a saved stage in both modes, STAGE=3_place, 4_cts
+#                          or 5_route
 #   make picture-tile      small picture of the placed tile in runs/
 #
 # Every step runs with THREADS threads at most. The tools behind each step, and their options,
