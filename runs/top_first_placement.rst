@@ -2,7 +2,7 @@ Top: floorplan, grid and first placement
 =======================================
 
 The first placement of ``pts_top`` (RTL 8557f57, constraints 52f306c) ran from synthesis through floorplan, macro
-and pin placement, grid, global and detailed placement, and on to the clock tree. The eight tiles are placed as
+and pin placement, grid, global placement, scan stitching and detailed placement, and on to the clock tree. The eight tiles are placed as
 an abstract that is still provisional: its outline, pins and grid come from the tile flow's own placed database,
 and its timing views (SS and FF) from that placement with estimated wires. Every figure below that passes through
 a tile or an SRAM is therefore an estimate, and the SRAM has a typical view only.
@@ -10,9 +10,7 @@ a tile or an SRAM is therefore an estimate, and the SRAM has a typical view only
 .. code-block:: text
 
    make provisional-tile synth-top place-top timing-top cts-top timing-top-cts picture-top THREADS=8
-   python3 scripts/top_floorplan_check.py --def build/pts_top/results/asap7/pts_top/base/3_place.def \
-       --config flow/pts_top/config.mk --tile-lef build/pts_top/provisional/pts_tile.lef \
-       --sram-lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef
+   make floorplan-check-top scan-check-top THREADS=8
 
 Floorplan
 ---------
@@ -60,34 +58,49 @@ of 0.544 µm at 10.8 µm over the whole die, landing on the tiles' M6 supply pin
 Results
 -------
 
+The second row adds the scan chains, stitched by location after global placement (chains 0 to 3 with 561, 560,
+560 and 560 clk flops before tile 0, chain 4 with the 52 clk_cfg flops).
+
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - placed (ideal clocks)
-     - after the clock tree
-   * - setup WNS / TNS at SS, func, 5% OCV
+   * - run
+     - stage
+     - setup WNS / TNS at SS, func, 5% OCV
+     - hold WNS / TNS at FF
+     - top cells (taps excluded)
+     - cell area
+   * - guides, no scan chains
+     - placed, ideal clocks
      - +102.7 ps / 0
-     - +65.4 ps / 0
-   * - hold WNS / TNS at FF
      - +7.4 ps / 0
-     - +8.0 ps / 0
-   * - top cells (taps excluded)
      - 9,748
-     - 10,283
-   * - cell area
      - 1,490 µm²
+   * - guides, no scan chains
+     - clock tree and repair
+     - +65.4 ps / 0
+     - +8.0 ps / 0
+     - 10,283
      - 1,554 µm²
-   * - utilization of the core by cells, taps and macros
-     - 73.3%
-     - 73.4%
-   * - fill of the free rows (spine, channels, margins)
-     - 7.4%
-     - 7.8%
+   * - guides and scan chains
+     - placed, ideal clocks
+     - +85.9 ps / 0
+     - +11.6 ps / 0
+     - 9,776
+     - 1,492 µm²
+   * - guides and scan chains
+     - clock tree and repair
+     - +47.9 ps / 0
+     - +4.1 ps / 0
+     - 10,489
+     - 1,566 µm²
 
-Synthesis gave 6,932 cells with 2,293 registers (ceiling 24,000). The worst placed path after the tree is a
-ripple-carry sum in the averaging tail (``u_average.tail_sample_2[19]`` to ``u_average.u_tail_ga.word[7][35]``).
-The floorplan check passed all 25 items, and ``runs/pts_top_place.png`` shows the placed floorplan.
+Synthesis gave 6,932 cells with 2,293 registers (ceiling 24,000). Cells, taps and macros fill 73.3% of the core
+(78,249 µm²), and the cells fill 7.5% of the free rows in the spine, channels and margins. The placed cells are
+84% LVT, 11% RVT and 5% SLVT, since no Vt recovery has run yet. The worst path after the tree is a ripple-carry
+sum in the averaging tail (``u_average.tail_sample_2[19]`` to ``u_average.u_tail_ga.word[7][35]``). The
+floorplan check passed all 25 items and the scan check all five chains, and ``runs/pts_top_place.png`` shows the
+placed floorplan.
 
 Decisions
 ---------
@@ -125,15 +138,20 @@ Checks seen to fail
   region filled by 495 µm² of cells in a region of some 2,200 µm² free). The averaging lanes therefore stand
   between x 140 and 275 µm, east of the SRAMs, and the RMW wires cross up to 150 µm; setup met all the same.
 
-The early sign-off run on the placed DEF passed lock, placement (taps), constrained and exceptions, and failed
-sdc on items of the constraints and the sign-off configuration: the SRAMs are derated 5%, where a typical-only
-view needs at least 10%; the shift mode has no ``[[timing.port]]`` entries, nor the scan pins in func; the clock
-and reset pins have a driver that no entry names. The tile has no views under ``build/views`` yet, so the early
-run did not judge paths into the tiles.
+* The scan check failed all five chains on the database before stitching (``3_2_place_iop.odb``): no chain
+  reached its ``scan_out`` port and none of the 2,293 scan flops lay on a chain.
+
+The early sign-off run on the placed DEF with its chains passed lock, placement (taps), constrained and
+exceptions, and failed sdc on items of the constraints and the sign-off configuration. The SRAMs are derated
+5%, where a typical-only view needs at least 10%. The shift mode has no ``[[timing.port]]`` entries, nor do the
+scan pins in func, and the clock and reset pins have a driver that no entry names. The tile has no views under
+``build/views`` yet, so the early run did not judge paths into the tiles. In shift mode the constraints also
+bound ``scan_en`` by the 1 ns crossing limit from clk_cfg (-4.0 ns of setup slack), so the layout was repaired
+in func alone.
 
 Not done
 --------
 
-Scan chains are not stitched at the top (2,293 scan inputs open), the tiles' real abstract and views are not
-in yet, and routing, parasitic extraction, IR drop and sign-off were not run. The grid's M7 to M9 vias and strap
+The tiles' real abstract and views are not in yet, no Vt recovery has run, shift-mode timing was not
+repaired, and routing, parasitic extraction, IR drop and sign-off were not run. The grid's M7 to M9 vias and strap
 spacing have not been checked against the DRC deck.
