@@ -129,6 +129,26 @@ and the 41 result registers in the last 30 µm before the east edge. The placed 
 A guide that also held the register port in the west missed by 217 ps, because its core side reads the result
 and counters within one cycle, so that port is left free.
 
+Global route, as a look ahead
+-----------------------------
+
+Global routing of the clock-tree database (``make grt-top``) finished with an overflow of 1,771 tracks on 880
+gcell edges, all of it horizontal and in the spine between x 100 and 125 µm, where the nets of both SRAM pairs
+leave for the logic to the east over or beside SRAM ``u_ram_b_gb`` (tightest gcell 140% at 104.9, 79.8 µm).
+Setup there read +94.7 ps. Two other SRAM floorplans routed worse, so the plan's stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pairs
+     - overflow after global route
+   * - from x 38 µm, channels of 16 µm (kept)
+     - 1,771 tracks on 880 edges
+   * - from x 38 µm, channels of 24 µm
+     - 3,092 tracks on 1,396 edges
+   * - from x 118 µm, channels of 16 µm
+     - 3,763 tracks on 1,438 edges (GRT-0232, stopped)
+
 Checks seen to fail
 -------------------
 
@@ -152,6 +172,7 @@ in func alone.
 Not done
 --------
 
-The tiles' real abstract and views are not in yet, no Vt recovery has run, shift-mode timing was not
-repaired, and routing, parasitic extraction, IR drop and sign-off were not run. The grid's M7 to M9 vias and strap
+The tiles' real abstract and views are not in yet, no Vt recovery has run, and shift-mode timing was not
+repaired. The global-route overflow beside the SRAM pairs is open; detailed routing, parasitic extraction, IR
+drop and sign-off were not run. The grid's M7 to M9 vias and strap
 spacing have not been checked against the DRC deck.
