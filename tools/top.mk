@@ -14,7 +14,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # tile views: the tile flow's in build/views once written, else provisional ones from the tile netlist
 TILE_VIEWS ?= $(if $(wildcard $(BUILD)/views/pts_tile.lef),$(BUILD)/views,$(PROVISIONAL))
 
-.PHONY: provisional-tile synth-top top-inputs place-top cts-top timing-top timing-top-cts picture-top \
+.PHONY: provisional-tile synth-top top-inputs place-top cts-top grt-top timing-top timing-top-cts picture-top \
 	floorplan-check-top scan-check-top
 
 provisional-tile: $(PROVISIONAL)/pts_tile.lef
@@ -68,6 +68,11 @@ place-top: top-inputs
 
 cts-top:
 	$(TOP_ORFS) do-cts
+
+# global route, as a look ahead at congestion around the SRAMs
+grt-top:
+	$(TOP_ORFS) do-grt
+	grep -E "GRT-9038|GRT-9011" $(TOP_LOGS)/5_1_grt.log | tail -2
 
 # setup at SS and hold at FF with the SDC's derates on the placed design; also writes its DEF
 timing-top:
