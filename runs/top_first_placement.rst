@@ -3,9 +3,10 @@ Top: floorplan, grid and first placement
 
 The first placement of ``pts_top`` (RTL 8557f57, constraints 52f306c) ran from synthesis through floorplan, macro
 and pin placement, grid, global placement, scan stitching and detailed placement, and on to the clock tree. The eight tiles are placed as
-an abstract that is still provisional: its outline, pins and grid come from the tile flow's own placed database,
-and its timing views (SS and FF) from that placement with estimated wires. Every figure below that passes through
-a tile or an SRAM is therefore an estimate, and the SRAM has a typical view only.
+an abstract that is still provisional, made from the tile flow's own database: first its placement with estimated
+wires, then its routed layout with extracted parasitics and propagated clocks (last two rows below). Its outline,
+pins and grid are those of the tile flow. Every figure below that passes through a tile or an SRAM is an
+estimate, and the SRAM has a typical view only.
 
 .. code-block:: text
 
@@ -94,11 +95,24 @@ The second row adds the scan chains, stitched by location after global placement
      - +4.1 ps / 0
      - 10,489
      - 1,566 µm²
+   * - views of the routed tile
+     - placed, ideal clocks
+     - +66.2 ps / 0
+     - +12.5 ps / 0
+     - 9,764
+     - 1,489 µm²
+   * - views of the routed tile
+     - clock tree and repair
+     - +28.7 ps / 0
+     - +8.8 ps / 0
+     - 10,947
+     - 1,609 µm²
 
-Synthesis gave 6,932 cells with 2,293 registers (ceiling 24,000). Cells, taps and macros fill 73.3% of the core
-(78,249 µm²), and the cells fill 7.5% of the free rows in the spine, channels and margins. The placed cells are
-84% LVT, 11% RVT and 5% SLVT, since no Vt recovery has run yet. The worst path after the tree is a ripple-carry
-sum in the averaging tail (``u_average.tail_sample_2[19]`` to ``u_average.u_tail_ga.word[7][35]``). The
+Synthesis gave 6,932 cells with 2,293 registers (6,888 against the routed tile's views; ceiling 24,000). Cells, taps and macros fill 73.3% of the core
+(78,249 µm²), and the cells fill 7.5% of the free rows in the spine, channels and margins. The placed cells
+(last run, taps excluded) are 87.4% RVT, 7.5% LVT and 5.1% SLVT, within the Vt mix before any recovery. The
+top's clock reaches its registers after about 450 to 510 ps, and the worst path after the tree runs inside the
+result path (``u_result.capture[0]`` to ``u_result.level1[16]``), with 56 ps of skew against it. The
 floorplan check passed all 25 items and the scan check all five chains, and ``runs/pts_top_place.png`` shows the
 placed floorplan.
 
@@ -172,7 +186,7 @@ in func alone.
 Not done
 --------
 
-The tiles' real abstract and views are not in yet, no Vt recovery has run, and shift-mode timing was not
+The tile flow's own abstract and views (build/views) are not in yet, and shift-mode timing was not
 repaired. The global-route overflow beside the SRAM pairs is open; detailed routing, parasitic extraction, IR
 drop and sign-off were not run. The grid's M7 to M9 vias and strap
 spacing have not been checked against the DRC deck.

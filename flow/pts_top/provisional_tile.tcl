@@ -44,14 +44,14 @@ if {$::env(TILE_ODB) ne "" && [file exists $::env(TILE_ODB)]} {
 # the tile SDC sets no driving cell on clk, so no clock-port cell delay enters the arcs
 source $platform/setRC.tcl
 read_sdc $::env(TILE_SDC)
-set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![$inst isFixed]} {
-        set placed 1
-        break
-    }
+set stage [regexp -inline {^\d} [file tail $::env(TILE_ODB)]]
+set spef [file rootname $::env(TILE_ODB)].spef
+if {$stage ne "" && $stage >= 4} {
+    set_propagated_clock [all_clocks]
 }
-if {$placed} {
+if {$stage ne "" && $stage >= 6 && [file exists $spef]} {
+    read_spef $spef
+} elseif {$stage ne "" && $stage >= 3} {
     estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
