@@ -19,8 +19,8 @@ TILE_VIEWS ?= $(if $(wildcard $(BUILD)/views/pts_tile.lef),$(BUILD)/views,$(PROV
 
 provisional-tile: $(PROVISIONAL)/pts_tile.lef
 
-# from the tile flow's placement or floorplan where one exists, else from its netlist
-TILE_ODB = $(firstword $(wildcard $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/2_floorplan.odb))
+# from the tile flow's latest database (routed, clock tree, placed or floorplan), else from its netlist
+TILE_ODB = $(firstword $(wildcard $(addprefix $(TILE_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
 
 $(PROVISIONAL)/pts_tile.lef: $(TILE_NETLIST) $(TILE_SDC) $(TILE_ODB) flow/pts_top/provisional_tile.tcl \
 		flow/pts_tile/config.mk flow/pts_tile/outline.tcl flow/pts_tile/floorplan.tcl flow/pts_tile/pins.tcl \
