@@ -47,7 +47,18 @@
     ],
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=directed",
+      "+test=cases",
+      "+test=regmap",
+      "+test=cfg_reset",
+      "+test=timeout",
+      "+test=backtoback",
+      "+test=shift",
+      "+test=markers",
+      "+test=saturate",
+      "+test=reset_traffic",
+      "+test=workload",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -58,7 +58,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=directed",
+      "+test=cases",
+      "+test=regmap",
+      "+test=cfg_reset",
+      "+test=timeout",
+      "+test=backtoback",
+      "+test=shift",
+      "+test=markers",
+      "+test=saturate",
+      "+test=reset_traffic",
+      "+test=workload",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
