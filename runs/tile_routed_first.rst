@@ -35,6 +35,8 @@ slack, corners, routing, exceptions, constrained, clocks and sdc:
    figures: die_area_um2=6819.8 core_area_um2=6460.4 cell_area_um2=3734.7 wire_length_um=77910 period_ns=1
             setup_slack_ns=0.026637 hold_slack_ns=0.010018 timed_endpoints=16279
 
-Power and IR drop did not run, because the top-level testbench did not build at that time
-(``tb/pts_tb.sv:88: Reference to 'random_source' before declaration``). The function, logic and project groups
-were not run.
+A second trial (``--only decks``) passed DRC and LVS: the deck ran on 36 of the die's 77 windows, and its 11,311
+markers lie in 10 rules that stock blocks break too. A third (``--only logic``) passed size (24,301 of 56,000 cells), structure, equiv (with scan_en at 0 and the
+scan outputs left out), crossings and rtl, where 892 of 9,740 compare points rest on 20,000 random cycles rather
+than a proof. Power and IR drop did not run, because the top-level testbench did not build at that time
+(``tb/pts_tb.sv:88: Reference to 'random_source' before declaration``). The function and project groups were not run.
