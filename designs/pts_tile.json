@@ -22,6 +22,7 @@
   "bench": {
     "top": "pts_tb",
     "files": [
+      "rtl/macros/fakeregfile_128x64.sv",
       "rtl/pts_sync.sv",
       "rtl/pts_reset.sv",
       "rtl/pts_input_stage.sv",

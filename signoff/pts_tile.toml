@@ -2,9 +2,9 @@ include = "signoff/pts_tile.limits.toml"
 design = "designs/pts_tile.json"
 
 [files]
-synth = "build/pts_tile/results/1_synth.v"
-def = "build/pts_tile/results/6_final.def"
-gds = "build/pts_tile/results/6_final.gds"
+synth = "build/pts_tile/synth/pts_tile.v"
+def = "build/pts_tile/results/asap7/pts_tile/base/6_final.def"
+gds = "build/pts_tile/results/asap7/pts_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,3 +21,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location in the layout flow"
+
+# tile port budgets: 0.35 ns inside the tile on each side, 0.30 ns for the top's wiring
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
