@@ -168,9 +168,12 @@ Checks seen to fail
 
 * The floorplan check failed six items on a DEF placed with an older tile outline (115.182 x 76.680 µm) against
   the newer tile LEF: die, channels of 23.6 µm, spine of 49.2 µm and both bands. It passes on the current run.
-* A guide that held the averaging lanes about the SRAM pairs was refused by the placer (GPL-0301, 251% of the
-  region filled by 495 µm² of cells in a region of some 2,200 µm² free). The averaging lanes therefore stand
-  between x 140 and 275 µm, east of the SRAMs, and the RMW wires cross up to 150 µm; setup met all the same.
+* A guide that held the averaging lanes about the SRAM pairs in one box was refused by the placer (GPL-0301,
+  251% filled): it counts a region's room as 40% (the target density) of its free area, and a box over
+  macros comes out far smaller than its free rows. Built of spans that leave out the SRAMs and their halos it
+  was accepted (70% filled), but the averaging tail then spread over 130 µm and setup fell to -140.1 ps, against
+  +66.2 ps without it. The averaging lanes therefore stand between x 140 and 275 µm, east of the SRAMs, and
+  their RMW wires cross up to 150 µm.
 
 * The scan check failed all five chains on the database before stitching (``3_2_place_iop.odb``): no chain
   reached its ``scan_out`` port and none of the 2,293 scan flops lay on a chain.
