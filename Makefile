@@ -30,3 +30,15 @@ TILE_SDC := constraints/pts_tile.sdc
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
+include tools/top.mk
+include $(wildcard tools/views.mk tools/checks.mk)
+
+# continuous integration, as .ci/run calls it
+.PHONY: ci model-test
+PYTHON ?= python3
+
+ci:
+	PYTHON=$(PYTHON) THREADS=$(THREADS) scripts/ci.sh
+
+model-test:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model

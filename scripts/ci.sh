@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# continuous integration: each step runs, is counted, and its log is kept under build/ci
+set -u
+cd "$(dirname "$0")/.."
+
+PYTHON=${PYTHON:-python3}
+THREADS=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# a sign-off run passes on PASS, PARTIAL or OPEN (every miss listed in signoff/pending)
+signoff_step() {
+  signoff run "$@" -j "$THREADS"
+}
+
+# model and tile unit bench
+step model "$PYTHON" -m pytest -q -p no:cacheprovider model
+step tile_bench tests/tile/run.sh
+
+# function at both levels: bench, coverage, mutants
+step signoff_top_function signoff_step signoff/pts_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+step signoff_tile_function signoff_step signoff/pts_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_function
+
+# tile flow through placement, its checks and equivalence
+step place_tile make place-tile THREADS="$THREADS"
+step floorplan_tile make floorplan-check floorplan-case
+step eqcheck_tile make eqcheck-tile THREADS="$THREADS"
+
+# constraints of every level before routing
+step early_tile signoff_step signoff/pts_tile.toml --early build/pts_tile/results/asap7/pts_tile/base/3_place.def
+step synth_top make synth-top THREADS="$THREADS"
+step early_top signoff_step signoff/pts_top.toml --early build/pts_top/synth/pts_top.v
+
+echo "failed steps:${failed_steps:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
