@@ -1239,9 +1239,14 @@ module pts_tb;
   endtask
 
   task automatic test_cases();
+    string only;
+    only = "";
+    void'($value$plusargs("case=%s", only));
     read_id();
     for (int c = 9; c < 20; c++) begin
       int first;
+      if (only != "" && only != case_names[c])
+        continue;
       replay_case(case_names[c]);
       if (case_names[c] == "constant_positive") begin
         first = rec_count - 1;
@@ -1473,6 +1478,20 @@ module pts_tb;
     if (rec_result[base + 1] - first_result < search_length ||
         rec_result[base + 1] - first_result > search_length + 100)
       fail($sformatf("queued packet's result %0d cycles after the previous one", rec_result[base + 1] - first_result));
+    check_registers();
+
+    // a packet of one type on a bank that holds another packet's spans, then a drop of the other type while
+    // it waits: the absent type must still stream as zeros
+    for (int type_first = 0; type_first < 2; type_first++) begin
+      base = rec_count;
+      build_packet(1, 1, 1'b0, 1'b1, 40);
+      build_packet(type_first == 0 ? 0 : 2, type_first == 0 ? 2 : 0, 1'b1, 1'b1, 40);
+      build_packet(type_first == 0 ? 1 : 0, type_first == 0 ? 0 : 1, 1'b0, 1'b1, 40);
+      build_send(0);
+      wait_results();
+      if (rec_drop[base + 2] < 0)
+        fail("third packet not dropped while both banks are busy");
+    end
     check_registers();
   endtask
 
