@@ -87,6 +87,7 @@ module pts_tb;
   real cfg_period_ns = 4.0;
   real cfg_phase_ns = 0.37;
   real watchdog_us = 300.0;
+  real cfg_stretch_ns = 0.0;
   random_source rng;
 
   int errors = 0;
@@ -1332,6 +1333,8 @@ module pts_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int write = 0; write < 2; write++)
         for (int step = 0; step < 34; step++) begin
+          // one longer clk_cfg half period moves the phase between the clocks for the next transfer
+          cfg_stretch_ns = 0.29;
           reg_write(ADDR_CONFIG, old_value);
           offset = -4.0 + 1.93 * step;
           @(negedge clk_cfg);
@@ -1387,19 +1390,20 @@ module pts_tb;
               fail($sformatf("write performed before rst_cfg_n lost (CONFIG %h)", after));
           end
           config_event(cycle, cycle, int'(after));
-          outcomes[kind][write][done][after == new_value]++;
+          if (done || write)
+            outcomes[kind][write][0][write ? after == new_value : rdata == old_value]++;
+          outcomes[kind][write][1][done]++;
           if (verbose)
             $display("reset %0d write %0d at %0.2f ns: done %0d ack %0.2f ns rdata %h CONFIG %h", kind, write, offset,
                      done, ack_time - raise_time, rdata, after);
         end
     for (int kind = 0; kind < 3; kind++)
       for (int write = 0; write < 2; write++)
-        $display("%s %s: %0d cut, %0d completed; CONFIG new %0d, old or reset %0d", kind == 0 ? "rst_n" :
+        $display("%s %s: %0d cut, %0d completed; %s %0d, %s %0d", kind == 0 ? "rst_n" :
                  kind == 1 ? "rst_cfg_n" : "both", write ? "write" : "read",
-                 outcomes[kind][write][0][0] + outcomes[kind][write][0][1],
-                 outcomes[kind][write][1][0] + outcomes[kind][write][1][1],
-                 outcomes[kind][write][0][1] + outcomes[kind][write][1][1],
-                 outcomes[kind][write][0][0] + outcomes[kind][write][1][0]);
+                 outcomes[kind][write][1][0], outcomes[kind][write][1][1],
+                 write ? "CONFIG new" : "read the value from before the reset", outcomes[kind][write][0][1],
+                 write ? "old or reset value" : "the reset value", outcomes[kind][write][0][0]);
     check_registers();
     build_packet(2, 1, 1'b1, 1'b1, 40, 1'b1);
     build_send(0);
@@ -1785,7 +1789,11 @@ module pts_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(cfg_phase_ns);
-        forever #(cfg_period_ns / 2.0) clk_cfg = ~clk_cfg;
+        forever begin
+          #(cfg_period_ns / 2.0 + cfg_stretch_ns);
+          cfg_stretch_ns = 0.0;
+          clk_cfg = ~clk_cfg;
+        end
       end
       begin
         #(watchdog_us * 1000.0);
