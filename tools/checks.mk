@@ -1,0 +1,184 @@
+# project checks beside sign-off: equivalence of the placed tile (gatesyn, eqcheck), scan shift and
+# four-state simulation (poppy), Vt mix and leakage, flat timing (laypnr)
+#
+#   make eqcheck-tile      the tile's placed netlist (3_place, scan stitched) proved equal to the RTL
+#   make eqcheck-case      the same proof on a copy with one gate swapped, which must be refused
+#   make scan-shift-tile   a random pattern through every chain of the tile's latest database
+#   make scan-shift-top    the same through the top's stitched database and the tile netlist
+#   make scan-shift-case   a copy of the tile netlist with one chain cut, which must fail
+#   make fourstate         the top RTL from all-X through both resets at minimum length
+#   make fourstate-case    the same on a copy of the RTL with one reset removed, which must fail
+#   make vt-mix-tile       Vt mix and TT leakage of the tile's final layout
+#   make vt-mix-top        the same for the top
+#   make flat-timing       the top and its tiles timed flat at SS and FF, func and shift
+#
+# Every check fails when it cannot run. Results go to build/checks/.
+
+EQCHECK := $(shell command -v eqcheck)
+POPPY := $(shell command -v poppy)
+YOSYS := $(shell command -v yosys)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TOP_RESULTS ?= $(BUILD)/pts_top/results/asap7/pts_top/base
+
+comma := ,
+space := $(subst ,, )
+
+# eqcheck refuses paths through a link, so the checks work in the folder behind build/
+CHECKS := $(shell readlink -f $(BUILD))/checks
+
+CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+
+.PHONY: eqcheck-tile eqcheck-case scan-shift-tile scan-shift-top scan-shift-case fourstate fourstate-case \
+	vt-mix-tile vt-mix-top flat-timing
+
+# equivalence of the placed tile
+# The stages of a synthesis run guide the proof. They come from a second run of the tile's own script
+# with -stages added to its synthesize call, which leaves the netlist unchanged byte for byte.
+EQ_TILE := $(CHECKS)/eqcheck_tile
+EQ_CASE := $(CHECKS)/eqcheck_case
+
+$(EQ_TILE)/in/stages/hints.lec: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+	rm -rf $(EQ_TILE)/in/stages $(EQ_TILE)/in/synth
+	mkdir -p $(EQ_TILE)/in
+	SYNTH_TOP=pts_tile SYNTH_OUT=$(EQ_TILE)/in/synth SYNTH_RTL="$(TILE_RTL)" SYNTH_PARAMS="LANES $(LANES)" \
+	SYNTH_SDC=$(TILE_SDC) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_KEEP="$(TILE_KEEP)" \
+	SYNTH_DONT_USE="$(DONT_USE_SYNTH)" SIGNOFF_MODE=func \
+	$(GATESYN) -e 'rename synthesize synthesize_netlist' \
+	    'proc synthesize {args} {synthesize_netlist {*}$$args -stages $(EQ_TILE)/in/stages}' \
+	    'source tools/synth.tcl' > $(EQ_TILE)/synth.log 2>&1 || { tail -20 $(EQ_TILE)/synth.log; exit 1; }
+	cmp -s $(EQ_TILE)/in/synth/pts_tile.v $(TILE_NETLIST) \
+	    || echo "eqcheck-tile: note: $(TILE_NETLIST) is not the netlist of this run; the stages only guide the proof"
+
+# scan_out is tied low in the RTL and carries the chains in the layout, so both designs lose it
+$(EQ_TILE)/in/ref.v: $(TILE_RTL)
+	mkdir -p $(@D)
+	$(GATESYN) ref --top pts_tile -G LANES=$(LANES) $(addprefix --lib ,$(call CHECK_LIBERTY,SS)) \
+	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(TILE_RTL) > $(EQ_TILE)/ref.log 2>&1 \
+	    || { tail -20 $(EQ_TILE)/ref.log; exit 1; }
+	! grep -E '^(x|z|undriven|full_case|parallel_case|stop) ' $(@D)/findings.txt
+
+$(EQ_TILE)/in/net.v: $(TILE_RESULTS)/3_place.odb tools/eqcheck_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_ODB=$(abspath $<) NETLIST_OUT=$@ $(LAYPNR) -exit -threads $(THREADS) tools/eqcheck_netlist.tcl \
+	    > $(EQ_TILE)/netlist.log 2>&1 || { tail -20 $(EQ_TILE)/netlist.log; exit 1; }
+
+$(EQ_TILE)/job.yaml: tools/eqcheck_tile.yaml
+	mkdir -p $(@D)
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(call CHECK_LIBERTY,SS),'$(lib)')))|" \
+	    -e "s|@THREADS@|$(THREADS)|" $< > $@
+
+EQ_INPUTS := $(EQ_TILE)/job.yaml $(EQ_TILE)/in/ref.v $(EQ_TILE)/in/net.v $(EQ_TILE)/in/stages/hints.lec
+
+# only exit 0 is a proof; 2 (no answer) and the rest fail
+eqcheck-tile: $(EQ_INPUTS)
+	cd $(EQ_TILE) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -o 'Verdict: .*' $(EQ_TILE)/run.log | cut -c1-400; \
+	    echo "eqcheck-tile: exit $$status on $(TILE_RESULTS)/3_place.odb"; exit $$status
+
+# one AND2 of the placed netlist becomes an OR2; only exit 1 (not equivalent) passes the case
+eqcheck-case: $(EQ_INPUTS)
+	rm -rf $(EQ_CASE)
+	mkdir -p $(EQ_CASE)/in
+	cp -r $(EQ_TILE)/in/ref.v $(EQ_TILE)/in/ref.v.boxes $(EQ_TILE)/in/stages $(EQ_CASE)/in/
+	cp $(EQ_TILE)/job.yaml $(EQ_CASE)/
+	sed '0,/ AND2x2_ASAP7_75t_\([A-Z]*\) /s// OR2x2_ASAP7_75t_\1 /' $(EQ_TILE)/in/net.v > $(EQ_CASE)/in/net.v
+	! cmp -s $(EQ_TILE)/in/net.v $(EQ_CASE)/in/net.v
+	diff $(EQ_TILE)/in/net.v $(EQ_CASE)/in/net.v | grep '^>'
+	cd $(EQ_CASE) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -o 'Verdict: .*' $(EQ_CASE)/run.log | cut -c1-200; \
+	    echo "eqcheck-case: exit $$status, 1 expected"; test $$status -eq 1
+
+# cell models for gate simulation: the kit's Liberty read by Yosys, which leaves out the clock gates,
+# so every ICG cell gets a copy of the project's own model under its name
+CELLS := $(CHECKS)/cells
+
+$(CELLS)/cells.v: $(call CHECK_LIBERTY,SS)
+	rm -rf $(@D)/lib
+	mkdir -p $(@D)/lib
+	for lib in $^; do \
+	    case $$lib in *.gz) zcat $$lib > $(@D)/lib/$$(basename $$lib .gz);; *) cp $$lib $(@D)/lib/;; esac; \
+	done
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(@D)/lib/*.lib; write_verilog -noattr $@" \
+	    > $(@D)/yosys.log 2>&1 || { tail -20 $(@D)/yosys.log; exit 1; }
+
+$(CELLS)/clock_gates.sv: $(CELLS)/cells.v rtl/cells/ICGx1_ASAP7_75t_R.sv
+	for cell in $$(grep -ho 'cell *( *"\?ICG[^)"]*' $(CELLS)/lib/*.lib | sed 's/.*( *"\?//' | sort -u); do \
+	    [ $$cell = ICGx1_ASAP7_75t_R ] || sed "s/\bICGx1_ASAP7_75t_R\b/$$cell/" rtl/cells/ICGx1_ASAP7_75t_R.sv; \
+	done > $@
+
+SCAN_MODELS = $(CELLS)/cells.v $(CELLS)/clock_gates.sv rtl/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/fakeregfile_128x64.sv
+SCAN_POPPY = $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS) --top scan_shift_tb --seed 1
+
+# scan shift from each level's latest stitched database
+SHIFT := $(CHECKS)/scan_shift
+SHIFT_TILE_ODB = $(firstword $(wildcard $(addprefix $(TILE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+SHIFT_TOP_ODB = $(firstword $(wildcard $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+
+$(SHIFT)/pts_tile.v: $(SHIFT_TILE_ODB) scripts/scan_shift_netlist.tcl
+	@test -n "$(SHIFT_TILE_ODB)" || { echo "scan-shift-tile: no stitched tile database"; exit 1; }
+	mkdir -p $(@D)
+	NETLIST_ODB=$(abspath $<) NETLIST_OUT=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/scan_shift_netlist.tcl \
+	    > $(SHIFT)/pts_tile_netlist.log 2>&1 || { tail -20 $(SHIFT)/pts_tile_netlist.log; exit 1; }
+
+$(SHIFT)/pts_top.v: $(SHIFT_TOP_ODB) scripts/scan_shift_netlist.tcl
+	@test -n "$(SHIFT_TOP_ODB)" || { echo "scan-shift-top: no stitched top database"; exit 1; }
+	mkdir -p $(@D)
+	NETLIST_ODB=$(abspath $<) NETLIST_OUT=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/scan_shift_netlist.tcl \
+	    > $(SHIFT)/pts_top_netlist.log 2>&1 || { tail -20 $(SHIFT)/pts_top_netlist.log; exit 1; }
+
+scan-shift-tile: $(SHIFT)/pts_tile.v $(SCAN_MODELS)
+	python3 scripts/scan_shift.py --netlist $(SHIFT)/pts_tile.v $(addprefix --cells ,$(SCAN_MODELS)) --top pts_tile \
+	    --clock clk --hold scan_en=1 --hold rst_n=1 --bench $(SHIFT)/pts_tile_tb.sv
+	$(SCAN_POPPY) $(SCAN_MODELS) $(SHIFT)/pts_tile.v $(SHIFT)/pts_tile_tb.sv > $(SHIFT)/pts_tile_sim.log 2>&1; \
+	    status=$$?; grep -E '^(scan_shift|SCAN SHIFT)' $(SHIFT)/pts_tile_sim.log; \
+	    echo "scan-shift-tile: $(SHIFT_TILE_ODB)"; \
+	    test $$status -eq 0 && test "$$(tail -1 $(SHIFT)/pts_tile_sim.log)" = "SCAN SHIFT PASS"
+
+scan-shift-top: $(SHIFT)/pts_top.v $(SHIFT)/pts_tile.v $(SCAN_MODELS)
+	python3 scripts/scan_shift.py --netlist $(SHIFT)/pts_top.v --netlist $(SHIFT)/pts_tile.v \
+	    $(addprefix --cells ,$(SCAN_MODELS)) --top pts_top --clock clk --clock clk_cfg \
+	    --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 --hold rst_cfg_n=1 --bench $(SHIFT)/pts_top_tb.sv
+	$(SCAN_POPPY) $(SCAN_MODELS) $(SHIFT)/pts_tile.v $(SHIFT)/pts_top.v $(SHIFT)/pts_top_tb.sv \
+	    > $(SHIFT)/pts_top_sim.log 2>&1; \
+	    status=$$?; grep -E '^(scan_shift|SCAN SHIFT)' $(SHIFT)/pts_top_sim.log; \
+	    echo "scan-shift-top: $(SHIFT_TOP_ODB) with $(SHIFT_TILE_ODB)"; \
+	    test $$status -eq 0 && test "$$(tail -1 $(SHIFT)/pts_top_sim.log)" = "SCAN SHIFT PASS"
+
+# the first scan flop of the netlist loses its SI; the trace must find the open chain, and the
+# simulation of the cut copy against the intact netlist's chain lengths must fail
+scan-shift-case: scan-shift-tile
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SHIFT)/pts_tile.v > $(SHIFT)/cut_tile.v
+	! cmp -s $(SHIFT)/pts_tile.v $(SHIFT)/cut_tile.v
+	! python3 scripts/scan_shift.py --netlist $(SHIFT)/cut_tile.v $(addprefix --cells ,$(SCAN_MODELS)) --top pts_tile \
+	    --clock clk > $(SHIFT)/cut_trace.log
+	grep FAIL $(SHIFT)/cut_trace.log
+	! $(SCAN_POPPY) $(SCAN_MODELS) $(SHIFT)/cut_tile.v $(SHIFT)/pts_tile_tb.sv > $(SHIFT)/cut_sim.log 2>&1
+	grep -E '^(scan_shift: chain|SCAN SHIFT)' $(SHIFT)/cut_sim.log
+	grep -q '^SCAN SHIFT FAIL' $(SHIFT)/cut_sim.log
+
+# four-state simulation of the top RTL from all-X
+FOURSTATE := $(CHECKS)/fourstate
+FOURSTATE_CASES ?= random_1 r1_distance_1
+TOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pts_top.json"))["files"]))')
+FOURSTATE_POPPY = $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS) --top fourstate_tb --seed 1 \
+	rtl/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/fakeregfile_128x64.sv
+
+fourstate:
+	mkdir -p $(FOURSTATE)
+	for name in $(FOURSTATE_CASES); do \
+	    $(FOURSTATE_POPPY) $(TOP_RTL_FILES) tests/fourstate/fourstate_tb.sv +case=$$name \
+	        > $(FOURSTATE)/$$name.log 2>&1; status=$$?; \
+	    grep -E '^(fourstate|FOURSTATE)' $(FOURSTATE)/$$name.log; \
+	    test $$status -eq 0 && test "$$(tail -1 $(FOURSTATE)/$$name.log)" = "FOURSTATE PASS" || exit 1; \
+	done
+
+# the result register loses its reset in a copy of the RTL, so res_valid stays unknown after reset
+fourstate-case:
+	mkdir -p $(FOURSTATE)/case
+	sed '/res_valid <= 1.b0;/d' rtl/pts_result.sv > $(FOURSTATE)/case/pts_result.sv
+	! cmp -s rtl/pts_result.sv $(FOURSTATE)/case/pts_result.sv
+	! $(FOURSTATE_POPPY) $(subst rtl/pts_result.sv,$(FOURSTATE)/case/pts_result.sv,$(TOP_RTL_FILES)) \
+	    tests/fourstate/fourstate_tb.sv > $(FOURSTATE)/case.log 2>&1
+	grep -E '^(fourstate|FOURSTATE)' $(FOURSTATE)/case.log
+	grep -q 'res_valid is unknown' $(FOURSTATE)/case.log
