@@ -178,8 +178,16 @@ module pts_averaging_lane (
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, because the state before the first reset is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen & !reset) begin
       assert ((head_write_enable & tail_write) == 4'b0000)
         else $error("head and tail write meet on one macro");
       assert ((head_read_enable & feed_read_enable) == 4'b0000)

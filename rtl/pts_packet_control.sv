@@ -241,7 +241,7 @@ module pts_packet_control (
       bank_packet[bank_new] <= packet_number;
       bank_has_ga[bank_new] <= ~marker_gb;
       bank_has_gb[bank_new] <= marker_gb;
-    end else if (accept & ~dropped) begin
+    end else if (accept & ~open_new & ~dropped) begin
       bank_has_ga[packet_bank] <= bank_has_ga[packet_bank] | ~marker_gb;
       bank_has_gb[packet_bank] <= bank_has_gb[packet_bank] | marker_gb;
     end
@@ -336,8 +336,16 @@ module pts_packet_control (
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, because the state before the first reset is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen & !reset) begin
       assert (!(head_from_marker & head_from_latest))
         else $error("two head words in one input word");
       assert (!(tracked_load & tracked_active))

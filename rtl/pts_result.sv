@@ -130,8 +130,16 @@ module pts_result #(
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has been seen, because the state before the first reset is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen & !reset) begin
       assert ((psum_valid == 8'h00) | (psum_valid == 8'hff))
         else $error("tiles disagree on psum_valid");
     end

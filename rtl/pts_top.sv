@@ -597,11 +597,13 @@ module pts_top #(
 
   int final_count;
   int latency;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset_result) begin
       final_count <= 0;
       latency <= -1;
+      reset_seen <= 1'b1;
     end else begin
       if (bc_valid[0] & bc_last[0] & (bc_pass[0] == 1'(PASSES - 1))) begin
         if (final_count == 15) begin
@@ -615,7 +617,7 @@ module pts_top #(
         latency <= -1;
       else if (latency >= 0)
         latency <= latency + 1;
-      assert (latency < RESULT_LATENCY_MAX)
+      assert (!reset_seen | (latency < RESULT_LATENCY_MAX))
         else $error("result later than %0d cycles after the last operand", RESULT_LATENCY_MAX);
     end
   end
