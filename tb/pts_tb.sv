@@ -89,6 +89,8 @@ module pts_tb;
   real watchdog_us = 300.0;
   real cfg_stretch_ns = 0.0;
   random_source rng;
+  random_source idle_rng;
+  random_source cfg_rng;
 
   int errors = 0;
   bit verbose = 1'b0;
@@ -336,12 +338,12 @@ module pts_tb;
     word_t w;
     w = '0;
     if (junk_idle) begin
-      w.data = rng.next();
-      w.marker = rng.below(4) == 0;
-      w.gb = rng.below(2);
-      w.neg = rng.below(2);
-      w.odd = rng.below(2);
-      w.last = rng.below(2);
+      w.data = idle_rng.next();
+      w.marker = idle_rng.below(4) == 0;
+      w.gb = idle_rng.below(2);
+      w.neg = idle_rng.below(2);
+      w.odd = idle_rng.below(2);
+      w.last = idle_rng.below(2);
     end
     return w;
   endfunction
@@ -356,8 +358,12 @@ module pts_tb;
     taken = 1'b0;
     w = idle_word();
     if (poke_armed && rst_n === 1'b1 && cycle >= poke_from && cycle <= poke_from + 1) begin
-      w = junk_word(1'b1);
+      w = '0;
       w.valid = 1'b1;
+      w.data = idle_rng.next();
+      w.marker = 1'b1;
+      w.gb = idle_rng.below(2);
+      w.last = 1'b1;
     end else if ((rst_n === 1'b0 || cycle >= traffic_from) && word_queue.size() != 0) begin
       w = word_queue.pop_front();
       taken = 1'b1;
@@ -671,9 +677,9 @@ module pts_tb;
     cfg_ack_cycle = cycle;
     done = 1'b1;
     cfg_req <= 1'b0;
-    cfg_we <= rng.below(2);
-    cfg_addr <= rng.next();
-    cfg_wdata <= rng.next();
+    cfg_we <= cfg_rng.below(2);
+    cfg_addr <= cfg_rng.next();
+    cfg_wdata <= cfg_rng.next();
     n = 0;
     do begin
       @(negedge clk_cfg);
@@ -709,7 +715,7 @@ module pts_tb;
 
   task automatic reg_read(input bit [7:0] addr, output bit [31:0] data);
     bit done;
-    cfg_transfer(1'b0, addr, rng.next(), data, done);
+    cfg_transfer(1'b0, addr, cfg_rng.next(), data, done);
     if (!done)
       fail($sformatf("read of %h not completed", addr));
   endtask
@@ -1024,6 +1030,10 @@ module pts_tb;
     check_bank_rule();
     if (open_packet)
       fail("a packet is still open at the end of the test");
+    if (verbose)
+      for (int r = 0; r < rec_count; r++)
+        $display("packet %0d: first marker %0d, close %0d, drop %0d, result %0d, reset %0d, occurrences %0d",
+                 rec_num[r], rec_first[r], rec_close[r], rec_drop[r], rec_result[r], rec_cancel[r], rec_occurrences[r]);
     $display("summary: %0d packets, %0d results, %0d drops, %0d cycles", rec_count, observed_pkt.size(),
              observed_drop.size(), cycle);
     if (errors == 0)
@@ -1784,6 +1794,8 @@ module pts_tb;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     verbose = $test$plusargs("verbose");
     rng = new(seed);
+    idle_rng = new(seed + 1000);
+    cfg_rng = new(seed + 2000);
     $display("test %s seed %0d clk %0.3f ns clk_cfg %0.3f ns", test_name, seed, period_ns, cfg_period_ns);
     fork
       forever #(period_ns / 2.0) clk = ~clk;
