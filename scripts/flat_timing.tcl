@@ -1,0 +1,96 @@
+# a level and the blocks inside it timed flat, with each block's parasitics read under its instances
+# setup and hold at the slow and fast corners for one mode; any negative slack fails
+
+set platform $::env(PLATFORM_DIR)
+set top $::env(FLAT_TOP)
+set report $::env(FLAT_REPORT)
+set mode $::env(SIGNOFF_MODE)
+
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+        }
+    }
+    foreach lib $::env(FLAT_MACRO_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $top
+
+# parasitics: the level's own, then each block's under every instance of it
+set blocks {}
+foreach corner {slow fast} {
+    if {$::env(FLAT_SPEF) ne ""} {
+        read_spef -corner $corner $::env(FLAT_SPEF)
+    }
+    foreach {block spef} $::env(FLAT_BLOCK_SPEFS) {
+        foreach inst [get_cells -hierarchical -filter "ref_name == $block"] {
+            read_spef -corner $corner -path [get_full_name $inst] $spef
+            lappend blocks [get_full_name $inst]
+        }
+    }
+}
+set blocks [lsort -unique $blocks]
+puts "flat_timing: $top with [llength $blocks] block instances: $blocks"
+if {$::env(FLAT_SPEF) eq ""} {
+    puts "flat_timing: note: no parasitics for the nets of $top itself"
+}
+
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE $mode
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+check_setup -verbose > $report.check_setup
+foreach {kind corner} {max slow min fast max fast min slow} {
+    report_checks -path_delay $kind -corner $corner -group_path_count 5 -fields {slew cap} -digits 1 \
+        > $report.$kind.$corner
+}
+
+# paths that cross a block's boundary
+if {[llength $blocks]} {
+    set boundary [get_pins -of_objects [get_cells $blocks] -filter "direction != internal"]
+    foreach {kind corner} {max slow min fast} {
+        report_checks -path_delay $kind -corner $corner -through $boundary -group_path_count 5 -digits 1 \
+            > $report.boundary.$kind.$corner
+    }
+}
+
+set failures 0
+set out [open $report w]
+foreach corner {slow fast} {
+    set setup [worst_slack -max -corner $corner]
+    set setup_tns [total_negative_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    set hold_tns [total_negative_slack -min -corner $corner]
+    set line [format "flat_timing: %s %s %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" \
+        $top $mode $corner $setup $setup_tns $hold $hold_tns]
+    if {$setup < 0 || $hold < 0} {
+        incr failures
+        append line " FAIL"
+    }
+    puts $line
+    puts $out $line
+}
+if {[llength $blocks]} {
+    foreach {kind corner} {max slow min fast} {
+        set paths [find_timing_paths -path_delay $kind -corner $corner -through $boundary]
+        if {[llength $paths]} {
+            set line [format "flat_timing: %s %s %s worst %s slack across block boundaries %.1f ps" \
+                $top $mode $corner [dict get {max setup min hold} $kind] [get_property [lindex $paths 0] slack]]
+            puts $line
+            puts $out $line
+        }
+    }
+}
+close $out
+
+if {$failures} {
+    exit 1
+}
