@@ -10,7 +10,9 @@
 #   make fourstate-case    the same on a copy of the RTL with one reset removed, which must fail
 #   make vt-mix-tile       Vt mix and TT leakage of the tile's final layout
 #   make vt-mix-top        the same for the top
-#   make flat-timing       the top and its tiles timed flat at SS and FF, func and shift
+#   make vt-mix-case       the count on a copy of the tile DEF with RVT turned SLVT, which must fail
+#   make flat-timing       the routed top and its tiles timed flat at SS and FF, func and shift
+#   make flat-timing-tile  the same script on the routed tile alone
 #
 # Every check fails when it cannot run. Results go to build/checks/.
 
@@ -30,7 +32,7 @@ CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SE
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
 
 .PHONY: eqcheck-tile eqcheck-case scan-shift-tile scan-shift-top scan-shift-case fourstate fourstate-case \
-	vt-mix-tile vt-mix-top flat-timing
+	vt-mix-tile vt-mix-top vt-mix-case flat-timing flat-timing-tile
 
 # equivalence of the placed tile
 # The stages of a synthesis run guide the proof. They come from a second run of the tile's own script
@@ -182,3 +184,76 @@ fourstate-case:
 	    tests/fourstate/fourstate_tb.sv > $(FOURSTATE)/case.log 2>&1
 	grep -E '^(fourstate|FOURSTATE)' $(FOURSTATE)/case.log
 	grep -q 'res_valid is unknown' $(FOURSTATE)/case.log
+
+# Vt mix and TT leakage of each level, from its final DEF, else from a DEF of its latest database
+VT_MIX := $(CHECKS)/vt_mix
+VT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+VT_TILE_DEF = $(or $(wildcard $(TILE_RESULTS)/6_final.def),$(VT_MIX)/pts_tile.def)
+VT_TOP_DEF = $(or $(wildcard $(TOP_RESULTS)/6_final.def),$(VT_MIX)/pts_top.def)
+TILE_TYPICAL_LIB = $(BUILD)/views/pts_tile_typical.lib
+
+$(VT_MIX)/pts_tile.def: $(SHIFT_TILE_ODB)
+	@test -n "$<" || { echo "vt-mix-tile: no tile database"; exit 1; }
+	mkdir -p $(@D)
+	VT_ODB=$(abspath $<) VT_DEF=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_def.tcl > $(VT_MIX)/pts_tile_def.log 2>&1 \
+	    || { tail -20 $(VT_MIX)/pts_tile_def.log; exit 1; }
+
+$(VT_MIX)/pts_top.def: $(SHIFT_TOP_ODB)
+	@test -n "$<" || { echo "vt-mix-top: no top database"; exit 1; }
+	mkdir -p $(@D)
+	VT_ODB=$(abspath $<) VT_DEF=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_def.tcl > $(VT_MIX)/pts_top_def.log 2>&1 \
+	    || { tail -20 $(VT_MIX)/pts_top_def.log; exit 1; }
+
+vt-mix-tile: $(VT_TILE_DEF)
+	mkdir -p $(VT_MIX)
+	VT_LEFS="$(VT_LEFS)" VT_LIBS="$(call CHECK_LIBERTY,TT)" VT_DEF=$(abspath $<) \
+	    $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_leakage.tcl > $(VT_MIX)/pts_tile_leakage.log 2>&1 \
+	    || { tail -20 $(VT_MIX)/pts_tile_leakage.log; exit 1; }
+	grep '^vt_mix' $(VT_MIX)/pts_tile_leakage.log
+	python3 scripts/vt_mix.py --def $< --level pts_tile
+
+# the tile and SRAM leakage stands under "other"; the mix counts the top's own cells only
+vt-mix-top: $(VT_TOP_DEF) $(TILE_TYPICAL_LIB)
+	mkdir -p $(VT_MIX)
+	VT_LEFS="$(VT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD)/views/pts_tile.lef" \
+	VT_LIBS="$(call CHECK_LIBERTY,TT) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_TYPICAL_LIB)" \
+	VT_DEF=$(abspath $<) \
+	    $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_leakage.tcl > $(VT_MIX)/pts_top_leakage.log 2>&1 \
+	    || { tail -20 $(VT_MIX)/pts_top_leakage.log; exit 1; }
+	grep '^vt_mix' $(VT_MIX)/pts_top_leakage.log
+	python3 scripts/vt_mix.py --def $< --level pts_top
+
+# a DEF with every RVT cell turned SLVT must fail the mix
+vt-mix-case: $(VT_TILE_DEF)
+	mkdir -p $(VT_MIX)
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $(VT_MIX)/case.def
+	! python3 scripts/vt_mix.py --def $(VT_MIX)/case.def --level case > $(VT_MIX)/case.log
+	grep -E 'FAIL|SLVT|RVT' $(VT_MIX)/case.log
+
+# flat timing of the routed top with the routed tile netlist and parasitics under each instance;
+# flat-timing-tile runs the same script on the tile alone
+FLAT := $(CHECKS)/flat_timing
+FLAT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -threads $(THREADS) scripts/flat_timing.tcl
+
+flat-timing: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
+	mkdir -p $(FLAT)
+	for mode in func shift; do \
+	    FLAT_TOP=pts_top FLAT_NETLISTS="$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
+	    FLAT_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_BLOCK_SPEFS="pts_tile $(TILE_RESULTS)/6_final.spef" \
+	    FLAT_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib FLAT_SDC=$(TOP_SDC) \
+	    FLAT_REPORT=$(FLAT)/pts_top_$$mode.txt SIGNOFF_MODE=$$mode \
+	    $(FLAT_RUN) > $(FLAT)/pts_top_$$mode.log 2>&1; status=$$?; \
+	    grep '^flat_timing' $(FLAT)/pts_top_$$mode.log; \
+	    test $$status -eq 0 && test -s $(FLAT)/pts_top_$$mode.txt || exit 1; \
+	done
+
+flat-timing-tile: $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
+	mkdir -p $(FLAT)
+	for mode in func shift; do \
+	    FLAT_TOP=pts_tile FLAT_NETLISTS=$(TILE_RESULTS)/6_final.v FLAT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    FLAT_BLOCK_SPEFS="" FLAT_MACRO_LIBS="" FLAT_SDC=$(TILE_SDC) \
+	    FLAT_REPORT=$(FLAT)/pts_tile_$$mode.txt SIGNOFF_MODE=$$mode \
+	    $(FLAT_RUN) > $(FLAT)/pts_tile_$$mode.log 2>&1; status=$$?; \
+	    grep '^flat_timing' $(FLAT)/pts_tile_$$mode.log; \
+	    test $$status -eq 0 && test -s $(FLAT)/pts_tile_$$mode.txt || exit 1; \
+	done
