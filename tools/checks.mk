@@ -11,6 +11,7 @@
 #   make vt-mix-tile       Vt mix and TT leakage of the tile's final layout
 #   make vt-mix-top        the same for the top
 #   make vt-mix-case       the count on a copy of the tile DEF with RVT turned SLVT, which must fail
+#   make vt-recovery-tile  Vt recovery on a copy of the routed tile, then its mix, leakage and timing
 #   make flat-timing       the routed top and its tiles timed flat at SS and FF, func and shift
 #   make flat-timing-tile  the same script on the routed tile alone
 #
@@ -32,7 +33,7 @@ CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SE
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
 
 .PHONY: eqcheck-tile eqcheck-case scan-shift-tile scan-shift-top scan-shift-case fourstate fourstate-case \
-	vt-mix-tile vt-mix-top vt-mix-case flat-timing flat-timing-tile
+	vt-mix-tile vt-mix-top vt-mix-case vt-recovery-tile flat-timing flat-timing-tile
 
 # equivalence of the placed tile
 # The stages of a synthesis run guide the proof. They come from a second run of the tile's own script
@@ -257,3 +258,28 @@ flat-timing-tile: $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
 	    grep '^flat_timing' $(FLAT)/pts_tile_$$mode.log; \
 	    test $$status -eq 0 && test -s $(FLAT)/pts_tile_$$mode.txt || exit 1; \
 	done
+
+# Vt recovery on a copy of the routed tile; VT_MIN_RVT and VT_MAX_SLVT may be set tighter than the
+# requirement to exercise the hook, since the tile meets the mix without it
+VT_RECOVERY := $(CHECKS)/vt_recovery
+
+vt-recovery-tile: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef
+	mkdir -p $(VT_RECOVERY)
+	VT_ODB=$(abspath $<) VT_SDC=$(abspath $(TILE_SDC)) VT_SPEF=$(abspath $(TILE_RESULTS))/6_final.spef \
+	VT_OUT=$(VT_RECOVERY) SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_recovery_trial.tcl > $(VT_RECOVERY)/recovery.log 2>&1 \
+	    || { tail -20 $(VT_RECOVERY)/recovery.log; exit 1; }
+	grep '^vt_recovery' $(VT_RECOVERY)/recovery.log
+	VT_LEFS="$(VT_LEFS)" VT_LIBS="$(call CHECK_LIBERTY,TT)" VT_DEF=$(VT_RECOVERY)/recovered.def \
+	    $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_leakage.tcl > $(VT_RECOVERY)/leakage.log 2>&1 \
+	    || { tail -20 $(VT_RECOVERY)/leakage.log; exit 1; }
+	grep '^vt_mix: leakage at' $(VT_RECOVERY)/leakage.log
+	for mode in func shift; do \
+	    FLAT_TOP=pts_tile FLAT_NETLISTS=$(VT_RECOVERY)/recovered.v FLAT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    FLAT_BLOCK_SPEFS="" FLAT_MACRO_LIBS="" FLAT_SDC=$(TILE_SDC) \
+	    FLAT_REPORT=$(VT_RECOVERY)/timing_$$mode.txt SIGNOFF_MODE=$$mode \
+	    $(FLAT_RUN) > $(VT_RECOVERY)/timing_$$mode.log 2>&1; status=$$?; \
+	    grep '^flat_timing: pts_tile ' $(VT_RECOVERY)/timing_$$mode.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+	! grep -q 'vt_recovery: FAIL' $(VT_RECOVERY)/recovery.log
