@@ -5,7 +5,7 @@
 module pts_tb;
   import pts_tb_model::*;
 
-  localparam int MAX_PACKETS = 128;
+  localparam int MAX_PACKETS = 320;
   localparam int DROP_WINDOW = 64;
   localparam int FREE_LEAD = 64;
   localparam int RESET_ACT = 9;
@@ -1506,6 +1506,16 @@ module pts_tb;
       if (rec_drop[base + 2] < 0)
         fail("third packet not dropped while both banks are busy");
     end
+    check_registers();
+
+    // a flood of one-occurrence packets: packet numbers wrap, most are dropped
+    base = rec_count;
+    for (int p = 0; p < 250; p++)
+      build_packet(p % 2 == 0 ? 1 : 0, p % 2, p % 3 == 0, 1'b1, 4);
+    build_send(2);
+    wait_results();
+    if (pkt_count < 256 || drop_count < 200)
+      fail("flood did not wrap the packet number");
     check_registers();
   endtask
 
