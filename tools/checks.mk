@@ -7,6 +7,7 @@
 #   make scan-shift-top    the same through the top's stitched database and the tile netlist
 #   make scan-shift-case   a copy of the tile netlist with one chain cut, which must fail
 #   make fourstate         the top RTL from all-X through both resets at minimum length
+#   make fourstate-gates   the same bench on the synthesized netlists of the top and the tile
 #   make fourstate-case    the same on a copy of the RTL with one reset removed, which must fail
 #   make vt-mix-tile       Vt mix and TT leakage of the tile's final layout
 #   make vt-mix-top        the same for the top
@@ -32,7 +33,7 @@ CHECKS := $(shell readlink -f $(BUILD))/checks
 CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
 
-.PHONY: eqcheck-tile eqcheck-case scan-shift-tile scan-shift-top scan-shift-case fourstate fourstate-case \
+.PHONY: eqcheck-tile eqcheck-case scan-shift-tile scan-shift-top scan-shift-case fourstate fourstate-gates fourstate-case \
 	vt-mix-tile vt-mix-top vt-mix-case vt-recovery-tile flat-timing flat-timing-tile
 
 # equivalence of the placed tile
@@ -113,36 +114,38 @@ $(CELLS)/clock_gates.sv: $(CELLS)/cells.v rtl/cells/ICGx1_ASAP7_75t_R.sv
 SCAN_MODELS = $(CELLS)/cells.v $(CELLS)/clock_gates.sv rtl/cells/ICGx1_ASAP7_75t_R.sv rtl/macros/fakeregfile_128x64.sv
 SCAN_POPPY = $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS) --top scan_shift_tb --seed 1
 
-# scan shift from each level's latest stitched database
+# scan shift from each level's latest stitched database; the netlist is named after its stage
 SHIFT := $(CHECKS)/scan_shift
 SHIFT_TILE_ODB = $(firstword $(wildcard $(addprefix $(TILE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
-SHIFT_TOP_ODB = $(firstword $(wildcard $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+SHIFT_TOP_ODB = $(firstword $(wildcard $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb)))
+SHIFT_TILE = $(SHIFT)/pts_tile_$(basename $(notdir $(SHIFT_TILE_ODB))).v
+SHIFT_TOP = $(SHIFT)/pts_top_$(basename $(notdir $(SHIFT_TOP_ODB))).v
 
-$(SHIFT)/pts_tile.v: $(SHIFT_TILE_ODB) scripts/scan_shift_netlist.tcl
+$(SHIFT)/pts_tile_%.v: $(TILE_RESULTS)/%.odb scripts/scan_shift_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_ODB=$(abspath $<) NETLIST_OUT=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/scan_shift_netlist.tcl \
+	    > $(basename $@)_netlist.log 2>&1 || { tail -20 $(basename $@)_netlist.log; exit 1; }
+
+$(SHIFT)/pts_top_%.v: $(TOP_RESULTS)/%.odb scripts/scan_shift_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_ODB=$(abspath $<) NETLIST_OUT=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/scan_shift_netlist.tcl \
+	    > $(basename $@)_netlist.log 2>&1 || { tail -20 $(basename $@)_netlist.log; exit 1; }
+
+scan-shift-tile: $(SHIFT_TILE) $(SCAN_MODELS)
 	@test -n "$(SHIFT_TILE_ODB)" || { echo "scan-shift-tile: no stitched tile database"; exit 1; }
-	mkdir -p $(@D)
-	NETLIST_ODB=$(abspath $<) NETLIST_OUT=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/scan_shift_netlist.tcl \
-	    > $(SHIFT)/pts_tile_netlist.log 2>&1 || { tail -20 $(SHIFT)/pts_tile_netlist.log; exit 1; }
-
-$(SHIFT)/pts_top.v: $(SHIFT_TOP_ODB) scripts/scan_shift_netlist.tcl
-	@test -n "$(SHIFT_TOP_ODB)" || { echo "scan-shift-top: no stitched top database"; exit 1; }
-	mkdir -p $(@D)
-	NETLIST_ODB=$(abspath $<) NETLIST_OUT=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/scan_shift_netlist.tcl \
-	    > $(SHIFT)/pts_top_netlist.log 2>&1 || { tail -20 $(SHIFT)/pts_top_netlist.log; exit 1; }
-
-scan-shift-tile: $(SHIFT)/pts_tile.v $(SCAN_MODELS)
-	python3 scripts/scan_shift.py --netlist $(SHIFT)/pts_tile.v $(addprefix --cells ,$(SCAN_MODELS)) --top pts_tile \
+	python3 scripts/scan_shift.py --netlist $(SHIFT_TILE) $(addprefix --cells ,$(SCAN_MODELS)) --top pts_tile \
 	    --clock clk --hold scan_en=1 --hold rst_n=1 --bench $(SHIFT)/pts_tile_tb.sv
-	$(SCAN_POPPY) $(SCAN_MODELS) $(SHIFT)/pts_tile.v $(SHIFT)/pts_tile_tb.sv > $(SHIFT)/pts_tile_sim.log 2>&1; \
+	$(SCAN_POPPY) $(SCAN_MODELS) $(SHIFT_TILE) $(SHIFT)/pts_tile_tb.sv > $(SHIFT)/pts_tile_sim.log 2>&1; \
 	    status=$$?; grep -E '^(scan_shift|SCAN SHIFT)' $(SHIFT)/pts_tile_sim.log; \
 	    echo "scan-shift-tile: $(SHIFT_TILE_ODB)"; \
 	    test $$status -eq 0 && test "$$(tail -1 $(SHIFT)/pts_tile_sim.log)" = "SCAN SHIFT PASS"
 
-scan-shift-top: $(SHIFT)/pts_top.v $(SHIFT)/pts_tile.v $(SCAN_MODELS)
-	python3 scripts/scan_shift.py --netlist $(SHIFT)/pts_top.v --netlist $(SHIFT)/pts_tile.v \
+scan-shift-top: $(SHIFT_TOP) $(SHIFT_TILE) $(SCAN_MODELS)
+	@test -n "$(SHIFT_TOP_ODB)" || { echo "scan-shift-top: no stitched top database"; exit 1; }
+	python3 scripts/scan_shift.py --netlist $(SHIFT_TOP) --netlist $(SHIFT_TILE) \
 	    $(addprefix --cells ,$(SCAN_MODELS)) --top pts_top --clock clk --clock clk_cfg \
 	    --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 --hold rst_cfg_n=1 --bench $(SHIFT)/pts_top_tb.sv
-	$(SCAN_POPPY) $(SCAN_MODELS) $(SHIFT)/pts_tile.v $(SHIFT)/pts_top.v $(SHIFT)/pts_top_tb.sv \
+	$(SCAN_POPPY) $(SCAN_MODELS) $(SHIFT_TILE) $(SHIFT_TOP) $(SHIFT)/pts_top_tb.sv \
 	    > $(SHIFT)/pts_top_sim.log 2>&1; \
 	    status=$$?; grep -E '^(scan_shift|SCAN SHIFT)' $(SHIFT)/pts_top_sim.log; \
 	    echo "scan-shift-top: $(SHIFT_TOP_ODB) with $(SHIFT_TILE_ODB)"; \
@@ -151,8 +154,8 @@ scan-shift-top: $(SHIFT)/pts_top.v $(SHIFT)/pts_tile.v $(SCAN_MODELS)
 # the first scan flop of the netlist loses its SI; the trace must find the open chain, and the
 # simulation of the cut copy against the intact netlist's chain lengths must fail
 scan-shift-case: scan-shift-tile
-	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SHIFT)/pts_tile.v > $(SHIFT)/cut_tile.v
-	! cmp -s $(SHIFT)/pts_tile.v $(SHIFT)/cut_tile.v
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SHIFT_TILE) > $(SHIFT)/cut_tile.v
+	! cmp -s $(SHIFT_TILE) $(SHIFT)/cut_tile.v
 	! python3 scripts/scan_shift.py --netlist $(SHIFT)/cut_tile.v $(addprefix --cells ,$(SCAN_MODELS)) --top pts_tile \
 	    --clock clk > $(SHIFT)/cut_trace.log
 	grep FAIL $(SHIFT)/cut_trace.log
@@ -176,6 +179,20 @@ fourstate:
 	    test $$status -eq 0 && test "$$(tail -1 $(FOURSTATE)/$$name.log)" = "FOURSTATE PASS" || exit 1; \
 	done
 
+# the same bench on the synthesized netlists of both levels, where gates carry X without the RTL's
+# optimism about unknown conditions
+# the netlists are taken as the flow left them, never rebuilt from here
+fourstate-gates: $(SCAN_MODELS)
+	test -f $(TOP_NETLIST) && test -f $(TILE_NETLIST)
+	mkdir -p $(FOURSTATE)
+	for name in $(FOURSTATE_CASES); do \
+	    $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS) --top fourstate_tb --seed 1 $(SCAN_MODELS) \
+	        $(TILE_NETLIST) $(TOP_NETLIST) tests/fourstate/fourstate_tb.sv +case=$$name \
+	        > $(FOURSTATE)/gates_$$name.log 2>&1; status=$$?; \
+	    grep -E '^(fourstate|FOURSTATE)' $(FOURSTATE)/gates_$$name.log; \
+	    test $$status -eq 0 && test "$$(tail -1 $(FOURSTATE)/gates_$$name.log)" = "FOURSTATE PASS" || exit 1; \
+	done
+
 # the result register loses its reset in a copy of the RTL, so res_valid stays unknown after reset
 fourstate-case:
 	mkdir -p $(FOURSTATE)/case
@@ -189,21 +206,19 @@ fourstate-case:
 # Vt mix and TT leakage of each level, from its final DEF, else from a DEF of its latest database
 VT_MIX := $(CHECKS)/vt_mix
 VT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-VT_TILE_DEF = $(or $(wildcard $(TILE_RESULTS)/6_final.def),$(VT_MIX)/pts_tile.def)
-VT_TOP_DEF = $(or $(wildcard $(TOP_RESULTS)/6_final.def),$(VT_MIX)/pts_top.def)
+VT_TILE_DEF = $(or $(wildcard $(TILE_RESULTS)/6_final.def),$(VT_MIX)/pts_tile_$(basename $(notdir $(SHIFT_TILE_ODB))).def)
+VT_TOP_DEF = $(or $(wildcard $(TOP_RESULTS)/6_final.def),$(VT_MIX)/pts_top_$(basename $(notdir $(SHIFT_TOP_ODB))).def)
 TILE_TYPICAL_LIB = $(BUILD)/views/pts_tile_typical.lib
 
-$(VT_MIX)/pts_tile.def: $(SHIFT_TILE_ODB)
-	@test -n "$<" || { echo "vt-mix-tile: no tile database"; exit 1; }
+$(VT_MIX)/pts_tile_%.def: $(TILE_RESULTS)/%.odb
 	mkdir -p $(@D)
-	VT_ODB=$(abspath $<) VT_DEF=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_def.tcl > $(VT_MIX)/pts_tile_def.log 2>&1 \
-	    || { tail -20 $(VT_MIX)/pts_tile_def.log; exit 1; }
+	VT_ODB=$(abspath $<) VT_DEF=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_def.tcl > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; exit 1; }
 
-$(VT_MIX)/pts_top.def: $(SHIFT_TOP_ODB)
-	@test -n "$<" || { echo "vt-mix-top: no top database"; exit 1; }
+$(VT_MIX)/pts_top_%.def: $(TOP_RESULTS)/%.odb
 	mkdir -p $(@D)
-	VT_ODB=$(abspath $<) VT_DEF=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_def.tcl > $(VT_MIX)/pts_top_def.log 2>&1 \
-	    || { tail -20 $(VT_MIX)/pts_top_def.log; exit 1; }
+	VT_ODB=$(abspath $<) VT_DEF=$@ $(LAYPNR) -exit -threads $(THREADS) scripts/vt_mix_def.tcl > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; exit 1; }
 
 vt-mix-tile: $(VT_TILE_DEF)
 	mkdir -p $(VT_MIX)
@@ -214,7 +229,8 @@ vt-mix-tile: $(VT_TILE_DEF)
 	python3 scripts/vt_mix.py --def $< --level pts_tile
 
 # the tile and SRAM leakage stands under "other"; the mix counts the top's own cells only
-vt-mix-top: $(VT_TOP_DEF) $(TILE_TYPICAL_LIB)
+vt-mix-top: $(VT_TOP_DEF)
+	test -f $(TILE_TYPICAL_LIB)
 	mkdir -p $(VT_MIX)
 	VT_LEFS="$(VT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD)/views/pts_tile.lef" \
 	VT_LIBS="$(call CHECK_LIBERTY,TT) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_TYPICAL_LIB)" \
