@@ -130,11 +130,14 @@ module pts_result #(
   end
 
 `ifndef SYNTHESIS
-  // checks start once a reset has been seen, because the state before the first reset is arbitrary
+  // checks start after a reset of 8 cycles or more, because the state before the first reset,
+  // the reset pipeline included, is arbitrary
   logic reset_seen = 1'b0;
+  int reset_cycles = 0;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    reset_cycles <= reset ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 8)
       reset_seen <= 1'b1;
   end
 

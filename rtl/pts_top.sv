@@ -598,12 +598,19 @@ module pts_top #(
   int final_count;
   int latency;
   logic reset_seen = 1'b0;
+  int reset_cycles = 0;
+
+  // checks start after a reset of 8 cycles or more, because the state before the first reset is arbitrary
+  always_ff @(posedge clk) begin
+    reset_cycles <= reset_result ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 8)
+      reset_seen <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset_result) begin
       final_count <= 0;
       latency <= -1;
-      reset_seen <= 1'b1;
     end else begin
       if (bc_valid[0] & bc_last[0] & (bc_pass[0] == 1'(PASSES - 1))) begin
         if (final_count == 15) begin
