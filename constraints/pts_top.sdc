@@ -32,6 +32,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# the SRAM has a typical view only, so its delays take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
 # test ports
 # in func the test pins are held low by the chip; in shift test_mode selects the reset pins past
 # their synchronizers, and scan_en is left free and timed as data, because a clock gate whose SE is
@@ -48,32 +52,37 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets, from the mean clock arrival at the registers
+# in shift the tester drives and samples every pin at 40% of the period
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set config [at_mean_arrival clk_cfg]
+proc budget {func_budget period} {
+    upvar mode mode
+    return [expr {$mode eq "func" ? $func_budget : 0.4 * $period}]
+}
 
 # samples and markers: the front end abuts
 set stream [get_ports {smp_* mrk_*}]
-set_input_delay {*}$core -max 400 $stream
+set_input_delay {*}$core -max [budget 400 $core_period] $stream
 set_input_delay {*}$core -min 0 $stream
 
 # results: the demodulator control sits across the die
-set_output_delay {*}$core -max 550 [get_ports res_*]
+set_output_delay {*}$core -max [budget 550 $core_period] [get_ports res_*]
 set_output_delay {*}$core -min 0 [get_ports res_*]
 
 # register port on clk_cfg
-set_input_delay {*}$config -max 1800 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$config -max [budget 1800 $config_period] [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_input_delay {*}$config -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set_output_delay {*}$config -max 1800 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$config -max [budget 1800 $config_period] [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$config -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
-# resets: each pin goes to the first stage of its own synchronizer (in shift, past it to the registers)
-set_input_delay {*}$core -max 0 [get_ports rst_n]
+# resets: each pin goes to the first stage of its own synchronizer, and in shift past it to the registers
+set_input_delay {*}$core -max [budget 0 $core_period] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$config -max 0 [get_ports rst_cfg_n]
+set_input_delay {*}$config -max [budget 0 $config_period] [get_ports rst_cfg_n]
 set_input_delay {*}$config -min 0 [get_ports rst_cfg_n]
 
-# scan: chains 0 to 3 on clk, chain 4 on clk_cfg, scan_en on both
+# scan: chains 0 to 3 on clk, chain 4 on clk_cfg
 set core_scan [expr {0.4 * $core_period}]
 set config_scan [expr {0.4 * $config_period}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
@@ -86,19 +95,26 @@ set_input_delay {*}$config -max $config_scan [get_ports {scan_in[4]}]
 set_input_delay {*}$config -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$config -max $config_scan [get_ports {scan_out[4]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[4]}]
-set_input_delay {*}$core -max $core_scan [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$config -max $config_scan -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$config -min 0 -add_delay [get_ports {scan_en test_mode}]
+
+# scan_en is a shift-mode input to the scan flops and clock gates of both domains, so it is timed
+# against each clock, and the crossing bounds below start at registers so that they leave it alone
+if {$mode eq "shift"} {
+    set_input_delay {*}$core -max $core_scan [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+    set_input_delay {*}$config -max $config_scan -add_delay [get_ports scan_en]
+    set_input_delay {*}$config -min 0 -add_delay [get_ports scan_en]
+}
 
 # crossings
 # the request level, the acknowledge level and both resets pass two-stage synchronizers, and address,
 # write data and read data are held from request to acknowledge, so one core period bounds every
-# crossing path and hold is not checked on it
-set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk] 1000
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_cfg] 1000
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_cfg]
+# path that a register of one clock launches into the other, and hold is not checked on it
+set config_registers [all_registers -clock clk_cfg]
+set core_registers [all_registers -clock clk]
+set_max_delay -ignore_clock_latency -from $config_registers -to [get_clocks clk] 1000
+set_false_path -hold -from $config_registers -to [get_clocks clk]
+set_max_delay -ignore_clock_latency -from $core_registers -to [get_clocks clk_cfg] 1000
+set_false_path -hold -from $core_registers -to [get_clocks clk_cfg]
 
 # the reset pins are asynchronous at the chip in func; the same bound holds up to the first synchronizer stage
 if {$mode eq "func"} {
