@@ -33,6 +33,11 @@ include tools/flow.mk
 include tools/top.mk
 include $(wildcard tools/views.mk tools/checks.mk)
 
+# every level to GDS, the sign-off command and the project's own checks (outside CI)
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
+
 # continuous integration, as .ci/run calls it
 .PHONY: ci model-test
 PYTHON ?= python3

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# every level from its sources to GDS, then the sign-off command and the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+log_dir=build/signoff_all
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=""
+start_all=$SECONDS
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# a level passes only on SIGNOFF PASS; OPEN is reported as a failure here
+signoff_level() {
+  signoff run "$1" -j "$THREADS" | tee "$log_dir/$(basename "$1" .toml).verdict"
+  tail -1 "$log_dir/$(basename "$1" .toml).verdict" | grep -q "^SIGNOFF PASS"
+}
+
+# layout of both levels and the hand-off views
+step tile_layout make finish-tile THREADS="$THREADS"
+step tile_views make views-tile THREADS="$THREADS"
+step top_layout make finish-top THREADS="$THREADS"
+step handoff make handoff THREADS="$THREADS"
+
+# sign-off, the tile first, since the top's levels check reads the tile's run
+step signoff_tile signoff_level signoff/pts_tile.toml
+step signoff_top signoff_level signoff/pts_top.toml
+
+# the project's own checks
+step floorplan_tile make floorplan-check
+step floorplan_top make floorplan-check-top THREADS="$THREADS"
+step scan_shift_tile make scan-shift-tile THREADS="$THREADS"
+step scan_shift_top make scan-shift-top THREADS="$THREADS"
+step fourstate make fourstate
+step vt_mix_tile make vt-mix-tile THREADS="$THREADS"
+step vt_mix_top make vt-mix-top THREADS="$THREADS"
+step flat_timing make flat-timing THREADS="$THREADS"
+
+echo "failed steps:${failed_steps:- none}"
+echo "run time: $(((SECONDS - start_all) / 60)) min"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
