@@ -249,30 +249,38 @@ vt-mix-case: $(VT_TILE_DEF)
 
 # flat timing of the routed top with the routed tile netlist and parasitics under each instance;
 # flat-timing-tile runs the same script on the tile alone
+# It runs in sta: laypnr read the tiles' parasitics under -path with cell delays up to 9 ps slower a
+# stage and clock arrivals 47 ps later inside the tiles than sta and than the tile timed alone.
+# Both modes run side by side, one thread each.
+STA := $(shell command -v sta)
 FLAT := $(CHECKS)/flat_timing
-FLAT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -threads $(THREADS) scripts/flat_timing.tcl
+FLAT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -no_splash -exit scripts/flat_timing.tcl
 
 flat-timing: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
 	mkdir -p $(FLAT)
 	for mode in func shift; do \
-	    FLAT_TOP=pts_top FLAT_NETLISTS="$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
-	    FLAT_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_BLOCK_SPEFS="pts_tile $(TILE_RESULTS)/6_final.spef" \
-	    FLAT_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib FLAT_SDC=$(TOP_SDC) \
-	    FLAT_REPORT=$(FLAT)/pts_top_$$mode.txt SIGNOFF_MODE=$$mode \
-	    $(FLAT_RUN) > $(FLAT)/pts_top_$$mode.log 2>&1; status=$$?; \
+	    { FLAT_TOP=pts_top FLAT_NETLISTS="$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
+	      FLAT_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_BLOCK_SPEFS="pts_tile $(TILE_RESULTS)/6_final.spef" \
+	      FLAT_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib FLAT_SDC=$(TOP_SDC) \
+	      FLAT_REPORT=$(FLAT)/pts_top_$$mode.txt SIGNOFF_MODE=$$mode \
+	      $(FLAT_RUN) > $(FLAT)/pts_top_$$mode.log 2>&1; echo $$? > $(FLAT)/pts_top_$$mode.status; } & \
+	done; wait
+	for mode in func shift; do \
 	    grep '^flat_timing' $(FLAT)/pts_top_$$mode.log; \
-	    test $$status -eq 0 && test -s $(FLAT)/pts_top_$$mode.txt || exit 1; \
+	    test "$$(cat $(FLAT)/pts_top_$$mode.status)" = 0 && test -s $(FLAT)/pts_top_$$mode.txt || exit 1; \
 	done
 
 flat-timing-tile: $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
 	mkdir -p $(FLAT)
 	for mode in func shift; do \
-	    FLAT_TOP=pts_tile FLAT_NETLISTS=$(TILE_RESULTS)/6_final.v FLAT_SPEF=$(TILE_RESULTS)/6_final.spef \
-	    FLAT_BLOCK_SPEFS="" FLAT_MACRO_LIBS="" FLAT_SDC=$(TILE_SDC) \
-	    FLAT_REPORT=$(FLAT)/pts_tile_$$mode.txt SIGNOFF_MODE=$$mode \
-	    $(FLAT_RUN) > $(FLAT)/pts_tile_$$mode.log 2>&1; status=$$?; \
+	    { FLAT_TOP=pts_tile FLAT_NETLISTS=$(TILE_RESULTS)/6_final.v FLAT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	      FLAT_BLOCK_SPEFS="" FLAT_MACRO_LIBS="" FLAT_SDC=$(TILE_SDC) \
+	      FLAT_REPORT=$(FLAT)/pts_tile_$$mode.txt SIGNOFF_MODE=$$mode \
+	      $(FLAT_RUN) > $(FLAT)/pts_tile_$$mode.log 2>&1; echo $$? > $(FLAT)/pts_tile_$$mode.status; } & \
+	done; wait
+	for mode in func shift; do \
 	    grep '^flat_timing' $(FLAT)/pts_tile_$$mode.log; \
-	    test $$status -eq 0 && test -s $(FLAT)/pts_tile_$$mode.txt || exit 1; \
+	    test "$$(cat $(FLAT)/pts_tile_$$mode.status)" = 0 && test -s $(FLAT)/pts_tile_$$mode.txt || exit 1; \
 	done
 
 # Vt recovery on a copy of the routed tile; VT_MIN_RVT and VT_MAX_SLVT may be set tighter than the
