@@ -530,7 +530,9 @@ derived from that area.
   high.
 * The core height is rounded to pairs of rows (0.54 µm) and its width to sites (0.054 µm).
 
-This gives a core of 98.87 × 65.34 µm and a tile outline of 101.03 × 67.50 µm (an estimate until RTL freeze).
+This gives a core of 98.874 × 65.340 µm and a tile outline of 101.034 × 67.500 µm, a die of 6,819.8 µm². The
+outline was frozen at RTL freeze (commit 4df9e24) and stands as ``DIE_AREA`` and ``CORE_AREA`` in
+``flow/pts_tile/config.mk``.
 The lanes stand in ``LANES`` columns from west to east in chain order, each compact in its column, because the
 lanes' 20- and 24-bit buses are short of long tracks.
 
@@ -701,7 +703,6 @@ Estimates and frozen values
 
 The following are estimates, to be replaced by the frozen outline, the routed layout or sign-off:
 
-* the tile outline from the first synthesis, and from it the top die and the M6 band positions,
 * the scan chain lengths,
 * the port path delays in the budget table,
 * power and IR drop figures, and every timing figure at the SRAMs, which rest on a typical-only SRAM view.
@@ -718,6 +719,7 @@ testbench measures ``search_cycles``.
    * - ``LANES``
      - 16, set at the first synthesis (24,958 tile cells, nearest to 28,000)
    * - RTL freeze commit
-     - not yet frozen
+     - 4df9e24. Later RTL changes need a reason from a report, a review or a failing test.
    * - tile outline
-     - not yet frozen (estimate 101.03 × 67.50 µm)
+     - die 101.034 × 67.500 µm (6,819.8 µm²), core 98.874 × 65.340 µm at 56.0% starting utilization,
+       width to height 1.497
