@@ -14,8 +14,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # tile views: the tile flow's in build/views once written, else provisional ones from the tile netlist
 TILE_VIEWS ?= $(if $(wildcard $(BUILD)/views/pts_tile.lef),$(BUILD)/views,$(PROVISIONAL))
 
-.PHONY: provisional-tile synth-top top-inputs place-top cts-top grt-top timing-top timing-top-cts picture-top \
-	floorplan-check-top scan-check-top
+.PHONY: provisional-tile synth-top top-inputs place-top cts-top grt-top route-top finish-top timing-top timing-top-cts \
+	picture-top picture-top-routed floorplan-check-top scan-check-top
 
 provisional-tile: $(PROVISIONAL)/pts_tile.lef
 
@@ -74,6 +74,17 @@ grt-top:
 	$(TOP_ORFS) do-grt
 	grep -E "GRT-9038|GRT-9011" $(TOP_LOGS)/5_1_grt.log | tail -2
 
+# detailed routing and filler cells on the global route of grt-top, whose overflow is printed first
+route-top:
+	grep -E "GRT-9038\] Overflow:" $(TOP_LOGS)/5_1_grt.log | tail -1
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E "DRT-0199" $(TOP_LOGS)/5_2_route.log | tail -1
+
+# final reports, parasitics, DEF and the GDS with the tile's GDS merged in
+finish-top:
+	$(TOP_ORFS) do-finish do-gds
+	ls -l $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef
+
 # setup at SS and hold at FF with the SDC's derates on the placed design; also writes its DEF
 timing-top:
 	cd $(TOP_BUILD) && PLACE_ODB=$(abspath $(TOP_RESULTS))/3_place.odb PLACE_SDC=$(abspath $(TOP_SDC)) \
@@ -96,10 +107,20 @@ picture-top: timing-top
 	TILE_LEF=$(abspath $(TILE_VIEWS))/pts_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(OPENROAD) -exit -threads $(THREADS) scripts/top_picture.tcl
 
+# small picture of the routed top, from its final DEF
+picture-top-routed:
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(TOP_RESULTS))/6_final.def PICTURE=$(abspath runs/pts_top_routed.png) \
+	TILE_LEF=$(abspath $(TILE_VIEWS))/pts_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) -exit -threads $(THREADS) scripts/top_picture.tcl
+	convert runs/pts_top_routed.png -colors 32 runs/pts_top_routed.png
+
 # the placed top held to the floorplan, and its scan chains traced
+# the routed DEF's M6 wires and straps are held to the bands once it exists
 floorplan-check-top: timing-top
 	python3 scripts/top_floorplan_check.py --def $(TOP_RESULTS)/3_place.def --config flow/pts_top/config.mk \
-	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    $(if $(wildcard $(TOP_RESULTS)/6_final.def),--routed-def $(TOP_RESULTS)/6_final.def)
 
 scan-check-top:
 	CHECK_ODB=$(abspath $(TOP_RESULTS))/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
