@@ -22,13 +22,21 @@ export TILE_LEF = $(TILE_VIEWS)/pts_tile.lef
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/pts_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/pts_tile_fast.lib
+# the SRAM has no layout, the tile's GDS is merged as the hardened block
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pts_tile/results/asap7/pts_tile/base/6_final.gds
 
 # floorplan: two rows of four tiles about a spine, sized from the tile outline
 export TOP_CHANNEL = 10
 export TOP_SPINE = 40
 export TOP_MARGIN_X = 8
 export TOP_MARGIN_Y = 4
+# SRAM pairs: pair A starts east of the pins that tiles 0 and 7 turn to the spine (x 52.7 to
+# 64.3 um), whose routes would otherwise come down through its channel; pair B stands 120 um
+# further east, with the averaging lanes and the feeder between the pairs
+export TOP_SRAM_START = 59
+export TOP_SRAM_CHANNEL = 16
+export TOP_SRAM_PAIR_GAP = 120
 TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_LEF) 2>/dev/null)
 export DIE_AREA := $(shell echo $(TILE_SIZE) | awk '{printf "0 0 %.3f %.3f", 4 * $$1 + 3 * $(TOP_CHANNEL) + 2 * $(TOP_MARGIN_X), 2 * $$2 + $(TOP_SPINE) + 2 * $(TOP_MARGIN_Y)}')
 export CORE_AREA := $(shell echo $(TILE_SIZE) | awk '{printf "1.080 %.3f %.3f %.3f", $(TOP_MARGIN_Y), 4 * $$1 + 3 * $(TOP_CHANNEL) + 2 * $(TOP_MARGIN_X) - 1.08, 2 * $$2 + $(TOP_SPINE) + $(TOP_MARGIN_Y)}')
@@ -44,6 +52,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/pts_top/fastroute.tcl
 
 # placement, guided at both ends of the spine; scan chains stitched by location after global placement
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/pts_top/regions.tcl
@@ -56,5 +65,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SRAM clock pins leave the tree build and rejoin on the register tree
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_top/sram_clock_off.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_top/sram_clock_on.tcl
+
+# final report: M8 and M9 get the resistance that the platform leaves out
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/pts_top/final_report.tcl
 
 export NUM_CORES = 8

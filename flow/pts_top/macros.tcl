@@ -43,6 +43,30 @@ proc snap_to_tracks {inst layer direction} {
     error "macros: [[$inst getMaster] getName] has no signal pin on $layer"
 }
 
+# moves a placed instance in x so that its signal pins on a layer lie halfway between two tracks
+# of another layer
+proc snap_between_tracks {inst pin_layer track_layer} {
+    lassign [track_pattern $track_layer x] offset pitch
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set layers [lmap box [[lindex [$mterm getMPins] 0] getGeometry] { [$box getTechLayer] getName }]
+        if {$pin_layer ni $layers} continue
+        set box [[$inst findITerm [$mterm getName]] getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set shift [expr {($offset + $pitch / 2 - $centre) % $pitch}]
+        if {$shift > $pitch / 2} {
+            set shift [expr {$shift - $pitch}]
+        }
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $shift}] $y
+        $inst setPlacementStatus $status
+        return
+    }
+    error "macros: [[$inst getMaster] getName] has no signal pin on $pin_layer"
+}
+
 proc place_block {inst x y orient layers} {
     $inst setOrient $orient
     $inst setLocation $x $y
@@ -112,11 +136,14 @@ foreach inst $tiles {
     }
 }
 
-# SRAM pairs in the west part of the spine, bank A then bank B
-# within a pair the Ga macro stands west and the Gb macro east, pins facing the shared logic channel
-set sram_start [expr {[$die xMin] + $margin_x + [um 30]}]
-set sram_channel [um 16]
-set pair_gap [um 10]
+# SRAM pairs in the west part of the spine, bank A then bank B, Ga west and Gb east in each pair
+# over an SRAM only M6 runs east and west, so no SRAM net should have to cross more than one macro:
+# the pairs stand apart with the averaging and feeder logic between them, and every macro's pins
+# face that logic, bank A's east and bank B's west; the outer macro's nets rise in the pair's
+# channel and cross the inner macro on M6, the inner macro's nets go straight into the logic
+set sram_start [expr {[$die xMin] + $margin_x + [um $::env(TOP_SRAM_START)]}]
+set sram_channel [um $::env(TOP_SRAM_CHANNEL)]
+set pair_gap [um $::env(TOP_SRAM_PAIR_GAP)]
 set srams [instances_of fakeregfile_128x64]
 if {[llength $srams] != 4} {
     error "macros: [llength $srams] fakeregfile_128x64 instances, not 4"
@@ -141,12 +168,18 @@ foreach inst $srams {
     if {![regexp {u_ram_([ab])_(ga|gb)} [$inst getName] -> bank span]} {
         error "macros: no bank in [$inst getName]"
     }
-    set pair_x [expr {$sram_start + ($bank eq "b" ? 2 * $sram_width + $sram_channel + $pair_gap : 0)}]
-    if {$span eq "ga"} {
-        place_block $inst $pair_x $sram_y $faces_east {M4 y}
-    } else {
-        place_block $inst [expr {$pair_x + $sram_width + $sram_channel}] $sram_y $faces_west {M4 y}
+    set x [expr {$sram_start + ($bank eq "b" ? 2 * $sram_width + $sram_channel + $pair_gap : 0)}]
+    if {$span eq "gb"} {
+        set x [expr {$x + $sram_width + $sram_channel}]
     }
+    place_block $inst $x $sram_y [expr {$bank eq "a" ? $faces_east : $faces_west}] {M4 y}
+
+    # the pin column stands between two M5 tracks, so that the router reaches the pins on M4 from
+    # the side: a V4 via dropped onto a pin puts its M4 enclosure within 24 nm of the ends of the
+    # macro's M4 supply stripes, which broke spacing at every such pin
+    snap_between_tracks $inst M4 M5
+    lassign [$inst getLocation] x y
+    puts [format "macros: %s pins between M5 tracks, at x %.3f" [$inst getName] [expr {$x / double($dbu)}]]
 }
 
 # M6 bands over the middle third of each tile row, across channels and margins,

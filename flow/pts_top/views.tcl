@@ -1,7 +1,8 @@
-# timing view of the routed tile at one corner, and its abstract
+# timing view of a routed level at one corner, and its abstract
 # one corner a session: with several loaded, every view takes the slow clock-to-output
 set platform $::env(PLATFORM_DIR)
 set out $::env(VIEWS_DIR)
+set cell $::env(VIEWS_CELL)
 set corner $::env(VIEWS_CORNER)
 
 set tag [dict get {slow SS fast FF typical TT} $corner]
@@ -10,11 +11,13 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date
     }
 }
+foreach lib $::env(VIEWS_MACRO_LIBS) {
+    read_liberty [string map [list CORNER $corner] $lib]
+}
 read_db $::env(VIEWS_ODB)
 
 # the constraints come without driving cells, because write_timing_model would count the clock
-# port's driver into every arc; shift mode holds no case analysis on scan_en, so the scan
-# enable, scan input and clock-gate test arcs stay in the view for the top's shift timing
+# port's driver into every arc
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
@@ -23,8 +26,8 @@ set_clock_latency -source 0 [all_clocks]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name pts_tile_$corner -cell_name pts_tile $out/pts_tile_$corner.lib
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $out/${cell}_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/pts_tile.lef
+    write_abstract_lef -bloat_occupied_layers $out/$cell.lef
 }
