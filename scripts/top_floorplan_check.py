@@ -60,12 +60,68 @@ def read_def(path):
     return die, components, pins, blockages
 
 
+def routed_m6(path):
+    """Every M6 shape of the routed DEF's nets and supply nets, as (net, x0, y0, x1, y1) in um."""
+    with open(path) as handle:
+        text = handle.read()
+    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    m6_vias = {"VIA56", "VIA67"}
+    section = re.search(r"^VIAS.*?^END VIAS", text, re.S | re.M)
+    if section:
+        for via in re.finditer(r"^\s*- (\S+)(.*?);", section.group(0), re.S | re.M):
+            if re.search(r"\bM6\b", via.group(2)):
+                m6_vias.add(via.group(1))
+    shapes = []
+    for kind in ("SPECIALNETS", "NETS"):
+        section = re.search(rf"^{kind} \d+ ;(.*?)^END {kind}", text, re.S | re.M)
+        if not section:
+            continue
+        for net in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.S | re.M):
+            name, tokens = net.group(1), net.group(2).replace("(", " ( ").replace(")", " ) ").split()
+            layer, half, point, index = None, 0.0, None, 0
+            while index < len(tokens):
+                token = tokens[index]
+                if token in ("ROUTED", "FIXED", "COVER", "NEW"):
+                    layer = tokens[index + 1]
+                    index += 2
+                    half = 0.032
+                    if kind == "SPECIALNETS" and re.fullmatch(r"\d+", tokens[index]):
+                        half = float(tokens[index]) / dbu / 2
+                        index += 1
+                    point = None
+                    continue
+                if token == "(":
+                    values = tokens[index + 1:tokens.index(")", index)]
+                    index = tokens.index(")", index) + 1
+                    if layer is None:
+                        continue
+                    if point is not None and index - len(values) - 2 > 0 and tokens[index - len(values) - 3] == "RECT":
+                        x0, y0, x1, y1 = (float(v) / dbu for v in values[:4])
+                        if layer == "M6":
+                            shapes.append((name, point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1))
+                        continue
+                    x = point[0] if values[0] == "*" else float(values[0]) / dbu
+                    y = point[1] if values[1] == "*" else float(values[1]) / dbu
+                    if point is not None and layer == "M6":
+                        shapes.append((name, min(point[0], x) - half, min(point[1], y) - half,
+                                       max(point[0], x) + half, max(point[1], y) + half))
+                    elif layer == "M6":
+                        shapes.append((name, x - half, y - half, x + half, y + half))
+                    point = (x, y)
+                    continue
+                if token in m6_vias and point is not None:
+                    shapes.append((name, point[0] - 0.05, point[1] - 0.05, point[0] + 0.05, point[1] + 0.05))
+                index += 1
+    return shapes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--routed-def", help="routed DEF whose M6 wires and straps are held to the bands")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -130,11 +186,16 @@ def main():
     check(len(srams) == 4, f"{len(srams)} SRAMs")
     for (bank, span), (x, y, side) in sorted(srams.items()):
         check(south_top <= y and y + sram_height <= north_bottom, f"SRAM {bank} {span} inside the spine")
-    for bank in "ab":
-        if (bank, "ga") in srams and (bank, "gb") in srams:
-            west, east = sorted([srams[(bank, "ga")], srams[(bank, "gb")]])
-            check(west[2] == "east" and east[2] == "west",
-                  f"bank {bank} pins face the shared channel of {east[0] - west[0] - sram_width:.3f} um")
+    # the pairs stand apart, Ga west of Gb, and every macro's pins face the logic between the pairs
+    if len(srams) == 4:
+        order = [srams[key][0] for key in (("a", "ga"), ("a", "gb"), ("b", "ga"), ("b", "gb"))]
+        check(order == sorted(order), "SRAMs from west to east: bank A Ga, bank A Gb, bank B Ga, bank B Gb")
+        gap = order[2] - order[1] - sram_width
+        check(gap >= float(config.get("TOP_SRAM_PAIR_GAP", "0")) - TOLERANCE,
+              f"logic between the pairs {gap:.3f} um wide, planned {config.get('TOP_SRAM_PAIR_GAP')}")
+        for bank, side in (("a", "east"), ("b", "west")):
+            faces = [srams[(bank, span)][2] for span in ("ga", "gb")]
+            check(faces == [side, side], f"bank {bank} pins face {side}, toward the logic between the pairs")
 
     # M6 bands over the middle third of each row, west die edge to east
     for row_name, bottom in (("south", south[0][1]), ("north", north_bottom)):
@@ -143,6 +204,17 @@ def main():
                       and abs(y0 - low) < 0.05 and abs(y1 - high) < 0.05
                       for layer, x0, y0, x1, y1 in blockages)
         check(covered, f"{row_name} M6 band from y {low:.3f} to {high:.3f} um across the die")
+
+    # routed M6 wires and straps outside the bands
+    if args.routed_def:
+        shapes = routed_m6(args.routed_def)
+        for row_name, bottom in (("south", south[0][1]), ("north", north_bottom)):
+            low, high = bottom + tile_height / 3, bottom + 2 * tile_height / 3
+            inside = [shape for shape in shapes if shape[2] < high and shape[4] > low]
+            nets = sorted({shape[0] for shape in inside})
+            check(not inside, f"{row_name} M6 band holds {len(inside)} routed shapes of {len(nets)} nets"
+                  + (f" ({', '.join(nets[:5])}{' ...' if len(nets) > 5 else ''})" if nets else "")
+                  + f", of {len(shapes)} M6 shapes in the layout")
 
     # pins: sample, marker and register port west, result east, none above M7
     west_ports = [n for n in pins if re.match(r"(smp_|mrk_|cfg_)", n)]
