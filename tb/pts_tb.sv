@@ -1494,13 +1494,13 @@ module pts_tb;
       fail($sformatf("queued packet's result %0d cycles after the previous one", rec_result[base + 1] - first_result));
     check_registers();
 
-    // a packet of one type on a bank that holds another packet's spans, then a drop of the other type while
-    // it waits: the absent type must still stream as zeros
+    // a packet of one type on a bank that holds another packet's spans, then a drop of two occurrences of the
+    // other type while it waits: neither the drop's first marker nor its later one may mark that type present
     for (int type_first = 0; type_first < 2; type_first++) begin
       base = rec_count;
       build_packet(1, 1, 1'b0, 1'b1, 40);
       build_packet(type_first == 0 ? 0 : 2, type_first == 0 ? 2 : 0, 1'b1, 1'b1, 40);
-      build_packet(type_first == 0 ? 1 : 0, type_first == 0 ? 0 : 1, 1'b0, 1'b1, 40);
+      build_packet(type_first == 0 ? 2 : 0, type_first == 0 ? 0 : 2, 1'b0, 1'b1, 40);
       build_send(0);
       wait_results();
       if (rec_drop[base + 2] < 0)
@@ -1581,7 +1581,7 @@ module pts_tb;
     check_registers();
   endtask
 
-  // saturating spans at round_shift 10, full scale at round_shift 0
+  // saturating spans at round_shift 10, full scale at round_shift 0, square root digit boundaries
   task automatic test_saturate();
     read_id();
     replay_case("saturate_shift_10");
@@ -1596,6 +1596,48 @@ module pts_tb;
     build_send(0);
     finish_case("saturate_shift_10", 1'b0);
     check_registers();
+
+    // constant and quarter-turn spans: lag k gets |round12| = (2(128-k)E + 128) / 256 for E = a^2 + b^2,
+    // so the lanes' magnitudes cross the square root's digit boundaries (lag 41 at 850 for E = 1250)
+    reg_write(ADDR_CONFIG, 2);
+    root_packet(25, 25, 1'b0);
+    root_packet(31, -20, 1'b1);
+    root_packet(-22, -22, 1'b0);
+    root_packet(30, 30, 1'b1);
+    check_registers();
+  endtask
+
+  function automatic int constant_metric(int energy);
+    int sum;
+    sum = 0;
+    for (int m = 1; m < WINDOW; m++)
+      sum += (2 * m * energy + 128) / 256;
+    return sum;
+  endfunction
+
+  // Ga at sample 0 and Gb at 128 of operand (a, b) at round_shift 2, turned by a quarter each sample if asked
+  task automatic root_packet(int a, int b, bit turn);
+    int base;
+    base = rec_count;
+    for (int s = 0; s < 128 + SPAN; s++) begin
+      int phase;
+      phase = turn ? s % 4 : 0;
+      case (phase)
+        0: build_sample(s, 4 * a, 4 * b);
+        1: build_sample(s, -4 * b, 4 * a);
+        2: build_sample(s, -4 * a, -4 * b);
+        default: build_sample(s, 4 * b, -4 * a);
+      endcase
+    end
+    build_marker(0, 1'b0, 1'b0, 1'b0);
+    build_marker(128, 1'b1, 1'b0, 1'b1);
+    build_extend(128 + SPAN + 40);
+    build_send(0);
+    wait_open_count(base + 1);
+    rec_expect_shift[base] = 2;
+    rec_known_hyp[base] = 0;
+    rec_known_metric[base] = constant_metric(a * a + b * b);
+    wait_results();
   endtask
 
   // each reset alone and together in mid-traffic, and an access in the first cycle after it

@@ -1,0 +1,200 @@
+.. _verification:
+
+Verification
+############
+
+The design is checked against the bit-exact reference model (``model/pts_model.py``) at three levels: the
+model's own tests, a unit bench of two tiles, and the self-checking top-level testbench. Sign-off runs the
+top-level testbench on the RTL and on the netlists, and measures its coverage and the mutants that it catches
+at both levels (``pts_tile`` mutants are placed in ``u_tile_0`` of the top).
+
+Reference model
+===============
+
+``model/test_model.py`` runs under pytest from ``model/`` (94 tests). It covers the feeder's rounding and
+saturation at ``round_shift`` 0 to 10, the CONFIG limit, the lane product, rounding to 12 bits and the integer
+root, the 20-bit accumulator bound, the design review's directed cases (two impulses, lag 0 excluded, lag 127
+formed, full scale), the separation of the Ga and Gb windows, the tie rule, partial sums at 12 to 16 lanes with
+the second-pass masks, saturating averaging, the marker rules, the time-out, drops, bank hand-over, the
+packet-number wrap and the packing of input words. It also checks that the cases in ``tests/cases`` are the
+ones that ``model/make_cases.py`` writes now.
+
+Tile unit bench
+===============
+
+``tests/tile/run.sh`` lints ``pts_tile`` at ``LANES`` = 12 to 16 and runs ``tests/tile/tile_tb.sv``, two tiles
+in chain order, for each ``LANES`` at two or three tile positions and two seeds. The positions are chosen so
+that lags 1, 15 to 17, 63, 64 and 127 and the edge of the second-pass mask are formed. The bench checks every
+lane's accumulator 4 cycles and every lane's magnitude 9 cycles after the last operand, each ``psum`` at 12
+cycles, the chain output against the delayed stream, and the gated clocks (the MAC clock runs for three
+cycles after each operand, post-processing from 4 to 11 cycles after a last operand). Its cases are random
+spans, two impulses at the distances above, full-scale spans, a reset in mid-search and back-to-back
+searches. With ``SIM`` set to a four-state simulator's command line the runs are repeated there.
+
+Top-level testbench
+===================
+
+``tb/pts_tb.sv`` drives ``pts_top`` and keeps its own model of packet framing, banks and search arithmetic
+(``tb/pts_tb_model.svh``). ``tb/run.sh`` builds it with Verilator and runs each line of ``tb/runs.txt``, the
+same twelve runs that ``designs/pts_top.json`` gives sign-off. A run passes when it ends with ``BENCH PASS``,
+and a watchdog ends a run that hangs.
+
+Every run checks these in every cycle after the first reset:
+
+- ``res_valid`` is high for one cycle, and ``res_hyp``, ``res_metric`` and ``res_pkt`` match the model for the
+  oldest closed packet and hold until the next result.
+- ``res_drop`` pulses two cycles after a dropped packet's first marker is at the pins, with its number on
+  ``res_drop_pkt``, which then holds.
+- All result outputs are 0 while ``rst_n`` is asserted, once the reset has reached them.
+- The register port gives one acknowledge per request, ``cfg_rdata`` is stable while ``cfg_ack`` is high, and
+  both are 0 in the first ``clk_cfg`` cycle after ``rst_cfg_n``.
+- At the end, a packet was dropped only while both banks held earlier packets.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - ``test=directed``
+     - The bench model against the reference model's outcome for all 21 cases in ``tests/cases``, then two
+       impulses at distances 1, 15, 16, 17, 63, 64 and 127, all operands at -32 and constant spans through the
+       design, with hand-computed results.
+   * - ``test=cases``
+     - The other reference cases through the design: constant positive spans, full scale at ``round_shift``
+       0, ties, Gb only, random packets, a drop, marker errors and a time-out, with the counters read back.
+   * - ``test=regmap``
+     - ID, the CONFIG limit, writes to read-only and unmapped addresses, the CONFIG reset value after
+       ``rst_n`` with a correct first result, ``rst_cfg_n`` keeping the registers, and both resets together.
+   * - ``test=cfg_reset``
+     - ``rst_n``, ``rst_cfg_n`` and both at 34 offsets across a read and a write, with the ``clk_cfg`` phase
+       moved between transfers, and the outcome of every transfer against the specification.
+   * - ``test=timeout``
+     - A packet without ``mrk_last`` closes 256 valid words after its latest span, idle words do not count,
+       and a normal packet follows.
+   * - ``test=backtoback``
+     - Queued packets, drops with both banks busy, the STATUS bank states, one-type packets on a bank that
+       holds older spans while a two-occurrence packet of the other type is dropped, and a flood of 250
+       packets that wraps the packet number.
+   * - ``test=shift``
+     - CONFIG written during a search applies from the next search (``round_shift`` 3, 6, 0 and 10).
+   * - ``test=markers``
+     - Markers closer than 128 samples, after ``mrk_last`` and without ``smp_valid`` are ignored and counted.
+   * - ``test=saturate``
+     - Saturating averaging at ``round_shift`` 10, full scale at ``round_shift`` 0, and four constant or
+       quarter-turn spans whose lane magnitudes cross the square root's digit boundaries, with
+       hand-computed metrics.
+   * - ``test=reset_traffic``
+     - Each reset alone and both together in mid-traffic: ``rst_n`` while a packet averages and while one
+       bank is searched and the other full, ``rst_cfg_n`` while a packet averages and while a write waits,
+       both during a search, markers in the first cycles after ``rst_n``, and resets longer than the minimum.
+   * - ``test=workload``
+     - Six preambles of 16 Ga and 9 Gb occurrences at the specified spacing of 4,160 cycles, without drops.
+       It prints ``FIGURE search_cycles`` and gives the activity for power.
+   * - ``test=random +seed=1``
+     - Seven random packets with random ``round_shift``, spacing, bubbles and idle words.
+
+The constant spans of ``test=saturate`` use ``round_shift`` 2 and operands (a, b), either constant or turned
+by a quarter each sample. Every product of lag k then has the magnitude E = a² + b², so the lane's 12-bit
+sum has the magnitude (2(128 - k)E + 128) / 256 (integer division) and every hypothesis has the metric of
+the sum of these over k = 1 to 127. With E = 968, 1250, 1361 and 1800 the lanes between lags 1 and 73 reach
+magnitudes from 768 to 1023, where the root's second digit is 3.
+
+Mutant survivors
+================
+
+A surviving mutant is answered with a better test, and the RTL is never changed to remove one. The
+survivors below are from the runs ``signoff run signoff/pts_top.toml --only bench,mutants`` and the same for
+``signoff/pts_tile.toml``. Two of them are caught by the extended testbench. The others change no output
+under any input that keeps the reset rules of the specification (:ref:`spec`, Clocks and resets, Minimum
+lengths), and the reason is given for each.
+
+.. list-table:: Mutants caught (bars 85 % of all and 70 % of control mutants)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - level
+     - all
+     - control
+   * - ``pts_top``
+     - 29 of 30 (28 before the two tests below), 1 more proved equivalent
+     - 18 of 20 (17 before), 2 more proved equivalent
+   * - ``pts_tile``
+     - 29 of 30, 3 more proved equivalent
+     - 15 of 20
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 9 9 32 50
+
+   * - level
+     - number
+     - place
+     - outcome
+   * - top
+     - 20
+     - ``rtl/pts_lane.sv:46``, second root step of ``u_tile_2.lane[9]`` (lag 41), bit 6 of the digit-3
+       subtrahend inverted
+     - Caught by ``test=saturate``. For E = 1250, lag 41 has magnitude 850, whose second digit is 3. The
+       mutant compares with 73 instead of 9, gives digit 2, and the metric drops from 79,376 to 79,293.
+   * - top
+     - 101
+     - ``rtl/pts_packet_control.sv:244``, ``dropped`` stuck at 0 in the update of ``bank_has_ga``
+     - Caught by ``test=backtoback``. A packet of two Gb occurrences waits on bank B while a packet of two Ga
+       occurrences is dropped. The drop's second marker marks Ga present on bank B, whose search then reads
+       an older packet's Ga span instead of zeros.
+   * - top
+     - 23
+     - ``rtl/pts_lane.sv:47``, first root step of ``u_tile_7.lane[3]``, digit 3 never chosen
+     - Equivalent. Digit 3 needs bits 23 to 20 of the sum of squares to be 9 or more. Each 12-bit magnitude
+       is at most 2,048, so the sum is at most 2²³ and these bits are at most 8.
+   * - top
+     - 108
+     - ``rtl/pts_tile.sv:50``, reset value of ``bc_valid_q`` inverted in ``u_tile_7``
+     - Equivalent. The mutant sets ``bc_valid_q`` during reset, and it stays 1 for the first cycle after the
+       tile's reset ends. ``last_at`` takes it together with ``bc_last_q``, which is 0 then because the
+       broadcast registers are reset. The lane-group valid that follows meets chain stages that are reset, so
+       no product is formed.
+   * - top
+     - 109
+     - ``rtl/pts_tile.sv:82``, ``|valid_at`` stuck at 1 in ``mac_enable`` of ``u_tile_0``
+     - Equivalent at the outputs. The MAC clock then runs between searches, but the lane-group valid is 0, so
+       every product is 0. The chain of ``u_tile_0`` fills with invalid operands, where it would otherwise
+       stop with Gb-tagged ones in it. At the next search's start a lane of lag k meets these old entries only
+       during the first k operands, which are Ga-tagged, so neither forms a product. The tile unit bench
+       sees this mutant in its clock-gate check.
+   * - tile
+     - 25
+     - ``rtl/pts_lane.sv:27``, sign inverted in the saturation of ``round_q`` of lane 9 (lag 9)
+     - Equivalent. The limit acts only when the rounded magnitude reaches 2,048, that is when the
+       accumulator reaches 524,160. A lag of 1 or more sums at most 254 products of magnitude 2,048 or less
+       (520,192), and lag 9 sums 238.
+   * - tile
+     - 90, 99
+     - ``rtl/pts_tile.sv:158``, reset of chain stage valid lost in lanes 8 and 13
+     - Equivalent. The stage takes the valid bit of the stage before it, which is reset, so the bit is 0 from
+       the second edge of the tile's reset. The tile's reset lasts at least 15 edges.
+   * - tile
+     - 91
+     - ``rtl/pts_tile.sv:48``, ``bc_valid_q`` stuck at 1
+     - Equivalent at the top's outputs. ``bc_last`` from the top is high only with ``bc_valid``, so
+       ``last_at`` and ``psum_valid`` are unchanged. The lane-group valid is then 1 outside reset, but a lane
+       forms a product only where a valid chain operand carries the broadcast's tag. Between searches the
+       idle broadcast is Ga-tagged while the chain holds Gb-tagged operands of hypothesis 15 or invalid ones,
+       and after a reset every chain stage is invalid. The tile unit bench sees this mutant in its
+       clock-gate check.
+   * - tile
+     - 98
+     - ``rtl/pts_tile.sv:50``, reset value of ``bc_valid_q`` stuck at 1
+     - Equivalent, as 108.
+   * - tile
+     - 106
+     - ``rtl/pts_tile.sv:66``, reset of ``last_at`` lost
+     - Equivalent. During reset ``last_at`` shifts in zeros, because ``bc_valid_q`` is reset, and it is 0
+       after 11 edges. ``psum_valid`` and ``psum_data`` keep their own reset. The tile's reset lasts at least
+       15 edges. A reset of 4 cycles right after a last operand shows the mutant (``psum_valid`` outside a
+       result), but that is shorter than the specified minimum.
+
+The equivalent mutants stay survivors because sign-off's proof starts the tile with free inputs (a reset of
+one cycle, ``bc_last`` without ``bc_valid``), or cannot finish on the whole top. For 23 and 25 the bound on
+the accumulator is an invariant over time, which a bounded proof does not reach.
