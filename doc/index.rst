@@ -13,3 +13,4 @@ for a 1.0 GHz core clock.
    interface
    integration
    design_review
+   verification
