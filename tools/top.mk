@@ -80,8 +80,15 @@ route-top:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -E "DRT-0199" $(TOP_LOGS)/5_2_route.log | tail -1
 
-# final reports, parasitics, DEF and the GDS with the tile's GDS merged in
-finish-top:
+# final reports, parasitics, DEF and the GDS with the tile's GDS merged in, from a copy whose own
+# cells carry the tile's name
+TILE_GDS_COPY := $(TOP_BUILD)/tile_gds/pts_tile.gds
+
+$(TILE_GDS_COPY): $(TILE_RESULTS)/6_final.gds scripts/top_tile_gds.py
+	mkdir -p $(@D)
+	python3 scripts/top_tile_gds.py $< $@
+
+finish-top: $(TILE_GDS_COPY)
 	$(TOP_ORFS) do-finish do-gds
 	ls -l $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef
 
