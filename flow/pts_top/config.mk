@@ -22,9 +22,10 @@ export TILE_LEF = $(TILE_VIEWS)/pts_tile.lef
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/pts_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/pts_tile_fast.lib
-# the SRAM has no layout, the tile's GDS is merged as the hardened block
+# the SRAM has no layout; the tile's GDS is merged as the hardened block, from a copy whose own
+# cells carry the tile's name (tools/top.mk), since the merge joins cells of one name
 export GDS_ALLOW_EMPTY = fake.*
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pts_tile/results/asap7/pts_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pts_top/tile_gds/pts_tile.gds
 
 # floorplan: two rows of four tiles about a spine, sized from the tile outline
 export TOP_CHANNEL = 10
