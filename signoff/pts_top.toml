@@ -28,10 +28,10 @@ lib = { slow = "build/views/pts_tile_slow.lib", fast = "build/views/pts_tile_fas
 report = "build/signoff/pts_tile/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile_0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and stitched by location in the layout flow"
+reason = "scan flip-flops are swapped in and stitched by location in the layout flow; the top's chains then end on tile 0's scan inputs, which the tile reads only in shift"
 
 # clock and reset pins, and the test pins in func, are driven as every other port
 [[timing.port]]
@@ -141,6 +141,22 @@ sources.VSS = [
     ["M9", 415.48, 137.0], ["M9", 415.48, 141.0], ["M9", 415.48, 145.0], ["M9", 415.48, 149.0], ["M9", 415.48, 153.0],
 ]
 
+# only CONFIG[3:0] is writable, so the register port holds no other write-data bit
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "only CONFIG[3:0] is writable; the register port holds and passes on cfg_wdata[3:0] alone"
+
+# synthesis folds the test_mode mux and the reset register's inverter into one OA222 whose reset-pin
+# term test_mode = 0 masks, so the register follows the synchronizer alone; constant propagation
+# keeps the pin in its fan-in
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_cfg_n"]
+to = ["u_reset.core_reset", "u_reset.reset_config"]
+modes = ["func"]
+reason = "test_mode bypass of each reset synchronizer, masked by test_mode = 0 inside one OA222 of the reset register's input"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_cfg_n"]
@@ -148,9 +164,21 @@ modes = ["func"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer in its own domain"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in shift test_mode takes each reset pin past its synchronizer to the reset register; the tester holds both resets inactive while the chains shift"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request_level", "u_register_port.ack_level"]
-reason = "register-port handshake levels, each through pts_sync (u_sync_request, u_sync_ack)"
+from = ["u_register_port.request_level"]
+gated_by = ["u_register_port.u_sync_request.q"]
+reason = "register-port request level through pts_sync u_sync_request, which rst_n clears only while its own output is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.ack_level"]
+reason = "register-port acknowledge level through pts_sync u_sync_ack"
 
 [[crossing]]
 scheme = "qualified"
