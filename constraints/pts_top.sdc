@@ -119,5 +119,5 @@ set_false_path -hold -from $core_registers -to [get_clocks clk_cfg]
 # the reset pins are asynchronous at the chip in func, and the tester holds them inactive while the
 # chains shift, so in both modes one core period bounds them up to the first synchronizer stage (in
 # shift, past it to the reset registers) and hold is not checked on them
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_cfg_n}] 1000
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_cfg_n}] $core_period
 set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
