@@ -57,6 +57,23 @@ placed cell area, taps and repair buffers included.
      - 7 tracks on 7 edges
      - 0
      - 3,759
+   * - top_plan_views (RTL 4df9e24, plan's SRAM floorplan, tile views)
+     - global route
+     - +67.0 (after the tree)
+     - 0.0
+     - +6.6 (after the tree)
+     - 1,894 tracks on 906 edges
+     -
+     -
+   * - top_routed_first (RTL 4df9e24, SRAM pairs apart)
+     - GDS, sign-off PASS
+     - +124.0 (sign-off, SS)
+     - 0.0
+     - +4.0 (sign-off, FF), both modes
+     - 1 track on 1 edge
+     - 0 (router; deck: none beyond stock)
+     - 1,876 (taps excluded)
 
 Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clock_tree_scan_enable.rst``, ``tile_routed_first.rst``, and
-``first_synthesis_lanes.rst`` for the choice of ``LANES``.
+``first_synthesis_lanes.rst`` for the choice of ``LANES``. The top's are ``top_first_placement.rst`` and
+``top_routed.rst``.
