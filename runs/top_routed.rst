@@ -1,7 +1,7 @@
 Top: SRAM floorplan against the spine's congestion, first routed layout
 =======================================================================
 
-With the tile's own views in place of the provisional ones (``make views-tile``, one laypnr session a corner,
+With the tile's own views in place of the provisional ones (``make views-tile``, one session of the layout tool a corner,
 from the routed tile and an SDC without its driving cells), the top (RTL 4df9e24, constraints 4302afe) was
 taken from synthesis to a routed, merged GDS. The first global route on the plan's SRAM floorplan overflowed
 as before, and the SRAMs were placed afresh until global routing was nearly clean. Every figure that passes
