@@ -14,6 +14,16 @@
 #   make timing-tile       setup (SS) and hold (FF) of a saved stage in both modes, STAGE=3_place, 4_cts
 #                          or 5_route
 #   make picture-tile      small picture of the placed tile in runs/
+#   make views-tile        abstract LEF and Liberty for each corner of the routed tile, in build/views/
+#   make synth-top place-top cts-top grt-top route-top finish-top
+#                          the top from synthesis to GDS, with the tiles as hardened blocks
+#   make floorplan-check-top, scan-check-top, picture-top-routed
+#                          checks of the top's floorplan, bands and chains, and its picture
+#   make handoff           GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in build/handoff/
+#   make eqcheck-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
+#                          the project's own checks (tools/checks.mk)
+#   make signoff           every level to GDS, the sign-off command at each level and the checks above
+#   make ci                the continuous-integration run that .ci/run calls
 #
 # Every step runs with THREADS threads at most. The tools behind each step, and their options,
 # are in tools/ (tools/README.rst).
