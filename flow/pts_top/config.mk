@@ -66,6 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SRAM clock pins leave the tree build and rejoin on the register tree
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_top/sram_clock_off.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_top/sram_clock_on.tcl
+# hold margin for the SRAM inputs: flat timing with the tiles' netlists and parasitics read 9.7 ps of hold
+# miss at FF on paths that the sign-off run, with the tile's Liberty view, met by 4 ps
+export HOLD_SLACK_MARGIN = 25
 
 # final report: M8 and M9 get the resistance that the platform leaves out
 export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/pts_top/final_report.tcl
