@@ -5,8 +5,10 @@ Design review
 
 The plan was reviewed before design work against the statement of work, by working concrete cases through it
 and recomputing its budgets. Each finding below has a failing case that could be shown. R1 to R10 came from
-the review of the first plan, S1 to S4 from a second review of the changes that followed. The fixes are part
-of :ref:`the specification <spec>`. A test marked planned does not exist yet.
+the review of the first plan, S1 to S4 from a second review of the changes that followed. F1 is an
+architecture change that layout forced on the plan, reviewed in the same way, and T1 a fault that the
+testbench found in the RTL. The fixes are part of :ref:`the specification <spec>`. A run marked not run was
+not made, and the reason is given.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +37,10 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
      - The synchronized reset forces every functional clock-gate enable on, and the minimum reset length
        includes the gate's latch.
      - Testbench run ``test=regmap``: write, ``rst_n``, read back the reset value and check the first result
-       after it. Four-state simulation from all unknown with no control output unknown after reset
-       (planned).
+       after it. Four-state simulation (``make fourstate``, ``tests/fourstate/``) from all registers and SRAM
+       words unknown, on the RTL and on the synthesized netlists: no control output unknown after reset, and
+       a correct first result. It fails as required on a copy without the reset of ``res_valid`` (run record
+       *Four-state reset simulation of the top*).
    * - R3
      - serious
      - ``rst_n`` during a read cleared the core's acknowledge and read data. Depending on the clock phase,
@@ -64,8 +68,9 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
      - ``bc_pass`` port, masks from tile index, lane and pass, first and last for each pass, and the result path
        adds both passes before the compare.
      - Tile unit bench at ``LANES`` = 12 to 15 with full-scale and random operands, every lane and pass
-       against the reference. Top-level run at ``LANES`` = 12 with all 16 metrics against the model
-       (planned).
+       against the reference. Top-level run at ``LANES`` = 12 with all 16 metrics against the model: not
+       run, because the sign-off testbench may not override the design's parameters, and the tile unit
+       bench covers 12 to 15 lanes.
    * - R6
      - serious
      - A packet that lost ``mrk_last`` stayed open, took the next packet's occurrences, and one result was
@@ -80,7 +85,7 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        0.10 µm² for the rest the tile is about 98 × 65 µm and four of them no longer fit the planned die width
        of 414 µm.
      - Tile area from the register count and the first synthesis. Die (4W + 30 + 16) × (2H + 40 + 8) µm,
-       about 450 × 183 µm from the first synthesis, an estimate until RTL freeze.
+       450.136 × 183.000 µm as built with the frozen tile of 101.034 × 67.500 µm.
      - Floorplan check of the placed tile (outline, pins, band, layers). Cell and area count of the first
        synthesis in its run record (24,958 cells, 3,618 µm²). Top floorplan check of the placed top
        (channels, margins, spine, SRAM placement, pin edges).
@@ -90,7 +95,10 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        running clocks), about 8.5 mW a macro, more than the IR budget assumed.
      - Each SRAM's read and write clocks are gated while the port is idle, and IR is budgeted on Liberty power
        plus 3 mW.
-     - Sign-off macro power and the top-level IR check (planned).
+     - Top sign-off power and IR checks (second whole run). Macro power is 66.5 mW with the eight tiles at
+       6.36 mW each from their own run, which leaves about 15.6 mW for the four SRAMs, about 3.9 mW each
+       against 8.5 mW with free-running clocks. IR drop is 1.65% (VDD) and 1.56% (VSS) of the top's 2%.
+       Both are estimates, since they rest on the SRAM's Liberty view and the assumed supply bumps.
    * - R9
      - minor
      - Back-to-back packets of 16 Ga and 9 Gb occurrences (about 1,818 cycles apart) queue behind a running
@@ -106,7 +114,8 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
      - No change. The ceiling is the locked cell value, twice the estimate because synthesis settings alone
        move the count by half, and sign-off allows 1.5 times that value. ``LANES`` is set to the value whose
        first tile count comes nearest 28,000.
-     - Sign-off size check on the first synthesized netlist of each level (planned).
+     - Sign-off size check of each level: the tile has 24,305 synthesized cells of 56,000 planned, the top
+       7,148 of 24,000 (tile and top sign-off runs).
    * - S1
      - serious
      - A dropped packet gave no sign at the result port, so the consumer could not tell which packet a result
@@ -136,5 +145,26 @@ of :ref:`the specification <spec>`. A test marked planned does not exist yet.
        channels and margins between and beside the tiles cut the chip's east-west buses.
      - M6 routing blockages, for signals and straps, over the middle third of each tile row, across the full
        width of the top including channels and margins.
-     - Top floorplan check: both M6 bands span the die width on the placed top. A check of the routed M6
-       wires against the bands (planned).
+     - Top floorplan check (``scripts/top_floorplan_check.py``): both M6 bands span the die width on the
+       placed top, and the routed DEF holds no M6 wire, via or strap in either band (0 of 18,757 M6 shapes).
+       The check fails on a copy of the routed DEF with one M6 wire put into the south band.
+   * - F1
+     - serious
+     - The plan's SRAM floorplan placed the two pairs side by side, each pair's pins toward its own channel,
+       with all their logic east of bank B. M6 is the only east-west layer over an SRAM, so pair A's nets
+       crossed bank B too, and global routing overflowed by 1,894 tracks on 906 gcell edges at
+       ``u_ram_b_gb``. Found in layout.
+     - The pairs stand apart with the averaging lanes and the feeder between them, and every macro's pins
+       face that logic. Pair A starts clear of the spine pins of tiles 0 and 7, and each macro's pin column
+       stands between two M5 tracks.
+     - The routed top and its sign-off run: 1 track of overflow at global route, 0 violations after detailed
+       route, DRC and LVS pass. The top floorplan check holds the macro order, the gap between the pairs and
+       the pin sides.
+   * - T1
+     - serious
+     - A dropped packet's first marker set the span-type flags on the bank of the previous packet, so a
+       one-type packet on that bank could be searched with an older span of the other type in place of
+       zeros. Found by the testbench.
+     - Only the later markers of the packet that holds a bank update its flags (commit 11acc2e).
+     - Testbench run ``test=backtoback``, which also catches mutant 101 (``dropped`` stuck at 0 in the flag
+       update).

@@ -180,18 +180,23 @@ value in functional operation and are set by case analysis.
      - in
      - 5
      - both
-     - in 4.0 ns in shift
+     - in 0.4 ns (chain 4 1.6 ns), 4.0 ns in shift
      - chains 0 to 3 on ``clk``, chain 4 on ``clk_cfg``
    * - ``scan_out``
      - out
      - 5
      - both
-     - out 4.0 ns in shift
+     - out 0.4 ns (chain 4 1.6 ns), 4.0 ns in shift
      - chain outputs, tied to 0 in the RTL
 
-The reset pins are asynchronous. In functional mode their only timing is a bound of 1.0 ns on the path to
-the first synchronizer stage. The scan ports are timed in shift mode, at 100 MHz, with 40% of the period
-outside the block.
+The reset pins are asynchronous. Their paths are bounded by one core period of the mode and their hold is
+not checked. The bound is 1.0 ns in functional mode, up to the first synchronizer stage, and 10 ns in shift
+mode, where ``test_mode`` takes them past the synchronizers to the reset registers. The scan ports take 40% of
+the period outside the block in both modes. In shift mode, at 100 MHz, every port takes 40% of the period
+(4.0 ns), and ``scan_en`` is timed against both clocks.
+
+``VDD`` and ``VSS`` are pins on the top's M9 straps. The signal pins stand on M4 at the west and east edges, as
+given in :ref:`the integration notes <integration>`.
 
 After ``rst_n`` the result outputs are 0 and ``res_valid`` and ``res_drop`` are low. After ``rst_cfg_n``
 ``cfg_ack`` is low and ``cfg_rdata`` is 0.
@@ -322,20 +327,24 @@ floorplan section.
      - in
      - 1
      - south
-     - static in func
+     - 0 in func, in 6.5 ns in shift
      - clock-gate test enable, and scan enable after stitching
    * - ``scan_in``
      - in
      - 4
      - south
-     - in 6.5 ns (shift)
+     - in 0.65 ns
      - four chains, unused in the RTL
    * - ``scan_out``
      - out
      - 4
      - south
-     - out 6.5 ns (shift)
+     - out 0.65 ns
      - tied to 0 in the RTL
+
+The chain pins stand on M4, each ``chain_out_*`` bit at the height of its ``chain_in_*`` twin, and the south
+pins on M5 in one cluster around the centre of the edge. ``VDD`` and ``VSS`` are pins on the tile's M6 straps,
+in the outer thirds of its height.
 
 The parameter ``LANES`` (16, accepted 12 to 16) sets the number of lanes and defaults to the package
 constant. In the top, tile i gets ``tile_index`` = i, its ``chain_in_*`` comes from tile i - 1 (tile 0 from the

@@ -314,7 +314,7 @@ while the feeder is idle. The goal is at most 4,160 at 16 lanes. The plan's budg
    :widths: 70 30
 
    * - step
-     - cycles (estimate)
+     - cycles (plan)
    * - input register and close detection, to the start of the tail write-out
      - 3
    * - close-out, eight tail words written in each SRAM
@@ -501,9 +501,11 @@ A chain never mixes clock domains and never ends on the first stage of a synchro
 both reset pins bypass their synchronizers, which makes reset directly controllable. ``scan_en`` and
 ``test_mode`` are held low in functional operation. The SRAMs are not in the chains.
 
-With the first synthesis counts (3,236 flip-flops a tile and 2,293 at the top, of which about 50 are on
-``clk_cfg``) each tile chain holds about 810 flip-flops, a top chain 0 to 3 about 7,030 and chain 4 about 50. A
-load of the long chains takes 70 µs at 100 MHz.
+As stitched, each tile chain holds 809 flip-flops. Top chains 0 to 3 pass 561, 560, 560 and 560 of the top's
+own ``clk`` flip-flops and then the eight tiles, 7,033 flip-flops in chain 0 and 7,032 in each of the others,
+and chain 4 holds the 52 ``clk_cfg`` flip-flops. Every scan flip-flop of the top and its tiles, 28,181 in all,
+lies on a chain (scan shift simulation of the top after global routing, run record *Scan shift through every
+chain*). A load of the long chains takes 70.3 µs at 100 MHz.
 
 
 .. _spec-floorplan:
@@ -532,7 +534,7 @@ derived from that area.
 
 This gives a core of 98.874 × 65.340 µm and a tile outline of 101.034 × 67.500 µm, a die of 6,819.8 µm². The
 outline was frozen at RTL freeze (commit 4df9e24) and stands as ``DIE_AREA`` and ``CORE_AREA`` in
-``flow/pts_tile/config.mk``.
+``flow/pts_tile/config.mk``. After routing and repair the tile's cells fill 58.2% of the core (tile sign-off).
 The lanes stand in ``LANES`` columns from west to east in chain order, each compact in its column, because the
 lanes' 20- and 24-bit buses are short of long tracks.
 
@@ -574,28 +576,37 @@ straps in the outer thirds only, with the supply pins on those M6 straps. The ti
 Top
 ---
 
-For a tile of W × H µm the top die is (4W + 30 + 16) × (2H + 40 + 8) µm, which is 450.1 × 183.0 µm with the
-estimated tile. The terms are:
+The top die follows from the tile outline. For a tile of W × H µm it is (4W + 30 + 16) × (2H + 40 + 8) µm:
 
 * four tiles in a row, three channels of 10 µm and a margin of 8 µm at the west and east edges,
 * two tile rows, a spine of 40 µm between them and a margin of 4 µm at the north and south edges.
 
-The channel width of 10 µm keeps within the limit of 12 µm and is set by the chain wires and the taps, which
-must lie within 30 µm of every cell. The spine height is set by the SRAM (8.36 × 33.60 µm) with a halo and a
-row of logic on each side. The east margin of 8 µm carries the chain's turn from the north to the south row.
+With the frozen tile of 101.034 × 67.500 µm the die is 450.136 × 183.000 µm (82,374.9 µm²). The channel width
+of 10 µm keeps within the limit of 12 µm and is set by the chain wires and the taps, which must lie within 30 µm
+of every cell. The spine height is set by the SRAM (8.36 × 33.60 µm) with a halo and a row of logic on each
+side. The east margin of 8 µm carries the chain's turn from the north to the south row. Tile origins are moved
+by up to half a track so that their M4 and M5 pins sit on the top's tracks, which makes the channels 9.990 to
+10.038 µm wide.
 
-.. list-table:: Tile placement
+.. list-table:: Tile rows as built
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 14 30 40
 
    * - row
      - orientation
+     - y (µm)
      - tiles, west to east
    * - north
      - R0
+     - 111.504 to 179.004
      - 0, 1, 2, 3
+   * - spine
+     -
+     - 71.496 to 111.504
+     -
    * - south
      - R180
+     - 3.996 to 71.496
      - 7, 6, 5, 4
 
 Every tile's south edge faces the spine. The chain runs east along the north row, turns down the east margin
@@ -603,30 +614,156 @@ into tile 4 and runs west along the south row. Because R180 keeps the centre of 
 pin clusters of tile c and tile 7 - c lie opposite each other across the spine, so one column of broadcast
 and partial registers serves both over the same length.
 
-The spine holds, from west to east: the sample, marker and register pins with their input registers, the
-averaging lanes, the two SRAM pairs, the feeder, the chain head, the adder tree and comparator, and the result
-register beside the ``res_*`` pins on the east edge. Each SRAM pair is one bank, with the Ga macro to the
-west, mirrored (MY), and the Gb macro to the east in R0, so that both pin edges face a logic channel of 16 µm
-between them. The bank A pair starts 30 µm inside the west margin, leaving room for the input stage, and the
-bank B pair follows 10 µm further east. The macros are centred in the spine's height and kept 1.08 µm clear of
-cells, as are the tiles. The broadcast registers and partial capture registers of each tile column sit under
-the column's pin clusters. The core's standard-cell rows cover the whole die inside a margin of 1.08 µm at the
-west and east edges, so the channels and margins hold rows for taps and repeaters too. The top's own cells (about
-10,000 after placement) fill under 10% of these rows, which leaves the spine free for the broadcast repeaters
-and the wide buses between the units.
+SRAM floorplan
+^^^^^^^^^^^^^^
+
+The spine holds, from west to east, the sample, marker and register pins with the input registers behind
+them, the bank A pair, the averaging lanes and the feeder, and the bank B pair. The result register stands
+within 30 µm of the ``res_*`` pins on the east edge. Placement guides hold the input registers and the result
+register in place. The chain head, the broadcast and partial registers of the tile columns, the adder tree and
+the comparator are placed freely.
+
+.. list-table:: SRAMs as built (all at y 74.688 µm, centred in the spine)
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - instance
+     - x (µm)
+     - orientation
+     - pins face
+   * - ``u_ram_a_ga``
+     - 67.000
+     - MY
+     - east
+   * - ``u_ram_a_gb``
+     - 91.384
+     - MY
+     - east
+   * - ``u_ram_b_ga``
+     - 219.720
+     - R0
+     - west
+   * - ``u_ram_b_gb``
+     - 244.104
+     - R0
+     - west
+
+The two pairs stand apart, with the averaging lanes and the feeder between them, and every macro's pins face
+that logic. An SRAM blocks M1 to M4, and M5 runs north and south, so over a macro M6 is the only layer that can
+carry a net east or west. The top's own M6 straps take about a sixth of it. The plan placed both pairs side by
+side from x 38 µm, each with its pins toward its own 16 µm channel and all of their logic east of bank B. The
+nets of pair A then crossed bank B as well, and about 600 SRAM nets met some 350 M6 tracks at ``u_ram_b_gb``.
+Global routing of that floorplan overflowed by 1,894 tracks on 906 gcell edges, all horizontal and between
+x 100 and 110 µm. In the floorplan as built only the outer macro of each pair (``u_ram_a_ga``, ``u_ram_b_gb``)
+sends its nets over the inner one on M6, about 146 nets a pair, and the inner macro's nets go straight into the
+logic. The channel inside each pair is 16 µm. The gap between the pairs is 120 µm, the smallest gap tried at
+which global routing came down to one track of overflow, and from that gap on the placer kept the averaging
+lanes and the feeder wholly between the pairs. Pair A starts 59 µm past the west margin, east of the spine pins
+of tiles 0 and 7 (x 52.7 to 64.3 µm), whose vertical routes otherwise came down through its channel. The
+global router keeps 20% of the M6 tracks in hand, against the platform's 25% on the other layers.
+
+Each macro is then moved by up to 24 nm so that its M4 pin column stands halfway between two M5 tracks, and
+the router reaches the pins on M4 from the side. Where a pin column lay on an M5 track, the router dropped V4
+vias onto the pins, whose M4 enclosure came within 24 nm of the ends of the macro's M4 supply stripes, and the
+first detailed route left 829 violations at the pin edges of ``u_ram_a_gb`` and ``u_ram_b_gb``.
+
+With this floorplan global routing ends with 1 track of overflow at the pin edge of ``u_ram_a_gb`` and detailed
+routing with no violation. The variants tried and their overflow are in the run record *Top: SRAM floorplan
+against the spine's congestion, first routed layout*.
+
+Rows, cells and pins
+^^^^^^^^^^^^^^^^^^^^
+
+The macros and the tiles are kept 1.08 µm clear of cells. The core's standard-cell rows cover the whole die
+inside a margin of 1.08 µm at the west and east edges, a core of 447.93 × 174.69 µm, so the channels and
+margins hold rows for taps and repeaters too. The top's own logic has 7,148 cells after synthesis and 14,425
+placed cells of 1,876 µm² after routing and repair, taps and fill aside (top sign-off). With the taps they fill
+9.3% of the rows left free by the macros (flow's final report), which leaves the spine free for the broadcast
+repeaters and the wide buses between the units.
+
+The signal pins stand on M4 tracks over the spine's height. The west edge holds 129 pins from y 73.068 to
+109.932 µm at a step of 0.288 µm, and the east edge the 41 ``res_*`` pins from y 72.300 to 110.700 µm at a step
+of 0.960 µm. Their order is given in :ref:`the integration notes <integration>`.
+
+Metal and the M6 bands
+^^^^^^^^^^^^^^^^^^^^^^
 
 The top routes signals on M1 to M7. Its grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 µm in
-the spine, channels and margins, M7 straps at 10.8 µm over the whole die, which connect down to the tiles' M6
-supply pins, and M8 and M9 straps at 21.6 µm, which carry power only. The SRAMs' M4 supply pins are reached by
-M5 straps at 2.16 µm over each macro. The M6 bands over the tiles are routing blockages at the top, for signals and straps, and run
-across the full width of the top, over the channels and margins too, so that the chip's buses pass without a
-jog. With the estimated tile they lie at y = 26.5 to 49.0 µm (south row) and y = 134.0 to 156.5 µm (north
-row).
+the spine, channels and margins, and M7 straps at 10.8 µm over the whole die, which connect down to the tiles'
+M6 supply pins. Horizontal M8 and vertical M9 straps of 1.6 µm at 21.6 µm carry power only. The SRAMs' M4
+supply pins are reached by M5 straps at 2.16 µm over each macro.
+
+The M6 bands over the tiles are routing blockages at the top, for signals and straps, and run across the full
+width of the top, over the channels and margins too, so that the chip's buses pass without a jog. They lie at
+y = 26.496 to 48.996 µm over the south row and y = 134.004 to 156.504 µm over the north row, each 22.5 µm high
+with 351 M6 tracks. None of the routed top's 18,757 M6 wires, vias and straps lies in either band (floorplan
+check on the routed DEF).
+
+Supply feed and IR drop
+^^^^^^^^^^^^^^^^^^^^^^^
+
+No document gives the chip's supply bumps yet, so sign-off feeds the top's grid at an assumed bump plan, the
+``[power]`` sources of ``signoff/pts_top.toml``. It takes 16 µm pads on every other M9 strap pair (43.2 µm
+apart) in three rows 55 µm apart, with the VSS columns between the VDD columns, and five feed points 4 µm
+apart along the strap under each pad.
+
+.. list-table:: Assumed feed points on the M9 straps
+   :header-rows: 1
+   :widths: 12 18 35 35
+
+   * - net
+     - points
+     - strap centres, x (µm)
+     - rows, y (µm)
+   * - VDD
+     - 165
+     - 8.28 to 440.28, every 43.2
+     - 27 to 43, 82 to 98, 137 to 153
+   * - VSS
+     - 150
+     - 26.68 to 415.48, every 43.2
+     - 27 to 43, 82 to 98, 137 to 153
 
 The static IR drop limit of 3% per rail is shared out as 1% inside the tile, from its M6 pins to its cells,
-and 2% at the top, from the M9 pins to the tiles' pins and the top's cells. Each SRAM counts as 3 mW on top of
-its Liberty clock power of 1.345 pJ a clock edge, so its read and write clocks are gated while the port is
+and 2% at the top, from the M9 straps to the tiles' pins and the top's cells. Each SRAM counts as 3 mW on top
+of its Liberty clock power of 1.345 pJ a clock edge, so its read and write clocks are gated while the port is
 idle.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 18 22 15 45
+
+   * - level
+     - VDD, VSS
+     - limit
+     - run
+   * - tile
+     - 0.93%, 0.92%
+     - 1%
+     - tile sign-off, ideal supplies at the tile's M6 pins
+   * - top (estimate)
+     - 1.65% (11.5 mV at ``u_tile_5``), 1.56%
+     - 2%
+     - top sign-off, second whole run, at the assumed feed points
+
+The top's figures hold only for the assumed bump plan, and they rest on the tile's power from its own run
+and on the SRAM's Liberty view, so they are estimates. The same run gives the top 71.3 mW at TT on the
+workload, of which the tiles and the SRAMs take 66.5 mW (estimate).
+
+Tile views at the top
+^^^^^^^^^^^^^^^^^^^^^
+
+The top is placed, routed and signed off against the tile's own views, which ``make views-tile`` writes from
+the routed tile with its extracted parasitics and propagated clock. They are the abstract (``pts_tile.lef``,
+the outline obstructed on M1 to M6, signal pins on M4 and M5, supply pins on the M6 straps) and a Liberty view
+for each of the slow, typical and fast corners. The Liberty views are written from the tile's shift-mode
+constraints without driving cells. Shift holds no case analysis, so the ``scan_en``, ``scan_in`` and clock-gate
+test arcs that the top's shift timing needs stay in the views. The tile's GDS is merged into the top's from a
+copy whose own cells carry the tile's name, because the merge joins cells of one name. The first placement of
+the top used provisional views made from the tile flow's database.
+
+Every top figure that passes through a tile rests on these views, and every figure at an SRAM on its
+typical-only view (derated 10% each way). Both are estimates.
 
 Clocking
 --------
@@ -636,6 +773,10 @@ The ``clk`` tree of the top reaches the top's registers, the eight SRAM clock ga
 timing view, is balanced against the top's own sinks. The ``clk_cfg`` tree reaches only the register port's
 ``clk_cfg`` side at the west end of the spine. Clock gates are ``pts_clock_gate`` instances on the lane
 post-processing, the MAC array between searches, the tail registers, the register file and the SRAM ports.
+
+At sign-off the tile's own tree has a latency of 240 ps and a skew of 10.7 ps (tile sign-off). At the top
+``clk`` reaches the registers after 450.6 ps on average at SS, with 25.5 ps of skew, 13.6 ps among the port
+registers (top sign-off).
 
 Tile port budgets
 -----------------
@@ -648,7 +789,7 @@ same fraction gives 6.5 ns.
 A path between two tiles is inside the budgets when the sender's share, the wiring and the receiver's share fit
 in the period. The input and output delays add up to 1.30 ns, which is 0.33 ns more than the 0.97 ns that a
 period leaves after the uncertainty, and this margin is what the wiring and the skew between the two tiles'
-clocks may use. The estimates at the slow corner are:
+clocks may use. The plan's estimates at the slow corner are:
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +823,18 @@ clocks may use. The estimates at the slow corner are:
 Every estimate uses well under half of its budget. The path from the feeder register to the farthest column
 register, about 330 µm along the spine, stays inside the top and is repeated. If it misses the period, every
 column gets a second register, which keeps the operand's arrival equal at all tiles and moves the search cycle
-count by 1. Flat timing across both levels checks all these paths on the routed layout.
+count by 1. The routed top needed no second register. Timed against the tile's views, every path of the top
+has at least +124.0 ps of setup slack at SS (top sign-off), and the testbench measures 4,132 search cycles, as
+budgeted.
+
+Flat timing across both levels (``make flat-timing``) reads the routed tiles' netlist and parasitics under
+every tile instance. On the routed top every path across a tile boundary keeps at least +184.2 ps of setup at
+SS and +30.7 ps of hold at FF, in both modes, so the tile budgets hold with margin. The same run fails hold at
+FF inside the top, by 9.7 ps in func and 9.9 ps in shift, on paths into the SRAM inputs that sign-off, which
+times the tiles by their Liberty views, met by 4.0 ps. The top's flow therefore repairs hold to a margin of
+25 ps from commit 0feea37 on, and the layout signed off at commit 4302afe predates it. No run record holds the
+flat timing of the routed top yet. The earlier trial on the top after global routing, without parasitics on
+the top's own nets, is in the run record *Flat timing across the hierarchy*.
 
 Vt mix and leakage
 ------------------
@@ -692,8 +844,11 @@ slack to RVT, those with the most slack first, until SLVT is at most 32% and RVT
 each level. Setup and hold are timed again at the slow and fast corners after recovery. The run record gives
 the leakage at the typical corner before and after.
 
+Neither level needed recovery. The routed tile holds 65.2% RVT and 9.7% SLVT cells, with 24.6 µW of leakage
+at TT, and the top after global routing 81.3% RVT and 8.6% SLVT (run record *Vt mix and leakage*).
+
 Cell ceilings are 56,000 for a tile and 24,000 for the top's own cells, twice the estimates of 28,000 and
-12,000.
+12,000. Synthesis gives 24,305 cells a tile and 7,148 at the top (sign-off size check of each level).
 
 
 .. _spec-estimates:
@@ -701,14 +856,49 @@ Cell ceilings are 56,000 for a tile and 24,000 for the top's own cells, twice th
 Estimates and frozen values
 ===========================
 
-The following are estimates, to be replaced by the frozen outline, the routed layout or sign-off:
+The following figures remain estimates:
 
-* the scan chain lengths,
-* the port path delays in the budget table,
-* power and IR drop figures, and every timing figure at the SRAMs, which rest on a typical-only SRAM view.
+* every top timing figure that passes through a tile, because it rests on the tile's abstract and Liberty
+  views,
+* every timing figure at an SRAM, and the top's power and IR drop, because they rest on the typical-only SRAM
+  view (the IR drop also on the assumed bump plan),
+* the sender, wiring and receiver shares in the tile budget table, which flat timing checks only as whole
+  paths.
 
-The cycle numbers of the pipeline, the search-cycle budget and the packet spacing follow the RTL, and the
-testbench measures ``search_cycles``.
+The cycle numbers of the pipeline, the search-cycle budget and the packet spacing follow the RTL. The figures
+below were estimates in the plan and are now measured.
+
+.. list-table:: Measured figures
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - value
+     - measured by
+   * - top die
+     - 450.136 × 183.000 µm
+     - top sign-off
+   * - M6 bands
+     - y 26.496 to 48.996 and 134.004 to 156.504 µm, no top wire in them
+     - top floorplan check on the routed DEF
+   * - cells after synthesis
+     - tile 24,305, top 7,148
+     - sign-off size check of each level
+   * - scan chains
+     - 809 a tile chain, top 7,033, 7,032, 7,032, 7,032 and 52
+     - scan shift simulation of the top after global routing
+   * - global routing of the top
+     - 1 track of overflow (1,894 with the plan's SRAM floorplan)
+     - the top's routed run
+   * - paths across tile boundaries
+     - setup at least +184.2 ps at SS, hold at least +30.7 ps at FF
+     - flat timing of the routed top
+   * - tile IR drop
+     - 0.93% (VDD), 0.92% (VSS)
+     - tile sign-off
+   * - ``search_cycles``
+     - 4,132
+     - testbench run ``test=workload``, at both sign-off runs
 
 .. list-table:: Frozen values
    :header-rows: 1

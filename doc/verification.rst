@@ -100,6 +100,43 @@ sum has the magnitude (2(128 - k)E + 128) / 256 (integer division) and every hyp
 the sum of these over k = 1 to 127. With E = 968, 1250, 1361 and 1800 the lanes between lags 1 and 73 reach
 magnitudes from 768 to 1023, where the root's second digit is 3.
 
+Checks beyond sign-off
+======================
+
+The project's own checks cover what the sign-off command does not measure. Each has been seen to fail, on a
+case target built to fail or, for flat timing, on a trial layout. The run records give the details.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - design
+     - result
+   * - ``make fourstate``, ``fourstate-gates``
+     - top RTL, and the synthesized netlists of the top and the tile, from all registers and SRAM words
+       unknown
+     - Pass. No control output is unknown after both resets at their minimum length, and the first result
+       is correct.
+   * - ``make scan-shift-tile``, ``scan-shift-top``
+     - routed tile, top after global routing with the routed tile netlist
+     - Pass. The tile has four chains of 809, the top chains of 7,033, 7,032, 7,032, 7,032 and 52, and
+       every scan flip-flop lies on a chain.
+   * - tile equivalence after placement
+     - placed tile with its chains stitched
+     - Pass, proved equal to the RTL with ``scan_en`` at 0.
+   * - ``make vt-mix-tile``, ``vt-mix-top``
+     - routed tile, top after global routing
+     - Pass, with SLVT at 9.7% and 8.6% and RVT at 65.2% and 81.3%, so no recovery was needed.
+   * - ``make flat-timing``
+     - routed top with the routed tiles' netlists and parasitics
+     - Fail. Hold at FF misses by 9.7 ps (func) and 9.9 ps (shift) on paths into the SRAM inputs. Paths across
+       tile boundaries keep +184.2 ps of setup and +30.7 ps of hold. This run has no record yet.
+
+The runs of the scan shift and Vt mix checks on the routed top are not yet recorded, and flat timing has not
+been run again since the top's hold margin was raised.
+
+
 Mutant survivors
 ================
 

@@ -3,13 +3,16 @@ Runs
 
 Every run is at the ASAP7 SS corner with 5% OCV and the SDC's uncertainty for setup (func mode unless noted),
 and at the FF corner for hold. Placement slack is timed with ideal clocks and wires estimated from the
-placement. Overflow and DRC count stay empty until a run reaches global and detailed routing. The area is the
-placed cell area, taps and repair buffers included.
+placement. Overflow and DRC count stay empty until a run reaches global and detailed routing. The area of a
+flow run is the placed cell area, taps and repair buffers included. A sign-off run gives the sign-off
+command's own figures, whose cell area leaves the taps out. The commit is that of the RTL and of the flow
+scripts the layout was built from, and for a sign-off or check run that of the checkout it ran in.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - commit
      - stage reached
      - WNS (ps)
      - TNS (ps)
@@ -17,7 +20,8 @@ placed cell area, taps and repair buffers included.
      - overflow
      - DRC count
      - area (µm²)
-   * - tile_place_medium (RTL 8557f57, synthesis effort medium)
+   * - tile_place_medium (synthesis effort medium)
+     - RTL 8557f57
      - detailed placement
      - -10.5
      - -17.8
@@ -25,7 +29,8 @@ placed cell area, taps and repair buffers included.
      -
      -
      - 3,721
-   * - tile_place_high (RTL 8557f57, synthesis effort high)
+   * - tile_place_high (synthesis effort high)
+     - RTL 8557f57
      - detailed placement
      - +0.3
      - 0.0
@@ -33,7 +38,8 @@ placed cell area, taps and repair buffers included.
      -
      -
      - 3,687
-   * - tile_cts_first (RTL 56437f9, effort high)
+   * - tile_cts_first (effort high)
+     - RTL 56437f9
      - clock tree, repair
      - +16.6
      - 0.0
@@ -41,7 +47,8 @@ placed cell area, taps and repair buffers included.
      -
      -
      - 3,723
-   * - tile_cts_scan_enable (RTL 8557f57)
+   * - tile_cts_scan_enable
+     - RTL 8557f57
      - clock tree, repair
      - +16.2
      - 0.0
@@ -49,15 +56,26 @@ placed cell area, taps and repair buffers included.
      -
      -
      - 3,723
-   * - tile_routed_first (RTL 8557f57)
+   * - tile_routed_first
+     - RTL 8557f57
      - GDS
-     - +20.8 (sign-off +26.6)
+     - +20.8
      - 0.0
      - +10.0 in both modes
      - 7 tracks on 7 edges
      - 0
      - 3,759
-   * - top_plan_views (RTL 4df9e24, plan's SRAM floorplan, tile views)
+   * - tile_signoff (layout of tile_routed_first)
+     - checkout 4fa4966
+     - sign-off PASS, 26 checks
+     - +26.6
+     - 0.0
+     - +10.0, both modes
+     - 7 tracks on 7 edges
+     - 0 (router and deck), 11,311 stock markers not judged
+     - 3,735 (taps excluded)
+   * - top_plan_views (plan's SRAM floorplan, tile views)
+     - RTL 4df9e24
      - global route
      - +67.0 (after the tree)
      - 0.0
@@ -65,15 +83,50 @@ placed cell area, taps and repair buffers included.
      - 1,894 tracks on 906 edges
      -
      -
-   * - top_routed_first (RTL 4df9e24, SRAM pairs apart)
-     - GDS, sign-off PASS
-     - +124.0 (sign-off, SS)
+   * - top_placed (SRAM pairs apart)
+     - RTL 4df9e24, flow 967b44f
+     - detailed placement
+     - +31.6
      - 0.0
-     - +4.0 (sign-off, FF), both modes
+     - +2.4 (ideal clocks)
+     -
+     -
+     - 1,674
+   * - top_routed (SRAM pairs apart)
+     - RTL 4df9e24, flow 967b44f, GDS merge 15d9276
+     - GDS
+     - +120.8 (extracted)
+     - 0.0
+     - +4.0
      - 1 track on 1 edge
-     - 0 (router; deck: none beyond stock)
+     - 0
+     - 2,092
+   * - top_signoff (layout of top_routed)
+     - checkout 4302afe
+     - sign-off PASS, 29 checks
+     - +124.0
+     - 0.0
+     - +4.0, both modes
+     - 1 track on 1 edge
+     - 0 (router and deck), 81,419 stock markers not judged
      - 1,876 (taps excluded)
+   * - top_flat_timing (layout of top_routed, tiles flat)
+     - checkout 36f0d7c
+     - flat timing FAIL
+     - +23.5 (inside a tile)
+     - 0.0
+     - func -9.7 (TNS -106.3), shift -9.9 (TNS -244.1)
+     -
+     -
+     -
 
-Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clock_tree_scan_enable.rst``, ``tile_routed_first.rst``, and
-``first_synthesis_lanes.rst`` for the choice of ``LANES``. The top's are ``top_first_placement.rst`` and
-``top_routed.rst``.
+The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
+recorded in ``top_routed.rst``. The flat timing run of the routed top (``make flat-timing``) has no record of
+its own yet. It keeps +184.2 ps of setup and +30.7 ps of hold on every path across a tile boundary, and its
+hold misses lie on paths into the SRAM inputs, which led to the top's hold margin of 25 ps in commit 0feea37.
+
+Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clock_tree_scan_enable.rst``,
+``tile_routed_first.rst`` and ``tile_signoff.rst``, with ``first_synthesis_lanes.rst`` for the choice of
+``LANES``. The top's are ``top_first_placement.rst`` and ``top_routed.rst``. The project's own checks are in
+``checks_equivalence.rst``, ``checks_scan_shift.rst``, ``checks_fourstate.rst``, ``checks_vt_mix.rst`` and
+``checks_flat_timing.rst``.
