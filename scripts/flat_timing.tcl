@@ -6,15 +6,29 @@ set top $::env(FLAT_TOP)
 set report $::env(FLAT_REPORT)
 set mode $::env(SIGNOFF_MODE)
 
-define_corners slow fast
+proc library_name {file} {
+    set channel [open $file]
+    if {[string match *.gz $file]} {
+        zlib push gunzip $channel
+    }
+    while {[gets $channel line] >= 0 && ![regexp {^\s*library\s*\(\s*"?([^")\s]+)} $line -> name]} {}
+    close $channel
+    return $name
+}
+
+# libraries by corner, which define_scene below gives each corner
 foreach corner {slow fast} tag {SS FF} {
+    set libraries($corner) {}
     foreach vt {LVT RVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+            set file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+            read_liberty $file
+            lappend libraries($corner) [library_name $file]
         }
     }
     foreach lib $::env(FLAT_MACRO_LIBS) {
-        read_liberty -corner $corner $lib
+        read_liberty $lib
+        lappend libraries($corner) [library_name $lib]
     }
 }
 
@@ -24,19 +38,31 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design $top
 
 # parasitics: the level's own, then each block's under every instance of it
+# Every file goes into one named set, which define_scene then gives both corners, as the flow writes one
+# extraction. Read with -corner alone, each file replaced the one before it, and only the last tile kept any.
 set blocks {}
-foreach corner {slow fast} {
-    if {$::env(FLAT_SPEF) ne ""} {
-        read_spef -corner $corner $::env(FLAT_SPEF)
+set spef_files 0
+if {$::env(FLAT_SPEF) ne ""} {
+    read_spef -name parasitics $::env(FLAT_SPEF)
+    incr spef_files
+}
+foreach {block spef} $::env(FLAT_BLOCK_SPEFS) {
+    foreach inst [get_cells -hierarchical -filter "ref_name == $block"] {
+        read_spef -name parasitics -path [get_full_name $inst] $spef
+        lappend blocks [get_full_name $inst]
+        incr spef_files
     }
-    foreach {block spef} $::env(FLAT_BLOCK_SPEFS) {
-        foreach inst [get_cells -hierarchical -filter "ref_name == $block"] {
-            read_spef -corner $corner -path [get_full_name $inst] $spef
-            lappend blocks [get_full_name $inst]
-        }
+}
+foreach corner {slow fast} {
+    if {$spef_files} {
+        define_scene $corner -liberty $libraries($corner) -spef parasitics
+    } else {
+        define_scene $corner -liberty $libraries($corner)
     }
 }
 set blocks [lsort -unique $blocks]
+puts "flat_timing: scenes [sta::scenes]"
+report_parasitic_annotation -name parasitics > $report.annotation
 puts "flat_timing: $top with [llength $blocks] block instances: $blocks"
 if {$::env(FLAT_SPEF) eq ""} {
     puts "flat_timing: note: no parasitics for the nets of $top itself"
