@@ -200,3 +200,34 @@ Not done
 The last track of global-route overflow at ``u_ram_a_gb`` was not removed, although detailed routing closed
 clean. ``make handoff`` collected both levels' GDS, LEF, Liberty by corner, netlist, SPEF and SDC under
 ``build/handoff``, but nothing downstream has read them.
+
+Hold margin of 25 ps
+--------------------
+
+The first flat timing of the routed top missed hold at FF by 9.7 ps on paths into the SRAM inputs, so the top's
+repair was given a hold margin of 25 ps (commit 0feea37) and the layout was rebuilt from the clock tree on. The
+flat analysis was later found to be wrong: each tile's parasitics replaced the previous ones, and the top's own
+nets had no wire load (``runs/checks_flat_timing.rst``). With the parasitics read correctly the flat top meets
+hold by 9.4 ps. The margin was kept, because it widens the thinnest figure of the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - margin 0 (commit 4302afe)
+     - margin 25 ps (commit 7537630)
+   * - setup slack at SS
+     - +124.0 ps
+     - +127.4 ps
+   * - hold slack at FF
+     - +4.0 ps
+     - +8.1 ps
+   * - top cell area
+     - 1,876.1 µm²
+     - 1,995.5 µm²
+   * - wire length
+     - 152,131 µm
+     - 152,502 µm
+   * - power
+     - 71.28 mW
+     - 71.43 mW
