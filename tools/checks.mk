@@ -1,8 +1,8 @@
 # project checks beside sign-off: equivalence of the placed tile (gatesyn, eqcheck), scan shift and
 # four-state simulation (poppy), Vt mix and leakage, flat timing (laypnr)
 #
-#   make eqcheck-tile      the tile's placed netlist (3_place, scan stitched) proved equal to the RTL
-#   make eqcheck-case      the same proof on a copy with one gate swapped, which must be refused
+#   make equivalence-tile      the tile's placed netlist (3_place, scan stitched) proved equal to the RTL
+#   make equivalence-case      the same proof on a copy with one gate swapped, which must be refused
 #   make scan-shift-tile   a random pattern through every chain of the tile's latest database
 #   make scan-shift-top    the same through the top's stitched database and the tile netlist
 #   make scan-shift-case   a copy of the tile netlist with one chain cut, which must fail
@@ -33,7 +33,7 @@ CHECKS := $(shell readlink -f $(BUILD))/checks
 CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
 
-.PHONY: eqcheck-tile eqcheck-case scan-shift-tile scan-shift-top scan-shift-case fourstate fourstate-gates fourstate-case \
+.PHONY: equivalence-tile equivalence-case scan-shift-tile scan-shift-top scan-shift-case fourstate fourstate-gates fourstate-case \
 	vt-mix-tile vt-mix-top vt-mix-case vt-recovery-tile flat-timing flat-timing-tile
 
 # equivalence of the placed tile
@@ -52,7 +52,7 @@ $(EQ_TILE)/in/stages/hints.lec: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
 	    'proc synthesize {args} {synthesize_netlist {*}$$args -stages $(EQ_TILE)/in/stages}' \
 	    'source tools/synth.tcl' > $(EQ_TILE)/synth.log 2>&1 || { tail -20 $(EQ_TILE)/synth.log; exit 1; }
 	cmp -s $(EQ_TILE)/in/synth/pts_tile.v $(TILE_NETLIST) \
-	    || echo "eqcheck-tile: note: $(TILE_NETLIST) is not the netlist of this run; the stages only guide the proof"
+	    || echo "equivalence-tile: note: $(TILE_NETLIST) is not the netlist of this run; the stages only guide the proof"
 
 # scan_out is tied low in the RTL and carries the chains in the layout, so both designs lose it
 $(EQ_TILE)/in/ref.v: $(TILE_RTL)
@@ -75,13 +75,13 @@ $(EQ_TILE)/job.yaml: tools/eqcheck_tile.yaml
 EQ_INPUTS := $(EQ_TILE)/job.yaml $(EQ_TILE)/in/ref.v $(EQ_TILE)/in/net.v $(EQ_TILE)/in/stages/hints.lec
 
 # only exit 0 is a proof; 2 (no answer) and the rest fail
-eqcheck-tile: $(EQ_INPUTS)
+equivalence-tile: $(EQ_INPUTS)
 	cd $(EQ_TILE) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -o 'Verdict: .*' $(EQ_TILE)/run.log | cut -c1-400; \
-	    echo "eqcheck-tile: exit $$status on $(TILE_RESULTS)/3_place.odb"; exit $$status
+	    echo "equivalence-tile: exit $$status on $(TILE_RESULTS)/3_place.odb"; exit $$status
 
 # one AND2 of the placed netlist becomes an OR2; only exit 1 (not equivalent) passes the case
-eqcheck-case: $(EQ_INPUTS)
+equivalence-case: $(EQ_INPUTS)
 	rm -rf $(EQ_CASE)
 	mkdir -p $(EQ_CASE)/in
 	cp -r $(EQ_TILE)/in/ref.v $(EQ_TILE)/in/ref.v.boxes $(EQ_TILE)/in/stages $(EQ_CASE)/in/
@@ -91,7 +91,7 @@ eqcheck-case: $(EQ_INPUTS)
 	diff $(EQ_TILE)/in/net.v $(EQ_CASE)/in/net.v | grep '^>'
 	cd $(EQ_CASE) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -o 'Verdict: .*' $(EQ_CASE)/run.log | cut -c1-200; \
-	    echo "eqcheck-case: exit $$status, 1 expected"; test $$status -eq 1
+	    echo "equivalence-case: exit $$status, 1 expected"; test $$status -eq 1
 
 # cell models for gate simulation: the kit's Liberty read by Yosys, which leaves out the clock gates,
 # so every ICG cell gets a copy of the project's own model under its name
