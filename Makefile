@@ -20,7 +20,7 @@
 #   make floorplan-check-top, scan-check-top, picture-top-routed
 #                          checks of the top's floorplan, bands and chains, and its picture
 #   make handoff           GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in build/handoff/
-#   make eqcheck-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
+#   make equivalence-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
 #                          the project's own checks (tools/checks.mk)
 #   make signoff           every level to GDS, the sign-off command at each level and the checks above
 #   make ci                the continuous-integration run that .ci/run calls

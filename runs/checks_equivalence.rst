@@ -2,7 +2,7 @@ Tile equivalence after placement
 ================================
 
 The last netlist of the tile flow that CI runs is the placed database (``3_place``), with the scan flops swapped
-in and the four chains stitched. ``make eqcheck-tile`` writes it as Verilog from that database, proves it equal
+in and the four chains stitched. ``make equivalence-tile`` writes it as Verilog from that database, proves it equal
 to the tile RTL and passes only on a proof. The run below used the placed tile of RTL 8557f57.
 
 The RTL has no scan chains, so the proof holds ``scan_en`` at 0 and takes ``scan_out`` off both designs
@@ -18,11 +18,11 @@ dropped from the netlist before the comparison.
      - netlist
      - result
      - time
-   * - ``eqcheck-tile``
+   * - ``equivalence-tile``
      - placed tile, 25,529 logic cells, 3,236 scan flops
      - equivalent, proof certificate checked
      - 15 s (30 s with the stage synthesis)
-   * - ``eqcheck-case``
+   * - ``equivalence-case``
      - the same netlist with its first ``AND2x2_ASAP7_75t_R`` turned into ``OR2x2_ASAP7_75t_R``
      - not equivalent, first difference at ``psum_data[0]``
      - 35 s

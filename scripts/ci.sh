@@ -42,7 +42,7 @@ step signoff_tile_function signoff_step signoff/pts_tile.toml --only lock,design
 # tile flow through placement, its checks and equivalence
 step place_tile make place-tile THREADS="$THREADS"
 step floorplan_tile make floorplan-check floorplan-case
-step eqcheck_tile make eqcheck-tile THREADS="$THREADS"
+step equivalence_tile make equivalence-tile THREADS="$THREADS"
 
 # constraints of every level before routing
 step early_tile signoff_step signoff/pts_tile.toml --early build/pts_tile/results/asap7/pts_tile/base/3_place.def
