@@ -29,7 +29,7 @@ dropped from the netlist before the comparison.
 
 The case's netlist is made from the placed one at run time and is not kept. An answer other than a proof or,
 for the case, a refutation (no answer within the budget of 1,200 s, a refused input) fails the target. The
-checker's verdict lines are kept in ``tools/logs/checks_eqcheck.txt``.
+checker's verdict lines are kept in ``tools/logs/checks_equivalence.txt``.
 
 Not covered: scan shift and capture (see ``checks_scan_shift.rst``), and the routed netlist, which sign-off
 compares itself.
