@@ -22,6 +22,7 @@
 #   make handoff           GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in build/handoff/
 #   make equivalence-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
 #                          the project's own checks (tools/checks.mk)
+#   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
 #   make signoff           every level to GDS, the sign-off command at each level and the checks above
 #   make ci                the continuous-integration run that .ci/run calls
 #
@@ -42,6 +43,11 @@ TILE_SDC := constraints/pts_tile.sdc
 include tools/flow.mk
 include tools/top.mk
 include $(wildcard tools/views.mk tools/checks.mk)
+
+# utilization, clock skew and insertion delay of each level, from its last sign-off run
+.PHONY: clock-report
+clock-report:
+	python3 scripts/clock_report.py pts_tile pts_top
 
 # every level to GDS, the sign-off command and the project's own checks (outside CI)
 .PHONY: signoff

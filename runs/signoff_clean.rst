@@ -71,6 +71,11 @@ Excerpts of the project's checks::
      - 0, 0
      - 0, 0
 
+``make clock-report`` (added after this run, at the end of ``make signoff``) read the two reports of this run::
+
+   clock_report: pts_tile   utilization 58.2 %, clock skew 10.7 ps, insertion delay 240.5 ps, clock-pin slew 26.0 ps
+   clock_report: pts_top    utilization 74.0 %, clock skew 26.2 ps, insertion delay 451.6 ps, clock-pin slew 31.8 ps
+
 The figures equal those recorded in ``runs/signoff.csv`` (the ``record`` check passed at both levels), so the
 layouts rebuilt from the committed files match the ones built during development. Timing at the top passes
 through the tile's Liberty view and the SRAM's typical-only view and is an estimate; the flat run confirms it.

@@ -51,6 +51,7 @@ step fourstate make fourstate
 step vt_mix_tile make vt-mix-tile THREADS="$THREADS"
 step vt_mix_top make vt-mix-top THREADS="$THREADS"
 step flat_timing make flat-timing THREADS="$THREADS"
+step clock_report make clock-report
 
 echo "failed steps:${failed_steps:- none}"
 echo "run time: $(((SECONDS - start_all) / 60)) min"
