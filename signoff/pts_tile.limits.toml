@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline fixed at RTL freeze: 1.5:1 at 56% of the synthesized area with flops as scan flops
+[[goal]]
+figure = "die_area_um2"
+max = 6820
