@@ -333,7 +333,7 @@ while the feeder is idle. The goal is at most 4,160 at 16 lanes. The plan's budg
      - 4,132
 
 The testbench measures the figure and prints it as ``FIGURE search_cycles N``. The rows before the operands
-follow the RTL's registers, and the workload run of the testbench measures 4,132.
+follow the RTL's registers. The count that the workload run measures is given in :ref:`spec-figures`.
 
 .. _spec-spacing:
 
@@ -501,11 +501,10 @@ A chain never mixes clock domains and never ends on the first stage of a synchro
 both reset pins bypass their synchronizers, which makes reset directly controllable. ``scan_en`` and
 ``test_mode`` are held low in functional operation. The SRAMs are not in the chains.
 
-As stitched, each tile chain holds 809 flip-flops. Top chains 0 to 3 pass 561, 560, 560 and 560 of the top's
-own ``clk`` flip-flops and then the eight tiles, 7,033 flip-flops in chain 0 and 7,032 in each of the others,
-and chain 4 holds the 52 ``clk_cfg`` flip-flops. Every scan flip-flop of the top and its tiles, 28,181 in all,
-lies on a chain (scan shift simulation of the top after global routing, run record *Scan shift through every
-chain*). A load of the long chains takes 70.3 µs at 100 MHz.
+The top's own ``clk`` flip-flops are dealt to chains 0 to 3 in turn from west to east, so those four chains
+differ in length by one flip-flop at most, and each then passes the eight tiles. A load of the chains takes
+as many shift cycles as the longest chain holds flip-flops. The chain lengths as stitched, and the time of one
+load at 100 MHz, are given in :ref:`spec-figures`.
 
 
 .. _spec-floorplan:
@@ -524,8 +523,8 @@ The tile outline is fixed at RTL freeze from the synthesized cell area. The plan
 * The shared registers (broadcast, lane groups, adder tree) bring the total to about 3,600 µm².
 
 The first synthesis gave 24,958 cells with 3,236 flip-flops (192 a lane, 177 in the lane and 15 in its chain
-stage) and 3,618 µm² with every flip-flop counted as its scan twin, so ``LANES`` stays at 16. The outline is
-derived from that area.
+stage) and 3,618 µm² with every flip-flop counted as its scan twin (run record *First synthesis and the
+choice of LANES*), so ``LANES`` stays at 16. The outline is derived from that area.
 
 * At 56% starting utilization the core is 6,461 µm².
 * The die has a margin of 1.08 µm (four rows) around the core for the pins, and is 1.5 times as wide as it is
@@ -534,7 +533,7 @@ derived from that area.
 
 This gives a core of 98.874 × 65.340 µm and a tile outline of 101.034 × 67.500 µm, a die of 6,819.8 µm². The
 outline was frozen at RTL freeze (commit 4df9e24) and stands as ``DIE_AREA`` and ``CORE_AREA`` in
-``flow/pts_tile/config.mk``. After routing and repair the tile's cells fill 58.2% of the core (tile sign-off).
+``flow/pts_tile/config.mk``. The utilization after routing and repair is given in :ref:`spec-figures`.
 The lanes stand in ``LANES`` columns from west to east in chain order, each compact in its column, because the
 lanes' 20- and 24-bit buses are short of long tracks.
 
@@ -564,7 +563,7 @@ Pins stand five tracks (0.24 µm) apart. The chain pins start about 3 µm above 
 straight. The south cluster is about 11.5 µm wide and holds, from west to east, ``scan_in``, ``scan_en``,
 ``tile_index``, ``rst_n``, the ``bc_*`` pins, ``clk``, the ``psum_*`` pins and ``scan_out``. The broadcast input
 registers and the adder tree sit behind the south pins, chain stage 0 behind the west pins and stage
-``LANES`` - 1 behind the east pins.
+``LANES`` - 1 behind the east pins. The pin coordinates are listed in :ref:`the integration notes <integration-pins>`.
 
 The middle third of the tile's height carries no tile wiring or straps on M6. M6 is horizontal with a pitch of
 0.064 µm, so a tile of 67.50 µm has 1,054 M6 tracks, and the band of 22.5 µm keeps 351 of them for the chip's
@@ -650,40 +649,35 @@ the comparator are placed freely.
 
 The two pairs stand apart, with the averaging lanes and the feeder between them, and every macro's pins face
 that logic. An SRAM blocks M1 to M4, and M5 runs north and south, so over a macro M6 is the only layer that can
-carry a net east or west. The top's own M6 straps take about a sixth of it. The plan placed both pairs side by
-side from x 38 µm, each with its pins toward its own 16 µm channel and all of their logic east of bank B. The
-nets of pair A then crossed bank B as well, and about 600 SRAM nets met some 350 M6 tracks at ``u_ram_b_gb``.
-Global routing of that floorplan overflowed by 1,894 tracks on 906 gcell edges, all horizontal and between
-x 100 and 110 µm. In the floorplan as built only the outer macro of each pair (``u_ram_a_ga``, ``u_ram_b_gb``)
-sends its nets over the inner one on M6, about 146 nets a pair, and the inner macro's nets go straight into the
-logic. The channel inside each pair is 16 µm. The gap between the pairs is 120 µm, the smallest gap tried at
-which global routing came down to one track of overflow, and from that gap on the placer kept the averaging
-lanes and the feeder wholly between the pairs. Pair A starts 59 µm past the west margin, east of the spine pins
-of tiles 0 and 7 (x 52.7 to 64.3 µm), whose vertical routes otherwise came down through its channel. The
-global router keeps 20% of the M6 tracks in hand, against the platform's 25% on the other layers.
+carry a net east or west, and the top's own M6 straps take about a sixth of it. The floorplan is therefore
+arranged so that no SRAM net crosses more than one macro. Only the outer macro of each pair (``u_ram_a_ga``,
+``u_ram_b_gb``) sends its nets over the inner one on M6, about 146 nets a pair, and the inner macro's nets go
+straight into the logic. The channel inside each pair is 16 µm. The gap between the pairs is 120 µm, wide
+enough for the placer to keep the averaging lanes and the feeder wholly between the pairs. Pair A starts 59 µm
+past the west margin, east of the spine pins of tiles 0 and 7 (x 52.7 to 64.3 µm), whose vertical routes would
+otherwise come down through its channel. The global router keeps 20% of the M6 tracks in hand, against the
+platform's 25% on the other layers.
 
 Each macro is then moved by up to 24 nm so that its M4 pin column stands halfway between two M5 tracks, and
-the router reaches the pins on M4 from the side. Where a pin column lay on an M5 track, the router dropped V4
-vias onto the pins, whose M4 enclosure came within 24 nm of the ends of the macro's M4 supply stripes, and the
-first detailed route left 829 violations at the pin edges of ``u_ram_a_gb`` and ``u_ram_b_gb``.
+the router reaches the pins on M4 from the side. A V4 via dropped onto a pin would put its M4 enclosure within
+24 nm of the ends of the macro's M4 supply stripes.
 
-With this floorplan global routing ends with 1 track of overflow at the pin edge of ``u_ram_a_gb`` and detailed
-routing with no violation. The variants tried and their overflow are in the run record *Top: SRAM floorplan
-against the spine's congestion, first routed layout*.
+The routing figures of this floorplan are given in :ref:`spec-figures`. The floorplans tried before it and
+their overflow are in the run record *Top: SRAM floorplan against the spine's congestion, first routed layout*
+(``runs/top_routed.rst``).
 
 Rows, cells and pins
 ^^^^^^^^^^^^^^^^^^^^
 
 The macros and the tiles are kept 1.08 µm clear of cells. The core's standard-cell rows cover the whole die
 inside a margin of 1.08 µm at the west and east edges, a core of 447.93 × 174.69 µm, so the channels and
-margins hold rows for taps and repeaters too. The top's own logic has 7,148 cells after synthesis and 14,425
-placed cells of 1,876 µm² after routing and repair, taps and fill aside (top sign-off). With the taps they fill
-9.3% of the rows left free by the macros (flow's final report), which leaves the spine free for the broadcast
-repeaters and the wide buses between the units.
+margins hold rows for taps and repeaters too. The top's own cells take a small part of the rows left free by
+the macros, which leaves the spine free for the broadcast repeaters and the wide buses between the units. Their
+count and area are given in :ref:`spec-figures`.
 
-The signal pins stand on M4 tracks over the spine's height. The west edge holds 129 pins from y 73.068 to
-109.932 µm at a step of 0.288 µm, and the east edge the 41 ``res_*`` pins from y 72.300 to 110.700 µm at a step
-of 0.960 µm. Their order is given in :ref:`the integration notes <integration>`.
+The signal pins stand on M4 tracks, spread evenly over the spine's height: 129 on the west edge and the 41
+``res_*`` pins on the east edge. Their order and coordinates are listed in :ref:`the integration notes
+<integration-pins>`.
 
 Metal and the M6 bands
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -696,8 +690,8 @@ supply pins are reached by M5 straps at 2.16 µm over each macro.
 The M6 bands over the tiles are routing blockages at the top, for signals and straps, and run across the full
 width of the top, over the channels and margins too, so that the chip's buses pass without a jog. They lie at
 y = 26.496 to 48.996 µm over the south row and y = 134.004 to 156.504 µm over the north row, each 22.5 µm high
-with 351 M6 tracks. None of the routed top's 18,757 M6 wires, vias and straps lies in either band (floorplan
-check on the routed DEF).
+with 351 M6 tracks. The top floorplan check counts the M6 shapes of the routed DEF in either band, and must
+find none (:ref:`spec-figures`).
 
 Supply feed and IR drop
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -729,26 +723,10 @@ and 2% at the top, from the M9 straps to the tiles' pins and the top's cells. Ea
 of its Liberty clock power of 1.345 pJ a clock edge, so its read and write clocks are gated while the port is
 idle.
 
-.. list-table:: Static IR drop
-   :header-rows: 1
-   :widths: 18 22 15 45
-
-   * - level
-     - VDD, VSS
-     - limit
-     - run
-   * - tile
-     - 0.93%, 0.92%
-     - 1%
-     - tile sign-off, ideal supplies at the tile's M6 pins
-   * - top (estimate)
-     - 1.65% (11.5 mV at ``u_tile_5``), 1.56%
-     - 2%
-     - top sign-off, second whole run, at the assumed feed points
-
-The top's figures hold only for the assumed bump plan, and they rest on the tile's power from its own run
-and on the SRAM's Liberty view, so they are estimates. The same run gives the top 71.3 mW at TT on the
-workload, of which the tiles and the SRAMs take 66.5 mW (estimate).
+The tile's drop is computed with ideal supplies at its M6 pins, and the top's at the assumed feed points with
+each tile's power taken from the tile's own run. The top's drop therefore holds only for the assumed bump plan,
+and since it also rests on the SRAM's Liberty view it is an estimate, as is the top's power. Both levels' drop
+and power are given in :ref:`spec-figures`.
 
 Tile views at the top
 ^^^^^^^^^^^^^^^^^^^^^
@@ -759,8 +737,7 @@ the outline obstructed on M1 to M6, signal pins on M4 and M5, supply pins on the
 for each of the slow, typical and fast corners. The Liberty views are written from the tile's shift-mode
 constraints without driving cells. Shift holds no case analysis, so the ``scan_en``, ``scan_in`` and clock-gate
 test arcs that the top's shift timing needs stay in the views. The tile's GDS is merged into the top's from a
-copy whose own cells carry the tile's name, because the merge joins cells of one name. The first placement of
-the top used provisional views made from the tile flow's database.
+copy whose own cells carry the tile's name, because the merge joins cells of one name.
 
 Every top figure that passes through a tile rests on these views, and every figure at an SRAM on its
 typical-only view (derated 10% each way). Both are estimates.
@@ -774,9 +751,9 @@ timing view, is balanced against the top's own sinks. The ``clk_cfg`` tree reach
 ``clk_cfg`` side at the west end of the spine. Clock gates are ``pts_clock_gate`` instances on the lane
 post-processing, the MAC array between searches, the tail registers, the register file and the SRAM ports.
 
-At sign-off the tile's own tree has a latency of 240 ps and a skew of 10.7 ps (tile sign-off). At the top
-``clk`` reaches the registers after 450.6 ps on average at SS, with 25.5 ps of skew, 13.6 ps among the port
-registers (top sign-off).
+Port budgets are taken from the mean clock arrival at a level's registers, so the skew among the registers at
+the ports must stay small against the period. Sign-off holds it to 5% of the period at each corner (50 ps for
+``clk`` in ``func``). Insertion delay and skew of both levels are given in :ref:`spec-figures`.
 
 Tile port budgets
 -----------------
@@ -823,32 +800,143 @@ clocks may use. The plan's estimates at the slow corner are:
 Every estimate uses well under half of its budget. The path from the feeder register to the farthest column
 register, about 330 µm along the spine, stays inside the top and is repeated. If it misses the period, every
 column gets a second register, which keeps the operand's arrival equal at all tiles and moves the search cycle
-count by 1. The routed top needed no second register. Timed against the tile's views, every path of the top
-has at least +124.0 ps of setup slack at SS (top sign-off), and the testbench measures 4,132 search cycles, as
-budgeted.
+count by 1. The routed top needs no second register.
 
-Flat timing across both levels (``make flat-timing``) reads the routed tiles' netlist and parasitics under
-every tile instance. On the routed top every path across a tile boundary keeps at least +184.2 ps of setup at
-SS and +30.7 ps of hold at FF, in both modes, so the tile budgets hold with margin. The same run fails hold at
-FF inside the top, by 9.7 ps in func and 9.9 ps in shift, on paths into the SRAM inputs that sign-off, which
-times the tiles by their Liberty views, met by 4.0 ps. The top's flow therefore repairs hold to a margin of
-25 ps from commit 0feea37 on, and the layout signed off at commit 4302afe predates it. No run record holds the
-flat timing of the routed top yet. The earlier trial on the top after global routing, without parasitics on
-the top's own nets, is in the run record *Flat timing across the hierarchy*.
+Sign-off times the top against the tile's views. Flat timing across both levels (``make flat-timing``) reads
+the routed tiles' netlist and parasitics under every tile instance together with the top's own, and reports
+the worst slack of the whole array and of the paths that cross a tile boundary, in both modes. The tile
+budgets hold when every boundary path keeps positive setup slack at SS and hold slack at FF. The top's flow
+repairs hold to a margin of 25 ps, which widens the thinnest hold slack of the top (run record *Top: SRAM
+floorplan against the spine's congestion, first routed layout*, section *Hold margin of 25 ps*). Both
+analyses' slacks are given in :ref:`spec-figures`.
 
 Vt mix and leakage
 ------------------
 
 Synthesis and repair may use RVT, LVT and SLVT cells. When timing closes, a recovery stage returns cells with
 slack to RVT, those with the most slack first, until SLVT is at most 32% and RVT at least 30% of the cells at
-each level. Setup and hold are timed again at the slow and fast corners after recovery. The run record gives
-the leakage at the typical corner before and after.
+each level. Setup and hold are timed again at the slow and fast corners after recovery, and the leakage at
+the typical corner is reported before and after.
 
-Neither level needed recovery. The routed tile holds 65.2% RVT and 9.7% SLVT cells, with 24.6 µW of leakage
-at TT, and the top after global routing 81.3% RVT and 8.6% SLVT (run record *Vt mix and leakage*).
+Neither level needs recovery, so the leakage before and after it is the same. The mix and the leakage of
+both levels are given in :ref:`spec-figures`.
 
 Cell ceilings are 56,000 for a tile and 24,000 for the top's own cells, twice the estimates of 28,000 and
-12,000. Synthesis gives 24,305 cells a tile and 7,148 at the top (sign-off size check of each level).
+12,000. The synthesized counts are given in :ref:`spec-figures`.
+
+
+.. _spec-figures:
+
+Figures of the layouts as built
+===============================
+
+Every figure below comes from the run *Sign-off from a clean checkout* (``runs/signoff_clean.rst``), one
+``make signoff`` at commit 323c4c9 that rebuilt both levels from the frozen RTL to GDS and ran the sign-off
+command and the project's own checks on them. A later whole run replaces the table as a whole. Timing is at
+SS for setup and FF for hold, with 5% OCV and the clock uncertainty of the constraints, and power at TT on
+the testbench's workload run. Figures marked (estimate) rest on the tile's views, the SRAM's typical-only
+view or the assumed supply feed points.
+
+.. list-table:: Figures of the run *Sign-off from a clean checkout* (commit 323c4c9)
+   :header-rows: 1
+   :widths: 28 24 28 20
+
+   * - figure
+     - ``pts_tile``
+     - ``pts_top``
+     - measured by
+   * - ``search_cycles`` (goal at most 4,160)
+     - 4,132
+     - 4,132
+     - testbench run ``test=workload``
+   * - cells after synthesis
+     - 24,305
+     - 7,148 own, 201,549 with the tiles
+     - sign-off size check
+   * - cells placed, and their area, taps and fill aside
+     - 25,529, 3,734.7 µm²
+     - 15,890, 1,995.5 µm²
+     - sign-off placement check
+   * - utilization of the core
+     - 58.2%
+     - 74.0% with the macros
+     - sign-off placement check
+   * - global-route overflow, detailed-route violations
+     - 7 tracks on 7 edges, 0
+     - 1 track on 1 edge, 0
+     - the layout flow's routing logs
+   * - M6 shapes in the two bands
+     -
+     - 0 of 18,409 M6 shapes
+     - top floorplan check on the routed DEF
+   * - setup slack, ``func`` and ``shift``
+     - +26.6 ps, +2,766.3 ps
+     - +127.4 ps, +239.1 ps (estimate)
+     - sign-off slack check
+   * - hold slack, ``func`` and ``shift``
+     - +10.0 ps, +10.0 ps
+     - +18.8 ps, +8.1 ps (estimate)
+     - sign-off slack check
+   * - flat timing, worst setup and hold of the whole array
+     -
+     - +23.5 ps (inside a tile), +9.4 ps, in both modes
+     - ``make flat-timing``
+   * - flat timing, paths across tile boundaries, setup in ``func`` and ``shift``, hold
+     -
+     - +260.7 ps, +4,257.1 ps, +29.6 ps
+     - ``make flat-timing``
+   * - ``clk`` insertion delay at SS, TT, FF (mean arrival at the registers)
+     - 240.5, 168.3, 127.7 ps
+     - 451.6, 322.8, 249.5 ps
+     - sign-off clocks check
+   * - ``clk_cfg`` insertion delay at SS, TT, FF
+     -
+     - 234.2, 172.2, 136.1 ps
+     - sign-off clocks check
+   * - clock skew
+     - 10.7 ps
+     - 26.2 ps
+     - sign-off clocks check (``make clock-report``)
+   * - skew of the ``clk`` port registers at SS, ``func`` (limit 50 ps)
+     - 6.3 ps
+     - 13.4 ps
+     - sign-off clocks check
+   * - clock-pin slew at TT (limit 60 ps)
+     - 26.0 ps
+     - 31.8 ps
+     - sign-off clocks check
+   * - static IR drop, VDD and VSS (limits 1% and 2%)
+     - 0.93%, 0.92%
+     - 1.65% (11.5 mV at ``u_tile_5``), 1.56% (estimate)
+     - sign-off IR check
+   * - power at TT on the workload
+     - 6.36 mW
+     - 71.4 mW, of which tiles and SRAMs 66.5 mW (estimate)
+     - sign-off power check
+   * - Vt mix, RVT and SLVT share of cells
+     - 65.2%, 9.7%
+     - 86.8%, 6.3%
+     - ``make vt-mix-tile``, ``vt-mix-top``
+   * - leakage at TT
+     - 24.6 µW
+     - 11.0 µW own cells
+     - ``make vt-mix-tile``, ``vt-mix-top``
+   * - scan chains, flip-flops in each
+     - 4 × 809
+     - 7,033, 7,032, 7,032 and 7,032 on ``clk``, 52 on ``clk_cfg``
+     - ``make scan-shift-tile``, ``scan-shift-top``
+   * - scan flip-flops on a chain
+     - 3,236 of 3,236
+     - 28,181 of 28,181 with the tiles
+     - ``make scan-shift-tile``, ``scan-shift-top``
+   * - one load of the longest chain at 100 MHz
+     - 8.1 µs
+     - 70.3 µs
+     - from the chain lengths
+   * - DRC and LVS
+     - pass
+     - pass
+     - sign-off DRC and LVS checks
 
 
 .. _spec-estimates:
@@ -865,40 +953,8 @@ The following figures remain estimates:
 * the sender, wiring and receiver shares in the tile budget table, which flat timing checks only as whole
   paths.
 
-The cycle numbers of the pipeline, the search-cycle budget and the packet spacing follow the RTL. The figures
-below were estimates in the plan and are now measured.
-
-.. list-table:: Measured figures
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - figure
-     - value
-     - measured by
-   * - top die
-     - 450.136 × 183.000 µm
-     - top sign-off
-   * - M6 bands
-     - y 26.496 to 48.996 and 134.004 to 156.504 µm, no top wire in them
-     - top floorplan check on the routed DEF
-   * - cells after synthesis
-     - tile 24,305, top 7,148
-     - sign-off size check of each level
-   * - scan chains
-     - 809 a tile chain, top 7,033, 7,032, 7,032, 7,032 and 52
-     - scan shift simulation of the top after global routing
-   * - global routing of the top
-     - 1 track of overflow (1,894 with the plan's SRAM floorplan)
-     - the top's routed run
-   * - paths across tile boundaries
-     - setup at least +184.2 ps at SS, hold at least +30.7 ps at FF
-     - flat timing of the routed top
-   * - tile IR drop
-     - 0.93% (VDD), 0.92% (VSS)
-     - tile sign-off
-   * - ``search_cycles``
-     - 4,132
-     - testbench run ``test=workload``, at both sign-off runs
+The cycle numbers of the pipeline, the search-cycle budget and the packet spacing follow the RTL, and the
+die, the placement of tiles and SRAMs, the pins and the bands follow the floorplan scripts.
 
 .. list-table:: Frozen values
    :header-rows: 1
