@@ -119,14 +119,51 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      -
      -
      -
+   * - top_hold_margin (top rebuilt from the clock tree, hold margin 25 ps)
+     - flow 0feea37, figures recorded at 7537630
+     - sign-off PARTIAL, 11 checks (layout, timing, power)
+     - +127.4
+     - 0.0
+     - +8.1 (shift)
+     - 1 track on 1 edge
+     - not run
+     - 1,996 (taps excluded)
+   * - top_flat_timing_fixed (parasitics read into one set)
+     - checkout 323c4c9
+     - flat timing PASS
+     - +23.5 (inside a tile)
+     - 0.0
+     - +9.4, both modes
+     -
+     -
+     -
+   * - signoff_clean, ``pts_tile`` (``make signoff``, fresh clone)
+     - checkout 323c4c9
+     - sign-off PASS, 27 checks
+     - +26.6
+     - 0.0
+     - +10.0, both modes
+     - 7 tracks on 7 edges
+     - 0 (router and deck), 11,311 stock markers not judged
+     - 3,735 (taps excluded)
+   * - signoff_clean, ``pts_top``
+     - checkout 323c4c9
+     - sign-off PASS, 30 checks; own checks 14 of 14
+     - +127.4
+     - 0.0
+     - +8.1 (shift)
+     - 1 track on 1 edge
+     - 0 (router and deck), 81,055 stock markers not judged
+     - 1,996 (taps excluded)
 
 The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
-recorded in ``top_routed.rst``. The flat timing run of the routed top (``make flat-timing``) has no record of
-its own yet. It keeps +184.2 ps of setup and +30.7 ps of hold on every path across a tile boundary, and its
-hold misses lie on paths into the SRAM inputs, which led to the top's hold margin of 25 ps in commit 0feea37.
+recorded in ``top_routed.rst``. The first flat timing run of the routed top, whose hold misses into the SRAM
+inputs led to the hold margin of 25 ps (commit 0feea37), is recorded in ``figures_before_clean_signoff.rst``
+with the other figures that the clean run replaced in the documents.
 
 Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clock_tree_scan_enable.rst``,
 ``tile_routed_first.rst`` and ``tile_signoff.rst``, with ``first_synthesis_lanes.rst`` for the choice of
 ``LANES``. The top's are ``top_first_placement.rst`` and ``top_routed.rst``. The project's own checks are in
 ``checks_equivalence.rst``, ``checks_scan_shift.rst``, ``checks_fourstate.rst``, ``checks_vt_mix.rst`` and
-``checks_flat_timing.rst``.
+``checks_flat_timing.rst``. The run from a clean checkout is ``signoff_clean.rst``, and the figures that it
+replaced in the documents are in ``figures_before_clean_signoff.rst``.
