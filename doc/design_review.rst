@@ -8,7 +8,8 @@ and recomputing its budgets. Each finding below has a failing case that could be
 the review of the first plan, S1 to S4 from a second review of the changes that followed. F1 is an
 architecture change that layout forced on the plan, reviewed in the same way, and T1 a fault that the
 testbench found in the RTL. The fixes are part of :ref:`the specification <spec>`. A run marked not run was
-not made, and the reason is given.
+not made, and the reason is given. Where the last column cites a layout check, it passed in the run *Sign-off
+from a clean checkout* (commit 323c4c9), whose figures are given in :ref:`spec-figures`.
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +96,10 @@ not made, and the reason is given.
        running clocks), about 8.5 mW a macro, more than the IR budget assumed.
      - Each SRAM's read and write clocks are gated while the port is idle, and IR is budgeted on Liberty power
        plus 3 mW.
-     - Top sign-off power and IR checks (second whole run). Macro power is 66.5 mW with the eight tiles at
-       6.36 mW each from their own run, which leaves about 15.6 mW for the four SRAMs, about 3.9 mW each
-       against 8.5 mW with free-running clocks. IR drop is 1.65% (VDD) and 1.56% (VSS) of the top's 2%.
-       Both are estimates, since they rest on the SRAM's Liberty view and the assumed supply bumps.
+     - Top sign-off power and IR checks. In the run *Sign-off from a clean checkout* the macros take
+       66.5 mW, the eight tiles 6.36 mW each from their own run, which leaves about 15.6 mW for the four
+       SRAMs, about 3.9 mW each against 8.5 mW with free-running clocks. Power and IR drop are estimates,
+       since they rest on the SRAM's Liberty view and the assumed supply bumps.
    * - R9
      - minor
      - Back-to-back packets of 16 Ga and 9 Gb occurrences (about 1,818 cycles apart) queue behind a running
@@ -114,8 +115,7 @@ not made, and the reason is given.
      - No change. The ceiling is the locked cell value, twice the estimate because synthesis settings alone
        move the count by half, and sign-off allows 1.5 times that value. ``LANES`` is set to the value whose
        first tile count comes nearest 28,000.
-     - Sign-off size check of each level: the tile has 24,305 synthesized cells of 56,000 planned, the top
-       7,148 of 24,000 (tile and top sign-off runs).
+     - Sign-off size check of each level against the ceilings of 56,000 and 24,000 cells.
    * - S1
      - serious
      - A dropped packet gave no sign at the result port, so the consumer could not tell which packet a result
@@ -146,8 +146,8 @@ not made, and the reason is given.
      - M6 routing blockages, for signals and straps, over the middle third of each tile row, across the full
        width of the top including channels and margins.
      - Top floorplan check (``scripts/top_floorplan_check.py``): both M6 bands span the die width on the
-       placed top, and the routed DEF holds no M6 wire, via or strap in either band (0 of 18,757 M6 shapes).
-       The check fails on a copy of the routed DEF with one M6 wire put into the south band.
+       placed top, and the routed DEF holds no M6 wire, via or strap in either band. The check fails on a
+       copy of the routed DEF with one M6 wire put into the south band.
    * - F1
      - serious
      - The plan's SRAM floorplan placed the two pairs side by side, each pair's pins toward its own channel,
@@ -157,9 +157,8 @@ not made, and the reason is given.
      - The pairs stand apart with the averaging lanes and the feeder between them, and every macro's pins
        face that logic. Pair A starts clear of the spine pins of tiles 0 and 7, and each macro's pin column
        stands between two M5 tracks.
-     - The routed top and its sign-off run: 1 track of overflow at global route, 0 violations after detailed
-       route, DRC and LVS pass. The top floorplan check holds the macro order, the gap between the pairs and
-       the pin sides.
+     - The routed top and its sign-off: global routing, detailed routing without violations, DRC and LVS.
+       The top floorplan check holds the macro order, the gap between the pairs and the pin sides.
    * - T1
      - serious
      - A dropped packet's first marker set the span-type flags on the bank of the previous packet, so a

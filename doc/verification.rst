@@ -104,7 +104,9 @@ Checks beyond sign-off
 ======================
 
 The project's own checks cover what the sign-off command does not measure. Each has been seen to fail, on a
-case target built to fail or, for flat timing, on a trial layout. The run records give the details.
+case target built to fail or, for flat timing, on a trial layout, and the run records give the details.
+``make signoff`` runs all of them after the sign-off command. The results below are those of the run *Sign-off
+from a clean checkout* (commit 323c4c9), and its figures are given in :ref:`spec-figures`.
 
 .. list-table::
    :header-rows: 1
@@ -114,37 +116,33 @@ case target built to fail or, for flat timing, on a trial layout. The run record
      - design
      - result
    * - ``make fourstate``, ``fourstate-gates``
-     - top RTL, and the synthesized netlists of the top and the tile, from all registers and SRAM words
-       unknown
+     - top RTL in ``make signoff``, and the synthesized netlists of the top and the tile with
+       ``fourstate-gates`` (run record *Four-state reset simulation of the top*), from all registers and SRAM
+       words unknown
      - Pass. No control output is unknown after both resets at their minimum length, and the first result
        is correct.
    * - ``make scan-shift-tile``, ``scan-shift-top``
-     - routed tile, top after global routing with the routed tile netlist
-     - Pass. The tile has four chains of 809, the top chains of 7,033, 7,032, 7,032, 7,032 and 52, and
-       every scan flip-flop lies on a chain.
+     - routed tile, and routed top with the routed tile netlist in all eight places
+     - Pass. Every chain shifts its pattern through, and every scan flip-flop lies on a chain.
    * - tile equivalence after placement
-     - placed tile with its chains stitched
-     - Pass, proved equal to the RTL with ``scan_en`` at 0.
+     - placed tile with its chains stitched (CI, not part of ``make signoff``)
+     - Pass, proved equal to the RTL with ``scan_en`` at 0 (run record *Tile equivalence after placement*).
    * - ``make vt-mix-tile``, ``vt-mix-top``
-     - routed tile, top after global routing
-     - Pass, with SLVT at 9.7% and 8.6% and RVT at 65.2% and 81.3%, so no recovery was needed.
+     - routed tile and routed top
+     - Pass at both levels, so no recovery is needed.
    * - ``make flat-timing``
      - routed top with the routed tiles' netlists and parasitics
-     - Fail. Hold at FF misses by 9.7 ps (func) and 9.9 ps (shift) on paths into the SRAM inputs. Paths across
-       tile boundaries keep +184.2 ps of setup and +30.7 ps of hold. This run has no record yet.
-
-The runs of the scan shift and Vt mix checks on the routed top are not yet recorded, and flat timing has not
-been run again since the top's hold margin was raised.
+     - Pass in both modes, at SS and FF, inside the tiles and across their boundaries.
 
 
 Mutant survivors
 ================
 
-A surviving mutant is answered with a better test, and the RTL is never changed to remove one. The
-survivors below are from the runs ``signoff run signoff/pts_top.toml --only bench,mutants`` and the same for
-``signoff/pts_tile.toml``. Two of them are caught by the extended testbench. The others change no output
-under any input that keeps the reset rules of the specification (:ref:`spec`, Clocks and resets, Minimum
-lengths), and the reason is given for each.
+A surviving mutant is answered with a better test, and the RTL is never changed to remove one. The counts
+and survivors below are those of the mutants check in the run *Sign-off from a clean checkout* (commit
+323c4c9). Mutants 20 and 101 survived the first runs of the bench and are listed with the test that was added
+to catch them. The other survivors change no output under any input that keeps the reset rules of the
+specification (:ref:`spec`, Clocks and resets, Minimum lengths), and the reason is given for each.
 
 .. list-table:: Mutants caught (bars 85 % of all and 70 % of control mutants)
    :header-rows: 1
@@ -154,8 +152,8 @@ lengths), and the reason is given for each.
      - all
      - control
    * - ``pts_top``
-     - 29 of 30 (28 before the two tests below), 1 more proved equivalent
-     - 18 of 20 (17 before), 2 more proved equivalent
+     - 29 of 30, 1 more proved equivalent
+     - 18 of 20, 2 more proved equivalent
    * - ``pts_tile``
      - 29 of 30, 3 more proved equivalent
      - 15 of 20
