@@ -3,14 +3,16 @@
 Breithorn-PTS integration
 #########################
 
-Breithorn-PTS is delivered as one hard block, ``pts_top``, with its eight tiles already placed inside it. The
-baseband holds one copy per receive chain. Each copy is independent and needs its own ``clk``, ``clk_cfg``,
-resets, sample stream and register master. The function and every number that a user of the block needs are
-in :ref:`the specification <spec>` and :ref:`the interface <interface>`.
+Breithorn-PTS is delivered as one hard block, ``pts_top``, with its eight tiles (``pts_tile``) already placed
+and routed inside it. The baseband holds one copy per receive chain. Each copy is independent and needs its own
+``clk``, ``clk_cfg``, resets, sample stream and register master. The function and every number that a user of
+the block needs at its ports are in :ref:`the specification <spec>` and :ref:`the interface <interface>`.
+Figures measured on the layouts are collected in :ref:`integration-figures`, which names the run that made
+them.
 
 
-Views
-=====
+Hand-off views
+==============
 
 ``make handoff`` collects the views of both levels from the routed layouts into ``build/handoff/pts_top/`` and
 ``build/handoff/pts_tile/``. The top's views hold the tiles as instances of ``pts_tile``, so a chip that reads
@@ -18,103 +20,152 @@ the top's netlist or parasitics reads the tile's as well.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 75
 
-   * - view
+   * - view, for each level
      - content
-   * - ``pts_top.gds``
-     - final layout with the tile's GDS merged. The SRAMs have no layout in the kit and stay empty.
-   * - ``pts_top.lef``
-     - abstract of 450.136 × 183.000 µm with 170 signal pins on M4 and the supply pins. It obstructs every
-       layer from M1 to M9 over the whole die, the M6 bands included (see below).
-   * - ``pts_top_slow.lib``, ``pts_top_typical.lib``, ``pts_top_fast.lib``
+   * - GDS
+     - final layout. The top's holds the tile's GDS merged in. The SRAMs have no layout in the kit and stay
+       empty.
+   * - abstract LEF
+     - outline, signal and supply pins, and obstructions (below)
+   * - Liberty, SS, TT and FF
      - timing views at SS 0.63 V 100 °C, TT 0.70 V 25 °C and FF 0.77 V 0 °C, written from the routed layout
-       with its extracted parasitics and propagated clocks, in the functional mode. They contain no driving
-       cell on the clock ports. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs, so shift-mode
-       timing of the block takes the netlist, the parasitics and ``pts_top_modes.sdc``.
-   * - ``pts_top.v``
-     - final netlist with the scan chains stitched, the tiles and SRAMs as instances
-   * - ``pts_top.spef``
-     - parasitics of the top's own nets, one extraction for every corner. Those of ``pts_tile`` are read under
-       each tile instance.
-   * - ``pts_top.sdc``
-     - the functional-mode constraints as the layout flow wrote them
-   * - ``pts_top_modes.sdc``
-     - the block's constraints for both modes, chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)
-   * - ``pts_tile.*``
-     - the same set for the tile. Its timing views are written from its shift-mode constraints, which hold no
-       case analysis, so they keep the ``scan_en``, ``scan_in`` and clock-gate test arcs. These are the views
-       against which the top was built and signed off.
+       with its extracted parasitics and propagated clocks, without driving cells on the ports
+   * - netlist, with and without physical cells
+     - final netlist with the scan chains stitched, the tiles and SRAMs as instances. The version with
+       physical cells also holds the tap, fill and decap cells.
+   * - SPEF, for each RC corner
+     - parasitics of the level's own nets. Those of ``pts_tile`` are read under each tile instance.
+   * - SDC, ``func`` and ``shift``
+     - the constraints of each mode, written by the timer from the routed layout
+   * - Vt-mix report
+     - share of RVT, LVT and SLVT cells and the leakage at TT
 
-The SRAM views are typical-only (with a 10% derate at the other corners), so every timing and power figure
-that involves the SRAMs is an estimate.
+The top's Liberty views are written in ``func`` mode, where ``scan_en`` and ``test_mode`` are held at 0 and have
+no arcs, so shift timing of the block takes the netlist, the parasitics and the ``shift`` SDC. The tile's
+Liberty views are written from its shift-mode constraints, which hold no case analysis, so they keep the scan
+and clock-gate test arcs. They are the views against which the top was built and signed off. The SRAM's
+timing view is typical-only (with a 10% derate at the other corners), so every timing and power figure that
+involves the SRAMs is an estimate.
 
+The top's abstract obstructs every layer from M1 to M9 over the whole die, except the two M6 bands, which are
+left open across the full die width for the chip's buses (:ref:`integration-metal`). The tile's abstract
+obstructs M1 to M6 over its whole outline.
+
+
+.. _integration-pins:
 
 Outline and pins
 ================
 
-The outline is (4W + 46) × (2H + 48) µm for a tile of W × H µm, 450.136 × 183.000 µm with the frozen tile of
-101.034 × 67.500 µm. Signal pins stand on M4 tracks, spread evenly over the 40 µm height of the spine in the
-middle of the west and east edges. The west edge holds 129 pins from y 73.068 to 109.932 µm, 0.288 µm apart,
-and the east edge 41 pins from y 72.300 to 110.700 µm, 0.960 µm apart. Each bus stands in bit order, bit 0 to
-the south.
+The top's outline is (4W + 46) × (2H + 48) µm for a tile of W × H µm, 450.136 × 183.000 µm with the frozen
+tile of 101.034 × 67.500 µm. Its signal pins stand on M4 tracks on the west and east edges, spread evenly over
+the 40 µm height of the spine between the two tile rows. The sample input stage sits right behind the west
+pins because the front end abuts the block there, and the result registers sit right behind the east pins.
+The north and south edges carry no pins. Each pin shape reaches 0.084 µm into the block, and the chip's wire
+meets it on M4 from outside. Each bus stands in bit order with bit 0 to the south (to the west on the tile's
+south edge).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
+The tables below give every pin of both levels. The tile's pins are reached only from inside the top and are
+listed for reference.
 
-   * - edge
-     - pins
-   * - west, south to north
-     - ``scan_out``, ``scan_in``, ``scan_en``, ``test_mode``, ``cfg_rdata``, ``cfg_ack``, ``cfg_wdata``,
-       ``cfg_addr``, ``cfg_we``, ``cfg_req``, ``rst_cfg_n``, ``clk_cfg``, ``mrk_gb``, ``mrk_last``,
-       ``mrk_neg``, ``mrk_odd``, ``mrk_valid``, ``smp_data``, ``smp_valid``, ``rst_n``, ``clk``
-   * - east, south to north
-     - ``res_drop_pkt``, ``res_drop``, ``res_pkt``, ``res_metric``, ``res_hyp``, ``res_valid``
-   * - north, south
-     - none
-
-The sample input stage sits right behind the west pins because the front end abuts the block there, and the
-result registers sit right behind the east pins.
+.. include:: pins.inc
 
 
-Metal use and the M6 bands
-==========================
+.. _integration-metal:
+
+Metal use, M6 bands and keep-outs
+=================================
 
 The block routes signals on M1 to M7 and uses M8 and M9 for its power grid. Over the middle third of each
-tile row the block leaves M6 empty, for signals and straps, across its full width from the west to the east
-edge. These two bands are kept for the chip's sample and result buses. Each band is 22.5 µm high and holds
-351 M6 tracks. The bands lie at y = 26.496 to 48.996 µm and y = 134.004 to 156.504 µm from the block's south
-edge. The routed layout holds no M6 wire, via or strap in either band, which the top floorplan check reads
-from the routed DEF. Elsewhere the chip does not route over the block.
+tile row it leaves M6 empty, for signals and straps alike, across its full width from the west to the east
+edge, so that the chip's sample and result buses can pass over it without a jog. The tile rows stand at
+y 3.996 to 71.496 µm (south) and 111.504 to 179.004 µm (north), so the bands are
 
-The abstract in ``build/handoff`` does not show the bands, because it is written with one obstruction a layer
-over the whole die. A chip that routes its buses through the bands must open them in its copy of the abstract, or read
-the layout's own shapes.
+.. list-table:: M6 bands, in µm from the block's lower left corner
+   :header-rows: 1
+   :widths: 20 30 30 20
 
+   * - band
+     - x
+     - y
+     - M6 tracks
+   * - south
+     - 0 to 450.136
+     - 26.496 to 48.996
+     - 351
+   * - north
+     - 0 to 450.136
+     - 134.004 to 156.504
+     - 351
+
+Each band is 22.5 µm high, a third of the tile's height. The top's flow places an M6 routing blockage over
+each band (``flow/pts_top/floorplan.tcl``), and the top floorplan check fails if the routed layout holds any
+M6 wire, via or strap there. The tiles keep the same band free inside their own outline.
+
+.. list-table:: Keep-outs for the chip
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - rule
+   * - the whole die, M1 to M9
+     - obstructed in the abstract. The chip routes nothing over the block outside the bands.
+   * - the two M6 bands
+     - open to the chip's M6 wires only. M5 and M7 stay obstructed over the bands, so the chip's wires enter and
+       leave a band at the west and east edges, on M6.
+   * - the west and east edges
+     - signal pins on M4 between y 72.3 and 110.7 µm. The chip reaches them from outside the outline.
+   * - the M9 straps
+     - supply pins, reached from above (:ref:`integration-power`)
+
+Inside the block, standard cells stay 1.08 µm from the west and east edges and about 4 µm from the north and
+south edges.
+
+
+.. _integration-power:
 
 Power
 =====
 
 ``VDD`` and ``VSS`` reach the chip on the block's M9 straps, 1.6 µm wide and 21.6 µm apart, running north and
-south. There are 21 of each net (k = 0 to 20), ``VDD`` centred at x = 8.28 + 21.6 k µm from y 10.45 to
-163.25 µm and ``VSS`` at x = 5.08 + 21.6 k µm from y 7.25 to 160.05 µm. The abstract lists the rest of the
-grid (M1 to M8) under the same pins, but the chip connects from above to M9 only.
+south. There are 21 of each net, and their positions are given in the supply table above. The abstract lists
+the rest of the grid (M1 to M8) under the same pins, but the chip connects from above to M9 only.
 
-The static IR drop inside the block is at most 3% of the supply, of which 1% is spent inside the tiles and 2%
-in the top, counted from the M9 straps at the typical corner. The chip's own drop to those straps comes on top
-of this. Sign-off measured 0.93% inside the tile and 1.65% (``VDD``) and 1.56% (``VSS``) in the top. No
-document gives the chip's supply bumps yet, so the top's figures rest on an assumed bump plan, 16 µm pads on
-every other M9 strap pair in three rows 55 µm apart, with the feed points listed in :ref:`the specification
-<spec-floorplan>`. They hold only for that plan, and a chip with other bumps must check the drop again.
+The static IR drop of the block is at most 3% of the supply on each rail, shared out between the levels
+because their drops add. 1% is spent inside a tile, from its M6 supply pins to its cells, and 2% in the top,
+from the M9 straps to the tiles' pins and the top's cells. Each SRAM counts as 3 mW on top of its Liberty
+power. The chip's own drop to the M9 straps comes on top of the block's 3%.
 
-Each SRAM counts as 3 mW on top of its Liberty power. The block takes 71.3 mW at TT on the testbench's
-workload, of which the tiles and the SRAMs take 66.5 mW. Power and IR drop of the top rest on the SRAM's
-Liberty view and are estimates.
+The top's 2% was computed with ideal supplies at the feed points below, the ``[power]`` sources of
+``signoff/pts_top.toml``. They stand for 16 µm pads on every other M9 strap pair in three rows 55 µm apart,
+with the VSS columns between the VDD columns, and five points 4 µm apart along the strap under each pad. No
+document gives the chip's supply bumps yet, so this is an assumption that the chip must meet: every strap
+listed must be fed at least at these rows, from bumps or from the chip's own grid, with the chip's drop to
+them inside its own budget. A chip that feeds the block otherwise must run the block's IR analysis again with
+its own feed points.
+
+.. list-table:: Assumed feed points on the M9 straps, in µm
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - net
+     - points
+     - strap centres, x
+     - points along each strap, y
+   * - ``VDD``
+     - 165
+     - 8.28 to 440.28, every 43.2 (11 straps)
+     - 27 to 43, 82 to 98 and 137 to 153, every 4
+   * - ``VSS``
+     - 150
+     - 26.68 to 415.48, every 43.2 (10 straps)
+     - 27 to 43, 82 to 98 and 137 to 153, every 4
 
 
-Clocks and resets
-=================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
@@ -123,24 +174,133 @@ Clocks and resets
    * - pin
      - requirement
    * - ``clk``
-     - 1.0 GHz, 30 ps setup and 10 ps hold uncertainty. Runs during reset.
+     - 1.0 GHz in ``func``, 100 MHz in ``shift``, with 30 ps setup and 10 ps hold uncertainty. Runs during
+       reset.
    * - ``clk_cfg``
-     - 250 MHz, asynchronous to ``clk``. Runs during reset.
+     - 250 MHz in ``func``, asynchronous to ``clk``, 100 MHz in ``shift``, with 120 ps setup and 10 ps hold
+       uncertainty. Runs during reset.
+
+Each clock pin drives its own tree inside the block. The ``clk`` tree reaches the top's registers, the SRAM
+clock gates and the eight tiles' ``clk`` pins, and each tile's own tree is balanced into it. The ``clk_cfg``
+tree reaches only the register port's ``clk_cfg`` side at the west end of the spine. The insertion delay of
+each tree at each corner, the mean arrival at its registers after the pin, is given in
+:ref:`integration-figures`, and the Liberty views include it.
+
+Every port budget is an external delay taken from the mean clock arrival at the block's registers, not from
+the clock pin. The chip's tree must therefore reach ``clk`` and ``clk_cfg`` early by the insertion delay at
+each corner, so that the block's registers see the same edge as the chip's registers at the other end of each
+port. The budgets then assume only the skew among the block's own port registers, which sign-off holds to 5%
+of the period at every corner: 50 ps for ``clk`` and 200 ps for ``clk_cfg`` in ``func``, 500 ps in ``shift``.
+The tile was signed off under the same rule for its own ports. Any skew between the chip's registers and the
+block's mean arrival comes out of the chip's share of the budget.
+
+
+Port budgets
+============
+
+The budgets below are those that each level was signed off against (``[[timing.port]]`` in
+``signoff/pts_top.toml`` and ``signoff/pts_top.limits.toml``, and ``signoff/pts_tile.toml``) and that its SDC
+sets. Each is the part of the period taken outside the block, from the mean clock arrival. Every input and
+output is driven by a BUFx2 cell and loaded with 5 fF, and every minimum delay is 0.
+
+.. list-table:: ``pts_top``
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``smp_*``, ``mrk_*``
+     - ``clk``
+     - in 0.40 ns
+     - in 4.0 ns
+   * - ``res_*``
+     - ``clk``
+     - out 0.55 ns
+     - out 4.0 ns
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - ``clk_cfg``
+     - in 1.8 ns
+     - in 4.0 ns
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``clk_cfg``
+     - out 1.8 ns
+     - out 4.0 ns
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - 0.4 ns each way
+     - 4.0 ns each way
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk_cfg``
+     - 1.6 ns each way
+     - 4.0 ns each way
+   * - ``scan_en``
+     - both
+     - held at 0
+     - in 4.0 ns on each clock
+   * - ``test_mode``
+     - 
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``rst_cfg_n``
+     - 
+     - at most 1.0 ns to the first synchronizer stage, hold not checked
+     - at most 10 ns to the reset registers, hold not checked
+
+The reset pins are asynchronous at the chip in ``func``. In ``shift`` the tester holds them inactive while the
+chains shift, which is why their bound is one core period of the mode and their hold is not checked.
+
+.. list-table:: ``pts_tile``, for reference
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - every input and output
+     - ``clk``
+     - 0.65 ns each way
+     - 6.5 ns each way (65% of the period)
+
+The tile keeps 0.35 ns of each period inside, so a path between two tiles leaves 0.33 ns of the period,
+after the uncertainty, for the top's wiring and the skew between the two tiles' clocks. The derivation is in :ref:`the specification <spec>`.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - pin
+     - requirement
    * - ``rst_n``
-     - active low, may be asynchronous. At least 16 ``clk`` cycles low.
+     - active low, may be asserted and released asynchronously. At least 16 ``clk`` cycles low.
    * - ``rst_cfg_n``
-     - active low, may be asynchronous. At least 8 ``clk_cfg`` cycles low.
+     - active low, may be asserted and released asynchronously. At least 8 ``clk_cfg`` cycles low.
 
-Each reset is synchronized inside the block and clears only its own domain. Traffic on the sample stream may
-start from the eighth ``clk`` cycle after ``rst_n`` rises. The register master may raise a request at any time
-after either reset, and the request is served once the block is out of reset.
+Each reset pin passes a two-stage ``pts_sync`` in its own clock domain and then a reset register, and the core
+reset is registered once more for each region of the top and at each tile's ``rst_n`` input
+(``rtl/pts_reset.sv``). The minimum lengths cover this path, the clock-gate enables that the reset forces on,
+and the register-port handshake, and are derived in :ref:`the specification <spec-clocks-resets>`. Both
+clocks must run while either reset is low.
 
-The block's ``clk`` tree reaches its registers 450.6 ps after the pin on average at SS, and the ``clk_cfg``
-tree 235.4 ps (top sign-off). The timing views include these delays.
+No order is required between the two resets. Either may be asserted alone, with the effect that the
+specification gives, or both together. At power-up both must be asserted, each for at least its minimum length
+with its clock running. Sample words and markers in the first two ``clk`` cycles after ``rst_n`` rises are
+ignored, and traffic may start from the eighth. The register master may raise a request at any time during or
+after either reset, and the request is served once the block is out of reset. A master on ``clk_cfg`` drops
+``cfg_req`` while ``rst_cfg_n`` is low (:ref:`interface-reset`).
+
+In ``shift`` (``test_mode`` high) both reset pins act directly on the reset registers, past their
+synchronizers, and the tester holds them inactive while the chains shift.
 
 
-Result port
-===========
+Result, register port and inputs
+================================
 
 ``res_valid`` is high for one ``clk`` cycle per result. ``res_hyp``, ``res_metric`` and ``res_pkt`` are valid in
 that cycle and held until the next result. ``res_drop`` is high for one cycle for each packet that found no free
@@ -149,57 +309,121 @@ cycle, so the consumer must take both. Every packet number appears exactly once,
 ``res_drop_pkt``, unless ``rst_n`` ends the packet first. Packet numbers start from 0 after ``rst_n`` and wrap
 after 255. Results come in packet order.
 
-The outputs leave registers beside the east pins, and the block leaves 0.55 ns of each period to the consumer.
 A result follows 17 cycles after the last operand enters the array (at most 40). For a packet that closes while
 the block is idle, ``res_valid`` follows the word with span sample 143 of the packet's last occurrence by at
-most 4,160 cycles, and the testbench's workload run measures 4,132. Packets whose first markers are at least
-4,160 cycles apart are never dropped. Closer packets wait behind the running search, and a packet that finds
-both banks busy is dropped.
+most 4,160 cycles. Packets whose first markers are at least 4,160 cycles apart are never dropped. Closer
+packets wait behind the running search, and a packet that finds both banks busy is dropped.
 
-
-Register port and inputs
-========================
-
-The register port takes 1.8 ns of each 4 ns ``clk_cfg`` period on either side, and its master follows the
-four-phase handshake of :ref:`interface-handshake`. The sample stream and markers take 0.40 ns on the chip's
-side. Every input is taken into a register at the pin, and every output comes from one.
+The register master follows the four-phase handshake of :ref:`interface-handshake`. Every input is taken into
+a register at the pin, and every output comes from one.
 
 
 Scan
 ====
 
+The block is fully scanned, with five chains. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` high, and the tester drives and samples every pin at 40% of the period. In functional operation
+``scan_en`` and ``test_mode`` must be held low. The SRAMs are not scanned. The chip connects ``scan_in[c]`` and
+``scan_out[c]`` to its test controller.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 58 20
+   :widths: 10 12 78
 
    * - chain
      - clock
-     - content
-     - flip-flops
-   * - 0
+     - content, from ``scan_in[c]`` to ``scan_out[c]``
+   * - 0 to 3
      - ``clk``
-     - 561 top flip-flops, then tiles 0 to 7 (809 each)
-     - 7,033
-   * - 1 to 3
-     - ``clk``
-     - 560 top flip-flops, then tiles 0 to 7 (809 each)
-     - 7,032
+     - a quarter of the top's own ``clk`` flip-flops, then chain c of tile 0, tile 1 and so on to tile 7
    * - 4
      - ``clk_cfg``
-     - register-port flip-flops on ``clk_cfg``
-     - 52
+     - the register port's ``clk_cfg`` flip-flops
 
-The lengths are those of the stitched netlist, traced and shifted by the scan shift simulation. Chain 0
-returns the shifted pattern inverted. The chip connects ``scan_in[c]`` and ``scan_out[c]`` to its test
-controller. In shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high, and the tester drives
-and samples every pin at 40% of the period. ``test_mode`` high makes both reset
-pins act directly, bypassing the synchronizers, and the tester holds them inactive while the chains shift. In
-functional operation ``scan_en`` and ``test_mode`` must be held low. The SRAMs are not scanned.
+The top's ``clk`` flip-flops are dealt to chains 0 to 3 in turn from west to east, and each tile has four
+chains of equal length, so chains 0 to 3 differ by one flip-flop at most. The chains are stitched by location
+in the layout flow (``flow/pts_top/scan_stitch.tcl`` at the top, ``flow/scan_stitch.tcl`` in the tile) and are
+traced and shifted through on the routed netlists by ``make scan-shift-top``. Their lengths, which flip-flops
+invert, and the time of one load are given in :ref:`integration-figures`.
+
+A load takes as many shift cycles as the longest chain holds flip-flops, about 7,000 at 100 MHz, so about
+70 µs, and the unload of one pattern overlaps the load of the next. Almost all the flip-flops lie in the tiles,
+and the tiles' chains run in series, so more chains at the top alone cannot shorten the load much. The shortest
+load that the hardened tile allows is one tile chain (809 flip-flops, about 8 µs), with each of the 32 tile
+chains and the top's own flip-flops brought to pins of their own. That needs a change of the top's stitching
+and pins, and the chip's test plan decides between it and compression at the chip.
 
 
 Estimates
 =========
 
-The outline, the band positions, the pins and the chain lengths are those of the routed layout. The
-following rest on the tile's abstract views, on the typical-only SRAM view or on the assumed supply bumps, and
-are estimates: the block's timing through the tiles and at the SRAMs, its power and its IR drop.
+The outline, the band positions, the pins and the chain lengths are those of the routed layout. The block's
+timing through the tiles and at the SRAMs, its power and its IR drop rest on the tile's views, on the
+typical-only SRAM view or on the assumed feed points, and are estimates.
+
+
+.. _integration-figures:
+
+Figures of the layouts as built
+===============================
+
+The figures below come from the run *Sign-off from a clean checkout* (``runs/signoff_clean.rst``), one
+``make signoff`` at commit 323c4c9. A later whole run replaces the table as a whole. The pin table above is
+generated from the same run's abstracts.
+
+.. list-table:: Figures of the run *Sign-off from a clean checkout* (commit 323c4c9)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``pts_top``
+     - ``pts_tile``
+   * - ``clk`` insertion delay at SS, TT, FF
+     - 451.6, 322.8, 249.5 ps
+     - 240.5, 168.3, 127.7 ps
+   * - ``clk_cfg`` insertion delay at SS, TT, FF
+     - 234.2, 172.2, 136.1 ps
+     -
+   * - skew of the ``clk`` port registers at SS, TT, FF, ``func`` (limit 50 ps)
+     - 13.4, 10.2, 8.4 ps
+     - 6.3, 4.3, 4.9 ps
+   * - skew of the ``clk_cfg`` port registers at SS, TT, FF, ``func`` (limit 200 ps)
+     - 3.6, 2.2, 2.3 ps
+     -
+   * - clock skew, and clock-pin slew at TT (limit 60 ps)
+     - 26.2 ps, 31.8 ps
+     - 10.7 ps, 26.0 ps
+   * - worst setup slack at SS, ``func`` and ``shift``
+     - +127.4 ps, +239.1 ps (estimate)
+     - +26.6 ps, +2,766.3 ps
+   * - worst hold slack at FF, ``func`` and ``shift``
+     - +18.8 ps, +8.1 ps (estimate)
+     - +10.0 ps, +10.0 ps
+   * - flat timing of both levels, worst setup at SS and hold at FF
+     - +23.5 ps, +9.4 ps, in both modes
+     -
+   * - static IR drop, VDD and VSS
+     - 1.65% (11.5 mV at ``u_tile_5``), 1.56% (10.9 mV at ``u_tile_1``), at the assumed feed points
+       (estimate)
+     - 0.93%, 0.92%, ideal supplies at the M6 pins
+   * - power at TT on the testbench's workload
+     - 71.4 mW, of which tiles and SRAMs 66.5 mW (estimate)
+     - 6.36 mW
+   * - Vt mix, RVT and SLVT share of cells
+     - 86.8%, 6.3%
+     - 65.2%, 9.7%
+   * - ``search_cycles`` (at most 4,160)
+     - 4,132
+     -
+   * - scan chains, flip-flops in each
+     - 7,033 (chain 0), 7,032 (chains 1 to 3), 52 (chain 4)
+     - 809 (chains 0 to 3)
+   * - chains that return the pattern inverted
+     - chain 0
+     - all four
+   * - scan flip-flops on a chain
+     - 28,181 of 28,181, tiles included
+     - 3,236 of 3,236
+   * - one load of the longest chain at 100 MHz
+     - 70.3 µs (7,033 cycles)
+     - 8.1 µs (809 cycles)
