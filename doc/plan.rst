@@ -691,7 +691,8 @@ The M6 bands over the tiles are routing blockages at the top, for signals and st
 width of the top, over the channels and margins too, so that the chip's buses pass without a jog. They lie at
 y = 26.496 to 48.996 µm over the south row and y = 134.004 to 156.504 µm over the north row, each 22.5 µm high
 with 351 M6 tracks. The top floorplan check counts the M6 shapes of the routed DEF in either band, and must
-find none (:ref:`spec-figures`).
+find none (:ref:`spec-figures`). The top's abstract leaves M6 open over both bands, across the die width, and
+obstructs every other layer over the whole die (:ref:`integration-metal`).
 
 Supply feed and IR drop
 ^^^^^^^^^^^^^^^^^^^^^^^
