@@ -38,19 +38,84 @@ $(VIEWS)/pts_top.lef $(addprefix $(VIEWS)/pts_top_,$(addsuffix .lib,$(VIEWS_CORN
 	$(call views_run,pts_top,$(TOP_RESULTS),func,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(abspath $(VIEWS))/pts_tile_CORNER.lib)
 	touch $(VIEWS)/pts_top.lef
 
-# hand-off: GDS, abstract, Liberty by corner, netlist, parasitics and constraints of both levels;
-# LEVEL.sdc is the flow's func constraints as written, LEVEL_modes.sdc the source with both modes
-HANDOFF := $(BUILD)/handoff
+# abstracts held to the M6 bands, with each level's own M6 metal from its GDS; the case runs the
+# same check on a tile abstract whose band is covered, which must fail, and needs no layout (CI)
+.PHONY: floorplan-check-abstract floorplan-case-abstract
 
-handoff: views-tile views-top
-	for level in pts_tile pts_top; do \
-	    results=$$([ $$level = pts_tile ] && echo $(TILE_RESULTS) || echo $(TOP_RESULTS)); \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    cp $(VIEWS)/$$level.lef $(VIEWS)/$${level}_slow.lib $(VIEWS)/$${level}_fast.lib $(VIEWS)/$${level}_typical.lib $(HANDOFF)/$$level/; \
-	    cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	    cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	    cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	    cp $$results/6_final.sdc $(HANDOFF)/$$level/$$level.sdc; \
-	    cp constraints/$$level.sdc $(HANDOFF)/$$level/$${level}_modes.sdc; \
+floorplan-check-abstract: $(VIEWS)/pts_tile.lef $(VIEWS)/pts_top.lef
+	python3 scripts/check_abstract.py --lef $(VIEWS)/pts_tile.lef --gds $(TILE_RESULTS)/6_final.gds
+	python3 scripts/check_abstract.py --lef $(VIEWS)/pts_top.lef --tile-lef $(VIEWS)/pts_tile.lef \
+	    --config flow/pts_top/config.mk --gds $(TOP_RESULTS)/6_final.gds
+
+floorplan-case-abstract:
+	mkdir -p $(BUILD)/checks
+	! python3 scripts/check_abstract.py --lef tests/cases/abstract_band_covered.lef > $(BUILD)/checks/abstract_case.log
+	cat $(BUILD)/checks/abstract_case.log
+	grep -q "FAIL  pts_tile M6 band y 22.500 to 45.000 um free of obstructions" $(BUILD)/checks/abstract_case.log
+	grep -q "FAIL  pts_tile M6 band y 22.500 to 45.000 um free of pins (VDD" $(BUILD)/checks/abstract_case.log
+
+# hand-off of both levels from their final databases: GDS, abstract and Liberty by corner as above;
+# layout and simulation netlists; parasitics at each RC corner; the constraints of each mode at each
+# corner as the timer writes them; the Vt mix; and a manifest
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(VIEWS)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYPNR) -exit -threads $(THREADS)
+
+# $(1) cell, $(2) results folder, $(3) macro views (CORNER is replaced), $(4) macro LEFs and
+# $(5) macro Liberty for the leakage at TT
+define handoff_level
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(VIEWS)/$(1).lef $(addprefix $(VIEWS)/$(1)_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(HANDOFF)/$(1)/
+	HANDOFF_DIR=$(abspath $(HANDOFF))/$(1) HANDOFF_CELL=$(1) HANDOFF_ODB=$(abspath $(2))/6_final.odb \
+	    $(HANDOFF_RUN) flow/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1)/netlist.log 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/$(1)/netlist.log; exit 1; }
+	grep -v "^// generated-by" $(2)/6_final.v > $(HANDOFF_WORK)/$(1)/flow_netlist.v
+	grep -v "^// generated-by" $(HANDOFF)/$(1)/$(1)_sim.v | cmp -s - $(HANDOFF_WORK)/$(1)/flow_netlist.v \
+	    && echo "$(1): simulation netlist equal to the flow's 6_final.v" \
+	    || echo "$(1): simulation netlist differs from the flow's 6_final.v"
+	HANDOFF_DIR=$(abspath $(HANDOFF))/$(1) HANDOFF_CELL=$(1) HANDOFF_ODB=$(abspath $(2))/6_final.odb \
+	    $(HANDOFF_RUN) flow/handoff_spef.tcl > $(HANDOFF_WORK)/$(1)/spef.log 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/$(1)/spef.log; exit 1; }
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(VIEWS_CORNERS); do \
+	        name=$(1)_$${mode}_$$corner; \
+	        export HANDOFF_CORNER=$$corner HANDOFF_MACRO_LIBS="$(3)" HANDOFF_ODB=$(abspath $(2))/6_final.odb \
+	            HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1)_$$corner.spef HANDOFF_SDC=$(abspath $(HANDOFF))/$(1)/$$name.sdc \
+	            HANDOFF_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)/$$name.slacks; \
+	        HANDOFF_SOURCE_SDC=constraints/$(1).sdc SIGNOFF_MODE=$$mode \
+	            $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$name.log 2>&1 \
+	            || { tail -30 $(HANDOFF_WORK)/$(1)/$$name.log; exit 1; }; \
+	        ! grep -E "^source|reference_pin|at_mean_arrival" $(HANDOFF)/$(1)/$$name.sdc || exit 1; \
+	        $(HANDOFF_RUN) flow/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$(1)/$${name}_check.log 2>&1; status=$$?; \
+	        grep "^handoff_sdc" $(HANDOFF_WORK)/$(1)/$${name}_check.log | tail -5; \
+	        test $$status -eq 0 || exit 1; \
+	    done; \
 	done
-	ls -l $(HANDOFF)/pts_tile $(HANDOFF)/pts_top
+	python3 scripts/vt_mix.py --def $(2)/6_final.def --level $(1) > $(HANDOFF)/$(1)/$(1)_vt_mix.txt || true
+	grep -qE "^vt_mix: (PASS|FAIL)" $(HANDOFF)/$(1)/$(1)_vt_mix.txt
+	VT_LEFS="$(VT_LEFS) $(4)" VT_LIBS="$(call CHECK_LIBERTY,TT) $(5)" VT_DEF=$(abspath $(2))/6_final.def \
+	    $(HANDOFF_RUN) scripts/vt_mix_leakage.tcl > $(HANDOFF_WORK)/$(1)/leakage.log 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/$(1)/leakage.log; exit 1; }
+	grep "^vt_mix: leakage" $(HANDOFF_WORK)/$(1)/leakage.log >> $(HANDOFF)/$(1)/$(1)_vt_mix.txt
+	echo "vt_mix: no recovery step runs in the flow, so the leakage at TT above holds before and after recovery" \
+	    >> $(HANDOFF)/$(1)/$(1)_vt_mix.txt
+	cat $(HANDOFF)/$(1)/$(1)_vt_mix.txt
+endef
+
+.PHONY: handoff-tile handoff-top
+
+handoff-tile: views-tile
+	$(call handoff_level,pts_tile,$(TILE_RESULTS),,,)
+
+# the tile and SRAM leakage stands under "other" in the top's Vt report
+handoff-top: views-top
+	$(call handoff_level,pts_top,$(TOP_RESULTS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+	    $(abspath $(VIEWS))/pts_tile_CORNER.lib,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	    $(VIEWS)/pts_tile.lef,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(VIEWS)/pts_tile_typical.lib)
+
+handoff: handoff-tile handoff-top
+	cd $(HANDOFF) && find pts_tile pts_top -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF) && find pts_tile pts_top -type f | sort | xargs ls -l
