@@ -19,7 +19,15 @@
 #                          the top from synthesis to GDS, with the tiles as hardened blocks
 #   make floorplan-check-top, scan-check-top, picture-top-routed
 #                          checks of the top's floorplan, bands and chains, and its picture
-#   make handoff           GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in build/handoff/
+#   make floorplan-check-abstract
+#                          holds both abstracts in build/views/ and each level's GDS to the M6 bands (no
+#                          obstruction, pin or own M6 metal in a band, every other layer closed); make signoff
+#   make floorplan-case-abstract
+#                          runs that check on tests/cases/abstract_band_covered.lef, which must fail; CI and
+#                          make signoff
+#   make handoff           both levels in build/handoff/: GDS, abstract, Liberty, layout and simulation
+#                          netlists, SPEF at each RC corner, timer-written SDC of each mode and corner, the
+#                          Vt mix report and a MANIFEST
 #   make equivalence-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
 #                          the project's own checks (tools/checks.mk)
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off

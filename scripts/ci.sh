@@ -42,6 +42,7 @@ step signoff_tile_function signoff_step signoff/pts_tile.toml --only lock,design
 # tile flow through placement, its checks and equivalence
 step place_tile make place-tile THREADS="$THREADS"
 step floorplan_tile make floorplan-check floorplan-case
+step floorplan_abstract make floorplan-case-abstract
 step equivalence_tile make equivalence-tile THREADS="$THREADS"
 
 # constraints of every level before routing

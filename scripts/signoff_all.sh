@@ -45,6 +45,7 @@ step signoff_top signoff_level signoff/pts_top.toml
 # the project's own checks
 step floorplan_tile make floorplan-check
 step floorplan_top make floorplan-check-top THREADS="$THREADS"
+step floorplan_abstract make floorplan-check-abstract floorplan-case-abstract THREADS="$THREADS"
 step scan_shift_tile make scan-shift-tile THREADS="$THREADS"
 step scan_shift_top make scan-shift-top THREADS="$THREADS"
 step fourstate make fourstate
