@@ -16,7 +16,7 @@ TILE_NETLIST := $(TILE_BUILD)/synth/pts_tile.v
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/pts_tile/base
 TILE_REPORTS := $(TILE_BUILD)/reports/asap7/pts_tile/base
 
-.PHONY: synth-tile tile-inputs place-tile cts-tile route-tile finish-tile timing-tile floorplan-check floorplan-case picture-tile
+.PHONY: synth-tile tile-inputs place-tile cts-tile route-tile eco-tile finish-tile timing-tile floorplan-check floorplan-case picture-tile
 
 synth-tile: $(TILE_NETLIST)
 
@@ -60,7 +60,26 @@ cts-tile: place-tile
 route-tile: cts-tile
 	$(TILE_ORFS) route
 
-finish-tile: route-tile
+# engineering change on the routed and filled tile (flow/eco.tcl): what it repairs replaces the
+# flow's 5_route.odb, and with nothing to repair 5_route.odb is the routed database as it was
+ECO_FILL_CELLS = $(shell $(TILE_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+
+# $(1) results, $(2) reports, $(3) SDC, $(4) hold margin in ps, $(5) macro views with CORNER for the corner
+eco_run = mkdir -p $(2); rm -f $(1)/5_4_eco.odb; \
+	ECO_INPUT=$(abspath $(1))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(1))/5_4_eco.odb ECO_OUT=$(abspath $(2))/5_4_eco \
+	ECO_SDC=$(abspath $(3)) ECO_HOLD_MARGIN=$(4) ECO_SETUP_MARGIN=0 ECO_ROUNDS=3 ECO_MACRO_LIBS="$(5)" \
+	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(LAYPNR) -exit -threads $(THREADS) flow/eco.tcl > $(2)/5_4_eco.log 2>&1 \
+	    || { grep '^eco:' $(2)/5_4_eco.log; tail -5 $(2)/5_4_eco.log; exit 1; }; \
+	grep -v '^eco: \(added\|resized\|swapped\) ' $(2)/5_4_eco.rpt; \
+	if [ -f $(1)/5_4_eco.odb ]; then cp $(1)/5_4_eco.odb $(1)/5_route.odb; else cp $(1)/5_3_fillcell.odb $(1)/5_route.odb; fi
+
+TILE_HOLD_MARGIN ?= $(shell awk '$$2 == "HOLD_SLACK_MARGIN" {print $$4}' flow/pts_tile/config.mk)
+
+eco-tile: route-tile
+	$(call eco_run,$(TILE_RESULTS),$(TILE_REPORTS),$(TILE_SDC),$(TILE_HOLD_MARGIN),)
+
+finish-tile: eco-tile
 	$(TILE_ORFS) finish
 
 floorplan-check:

@@ -14,7 +14,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # tile views: the tile flow's in build/views once written, else provisional ones from the tile netlist
 TILE_VIEWS ?= $(if $(wildcard $(BUILD)/views/pts_tile.lef),$(BUILD)/views,$(PROVISIONAL))
 
-.PHONY: provisional-tile synth-top top-inputs place-top cts-top grt-top route-top finish-top timing-top timing-top-cts \
+.PHONY: provisional-tile synth-top top-inputs place-top cts-top grt-top route-top eco-top finish-top timing-top timing-top-cts \
 	picture-top picture-top-routed floorplan-check-top scan-check-top
 
 provisional-tile: $(PROVISIONAL)/pts_tile.lef
@@ -79,6 +79,12 @@ route-top:
 	grep -E "GRT-9038\] Overflow:" $(TOP_LOGS)/5_1_grt.log | tail -1
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -E "DRT-0199" $(TOP_LOGS)/5_2_route.log | tail -1
+
+# engineering change on the routed and filled top (flow/eco.tcl), with the tiles' and SRAM's views
+TOP_HOLD_MARGIN ?= $(shell awk '$$2 == "HOLD_SLACK_MARGIN" {print $$4}' flow/pts_top/config.mk)
+
+eco-top:
+	$(call eco_run,$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_SDC),$(TOP_HOLD_MARGIN),$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(TILE_VIEWS))/pts_tile_CORNER.lib)
 
 # final reports, parasitics, DEF and the GDS with the tile's GDS merged in, from a copy whose own
 # cells carry the tile's name
