@@ -10,12 +10,14 @@
 #   make floorplan-case    runs that check on tests/cases/floorplan_pin_north.def, which must fail
 #   make cts-tile          clock tree of pts_tile on the placed database, timing repair in func and shift
 #   make route-tile        global and detailed routing of pts_tile
+#   make eco-tile          the ECO stage on the routed tile: repairs what misses the margins after
+#                          extraction, routes the change and times it again (flow/eco.tcl)
 #   make finish-tile       fill, final reports and GDS of pts_tile
 #   make timing-tile       setup (SS) and hold (FF) of a saved stage in both modes, STAGE=3_place, 4_cts
 #                          or 5_route
 #   make picture-tile      small picture of the placed tile in runs/
 #   make views-tile        abstract LEF and Liberty for each corner of the routed tile, in build/views/
-#   make synth-top place-top cts-top grt-top route-top finish-top
+#   make synth-top place-top cts-top grt-top route-top eco-top finish-top
 #                          the top from synthesis to GDS, with the tiles as hardened blocks
 #   make floorplan-check-top, scan-check-top, picture-top-routed
 #                          checks of the top's floorplan, bands and chains, and its picture

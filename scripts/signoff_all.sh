@@ -35,7 +35,7 @@ signoff_level() {
 # layout of both levels and the hand-off views
 step tile_layout make finish-tile THREADS="$THREADS"
 step tile_views make views-tile THREADS="$THREADS"
-step top_layout make place-top cts-top grt-top route-top finish-top THREADS="$THREADS"
+step top_layout make place-top cts-top grt-top route-top eco-top finish-top THREADS="$THREADS"
 step handoff make handoff THREADS="$THREADS"
 
 # sign-off, the tile first, since the top's levels check reads the tile's run
