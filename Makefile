@@ -33,7 +33,9 @@
 #   make equivalence-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
 #                          the project's own checks (tools/checks.mk)
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
-#   make signoff           every level to GDS, the sign-off command at each level and the checks above
+#   make signoff           every level to GDS, the sign-off command at each level, the checks above and
+#                          the release bars (SIGNOFF_RECORD=1 also records the figures)
+#   make signoff-review    the sign-off command at each level with another draw of samples (SEED)
 #   make ci                the continuous-integration run that .ci/run calls
 #
 # Every step runs with THREADS threads at most. The tools behind each step, and their options,
@@ -59,10 +61,21 @@ include $(wildcard tools/views.mk tools/checks.mk)
 clock-report:
 	python3 scripts/clock_report.py pts_tile pts_top
 
-# every level to GDS, the sign-off command and the project's own checks (outside CI)
-.PHONY: signoff
+# every level to GDS, the sign-off command, the project's own checks and the release bars (outside
+# CI); SIGNOFF_RECORD=1 records the whole runs' figures in runs/signoff.csv
+.PHONY: signoff signoff-review
 signoff:
-	THREADS=$(THREADS) scripts/signoff_all.sh
+	THREADS=$(THREADS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh
+
+# the sign-off command once more at each level on the layouts as built, with another draw of DRC
+# windows and mutants (SEED), each level in a folder of its own
+SEED ?= 2
+signoff-review:
+	for level in pts_tile pts_top; do \
+	    signoff run signoff/$$level.toml -j $(THREADS) --seed $(SEED) --out build/signoff/$$level.seed$(SEED) \
+	        | tee build/signoff/$$level.seed$(SEED).verdict; \
+	done
+	tail -qn1 build/signoff/pts_tile.seed$(SEED).verdict build/signoff/pts_top.seed$(SEED).verdict | grep -c "^SIGNOFF PASS" | grep -qx 2
 
 # continuous integration, as .ci/run calls it
 .PHONY: ci model-test

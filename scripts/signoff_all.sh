@@ -27,9 +27,19 @@ step() {
 }
 
 # a level passes only on SIGNOFF PASS; OPEN is reported as a failure here
+# SIGNOFF_RECORD=1 writes the whole runs' figures to runs/signoff.csv
+record=${SIGNOFF_RECORD:+--record}
 signoff_level() {
-  signoff run "$1" -j "$THREADS" | tee "$log_dir/$(basename "$1" .toml).verdict"
+  signoff run "$1" -j "$THREADS" $record | tee "$log_dir/$(basename "$1" .toml).verdict"
   tail -1 "$log_dir/$(basename "$1" .toml).verdict" | grep -q "^SIGNOFF PASS"
+}
+
+# the release bars, in a folder of their own, so that the whole run's reports stay
+release_level() {
+  local name
+  name=$(basename "$1" .toml)
+  signoff run "$1" -j "$THREADS" --release --out "build/signoff/$name.release" | tee "$log_dir/$name.release.verdict"
+  tail -1 "$log_dir/$name.release.verdict" | grep -q "^SIGNOFF PASS"
 }
 
 # layout of both levels and the hand-off views
@@ -53,6 +63,10 @@ step vt_mix_tile make vt-mix-tile THREADS="$THREADS"
 step vt_mix_top make vt-mix-top THREADS="$THREADS"
 step flat_timing make flat-timing THREADS="$THREADS"
 step clock_report make clock-report
+
+# release bars at each level, on the layouts just signed off
+step release_tile release_level signoff/pts_tile.toml
+step release_top release_level signoff/pts_top.toml
 
 echo "failed steps:${failed_steps:- none}"
 echo "run time: $(((SECONDS - start_all) / 60)) min"
