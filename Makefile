@@ -32,6 +32,7 @@
 #                          Vt mix report and a MANIFEST
 #   make equivalence-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
 #                          the project's own checks (tools/checks.mk)
+#   make picture-gds       small picture of the top's merged GDS in runs/ (cells, and M6 with its empty bands)
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
 #   make signoff           every level to GDS, the sign-off command at each level, the checks above and
 #                          the release bars (SIGNOFF_RECORD=1 also records the figures)
@@ -76,6 +77,14 @@ signoff-review:
 	        | tee build/signoff/$$level.seed$(SEED).verdict; \
 	done
 	tail -qn1 build/signoff/pts_tile.seed$(SEED).verdict build/signoff/pts_top.seed$(SEED).verdict | grep -c "^SIGNOFF PASS" | grep -qx 2
+
+# picture of the top's merged GDS: the tiles' and the top's cells, and M6, whose bands show empty
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: picture-gds
+picture-gds:
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $(TOP_RESULTS)/6_final.gds \
+	    --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out runs/pts_top_gds.png --layers "11:#a8b4c8,60:#d06030"
+	convert runs/pts_top_gds.png -colors 16 runs/pts_top_gds.png
 
 # continuous integration, as .ci/run calls it
 .PHONY: ci model-test

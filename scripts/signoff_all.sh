@@ -63,6 +63,7 @@ step vt_mix_tile make vt-mix-tile THREADS="$THREADS"
 step vt_mix_top make vt-mix-top THREADS="$THREADS"
 step flat_timing make flat-timing THREADS="$THREADS"
 step clock_report make clock-report
+step picture make picture-gds
 
 # release bars at each level, on the layouts just signed off
 step release_tile release_level signoff/pts_tile.toml
