@@ -166,4 +166,5 @@ Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clo
 ``LANES``. The top's are ``top_first_placement.rst`` and ``top_routed.rst``. The project's own checks are in
 ``checks_equivalence.rst``, ``checks_scan_shift.rst``, ``checks_fourstate.rst``, ``checks_vt_mix.rst`` and
 ``checks_flat_timing.rst``. The run from a clean checkout is ``signoff_clean.rst``, and the figures that it
-replaced in the documents are in ``figures_before_clean_signoff.rst``.
+replaced in the documents are in ``figures_before_clean_signoff.rst``. The ECO stage's runs on the clean
+layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``.
