@@ -69,14 +69,16 @@ place-top: top-inputs
 cts-top:
 	$(TOP_ORFS) do-cts
 
-# global route, as a look ahead at congestion around the SRAMs
+# global route, as a look ahead at congestion around the SRAMs; the final congestion table's Total line
+# gives the overflow left (H / V / total), and GRT-9010 appears only when some is left, since the
+# router prints no progress line for the round that clears the last track
 grt-top:
 	$(TOP_ORFS) do-grt
-	grep -E "GRT-9038|GRT-9011" $(TOP_LOGS)/5_1_grt.log | tail -2
+	grep -E "GRT-9010|GRT-9011|^Total " $(TOP_LOGS)/5_1_grt.log
 
-# detailed routing and filler cells on the global route of grt-top, whose overflow is printed first
+# detailed routing and filler cells on the global route of grt-top, whose overflow left is printed first
 route-top:
-	grep -E "GRT-9038\] Overflow:" $(TOP_LOGS)/5_1_grt.log | tail -1
+	grep -E "GRT-9010|^Total " $(TOP_LOGS)/5_1_grt.log
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -E "DRT-0199" $(TOP_LOGS)/5_2_route.log | tail -1
 
