@@ -167,4 +167,6 @@ Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clo
 ``checks_equivalence.rst``, ``checks_scan_shift.rst``, ``checks_fourstate.rst``, ``checks_vt_mix.rst`` and
 ``checks_flat_timing.rst``. The run from a clean checkout is ``signoff_clean.rst``, and the figures that it
 replaced in the documents are in ``figures_before_clean_signoff.rst``. The ECO stage's runs on the clean
-layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``.
+layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``. The reading of the top's
+global routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives
+the last progress line for the runs before it and the final table from it on.
