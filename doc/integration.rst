@@ -20,27 +20,38 @@ the top's netlist or parasitics reads the tile's as well.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 68
 
-   * - view, for each level
+   * - file, for each level (``LEVEL`` is ``pts_top`` or ``pts_tile``)
      - content
-   * - GDS
+   * - ``LEVEL.gds``
      - final layout. The top's holds the tile's GDS merged in. The SRAMs have no layout in the kit and stay
        empty.
-   * - abstract LEF
-     - outline, signal and supply pins, and obstructions (below)
-   * - Liberty, SS, TT and FF
-     - timing views at SS 0.63 V 100 °C, TT 0.70 V 25 °C and FF 0.77 V 0 °C, written from the routed layout
-       with its extracted parasitics and propagated clocks, without driving cells on the ports
-   * - netlist, with and without physical cells
-     - final netlist with the scan chains stitched, the tiles and SRAMs as instances. The version with
-       physical cells also holds the tap, fill and decap cells.
-   * - SPEF, for each RC corner
-     - parasitics of the level's own nets. Those of ``pts_tile`` are read under each tile instance.
-   * - SDC, ``func`` and ``shift``
-     - the constraints of each mode, written by the timer from the routed layout
-   * - Vt-mix report
-     - share of RVT, LVT and SLVT cells and the leakage at TT
+   * - ``LEVEL.lef``
+     - abstract: outline, signal and supply pins, and obstructions (below)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS 0.63 V 100 °C, TT 0.70 V 25 °C and FF 0.77 V 0 °C, each written in a session of its
+       own from the routed layout with its extracted parasitics and propagated clocks, without driving cells
+       on the ports
+   * - ``LEVEL.v``, ``LEVEL_sim.v``
+     - final netlist with the scan chains stitched, the tiles and SRAMs as instances. ``LEVEL.v`` also holds
+       the tap, fill and decap cells and the supply connections, ``LEVEL_sim.v`` leaves every cell without a
+       signal pin out and serves for simulation.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the level's own nets, extracted as sign-off extracts them. The kit's extraction rules
+       hold one RC corner, so the three files carry the same values. Those of ``pts_tile`` are read under
+       each tile instance.
+   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - the constraints of each mode written by the timer after the clock tree, one file for each corner
+       (``slow``, ``typical``, ``fast``). Every port delay is a number: the budget plus the clock arrival at
+       the reference register at that corner, so the files read in any timer without the project's scripts.
+       Output delays come out up to 11 ps (tile) and 31 ps (top) tighter at SS than in the block's own
+       timing, because a number cannot carry the credit for the clock path that the reference register
+       shares with the launching one.
+   * - ``LEVEL_vt_mix.txt``
+     - cells and their share by Vt flavour, and the leakage at TT before and after Vt recovery
+   * - ``MANIFEST``
+     - SHA-256 of every file of both levels
 
 The top's Liberty views are written in ``func`` mode, where ``scan_en`` and ``test_mode`` are held at 0 and have
 no arcs, so shift timing of the block takes the netlist, the parasitics and the ``shift`` SDC. The tile's
@@ -51,7 +62,9 @@ involves the SRAMs is an estimate.
 
 The top's abstract obstructs every layer from M1 to M9 over the whole die, except the two M6 bands, which are
 left open across the full die width for the chip's buses (:ref:`integration-metal`). The tile's abstract
-obstructs M1 to M6 over its whole outline.
+obstructs M1 to M5 over its whole outline and M6 outside its own band (y 22.500 to 45.000 µm of the tile),
+which lies under the top's bands. ``make floorplan-check-abstract`` holds both abstracts and both GDS files to
+the bands.
 
 
 .. _integration-pins:
