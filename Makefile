@@ -33,6 +33,7 @@
 #   make equivalence-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
 #                          the project's own checks (tools/checks.mk)
 #   make picture-gds       small picture of the top's merged GDS in runs/ (cells, and M6 with its empty bands)
+#   make doc-pins RUN=...  pin tables of the integration notes, from both abstracts in build/views/
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
 #   make signoff           every level to GDS, the sign-off command at each level, the checks above and
 #                          the release bars (SIGNOFF_RECORD=1 also records the figures)
@@ -85,6 +86,11 @@ picture-gds:
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $(TOP_RESULTS)/6_final.gds \
 	    --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out runs/pts_top_gds.png --layers "11:#a8b4c8,60:#d06030"
 	convert runs/pts_top_gds.png -colors 16 runs/pts_top_gds.png
+
+# pin tables of doc/integration.rst from both abstracts, naming the run that built them (RUN)
+.PHONY: doc-pins
+doc-pins:
+	python3 scripts/pin_table.py $(BUILD)/views/pts_top.lef $(BUILD)/views/pts_tile.lef --run '$(RUN)' --out doc/pins.inc
 
 # continuous integration, as .ci/run calls it
 .PHONY: ci model-test
