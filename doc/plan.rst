@@ -662,9 +662,14 @@ Each macro is then moved by up to 24 nm so that its M4 pin column stands halfway
 the router reaches the pins on M4 from the side. A V4 via dropped onto a pin would put its M4 enclosure within
 24 nm of the ends of the macro's M4 supply stripes.
 
-The routing figures of this floorplan are given in :ref:`spec-figures`. The floorplans tried before it and
-their overflow are in the run record *Top: SRAM floorplan against the spine's congestion, first routed layout*
-(``runs/top_routed.rst``).
+Over an SRAM, M6 is the only horizontal layer, since the macro obstructs M1 to M4. The outer macro's nets and
+the traffic between the west end of the spine and the logic between the pairs cross the inner macro there,
+and they fill M6 to the router's adjusted capacity in the rows of the outer macro's read-data and write-data
+pins, while the upper third of the macro stays mostly free. Global routing still ends without overflow. The
+routing figures of this floorplan are given in :ref:`spec-figures`. The floorplans tried before it and their
+overflow are in the run record *Top: SRAM floorplan against the spine's congestion, first routed layout*
+(``runs/top_routed.rst``), and the reading of the M6 use over the inner macro in *Global routing of the top:
+no overflow left* (``runs/top_global_route.rst``).
 
 Rows, cells and pins
 ^^^^^^^^^^^^^^^^^^^^
@@ -734,7 +739,8 @@ Tile views at the top
 
 The top is placed, routed and signed off against the tile's own views, which ``make views-tile`` writes from
 the routed tile with its extracted parasitics and propagated clock. They are the abstract (``pts_tile.lef``,
-the outline obstructed on M1 to M6, signal pins on M4 and M5, supply pins on the M6 straps) and a Liberty view
+the outline obstructed on M1 to M5, and on M6 outside the tile's own band, which lies under the top's
+band, signal pins on M4 and M5, supply pins on the M6 straps) and a Liberty view
 for each of the slow, typical and fast corners. The Liberty views are written from the tile's shift-mode
 constraints without driving cells. Shift holds no case analysis, so the ``scan_en``, ``scan_in`` and clock-gate
 test arcs that the top's shift timing needs stay in the views. The tile's GDS is merged into the top's from a
@@ -810,6 +816,14 @@ budgets hold when every boundary path keeps positive setup slack at SS and hold 
 repairs hold to a margin of 25 ps, which widens the thinnest hold slack of the top (run record *Top: SRAM
 floorplan against the spine's congestion, first routed layout*, section *Hold margin of 25 ps*). Both
 analyses' slacks are given in :ref:`spec-figures`.
+
+After detailed routing, an ECO stage at each level (``flow/eco.tcl``) extracts the routed database with the
+final report's rules and times setup at SS and hold at FF in both modes. It repairs every endpoint under the
+level's margins (setup 0, hold 10 ps in the tile and 25 ps at the top, no slew, capacitance or fanout
+violation) with the existing cells held in place, routes the touched nets again and times once more, and it
+fails if a miss is left. The flow repairs hold on estimated wires and ``shift`` only after the clock tree, so
+the stage finds nothing in the tile and repairs the top's endpoints that extraction leaves under 25 ps (run
+record *ECO stage on the routed database*, ``runs/eco_stage.rst``).
 
 Vt mix and leakage
 ------------------
