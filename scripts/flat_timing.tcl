@@ -62,7 +62,36 @@ foreach corner {slow fast} {
 }
 set blocks [lsort -unique $blocks]
 puts "flat_timing: scenes [sta::scenes]"
-report_parasitic_annotation -name parasitics > $report.annotation
+
+# every driver without parasitics must drive nothing: an output left open, such as a full adder's
+# unused carry, has no net to annotate, but a driver with loads and no parasitics is a file missing
+report_parasitic_annotation -name parasitics -report_unannotated > $report.annotation
+set channel [open $report.annotation]
+set unannotated 0
+set loaded {}
+foreach line [split [read $channel] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    incr unannotated
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        error "flat_timing: unannotated driver $name not found"
+    }
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend loaded $name
+    }
+}
+close $channel
+puts "flat_timing: $unannotated drivers without parasitics, [llength $loaded] of them with loads"
+foreach name [lrange $loaded 0 9] {
+    puts "flat_timing: no parasitics on the loaded net of $name"
+}
 puts "flat_timing: $top with [llength $blocks] block instances: $blocks"
 if {$::env(FLAT_SPEF) eq ""} {
     puts "flat_timing: note: no parasitics for the nets of $top itself"
@@ -88,8 +117,13 @@ if {[llength $blocks]} {
     }
 }
 
-set failures 0
+set failures [expr {[llength $loaded] > 0}]
 set out [open $report w]
+if {[llength $loaded]} {
+    set line "flat_timing: $top $mode FAIL [llength $loaded] drivers with loads have no parasitics"
+    puts $line
+    puts $out $line
+}
 foreach corner {slow fast} {
     set setup [worst_slack -max -corner $corner]
     set setup_tns [total_negative_slack -max -corner $corner]
