@@ -15,6 +15,7 @@
 #   make vt-recovery-tile  Vt recovery on a copy of the routed tile, then its mix, leakage and timing
 #   make flat-timing       the routed top and its tiles timed flat at SS and FF, func and shift
 #   make flat-timing-tile  the same script on the routed tile alone
+#   make flat-timing-case  the same on the tile with every tenth net's parasitics left out; must fail
 #
 # Every check fails when it cannot run. Results go to build/checks/.
 
@@ -34,7 +35,7 @@ CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SE
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
 
 .PHONY: equivalence-tile equivalence-case scan-shift-tile scan-shift-top scan-shift-case fourstate fourstate-gates fourstate-case \
-	vt-mix-tile vt-mix-top vt-mix-case vt-recovery-tile flat-timing flat-timing-tile
+	vt-mix-tile vt-mix-top vt-mix-case vt-recovery-tile flat-timing flat-timing-tile flat-timing-case
 
 # equivalence of the placed tile
 # The stages of a synthesis run guide the proof. They come from a second run of the tile's own script
@@ -282,6 +283,17 @@ flat-timing-tile: $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
 	    grep '^flat_timing' $(FLAT)/pts_tile_$$mode.log; \
 	    test "$$(cat $(FLAT)/pts_tile_$$mode.status)" = 0 && test -s $(FLAT)/pts_tile_$$mode.txt || exit 1; \
 	done
+
+# flat timing of the tile on a copy of its parasitics without every tenth net, which must fail
+flat-timing-case: $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
+	mkdir -p $(FLAT)
+	awk '/^\*D_NET/ {count++; skip = (count % 10 == 0)} skip && /^\*END/ {skip = 0; next} !skip' \
+	    $(TILE_RESULTS)/6_final.spef > $(FLAT)/case_nets_missing.spef
+	! FLAT_TOP=pts_tile FLAT_NETLISTS=$(TILE_RESULTS)/6_final.v FLAT_SPEF=$(FLAT)/case_nets_missing.spef \
+	    FLAT_BLOCK_SPEFS="" FLAT_MACRO_LIBS="" FLAT_SDC=$(TILE_SDC) \
+	    FLAT_REPORT=$(FLAT)/case_nets_missing.txt SIGNOFF_MODE=func $(FLAT_RUN) > $(FLAT)/case_nets_missing.log 2>&1
+	grep '^flat_timing: .*without parasitics\|FAIL .* drivers with loads' $(FLAT)/case_nets_missing.log
+	grep -q 'FAIL .* drivers with loads have no parasitics' $(FLAT)/case_nets_missing.log
 
 # Vt recovery on a copy of the routed tile; VT_MIN_RVT and VT_MAX_SLVT may be set tighter than the
 # requirement to exercise the hook, since the tile meets the mix without it
