@@ -62,6 +62,7 @@ step fourstate make fourstate
 step vt_mix_tile make vt-mix-tile THREADS="$THREADS"
 step vt_mix_top make vt-mix-top THREADS="$THREADS"
 step flat_timing make flat-timing THREADS="$THREADS"
+step flat_timing_case make flat-timing-case
 step clock_report make clock-report
 step picture make picture-gds
 
