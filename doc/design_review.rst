@@ -8,8 +8,8 @@ and recomputing its budgets. Each finding below has a failing case that could be
 the review of the first plan, S1 to S4 from a second review of the changes that followed. F1 is an
 architecture change that layout forced on the plan, reviewed in the same way, and T1 a fault that the
 testbench found in the RTL. The fixes are part of :ref:`the specification <spec>`. A run marked not run was
-not made, and the reason is given. Where the last column cites a layout check, it passed in the run *Sign-off
-from a clean checkout* (commit 323c4c9), whose figures are given in :ref:`spec-figures`.
+not made, and the reason is given. Where the last column cites a layout check, it passed in the run *Release 1.0*
+(commit 6784604), whose figures are given in :ref:`spec-figures`.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ from a clean checkout* (commit 323c4c9), whose figures are given in :ref:`spec-f
        running clocks), about 8.5 mW a macro, more than the IR budget assumed.
      - Each SRAM's read and write clocks are gated while the port is idle, and IR is budgeted on Liberty power
        plus 3 mW.
-     - Top sign-off power and IR checks. In the run *Sign-off from a clean checkout* the macros take
+     - Top sign-off power and IR checks. In the run *Release 1.0* the macros take
        66.5 mW, the eight tiles 6.36 mW each from their own run, which leaves about 15.6 mW for the four
        SRAMs, about 3.9 mW each against 8.5 mW with free-running clocks. Power and IR drop are estimates,
        since they rest on the SRAM's Liberty view and the assumed supply bumps.

@@ -380,11 +380,11 @@ typical-only SRAM view or on the assumed feed points, and are estimates.
 Figures of the layouts as built
 ===============================
 
-The figures below come from the run *Sign-off from a clean checkout* (``runs/signoff_clean.rst``), one
-``make signoff`` at commit 323c4c9. A later whole run replaces the table as a whole. The pin table above is
+The figures below come from the run *Release 1.0* (``runs/release_1_0.rst``), one ``make signoff`` from a
+clean checkout at commit 6784604. A later whole run replaces the table as a whole. The pin table above is
 generated from the same run's abstracts.
 
-.. list-table:: Figures of the run *Sign-off from a clean checkout* (commit 323c4c9)
+.. list-table:: Figures of the run *Release 1.0* (commit 6784604)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -392,25 +392,25 @@ generated from the same run's abstracts.
      - ``pts_top``
      - ``pts_tile``
    * - ``clk`` insertion delay at SS, TT, FF
-     - 451.6, 322.8, 249.5 ps
+     - 451.8, 322.9, 249.6 ps
      - 240.5, 168.3, 127.7 ps
    * - ``clk_cfg`` insertion delay at SS, TT, FF
      - 234.2, 172.2, 136.1 ps
      -
    * - skew of the ``clk`` port registers at SS, TT, FF, ``func`` (limit 50 ps)
-     - 13.4, 10.2, 8.4 ps
+     - 13.5, 10.3, 8.4 ps
      - 6.3, 4.3, 4.9 ps
    * - skew of the ``clk_cfg`` port registers at SS, TT, FF, ``func`` (limit 200 ps)
-     - 3.6, 2.2, 2.3 ps
+     - 3.6, 2.1, 2.2 ps
      -
    * - clock skew, and clock-pin slew at TT (limit 60 ps)
-     - 26.2 ps, 31.8 ps
+     - 26.3 ps, 31.8 ps
      - 10.7 ps, 26.0 ps
    * - worst setup slack at SS, ``func`` and ``shift``
-     - +127.4 ps, +239.1 ps (estimate)
+     - +91.6 ps, +239.0 ps (estimate)
      - +26.6 ps, +2,766.3 ps
    * - worst hold slack at FF, ``func`` and ``shift``
-     - +18.8 ps, +8.1 ps (estimate)
+     - +28.3 ps, +28.3 ps (estimate)
      - +10.0 ps, +10.0 ps
    * - flat timing of both levels, worst setup at SS and hold at FF
      - +23.5 ps, +9.4 ps, in both modes
@@ -420,10 +420,10 @@ generated from the same run's abstracts.
        (estimate)
      - 0.93%, 0.92%, ideal supplies at the M6 pins
    * - power at TT on the testbench's workload
-     - 71.4 mW, of which tiles and SRAMs 66.5 mW (estimate)
+     - 71.5 mW, of which tiles and SRAMs 66.5 mW (estimate)
      - 6.36 mW
    * - Vt mix, RVT and SLVT share of cells
-     - 86.8%, 6.3%
+     - 88.5%, 5.5%
      - 65.2%, 9.7%
    * - ``search_cycles`` (at most 4,160)
      - 4,132

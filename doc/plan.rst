@@ -845,14 +845,14 @@ Cell ceilings are 56,000 for a tile and 24,000 for the top's own cells, twice th
 Figures of the layouts as built
 ===============================
 
-Every figure below comes from the run *Sign-off from a clean checkout* (``runs/signoff_clean.rst``), one
-``make signoff`` at commit 323c4c9 that rebuilt both levels from the frozen RTL to GDS and ran the sign-off
-command and the project's own checks on them. A later whole run replaces the table as a whole. Timing is at
+Every figure below comes from the run *Release 1.0* (``runs/release_1_0.rst``), one ``make signoff`` from a
+clean checkout at commit 6784604 that rebuilt both levels from the frozen RTL to GDS, with the ECO stage, and
+ran the sign-off command and the project's own checks on them. A later whole run replaces the table as a whole. Timing is at
 SS for setup and FF for hold, with 5% OCV and the clock uncertainty of the constraints, and power at TT on
 the testbench's workload run. Figures marked (estimate) rest on the tile's views, the SRAM's typical-only
 view or the assumed supply feed points.
 
-.. list-table:: Figures of the run *Sign-off from a clean checkout* (commit 323c4c9)
+.. list-table:: Figures of the run *Release 1.0* (commit 6784604)
    :header-rows: 1
    :widths: 28 24 28 20
 
@@ -866,31 +866,31 @@ view or the assumed supply feed points.
      - testbench run ``test=workload``
    * - cells after synthesis
      - 24,305
-     - 7,148 own, 201,549 with the tiles
+     - 7,148 own; the eight tiles add 194,440
      - sign-off size check
    * - cells placed, and their area, taps and fill aside
      - 25,529, 3,734.7 µm²
-     - 15,890, 1,995.5 µm²
+     - 18,342, 2,138.7 µm²
      - sign-off placement check
    * - utilization of the core
      - 58.2%
-     - 74.0% with the macros
+     - 74.2% with the macros
      - sign-off placement check
    * - global-route overflow, detailed-route violations
-     - 7 tracks on 7 edges, 0
-     - 1 track on 1 edge, 0
-     - the layout flow's routing logs
+     - 0, 0
+     - 0, 0
+     - the layout flow's routing logs (final congestion table)
    * - M6 shapes in the two bands
      -
      - 0 of 18,409 M6 shapes
      - top floorplan check on the routed DEF
    * - setup slack, ``func`` and ``shift``
      - +26.6 ps, +2,766.3 ps
-     - +127.4 ps, +239.1 ps (estimate)
+     - +91.6 ps, +239.0 ps (estimate)
      - sign-off slack check
    * - hold slack, ``func`` and ``shift``
      - +10.0 ps, +10.0 ps
-     - +18.8 ps, +8.1 ps (estimate)
+     - +28.3 ps, +28.3 ps (estimate)
      - sign-off slack check
    * - flat timing, worst setup and hold of the whole array
      -
@@ -898,11 +898,11 @@ view or the assumed supply feed points.
      - ``make flat-timing``
    * - flat timing, paths across tile boundaries, setup in ``func`` and ``shift``, hold
      -
-     - +260.7 ps, +4,257.1 ps, +29.6 ps
+     - +260.7 ps, +4,066.5 ps, +44.6 ps
      - ``make flat-timing``
    * - ``clk`` insertion delay at SS, TT, FF (mean arrival at the registers)
      - 240.5, 168.3, 127.7 ps
-     - 451.6, 322.8, 249.5 ps
+     - 451.8, 322.9, 249.6 ps
      - sign-off clocks check
    * - ``clk_cfg`` insertion delay at SS, TT, FF
      -
@@ -910,11 +910,11 @@ view or the assumed supply feed points.
      - sign-off clocks check
    * - clock skew
      - 10.7 ps
-     - 26.2 ps
+     - 26.3 ps
      - sign-off clocks check (``make clock-report``)
    * - skew of the ``clk`` port registers at SS, ``func`` (limit 50 ps)
      - 6.3 ps
-     - 13.4 ps
+     - 13.5 ps
      - sign-off clocks check
    * - clock-pin slew at TT (limit 60 ps)
      - 26.0 ps
@@ -926,15 +926,15 @@ view or the assumed supply feed points.
      - sign-off IR check
    * - power at TT on the workload
      - 6.36 mW
-     - 71.4 mW, of which tiles and SRAMs 66.5 mW (estimate)
+     - 71.5 mW, of which tiles and SRAMs 66.5 mW (estimate)
      - sign-off power check
    * - Vt mix, RVT and SLVT share of cells
      - 65.2%, 9.7%
-     - 86.8%, 6.3%
+     - 88.5%, 5.5%
      - ``make vt-mix-tile``, ``vt-mix-top``
    * - leakage at TT
      - 24.6 µW
-     - 11.0 µW own cells
+     - 11.1 µW own cells
      - ``make vt-mix-tile``, ``vt-mix-top``
    * - scan chains, flip-flops in each
      - 4 × 809

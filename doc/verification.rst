@@ -105,8 +105,8 @@ Checks beyond sign-off
 
 The project's own checks cover what the sign-off command does not measure. Each has been seen to fail, on a
 case target built to fail or, for flat timing, on a trial layout, and the run records give the details.
-``make signoff`` runs all of them after the sign-off command. The results below are those of the run *Sign-off
-from a clean checkout* (commit 323c4c9), and its figures are given in :ref:`spec-figures`.
+``make signoff`` runs all of them after the sign-off command. The results below are those of the run *Release 1.0*
+(commit 6784604), and its figures are given in :ref:`spec-figures`.
 
 .. list-table::
    :header-rows: 1
@@ -133,14 +133,19 @@ from a clean checkout* (commit 323c4c9), and its figures are given in :ref:`spec
    * - ``make flat-timing``
      - routed top with the routed tiles' netlists and parasitics
      - Pass in both modes, at SS and FF, inside the tiles and across their boundaries.
+   * - ``make floorplan-check-abstract``, ``floorplan-case-abstract``
+     - both abstracts and both levels' GDS, and a tile abstract with its band covered
+       (``tests/cases/abstract_band_covered.lef``)
+     - Pass on both levels: no obstruction, pin or own M6 metal in a band, every other layer closed. The case
+       fails as it must, on the obstruction and on the supply pin in the band.
 
 
 Mutant survivors
 ================
 
 A surviving mutant is answered with a better test, and the RTL is never changed to remove one. The counts
-and survivors below are those of the mutants check in the run *Sign-off from a clean checkout* (commit
-323c4c9). Mutants 20 and 101 survived the first runs of the bench and are listed with the test that was added
+and survivors below are those of the mutants check in the run *Release 1.0* (commit 6784604), the same
+as in the run *Sign-off from a clean checkout* (commit 323c4c9). Mutants 20 and 101 survived the first runs of the bench and are listed with the test that was added
 to catch them. The other survivors change no output under any input that keeps the reset rules of the
 specification (:ref:`spec`, Clocks and resets, Minimum lengths), and the reason is given for each.
 

@@ -60,7 +60,7 @@ Excerpts of the project's checks::
      - 11.0 µW own cells
    * - synthesized cells
      - 24,305
-     - 7,148 (201,549 with the tiles)
+     - 7,148 (the eight tiles add 194,440)
    * - coverage, lines and branches
      - 100%, 96.0%
      - 100%, 98.7%
