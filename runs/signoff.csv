@@ -17,16 +17,16 @@ pts_tile,wire_length_um,77910.4
 pts_top,bench_search_cycles,4132
 pts_top,bench_workload_end_ns,27148
 pts_top,bench_workload_start_ns,84
-pts_top,cell_area_um2,1995.52
+pts_top,cell_area_um2,2138.68
 pts_top,core_area_um2,78248.9
 pts_top,die_area_um2,82374.9
 pts_top,excepted_endpoints,300
 pts_top,exceptions,9
-pts_top,hold_slack_ns,0.008075
+pts_top,hold_slack_ns,0.028255
 pts_top,max_delays_ns,11
 pts_top,period_ns,1
-pts_top,power_mw,71.4311
-pts_top,setup_slack_ns,0.127371
+pts_top,power_mw,71.5216
+pts_top,setup_slack_ns,0.091576
 pts_top,synth_cells,7148
 pts_top,timed_endpoints,12927
-pts_top,wire_length_um,152502
+pts_top,wire_length_um,154497
