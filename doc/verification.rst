@@ -235,6 +235,50 @@ specification (:ref:`spec`, Clocks and resets, Minimum lengths), and the reason 
        15 edges. A reset of 4 cycles right after a last operand shows the mutant (``psum_valid`` outside a
        result), but that is shorter than the specified minimum.
 
+The review run with seed 2 (run record *Release 1.0*, section *Review run with another seed*) drew other
+mutants. Its survivors are listed below with the numbers of that draw.
+
+.. list-table:: Survivors of the draw with seed 2
+   :header-rows: 1
+   :widths: 9 9 32 50
+
+   * - level
+     - number
+     - place
+     - outcome
+   * - tile
+     - 7
+     - ``rtl/pts_lane.sv:104``, ``mask`` stuck at 0 in the rounding of lane 9
+     - Equivalent with 16 lanes. A lane's mask is ``energy`` in the first pass, which is 1 only for lane 0,
+       and ``beyond`` in the second pass, which exists only below 16 lanes. Lane 9's mask is therefore
+       always 0.
+   * - tile
+     - 30
+     - ``rtl/pts_tile.sv:66``, reset of ``valid_at`` lost
+     - Equivalent, as 106 of the first draw. During reset ``valid_at`` shifts in ``bc_valid_q``, which is
+       reset, and it is 0 after three edges.
+   * - tile
+     - 103
+     - ``rtl/pts_tile.sv:158``, reset of chain stage valid lost in lane 8
+     - Equivalent, as 90 and 99 of the first draw.
+   * - top
+     - 5, 16
+     - ``rtl/pts_register_port.sv:72`` and ``rtl/pts_sync.sv:13``, reset of the acknowledge synchronizer
+       ``u_register_port.u_sync_ack`` lost
+     - Equivalent. During ``rst_cfg_n`` the request level is cleared, the core side drops ``ack_level``
+       within one ``clk_cfg`` cycle, and the synchronizer then holds 0 after two more edges, about six edges
+       after the pin falls. ``rst_cfg_n`` lasts at least 8, and ``cfg_ack`` keeps its own reset.
+   * - top
+     - 13
+     - ``rtl/pts_clock_gate.sv:8``, test enable at the ``SE`` pin of the MAC clock gate of
+       ``u_tile_5.group[1]`` stuck at 1
+     - Equivalent at the outputs, as 109 of the first draw: the MAC clock of that lane group runs between
+       searches, where every product is 0.
+   * - top
+     - 91
+     - ``rtl/pts_tile.sv:50``, reset value of ``bc_valid_q`` inverted in ``u_tile_2``
+     - Equivalent, as 108 of the first draw.
+
 The equivalent mutants stay survivors because sign-off's proof starts the tile with free inputs (a reset of
 one cycle, ``bc_last`` without ``bc_valid``), or cannot finish on the whole top. For 23 and 25 the bound on
 the accumulator is an invariant over time, which a bounded proof does not reach.

@@ -155,6 +155,33 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      - 1 track on 1 edge
      - 0 (router and deck), 81,055 stock markers not judged
      - 1,996 (taps excluded)
+   * - eco_margin10, ``pts_top`` built with a 10 ps hold margin, ECO stage to 25 ps
+     - flow 920daf0
+     - ECO stage, final reports, sign-off routing and drc PASS
+     - +92.6 (ECO stage's own timing)
+     - 0.0
+     - +10.6 before, +26.7 after (ECO stage); flat +9.4
+     - 0
+     - 0 (router and deck)
+     -
+   * - release_1_0, ``pts_tile`` (``make signoff``, fresh clone)
+     - checkout 6784604
+     - sign-off PASS, 27 checks, goals included; release bars PASS
+     - +26.6
+     - 0.0
+     - +10.0, both modes
+     - 0 (final table)
+     - 0 (router and deck), 11,311 stock markers not judged
+     - 3,735 (taps excluded)
+   * - release_1_0, ``pts_top``
+     - checkout 6784604
+     - sign-off PASS, 29 checks; release bars PASS; own checks pass
+     - +91.6
+     - 0.0
+     - +28.3, both modes
+     - 0 (final table)
+     - 0 (router and deck), 81,496 stock markers not judged
+     - 2,139 (taps excluded)
 
 The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
 recorded in ``top_routed.rst``. The first flat timing run of the routed top, whose hold misses into the SRAM
@@ -167,6 +194,7 @@ Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clo
 ``checks_equivalence.rst``, ``checks_scan_shift.rst``, ``checks_fourstate.rst``, ``checks_vt_mix.rst`` and
 ``checks_flat_timing.rst``. The run from a clean checkout is ``signoff_clean.rst``, and the figures that it
 replaced in the documents are in ``figures_before_clean_signoff.rst``. The ECO stage's runs on the clean
-layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``. The reading of the top's
+layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``. Release 1.0, its release
+bars and the review run with another seed are in ``release_1_0.rst``. The reading of the top's
 global routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives
 the last progress line for the runs before it and the final table from it on.
