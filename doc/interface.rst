@@ -359,7 +359,8 @@ Register map
 Registers are 32-bit words at word addresses on ``cfg_addr``. They live in the ``clk`` domain and are cleared
 by ``rst_n`` only. ``rst_cfg_n`` keeps their contents. Bits not listed read 0. An unmapped address reads 0. A
 write to an unmapped address or to a read-only register is acknowledged and has no effect. Counters are 16 bits
-and wrap.
+and wrap, except the 8-bit occurrence counts of OCCURRENCES, which hold at 255. OCCURRENCES and REVISION are
+new in release 1.1, and release 1.0 reads 0 at their addresses.
 
 .. list-table::
    :header-rows: 1
@@ -417,14 +418,71 @@ and wrap.
      - RO
      - 0
      - [18:0] metric, [22:19] hypothesis, [30:23] packet number of the latest result
+   * - 0x09
+     - OCCURRENCES
+     - RO
+     - 0
+     - Release 1.1. [7:0] Ga and [15:8] Gb occurrences averaged into the spans of the latest result, [23:16]
+       that result's packet number
+   * - 0x0A
+     - REVISION
+     - RO
+     - 0x0000_0101
+     - Release 1.1. [15:8] major and [7:0] minor release number, independent of either reset
 
 STATUS bit 4 is high from a packet's first marker to its close, for dropped packets too. Bit 5 is high from the
 start of a search until the feeder's last read of the bank.
 
-RESULT_COUNT and LAST_RESULT take the new result in the cycle in which ``res_valid`` is high. The other
+RESULT_COUNT, LAST_RESULT and OCCURRENCES take the new result in the cycle in which ``res_valid`` is high. The other
 counters step one cycle after their event is registered, for example PKT_COUNT and DROP_COUNT in the cycle
 after ``res_drop`` is high. A read returns the register's value in the ``clk`` cycle in which the core
 performs the access.
+
+
+.. _interface-occurrences:
+
+Occurrence counts (release 1.1)
+-------------------------------
+
+The channel estimator scales its noise estimate by the number of occurrences averaged into each span, so every
+result carries its Ga and Gb counts in OCCURRENCES. An occurrence is counted when it is accepted into a bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - marker
+     - counted
+   * - first marker of a packet that takes a bank
+     - yes, as 1 of its type
+   * - later marker of that packet that is accepted (start at least 128 samples after the previous accepted
+       start, and no ``mrk_last`` accepted yet), the marker in the last valid word before the time-out included
+     - yes
+   * - marker ignored and counted in MARKER_ERRORS (too close, or after ``mrk_last``)
+     - no
+   * - any marker of a dropped packet, its first marker included
+     - no
+   * - ``mrk_valid`` with ``smp_valid`` low, or a marker that reset ignores
+     - no, it is not a marker
+
+Each bank holds an 8-bit Ga count and an 8-bit Gb count. When a packet takes the bank, the count of its first
+marker's type becomes 1 and the other 0. Each later accepted occurrence of the packet adds 1 to the count of
+its type, and a count that has reached 255 holds there. A dropped packet changes neither bank's counts. The
+counts are complete when the packet closes and do not change while the bank is full or being searched.
+
+The counts travel with the packet number. They are copied when the search starts, again with the search's
+first partial sum, and into OCCURRENCES at the edge that raises ``res_valid``, in the same cycle as ``res_pkt``
+and LAST_RESULT. A result's counts are therefore those of the packet whose number it gives, even when its
+bank has been taken by a new packet before the result comes out. OCCURRENCES [23:16] repeats that number, so
+that software can pair OCCURRENCES with LAST_RESULT [30:23] across a result that arrives between the two
+reads.
+
+OCCURRENCES is 0 from ``rst_n`` until the first result, and every result has at least one occurrence, so 0
+means that no result has been given since ``rst_n``. ``rst_cfg_n`` keeps it. A result's counts can be read
+for at least 4,097 ``clk`` cycles (8,193 below 16 lanes), the shortest time to the next result.
+
+REVISION reads 0x0000_0101 after either reset and at any time. A write to either register is acknowledged,
+has no effect and returns the register's value from before the write on ``cfg_rdata``.
 
 
 .. _interface-handshake:
