@@ -1,0 +1,126 @@
+# release 1.1: the functional ECO of pts_top on release 1.0's routed top
+# The patch in eco/ is applied to a copy of the sources, whose top gatesyn synthesizes; the ECO
+# script and the timing stage run in laypnr on release 1.0's final database, and the ORFS flow
+# writes the final reports and GDS as its variant release_1_1.
+
+ECO_PATCH := eco/release_1_1.patch
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_NETLIST := $(ECO_BUILD)/synth/pts_top.v
+ECO_VARIANT := release_1_1
+ECO_RESULTS := $(TOP_BUILD)/results/asap7/pts_top/$(ECO_VARIANT)
+ECO_REPORTS := $(TOP_BUILD)/reports/asap7/pts_top/$(ECO_VARIANT)
+ECO_CHECKS := $(CHECKS)/$(ECO_VARIANT)
+ECO_BASE_VIEWS := $(VIEWS)
+ECO_VIEWS := $(VIEWS)/$(ECO_VARIANT)
+ECO_START := $(TOP_RESULTS)/6_final.odb
+ECO_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(TILE_VIEWS))/pts_tile_CORNER.lib
+
+.PHONY: eco-source synth-eco eco-cones eco-function eco-timing finish-eco release-1-1 eco-frozen \
+	eco-frozen-update views-eco handoff-eco eco-checks
+
+# patched copy of the sources
+eco-source: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(wildcard rtl/*.sv rtl/*/*.sv model/*.py tb/* tests/*/* designs/*.json)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests designs $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+ECO_RTL = $(ECO_SRC)/rtl/pts_pkg.sv $(filter-out %/pts_pkg.sv %/pts_lane.sv %/pts_tile.sv,$(wildcard $(ECO_SRC)/rtl/pts_*.sv))
+
+# the changed top, synthesized by the same script and settings as release 1.0's
+synth-eco: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SRC)/.patched $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/pts_tile.lef
+	mkdir -p $(@D)
+	SYNTH_TOP=pts_top SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO_RTL)" SYNTH_PARAMS="" \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_KEEP="" \
+	SYNTH_DONT_USE="$(DONT_USE_SYNTH)" SIGNOFF_MODE=func \
+	$(GATESYN) -e "read_liberty $(TILE_VIEWS)/pts_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	    "source tools/synth.tcl" > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[012]" $(@D)/synth.log || true
+
+# what the change touches: new registers, changed endpoints and the gates of their new cones
+eco-cones: $(ECO_BUILD)/cones.tcl
+
+$(ECO_BUILD)/cones.tcl: $(TOP_NETLIST) $(ECO_NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
+	    --liberty $(call CHECK_LIBERTY,SS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/pts_tile_slow.lib \
+	    --tcl $@ --report $(ECO_BUILD)/cones.rpt --smt $(ECO_BUILD)/cones.smt2
+	grep -v "^eco_cones: new gates " $(ECO_BUILD)/cones.rpt | grep -v "^eco_cones: new register " 
+
+# the cones built on release 1.0's final database, placed, chained, routed and filled
+eco-function: $(ECO_RESULTS)/5_3_fillcell.odb
+
+$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_START) $(ECO_BUILD)/cones.tcl flow/eco_function.tcl flow/pts_top/fastroute.tcl
+	mkdir -p $(@D) $(ECO_REPORTS)
+	rm -f $@
+	ECO_INPUT=$(abspath $(ECO_START)) ECO_CONES=$(abspath $(ECO_BUILD))/cones.tcl ECO_OUTPUT=$(abspath $@) \
+	ECO_OUT=$(abspath $(ECO_REPORTS))/eco_function ECO_SDC=$(abspath $(TOP_SDC)) ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" \
+	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FASTROUTE_TCL=$(abspath flow/pts_top/fastroute.tcl) \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/eco_function.tcl > $(ECO_REPORTS)/eco_function.log 2>&1 \
+	    || { grep '^eco_function' $(ECO_REPORTS)/eco_function.log; tail -5 $(ECO_REPORTS)/eco_function.log; exit 1; }
+	grep -v '^eco_function: \(added\|removed\|chained\) ' $(ECO_REPORTS)/eco_function.rpt
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+# the timing stage of release 1.0 (flow/eco.tcl) on the changed database, with the start's cells
+# held by dont_touch
+eco-timing: eco-function
+	$(call eco_run,$(ECO_RESULTS),$(ECO_REPORTS),$(TOP_SDC),$(TOP_HOLD_MARGIN),$(ECO_MACRO_LIBS))
+
+# final reports, parasitics, DEF and GDS of the variant
+ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+finish-eco: $(TILE_GDS_COPY)
+	$(ECO_ORFS) do-finish do-gds
+	ls -l $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
+
+release-1-1: eco-source synth-eco eco-cones eco-function eco-timing finish-eco eco-frozen
+
+# the [frozen] exceptions that sign-off reads (signoff/pts_top_eco_frozen.toml) are written from the
+# ECO's report; a difference from the committed file fails, and eco-frozen-update renews it
+eco-frozen: $(ECO_REPORTS)/eco_function.rpt
+	python3 scripts/eco_frozen.py --report $< --out $(ECO_BUILD)/pts_top_eco_frozen.toml
+	diff signoff/pts_top_eco_frozen.toml $(ECO_BUILD)/pts_top_eco_frozen.toml
+
+eco-frozen-update: $(ECO_REPORTS)/eco_function.rpt
+	python3 scripts/eco_frozen.py --report $< --out signoff/pts_top_eco_frozen.toml
+
+# views and hand-off of release 1.1's top; its abstract must equal release 1.0's pins and bands
+views-eco: $(ECO_VIEWS)/pts_top.lef
+
+$(ECO_VIEWS)/pts_top.lef: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_BASE_VIEWS)/pts_top_views.sdc $(ECO_BASE_VIEWS)/pts_tile.lef
+	mkdir -p $(ECO_VIEWS)
+	for corner in $(VIEWS_CORNERS); do \
+	    VIEWS_DIR=$(abspath $(ECO_VIEWS)) VIEWS_CELL=pts_top VIEWS_CORNER=$$corner VIEWS_ODB=$(abspath $(ECO_RESULTS))/6_final.odb \
+	    VIEWS_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef VIEWS_SDC=$(abspath $(ECO_BASE_VIEWS))/pts_top_views.sdc \
+	    VIEWS_MACRO_LIBS="$(ECO_MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/pts_top/views.tcl > $(ECO_VIEWS)/pts_top_$$corner.log 2>&1 \
+	    || { tail -30 $(ECO_VIEWS)/pts_top_$$corner.log; exit 1; }; \
+	    grep -E "^worst slack" $(ECO_VIEWS)/pts_top_$$corner.log | sed "s/^/pts_top $$corner: /"; \
+	done
+	python3 scripts/check_abstract.py --lef $@ --tile-lef $(ECO_BASE_VIEWS)/pts_tile.lef --config flow/pts_top/config.mk \
+	    --gds $(ECO_RESULTS)/6_final.gds
+	python3 scripts/compare_abstract.py $(ECO_BASE_VIEWS)/pts_top.lef $@
+
+handoff-eco: VIEWS := $(ECO_VIEWS)
+handoff-eco: HANDOFF := $(BUILD)/handoff/$(ECO_VARIANT)
+handoff-eco: views-eco
+	$(call handoff_level,pts_top,$(ECO_RESULTS),$(ECO_MACRO_LIBS),$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	    $(ECO_BASE_VIEWS)/pts_tile.lef,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(ECO_BASE_VIEWS)/pts_tile_typical.lib)
+	cd $(HANDOFF) && find pts_top -type f | sort | xargs sha256sum > MANIFEST
+
+# the project's checks on release 1.1: each is release 1.0's target on the ECO's database and sources
+ECO_OVERRIDES = TOP_RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS)
+
+eco-checks:
+	$(MAKE) --no-print-directory scan-shift-top vt-mix-top flat-timing $(ECO_OVERRIDES) THREADS=$(THREADS)
+	$(MAKE) --no-print-directory fourstate CHECKS=$(ECO_CHECKS) THREADS=$(THREADS) \
+	    TOP_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pts_top_eco.json"))["files"]))')"
+	python3 scripts/top_floorplan_check.py --def $(ECO_RESULTS)/6_final.def --config flow/pts_top/config.mk \
+	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    --routed-def $(ECO_RESULTS)/6_final.def
