@@ -32,9 +32,19 @@
 #                          Vt mix report and a MANIFEST
 #   make equivalence-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
 #                          the project's own checks (tools/checks.mk)
-#   make picture-gds       small picture of the top's merged GDS in runs/ (cells, and M6 with its empty bands)
+#   make picture-gds       small picture of the top's merged GDS in build/pictures/ (cells, and M6 with its
+#                          empty bands); picture-gds-eco the same of release 1.1, pictures-record copies both
+#                          into runs/ when a run is recorded
 #   make doc-pins RUN=...  pin tables of the integration notes, from both abstracts in build/views/
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
+#   make release-1-1       release 1.1, the functional ECO of the top on release 1.0's final database:
+#                          eco/release_1_1.patch applied to a copy of the sources (eco-source), its top
+#                          synthesized (synth-eco), the changed cones listed (eco-cones), built into the
+#                          database (eco-function), the timing stage (eco-timing), GDS (finish-eco) and
+#                          the [frozen] exceptions compared with signoff/pts_top_eco_frozen.toml (eco-frozen)
+#   make handoff-eco, eco-checks
+#                          release 1.1's hand-off set in build/handoff/release_1_1/, and the checks above on
+#                          its layout and sources
 #   make signoff           every level to GDS, the sign-off command at each level, the checks above and
 #                          the release bars (SIGNOFF_RECORD=1 also records the figures)
 #   make signoff-review    the sign-off command at each level with another draw of samples (SEED)
@@ -56,7 +66,7 @@ TILE_SDC := constraints/pts_tile.sdc
 
 include tools/flow.mk
 include tools/top.mk
-include $(wildcard tools/views.mk tools/checks.mk)
+include $(wildcard tools/views.mk tools/checks.mk tools/eco.mk)
 
 # utilization, clock skew and insertion delay of each level, from its last sign-off run
 .PHONY: clock-report
@@ -79,13 +89,26 @@ signoff-review:
 	done
 	tail -qn1 build/signoff/pts_tile.seed$(SEED).verdict build/signoff/pts_top.seed$(SEED).verdict | grep -c "^SIGNOFF PASS" | grep -qx 2
 
-# picture of the top's merged GDS: the tiles' and the top's cells, and M6, whose bands show empty
+# picture of the top's merged GDS: the tiles' and the top's cells, and M6, whose bands show empty;
+# the build writes it under build/pictures, and pictures-record copies it into runs/ with a run record
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-.PHONY: picture-gds
+PICTURES := $(BUILD)/pictures
+.PHONY: picture-gds picture-gds-eco pictures-record
+
+# $(1) merged GDS, $(2) picture
+gds_picture = mkdir -p $(PICTURES) && rm -f $(2) && \
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $(1) \
+	    --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $(2) --layers "11:\#a8b4c8,60:\#d06030" && \
+	convert $(2) -colors 16 $(2)
+
 picture-gds:
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $(TOP_RESULTS)/6_final.gds \
-	    --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out runs/pts_top_gds.png --layers "11:#a8b4c8,60:#d06030"
-	convert runs/pts_top_gds.png -colors 16 runs/pts_top_gds.png
+	$(call gds_picture,$(TOP_RESULTS)/6_final.gds,$(PICTURES)/pts_top_gds.png)
+
+picture-gds-eco:
+	$(call gds_picture,$(ECO_RESULTS)/6_final.gds,$(PICTURES)/pts_top_release_1_1_gds.png)
+
+pictures-record:
+	cp $(wildcard $(PICTURES)/pts_top_gds.png $(PICTURES)/pts_top_release_1_1_gds.png) runs/
 
 # pin tables of doc/integration.rst from both abstracts, naming the run that built them (RUN)
 .PHONY: doc-pins

@@ -70,6 +70,14 @@ step picture make picture-gds
 step release_tile release_level signoff/pts_tile.toml
 step release_top release_level signoff/pts_top.toml
 
+# release 1.1: the functional ECO on release 1.0's top, its sign-off, checks and release bars
+step eco_layout make release-1-1 THREADS="$THREADS"
+step eco_handoff make handoff-eco THREADS="$THREADS"
+step signoff_eco signoff_level signoff/pts_top_eco.toml
+step eco_checks make eco-checks THREADS="$THREADS"
+step eco_picture make picture-gds-eco
+step release_eco release_level signoff/pts_top_eco.toml
+
 echo "failed steps:${failed_steps:- none}"
 echo "run time: $(((SECONDS - start_all) / 60)) min"
 echo "$passed passed, $failed failed"
