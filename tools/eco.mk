@@ -17,7 +17,7 @@ ECO_START := $(TOP_RESULTS)/6_final.odb
 ECO_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(TILE_VIEWS))/pts_tile_CORNER.lib
 
 .PHONY: eco-source synth-eco eco-cones eco-function eco-timing finish-eco release-1-1 eco-frozen \
-	eco-frozen-update views-eco handoff-eco eco-checks
+	eco-frozen-update views-eco handoff-eco eco-checks eco-cones-case abstract-compare-case
 
 # patched copy of the sources
 eco-source: $(ECO_SRC)/.patched
@@ -124,3 +124,29 @@ eco-checks:
 	python3 scripts/top_floorplan_check.py --def $(ECO_RESULTS)/6_final.def --config flow/pts_top/config.mk \
 	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	    --routed-def $(ECO_RESULTS)/6_final.def
+
+# the cone list on a copy of release 1.0's netlist with one AND2 turned OR2 must find a changed
+# endpoint, and on the netlist itself none
+eco-cones-case: $(TOP_NETLIST) scripts/eco_cones.py
+	mkdir -p $(ECO_BUILD)/case
+	sed '0,/ AND2x2_ASAP7_75t_\([A-Z]*\) /s// OR2x2_ASAP7_75t_\1 /' $(TOP_NETLIST) > $(ECO_BUILD)/case/pts_top.v
+	! cmp -s $(TOP_NETLIST) $(ECO_BUILD)/case/pts_top.v
+	for name in same swapped; do \
+	    netlist=$$( [ $$name = same ] && echo $(TOP_NETLIST) || echo $(ECO_BUILD)/case/pts_top.v ); \
+	    python3 scripts/eco_cones.py --old $(TOP_NETLIST) --new $$netlist \
+	        --liberty $(call CHECK_LIBERTY,SS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/pts_tile_slow.lib \
+	        --tcl $(ECO_BUILD)/case/$$name.tcl --report $(ECO_BUILD)/case/$$name.rpt --smt $(ECO_BUILD)/case/$$name.smt2 \
+	        > /dev/null || exit 1; \
+	    grep "new registers" $(ECO_BUILD)/case/$$name.rpt | sed "s/^/$$name: /"; \
+	done
+	grep -q "^eco_cones: 0 new registers, 0 changed endpoints" $(ECO_BUILD)/case/same.rpt
+	grep -q "^eco_cones: 0 new registers, [1-9][0-9]* changed endpoints" $(ECO_BUILD)/case/swapped.rpt
+
+# the abstract comparison on a copy of release 1.0's abstract with one pin shape moved must fail
+abstract-compare-case: $(ECO_BASE_VIEWS)/pts_top.lef
+	mkdir -p $(ECO_CHECKS)
+	awk '/^  PIN / && !done {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.054; done = 1} {print}' $< > $(ECO_CHECKS)/pin_moved.lef
+	! cmp -s $< $(ECO_CHECKS)/pin_moved.lef
+	! python3 scripts/compare_abstract.py $< $(ECO_CHECKS)/pin_moved.lef > $(ECO_CHECKS)/abstract_case.log
+	cat $(ECO_CHECKS)/abstract_case.log
+	grep -q "compare_abstract: FAIL pin " $(ECO_CHECKS)/abstract_case.log
