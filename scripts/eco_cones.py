@@ -532,6 +532,30 @@ def main():
             handle.write(f"    {tcl(line)}\n")
         handle.write("}\n")
 
+    # gates of the old netlist that the change leaves without loads
+    reused_pins = {(value[1], value[2]) for value in references.values() if value[0] == "pin"}
+    dropped_loads = {key for key in changed}
+    swept = set()
+    pending = [old_endpoints[key] for key in changed if key in old_endpoints]
+    while pending:
+        net = pending.pop()
+        if net not in old.driver or old.ports.get(net):
+            continue
+        name, pin = old.driver[net]
+        if name in swept or old.kind(name) not in ("gate", "tie") or (name, pin) in reused_pins:
+            continue
+        cell, pins = old.instances[name]
+        outputs = [n for p, n in pins.items() if old.pin_direction(cell, p) == "output"]
+        if any(old.ports.get(n) or any(load not in dropped_loads and load[0] not in swept for load in old.loads.get(n, []))
+               for n in outputs):
+            continue
+        if any((name, p) in reused_pins for p, n in pins.items() if old.pin_direction(cell, p) == "output"):
+            continue
+        swept.add(name)
+        for input_pin, input_net in pins.items():
+            if old.pin_direction(cell, input_pin) != "output":
+                pending.append(input_net)
+
     changed_registers = sorted({key[0] for key in changed})
     cells = {}
     for cell, _ in gates.values():
@@ -541,6 +565,7 @@ def main():
         f"eco_cones: new {arguments.new}: {len(new.instances)} cells, {len(new_endpoints)} endpoints",
         f"eco_cones: {len(new_registers)} new registers, {len(changed)} changed endpoints on "
         f"{len(changed_registers)} existing cells, {len(gates)} new gates",
+        f"eco_cones: {len(swept)} gates of the old netlist are left without loads",
         f"eco_cones: z3 proved {proved_equal} of {len(asked)} endpoints of another structure unchanged "
         f"({undecided} undecided, taken as changed), and {len(reused)} of {len(offered)} nets of the new cones "
         f"equal to old ones",

@@ -7,7 +7,7 @@ from pathlib import Path
 
 
 def quoted(names):
-    return ",\n".join(f'    "{name}"' for name in names)
+    return ",\n".join(f"    '{name}'" for name in names)
 
 
 def main():

@@ -72,7 +72,7 @@ step release_top release_level signoff/pts_top.toml
 
 # release 1.1: the functional ECO on release 1.0's top, its sign-off, checks and release bars
 step eco_layout make release-1-1 THREADS="$THREADS"
-step eco_handoff make handoff-eco THREADS="$THREADS"
+step eco_handoff make handoff-eco abstract-compare-case THREADS="$THREADS"
 step signoff_eco signoff_level signoff/pts_top_eco.toml
 step eco_checks make eco-checks THREADS="$THREADS"
 step eco_picture make picture-gds-eco
