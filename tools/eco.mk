@@ -109,6 +109,7 @@ $(ECO_VIEWS)/pts_top.lef: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
 
 handoff-eco: VIEWS := $(ECO_VIEWS)
 handoff-eco: HANDOFF := $(BUILD)/handoff/$(ECO_VARIANT)
+handoff-eco: HANDOFF_WORK := $(ECO_VIEWS)/handoff
 handoff-eco: views-eco
 	$(call handoff_level,pts_top,$(ECO_RESULTS),$(ECO_MACRO_LIBS),$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	    $(ECO_BASE_VIEWS)/pts_tile.lef,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(ECO_BASE_VIEWS)/pts_tile_typical.lib)
