@@ -58,18 +58,18 @@
       "build/eco/src/tests/cases"
     ],
     "plusargs": [
-      "+test=directed",
-      "+test=cases",
-      "+test=regmap",
-      "+test=cfg_reset",
-      "+test=timeout",
-      "+test=backtoback",
-      "+test=shift",
-      "+test=markers",
-      "+test=saturate",
-      "+test=reset_traffic",
-      "+test=workload",
-      "+test=random +seed=1"
+      "+test=directed +cases=build/eco/src/tests/cases/",
+      "+test=cases +cases=build/eco/src/tests/cases/",
+      "+test=regmap +cases=build/eco/src/tests/cases/",
+      "+test=cfg_reset +cases=build/eco/src/tests/cases/",
+      "+test=timeout +cases=build/eco/src/tests/cases/",
+      "+test=backtoback +cases=build/eco/src/tests/cases/",
+      "+test=shift +cases=build/eco/src/tests/cases/",
+      "+test=markers +cases=build/eco/src/tests/cases/",
+      "+test=saturate +cases=build/eco/src/tests/cases/",
+      "+test=reset_traffic +cases=build/eco/src/tests/cases/",
+      "+test=workload +cases=build/eco/src/tests/cases/",
+      "+test=random +seed=1 +cases=build/eco/src/tests/cases/"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,6 +50,14 @@ step early_tile signoff_step signoff/pts_tile.toml --early build/pts_tile/result
 step synth_top make synth-top THREADS="$THREADS"
 step early_top signoff_step signoff/pts_top.toml --early build/pts_top/synth/pts_top.v
 
+# release 1.1: the patched sources' function at the top, and the constraints on their synthesized top
+step eco_source make eco-source
+step eco_model "$PYTHON" -m pytest -q -p no:cacheprovider build/eco/src/model
+step signoff_eco_function signoff_step signoff/pts_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
+step synth_eco make synth-eco THREADS="$THREADS"
+step eco_cones make eco-cones eco-cones-case THREADS="$THREADS"
+step early_eco signoff_step signoff/pts_top_eco.toml --early build/eco/synth/pts_top.v
+
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -27,6 +27,29 @@ gds = "build/pts_tile/results/asap7/pts_tile/base/6_final.gds"
 lib = { slow = "build/views/pts_tile_slow.lib", fast = "build/views/pts_tile_fast.lib", typical = "build/views/pts_tile_typical.lib" }
 report = "build/signoff/pts_tile/report.json"
 
+# frozen figures of the ECO, derived in the specification (release 1.1) from the synthesized patch:
+# 390 new cells and 78 swept gates, times the 2.57 placed cells of release 1.0 for each synthesized
+# cell, with a quarter more; no start cell moves or changes size; two rerouted nets for each added cell
+[[goal]]
+figure = "cells_added"
+max = 1250
+
+[[goal]]
+figure = "cells_removed"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_tile_0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
