@@ -167,3 +167,131 @@ not made, and the reason is given. Where the last column cites a layout check, i
      - Only the later markers of the packet that holds a bank update its flags (commit 11acc2e).
      - Testbench run ``test=backtoback``, which also catches mutant 101 (``dropped`` stuck at 0 in the flag
        update).
+
+
+.. _review-release-1-1:
+
+Release 1.1
+===========
+
+The change of release 1.1 (:ref:`interface-occurrences`, :ref:`spec-release-1-1`) and its ECO procedure were
+reviewed in the same way before the patch was written, against the statement of work, the specification and
+release 1.0's RTL, netlist and routed top. E1 to E16 are its findings. The testbench runs named below are those
+of the patched testbench, and the layout checks passed in the run *Release 1.1* (``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 11 30 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - serious
+     - Packet 1 is searched in bank A while packet 2 waits full in B. A's result leaves 24 cycles after
+       ``search_done``, and a packet whose first marker arrives in that window retakes A and restarts its
+       counts. Counts read from the bank at ``res_valid`` then belong to packet 3, and a feeder copy read then
+       already holds packet 2's, since B's search started one cycle after A's end.
+     - The counts travel beside the packet number at every stage: bank, feeder copy at the search start,
+       result copy with the first partial sum, OCCURRENCES at ``res_valid``.
+     - Testbench run ``test=backtoback``: the next packet's first marker swept over -30 to +30 cycles around the searched bank's release, 95 packets of different counts, 23 of which take the bank before the previous result leaves. Every result's OCCURRENCES is read and checked in every run that gives results.
+   * - E2
+     - moderate
+     - A dropped packet's first marker, with ``dropped`` still low from the previous packet, would step the
+       count of that packet's bank (the fault T1 again).
+     - A take writes only the taking bank, and a later occurrence counts only when the packet holds a bank
+       (``accept & ~open_new & ~dropped``).
+     - Testbench run ``test=backtoback``: drops that start with either type after one-type and two-type packets. A simulation of the mutant with ``dropped`` stuck at 0 in the Gb step fails this run (Gb 1 read where 0 is expected).
+   * - E3
+     - moderate
+     - "Counts restart when the bank is taken" read as a clear at the take loses the first occurrence, so a
+       one-occurrence packet reads 0 and 0.
+     - At the take the first marker's type count becomes 1 and the other 0.
+     - Testbench run ``test=markers``: one-occurrence packets of each type (1 and 0, 0 and 1), and the model's tests.
+   * - E4
+     - moderate
+     - OCCURRENCES and LAST_RESULT are two reads about 40 ``clk`` cycles apart, so a result between them pairs
+       one packet's metric with the next packet's counts without notice.
+     - OCCURRENCES [23:16] repeats the result's packet number, taken from ``res_pkt`` with no new flip-flop.
+     - Every testbench run that gives results: after each result, LAST_RESULT and OCCURRENCES are read in random order up to about 3,400 cycles later, and their packet fields must agree with each other and with the model.
+   * - E5
+     - moderate
+     - "Markers that the framing ignores" did not define an accepted occurrence for markers too close, after
+       ``mrk_last``, in the word before the time-out, of a dropped packet or with ``smp_valid`` low.
+     - The interface gives a table of markers and whether each counts.
+     - Testbench runs ``test=markers`` (too close, after ``mrk_last``, in the close word) and ``test=timeout`` (the marker in the last word before the time-out counts, Ga 2 and Gb 1), and the model's tests, including ``smp_valid`` low.
+   * - E6
+     - minor
+     - The register map's rule "counters are 16 bits and wrap" contradicts the 8-bit counts that hold at 255,
+       and release 1.0's testbench expects 0 at 0x09 and 0x0A.
+     - The rule names the exception, and the patched testbench moves both addresses to the mapped checks.
+     - Testbench run ``test=regmap``: both addresses read as mapped, and writes have no effect and return the value from before the write, before any result and with counts held.
+   * - E7
+     - minor
+     - The value before any result and across ``rst_cfg_n`` was unstated, and a read after ``rst_n`` catches a
+       lost reset of OCCURRENCES only if it held a count before.
+     - OCCURRENCES is 0 until the first result and kept by ``rst_cfg_n``. The tests take a result before each
+       reset.
+     - Testbench runs ``test=reset_traffic`` and ``test=cfg_reset``: after a result, a read served in the first cycle after ``rst_n`` reads 0, and one served after ``rst_cfg_n`` the held counts. REVISION is read after each.
+   * - E8
+     - moderate
+     - Every gate copied from the new netlist has a name that an unrelated cell of release 1.0's database
+       already has (``_08700_`` is an AND3 in one and an OA21 in the other).
+     - New cells and nets are named ``eco_`` and the synthesized name, and cone inputs are found by register
+       or cell name and pin, never by net name.
+     - Sign-off ``equiv`` against the resynthesized netlist, and ``frozen``.
+   * - E9
+     - moderate
+     - Around the register port most flip-flops sit on gated or ``clk_cfg`` leaves, so a new flip-flop clocked
+       from its neighbour's net would count only when that gate opens, or on the wrong clock.
+     - The patch adds no clock gate, and the ECO clocks a new flip-flop only from a leaf whose root is the
+       ``clk`` port through buffers, off the port registers' leaves and below the largest sink count.
+     - The ECO's own check of each new flip-flop's clock root, and sign-off ``equiv``, ``clocks`` and
+       ``crossings``.
+   * - E10
+     - moderate
+     - Every chain runs the whole spine, so "the nearest chain" is undefined. All 80 flip-flops on one chain
+       break the chains' balance, the ``clk_cfg`` chain could take a ``clk`` flip-flop, and a splice at the
+       driver side strands the hold buffers of a link.
+     - New flip-flops go one at a time onto the shortest chain of their clock, in front of its nearest
+       flip-flop, so that the old link with its buffers ends at the new flip-flop.
+     - ``make eco-checks`` (scan shift through every chain at its new length), and the ECO's trace of the
+       chains.
+   * - E11
+     - moderate
+     - A sweep of every cell without loads removes fill, decap and tap cells, and the timing stage may resize
+       or remove start cells that the ``[frozen]`` table does not list.
+     - The sweep starts at the replaced endpoints only, fill is laid again only where new cells stand, and the
+       start's cells are dont_touch in the timing stage.
+     - Sign-off ``frozen`` (placement and clock tree), with the goals on cells moved and resized.
+   * - E12
+     - minor
+     - Goals taken from the synthesized size difference (about 90 cells) would fail a correct ECO, which also
+       copies cones and adds repair buffers.
+     - The goals are derived from the cone list and release 1.0's ratio of placed to synthesized cells.
+     - Sign-off ``goals``.
+   * - E13
+     - minor
+     - Changed registers cannot be found by name, and a register kept as its complement would turn a copied
+       cone's input over.
+     - Changed endpoints are found by function (z3), and synthesis keeps every register and its polarity.
+     - ``make eco-cones`` (24 changed endpoints, all ``read_hold``), ``make eco-cones-case``, sign-off
+       ``equiv``.
+   * - E14
+     - minor
+     - The model cannot order a retake of a bank within its margin of the bank's release (it raises an
+       ambiguous-timing error), and the case files gain the counts.
+     - The testbench judges that case with its own monitor, and the case files are regenerated by the model.
+     - Testbench run ``test=backtoback`` (the bench's own monitor), and the model's tests of the regenerated case files.
+   * - E15
+     - minor
+     - The testbench already has the twelve runs that sign-off allows.
+     - The new cases go into the existing runs.
+     - Sign-off ``bench`` on the patched design.
+   * - E16
+     - minor
+     - The time in which software must read a result's counts was unstated.
+     - The interface states 4,097 ``clk`` cycles (8,193 below 16 lanes).
+     - Follows from the search cycle count, measured by ``test=workload``.

@@ -66,6 +66,13 @@ obstructs M1 to M5 over its whole outline and M6 outside its own band (y 22.500 
 which lies under the top's bands. ``make floorplan-check-abstract`` holds both abstracts and both GDS files to
 the bands.
 
+Release 1.1 changes the top only (:ref:`spec-release-1-1`). ``make handoff-eco`` writes its views into
+``build/handoff/release_1_1/pts_top/`` with the same files and a MANIFEST of their own, and the tile's views stay
+those of release 1.0. The abstract of release 1.1 is checked to be equal to release 1.0's in size, pins with
+their shapes and obstructions (``scripts/compare_abstract.py``), so a chip floorplanned with release 1.0 takes
+it unchanged. Its timing views, netlists, parasitics and SDC replace release 1.0's. Scan chains 0 to 3 each
+hold 20 more flip-flops of the top, so a load takes 20 more shift cycles.
+
 
 .. _integration-pins:
 

@@ -233,7 +233,7 @@ The result path captures the partials of all tiles, adds them into the metric an
 metric with its hypothesis. A later hypothesis replaces the kept one only with a strictly smaller metric,
 so a tie goes to the earlier hypothesis. After hypothesis 15, ``res_valid`` is high for one cycle with
 ``res_hyp``, ``res_metric`` and ``res_pkt`` (the searched packet's number), which are held until the next
-result. RESULT_COUNT and LAST_RESULT are updated in the same cycle. Results leave in packet order, because
+result. RESULT_COUNT and LAST_RESULT, and from release 1.1 OCCURRENCES, are updated in the same cycle. Results leave in packet order, because
 banks are searched in the order in which they became full.
 
 
@@ -984,3 +984,76 @@ die, the placement of tiles and SRAMs, the pins and the bands follow the floorpl
    * - tile outline
      - die 101.034 × 67.500 µm (6,819.8 µm²), core 98.874 × 65.340 µm at 56.0% starting utilization,
        width to height 1.497
+
+
+.. _spec-release-1-1:
+
+Release 1.1
+===========
+
+Release 1.1 adds the occurrence counts of each result (OCCURRENCES at 0x09) and a revision register
+(REVISION at 0x0A) to the top, as specified in :ref:`interface-occurrences`. Ports, pins, budgets, clocks,
+reset rules and the tiles are those of release 1.0. The change is made as a functional ECO on release 1.0's
+routed, filled and timing-repaired top, and release 1.0 is still rebuilt unchanged by ``make signoff`` before
+it.
+
+Logic
+-----
+
+Each bank's Ga and Gb counts are registers beside ``bank_packet`` in the packet control, with an incrementer
+of their own, so that the bank select does not sit in front of the adder. The counts are copied with the packet
+number at every stage: by the feeder at the start of a search, by the result path with the search's first
+partial sum, and into OCCURRENCES when ``res_valid`` rises. The register file reads OCCURRENCES
+[23:16] from ``res_pkt``. The change adds 80 flip-flops (2 × 2 × 8 in the banks, 16 in the feeder, 16 and 16
+in the result path), no clock gate and no port, and every new flip-flop takes its enable in its D logic on the
+ungated ``clk`` tree. The change is the patch ``eco/release_1_1.patch`` of the RTL, the model, the testbench and
+the case files, which ``make eco-source`` applies to a copy of the sources in ``build/eco/src``.
+
+ECO procedure
+-------------
+
+#. The patched top is synthesized by the same script and settings as release 1.0's, which keep every register
+   and its polarity, so that register names match between the two netlists.
+#. ``scripts/eco_cones.py`` compares the two netlists endpoint by endpoint (register and clock-gate inputs,
+   macro inputs, output ports). Endpoints with the same cone structure are unchanged. The others are simulated
+   on 20,480 patterns, and those that agree are proved equal or not by z3. The cone of each changed endpoint
+   and of each new register is walked back until it meets a net that the old netlist already has, either with
+   the same structure or proved equal by z3. Only the gates in between are new.
+#. ``flow/eco_function.tcl`` builds these cones in the final database of release 1.0 under new names
+   (``eco_`` and the synthesized name), connects their inputs to the existing cells' outputs by register and
+   cell name and pin, and reconnects the changed endpoints. Cells that are left without loads are removed, back
+   from the replaced endpoints only, so fill, taps and all other logic stay.
+#. The new cells start at the mean place of the cells they connect to and are legalized with every existing
+   cell locked. A new flip-flop is clocked from the leaf of its nearest flip-flop on the same clock root (the
+   ``clk`` port through buffers only, with no clock gate), on a leaf with fewer sinks than the largest existing
+   leaf and off the leaves of the registers that drive output ports. It becomes a scan flip-flop on the
+   shortest ``clk`` chain, in front of that chain's flip-flop nearest to it, so that the existing link with its
+   hold buffers ends at the new flip-flop. The chains stay within one flip-flop of each other.
+#. Only the nets of new cells, of reconnected pins and of removed cells' inputs lose their wires and are routed
+   again (signals on M2 to M7, as the flow routes them), and the rows are filled again.
+#. The start's cells are marked dont_touch, and the timing stage of release 1.0 (``flow/eco.tcl``) repairs
+   setup, hold, slew and capacitance on the new logic with buffers and sizing of new cells only.
+#. The flow writes the final reports, parasitics and GDS as its variant ``release_1_1``.
+
+The ECO stops with an error if a cone input is not found in the database, if an existing cell moves, if the
+router leaves a violation, or if a new flip-flop's clock root or the traced chain lengths differ from those
+intended.
+
+Targets of the ECO
+------------------
+
+Sign-off holds release 1.1 to the limits of ``signoff/pts_top.limits.toml`` and to a ``[frozen]`` table
+against release 1.0's final DEF. Ports, pins, their order, the outline, the placement of every start cell and
+the clock tree are kept, and M8, M9 and V8 are kept as drawn. The exceptions are the new flip-flops, which join
+the clock tree, and the cells removed from the replaced cones. ``scripts/eco_frozen.py`` writes them from the
+ECO's report into ``signoff/pts_top_eco_frozen.toml``.
+
+The goals on the frozen figures come from the synthesized patch before the ECO runs. It has 80 new flip-flops
+and 310 new gates (390 cells), and it leaves 78 gates of release 1.0's netlist without loads. Release 1.0 has
+18,342 placed cells for 7,148 synthesized ones, about 2.57 each, which covers the buffers and hold cells that
+repair adds. With a quarter more, that gives
+
+* cells added at most 1,250 (390 × 2.57 × 1.25),
+* cells removed at most 250 (78 × 2.57 × 1.25),
+* no start cell moved or resized,
+* nets rerouted at most 2,500, two for each added cell.
