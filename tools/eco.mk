@@ -118,11 +118,13 @@ handoff-eco: views-eco
 # the project's checks on release 1.1: each is release 1.0's target on the ECO's database and sources
 ECO_OVERRIDES = TOP_RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS)
 
-eco-checks:
+# the floorplan check reads release 1.0's placed DEF for the floorplan and its M6 keep-outs, which the ECO
+# keeps, and release 1.1's routed DEF for the metal in the bands
+eco-checks: timing-top
 	$(MAKE) --no-print-directory scan-shift-top vt-mix-top flat-timing $(ECO_OVERRIDES) THREADS=$(THREADS)
 	$(MAKE) --no-print-directory fourstate CHECKS=$(ECO_CHECKS) THREADS=$(THREADS) \
 	    TOP_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pts_top_eco.json"))["files"]))')"
-	python3 scripts/top_floorplan_check.py --def $(ECO_RESULTS)/6_final.def --config flow/pts_top/config.mk \
+	python3 scripts/top_floorplan_check.py --def $(TOP_RESULTS)/3_place.def --config flow/pts_top/config.mk \
 	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	    --routed-def $(ECO_RESULTS)/6_final.def
 
