@@ -1057,3 +1057,48 @@ repair adds. With a quarter more, that gives
 * cells removed at most 250 (78 × 2.57 × 1.25),
 * no start cell moved or resized,
 * nets rerouted at most 2,500, two for each added cell.
+
+Figures of release 1.1
+----------------------
+
+The figures below come from the run *Release 1.1* (``runs/release_1_1.rst``), in which ``make signoff`` built
+release 1.0 and then release 1.1 from a clean checkout. Only the top's figures that differ from
+:ref:`spec-figures` are given, and those marked (estimate) rest on the same views as there.
+
+.. list-table:: Figures of the run *Release 1.1*
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - cells added, removed, moved, resized by the ECO; nets rerouted
+     -
+     - 853 (390 of the cones, 463 of the timing stage), 202, 0, 0; 1,585
+   * - registers, cells after synthesis
+     - 2,293, 7,148
+     - 2,373, 7,156
+   * - cells placed and their area, taps and fill aside
+     - 18,342, 2,138.7 µm²
+     - 18,993, 2,213.3 µm²
+   * - setup slack, ``func`` and ``shift``
+     - +91.6 ps, +239.0 ps (estimate)
+     - +66.2 ps, +66.2 ps (estimate)
+   * - flat timing across tile boundaries, setup ``func`` and ``shift``, hold
+     - +260.7 ps, +4,066.5 ps, +44.6 ps
+     - +259.6 ps, +3,982.5 ps, +43.6 ps
+   * - clock-pin slew at TT, skew of the ``clk`` port registers at SS
+     - 31.8 ps, 13.5 ps
+     - 48.7 ps, 9.6 ps
+   * - clock skew
+     - 26.3 ps
+     - 28.9 ps
+   * - Vt mix, RVT and SLVT share
+     - 88.5%, 5.5%
+     - 88.8%, 5.3%
+   * - scan chains, flip-flops in each
+     - 7,033, 7,032, 7,032, 7,032 and 52
+     - 7,053, 7,052, 7,052, 7,052 and 52
+   * - power at TT on the workload
+     - 71.5 mW (estimate)
+     - 71.6 mW (estimate)

@@ -182,6 +182,33 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      - 0 (final table)
      - 0 (router and deck), 81,496 stock markers not judged
      - 2,139 (taps excluded)
+   * - eco_1_1_function (functional ECO on release 1.0's top)
+     - checkout 89f79f5
+     - cones built, placed, routed
+     - -199.8
+     -
+     - +10.1, both modes
+     -
+     - 0 (router)
+     -
+   * - eco_1_1_timing (timing stage after it)
+     - checkout 89f79f5
+     - ECO routed, 463 cells added
+     - +46.1
+     - 0.0
+     - +28.5, both modes
+     -
+     - 0 (router)
+     -
+   * - release_1_1, ``pts_top_eco``
+     - checkout 89f79f5
+     - sign-off PASS, 30 checks, frozen included; release bars PASS; own checks pass
+     - +66.2
+     - 0.0
+     - +28.3, both modes
+     -
+     - 0 (router and deck), 82,779 stock markers not judged
+     - 2,213 (taps excluded)
 
 The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
 recorded in ``top_routed.rst``. The first flat timing run of the routed top, whose hold misses into the SRAM
@@ -195,6 +222,7 @@ Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clo
 ``checks_flat_timing.rst``. The run from a clean checkout is ``signoff_clean.rst``, and the figures that it
 replaced in the documents are in ``figures_before_clean_signoff.rst``. The ECO stage's runs on the clean
 layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``. Release 1.0, its release
-bars and the review run with another seed are in ``release_1_0.rst``. The reading of the top's
+bars and the review run with another seed are in ``release_1_0.rst``, and release 1.1, the functional ECO on
+its top, in ``release_1_1.rst``. The reading of the top's
 global routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives
 the last progress line for the runs before it and the final table from it on.
