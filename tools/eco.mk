@@ -115,6 +115,12 @@ handoff-eco: views-eco
 	    $(ECO_BASE_VIEWS)/pts_tile.lef,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(ECO_BASE_VIEWS)/pts_tile_typical.lib)
 	cd $(HANDOFF) && find pts_top -type f | sort | xargs sha256sum > MANIFEST
 
+# make handoff writes release 1.1's set too, and builds the ECO first where its final database is missing
+handoff: handoff-eco
+
+$(ECO_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory release-1-1 THREADS=$(THREADS)
+
 # the project's checks on release 1.1: each is release 1.0's target on the ECO's database and sources
 ECO_OVERRIDES = TOP_RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS)
 
