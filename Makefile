@@ -47,7 +47,8 @@
 #                          its layout and sources
 #   make signoff           every level to GDS, the sign-off command at each level, the checks above and
 #                          the release bars (SIGNOFF_RECORD=1 also records the figures)
-#   make signoff-review    the sign-off command at each level with another draw of samples (SEED)
+#   make signoff-review    the sign-off command at each level and on release 1.1 with another draw of
+#                          samples (SEED)
 #   make ci                the continuous-integration run that .ci/run calls
 #
 # Every step runs with THREADS threads at most. The tools behind each step, and their options,
@@ -79,15 +80,16 @@ clock-report:
 signoff:
 	THREADS=$(THREADS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh
 
-# the sign-off command once more at each level on the layouts as built, with another draw of DRC
-# windows and mutants (SEED), each level in a folder of its own
+# the sign-off command once more at each level and on release 1.1 on the layouts as built, with another
+# draw of DRC windows and mutants (SEED), each in a folder of its own
 SEED ?= 2
 signoff-review:
-	for level in pts_tile pts_top; do \
+	for level in pts_tile pts_top pts_top_eco; do \
 	    signoff run signoff/$$level.toml -j $(THREADS) --seed $(SEED) --out build/signoff/$$level.seed$(SEED) \
 	        | tee build/signoff/$$level.seed$(SEED).verdict; \
 	done
-	tail -qn1 build/signoff/pts_tile.seed$(SEED).verdict build/signoff/pts_top.seed$(SEED).verdict | grep -c "^SIGNOFF PASS" | grep -qx 2
+	tail -qn1 $(foreach level,pts_tile pts_top pts_top_eco,build/signoff/$(level).seed$(SEED).verdict) \
+	    | grep -c "^SIGNOFF PASS" | grep -qx 3
 
 # picture of the top's merged GDS: the tiles' and the top's cells, and M6, whose bands show empty;
 # the build writes it under build/pictures, and pictures-record copies it into runs/ with a run record
