@@ -6,7 +6,10 @@ top (specification section *Release 1.1*). ``make signoff SIGNOFF_RECORD=1`` ran
 empty ``build/`` and eight threads, from commit 89f79f5. It rebuilt release 1.0 as before, then release 1.1:
 the patch applied to a copy of the sources, their top synthesized, the cone list, the functional ECO, the
 timing stage, the variant's GDS, its hand-off set, the sign-off command's whole run on ``pts_top_eco``, the
-project's checks on its layout and sources, and the release bars. While release 1.0 was signed off, the clone was brought to commit 0c8632e, which changes only the inputs of release 1.1's floorplan check, so no input of either layout changed. It took 128 minutes.
+project's checks on its layout and sources, and the release bars. While release 1.0 was signed off, the
+clone was brought to commit 0c8632e, which changes only the inputs of release 1.1's floorplan check, so no
+input of either layout changed. It took 128 minutes. The run wrote release 1.1's hand-off set with ``make
+handoff-eco``; since then ``make handoff`` writes it too.
 
 ::
 
@@ -210,8 +213,8 @@ What failed on the way
 
 The procedure was first run on a trial form of the change, whose bank counts shared one incrementer behind
 the bank select. After the functional ECO it missed setup by 155 ps through ``packet_bank``'s fan-out and an
-8-bit increment chain, which led to each bank's own incrementers in the patch. Its first sign-off run showed
-three faults of the ECO script, each fixed before the run above:
+8-bit increment chain, which led to each bank's own incrementers in the patch. Its first runs showed three
+faults of the ECO script, each fixed before the run above:
 
 * The clock leaves of the new flip-flops kept their old wires, because only signal nets were routed again, and
   258 nets had no or partial parasitics. Every net but the supplies on a new or rewired cell is now routed
@@ -227,5 +230,5 @@ because the final DEF holds no routing blockages. The check now reads release 1.
 floorplan, which the ECO keeps, and release 1.1's routed DEF for the metal in the bands.
 
 The ECO's goals are derived from the synthesized patch's cone list, as the specification gives them, but they
-were written after the trial runs had shown the procedure's cell counts. The mutant draw with seed 3 on the patched design,
-which misses the bar in release 1.0's logic, is in ``doc/verification.rst``.
+were written after the trial runs had shown the procedure's cell counts. The mutant draw with seed 3 on the
+patched design, which misses the bar in release 1.0's logic, is in ``doc/verification.rst``.
