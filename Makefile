@@ -49,6 +49,9 @@
 #                          the release bars (SIGNOFF_RECORD=1 also records the figures)
 #   make signoff-review    the sign-off command at each level and on release 1.1 with another draw of
 #                          samples (SEED)
+#   make release-rebuild RELEASE=1.1
+#                          rebuilds a recorded release (1.0 or 1.1) from its commit with that commit's
+#                          make signoff, in build/releases/RELEASE/; verdicts.txt lists its steps and verdicts
 #   make ci                the continuous-integration run that .ci/run calls
 #
 # Every step runs with THREADS threads at most. The tools behind each step, and their options,
@@ -90,6 +93,29 @@ signoff-review:
 	done
 	tail -qn1 $(foreach level,pts_tile pts_top pts_top_eco,build/signoff/$(level).seed$(SEED).verdict) \
 	    | grep -c "^SIGNOFF PASS" | grep -qx 3
+
+# a recorded release rebuilt from its own commit in a worktree under build/releases, with that
+# commit's make signoff; the locked limits that the release was signed off against are its own copies
+# of them, put where its sign-off command looks for the lock
+RELEASE_COMMITS := 1.0=6784604 1.1=f8530e7
+RELEASE ?= 1.1
+RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASE_COMMITS)))
+RELEASE_DIR = $(BUILD)/releases/$(RELEASE)
+.PHONY: release-rebuild
+
+release-rebuild:
+	test -n "$(RELEASE_COMMIT)" || { echo "release-rebuild: no recorded release $(RELEASE)"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	git worktree prune
+	mkdir -p $(RELEASE_DIR)/shared/lock/signoff
+	git worktree add --detach $(RELEASE_DIR)/tree $(RELEASE_COMMIT)
+	for level in pts_tile pts_top; do \
+	    git show $(RELEASE_COMMIT):signoff/$$level.limits.toml > $(RELEASE_DIR)/shared/lock/signoff/$$level.limits.toml; \
+	done
+	cd $(RELEASE_DIR)/tree && mkdir -p build && $(MAKE) --no-print-directory signoff THREADS=$(THREADS) \
+	    > ../signoff.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL) |^SIGNOFF |steps|passed|run time" ../signoff.log > ../verdicts.txt; \
+	    cat ../verdicts.txt; exit $$status
 
 # picture of the top's merged GDS: the tiles' and the top's cells, and M6, whose bands show empty;
 # the build writes it under build/pictures, and pictures-record copies it into runs/ with a run record
