@@ -1,13 +1,13 @@
-# release 1.1: the functional ECO of pts_top on release 1.0's routed top
-# The patch in eco/ is applied to a copy of the sources, whose top gatesyn synthesizes; the ECO
-# script and the timing stage run in laypnr on release 1.0's final database, and the ORFS flow
-# writes the final reports and GDS as its variant release_1_1.
+# functional ECO of pts_top on its routed database, as release 1.1 was made
+# A patch in eco/ (ECO_PATCH) is applied to a copy of the sources, whose top gatesyn synthesizes; the
+# ECO script and the timing stage run in laypnr on the final database, and the ORFS flow writes the
+# final reports and GDS as the variant ECO_VARIANT.
 
-ECO_PATCH := eco/release_1_1.patch
+ECO_PATCH ?=
+ECO_VARIANT ?= functional_eco
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_NETLIST := $(ECO_BUILD)/synth/pts_top.v
-ECO_VARIANT := release_1_1
 ECO_RESULTS := $(TOP_BUILD)/results/asap7/pts_top/$(ECO_VARIANT)
 ECO_REPORTS := $(TOP_BUILD)/reports/asap7/pts_top/$(ECO_VARIANT)
 ECO_CHECKS := $(CHECKS)/$(ECO_VARIANT)
@@ -16,13 +16,14 @@ ECO_VIEWS := $(VIEWS)/$(ECO_VARIANT)
 ECO_START := $(TOP_RESULTS)/6_final.odb
 ECO_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(TILE_VIEWS))/pts_tile_CORNER.lib
 
-.PHONY: eco-source synth-eco eco-cones eco-function eco-timing finish-eco release-1-1 eco-frozen \
-	eco-frozen-update views-eco handoff-eco eco-checks eco-cones-case abstract-compare-case
+.PHONY: eco-source synth-eco eco-cones eco-function eco-timing finish-eco functional-eco eco-frozen \
+	views-eco handoff-eco eco-cones-case abstract-compare-case
 
 # patched copy of the sources
 eco-source: $(ECO_SRC)/.patched
 
 $(ECO_SRC)/.patched: $(ECO_PATCH) $(wildcard rtl/*.sv rtl/*/*.sv model/*.py tb/* tests/*/* designs/*.json)
+	test -n "$(ECO_PATCH)" || { echo "eco-source: ECO_PATCH names no patch"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb tests designs $(ECO_SRC)/
@@ -31,7 +32,7 @@ $(ECO_SRC)/.patched: $(ECO_PATCH) $(wildcard rtl/*.sv rtl/*/*.sv model/*.py tb/*
 
 ECO_RTL = $(ECO_SRC)/rtl/pts_pkg.sv $(filter-out %/pts_pkg.sv %/pts_lane.sv %/pts_tile.sv,$(wildcard $(ECO_SRC)/rtl/pts_*.sv))
 
-# the changed top, synthesized by the same script and settings as release 1.0's
+# the changed top, synthesized by the same script and settings as the start's
 synth-eco: $(ECO_NETLIST)
 
 $(ECO_NETLIST): $(ECO_SRC)/.patched $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/pts_tile.lef
@@ -52,7 +53,7 @@ $(ECO_BUILD)/cones.tcl: $(TOP_NETLIST) $(ECO_NETLIST) scripts/eco_cones.py
 	    --tcl $@ --report $(ECO_BUILD)/cones.rpt --smt $(ECO_BUILD)/cones.smt2
 	grep -v "^eco_cones: new gates " $(ECO_BUILD)/cones.rpt | grep -v "^eco_cones: new register " 
 
-# the cones built on release 1.0's final database, placed, chained, routed and filled
+# the cones built on the final database, placed, chained, routed and filled
 eco-function: $(ECO_RESULTS)/5_3_fillcell.odb
 
 $(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_START) $(ECO_BUILD)/cones.tcl flow/eco_function.tcl flow/pts_top/fastroute.tcl
@@ -67,7 +68,7 @@ $(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_START) $(ECO_BUILD)/cones.tcl flow/eco_fu
 	grep -v '^eco_function: \(added\|removed\|chained\) ' $(ECO_REPORTS)/eco_function.rpt
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
-# the timing stage of release 1.0 (flow/eco.tcl) on the changed database, with the start's cells
+# the flow's timing stage (flow/eco.tcl) on the changed database, with the start's cells
 # held by dont_touch
 eco-timing: eco-function
 	$(call eco_run,$(ECO_RESULTS),$(ECO_REPORTS),$(TOP_SDC),$(TOP_HOLD_MARGIN),$(ECO_MACRO_LIBS))
@@ -79,18 +80,13 @@ finish-eco: $(TILE_GDS_COPY)
 	$(ECO_ORFS) do-finish do-gds
 	ls -l $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
 
-release-1-1: eco-source synth-eco eco-cones eco-function eco-timing finish-eco eco-frozen
+functional-eco: eco-source synth-eco eco-cones eco-function eco-timing finish-eco eco-frozen
 
-# the [frozen] exceptions that sign-off reads (signoff/pts_top_eco_frozen.toml) are written from the
-# ECO's report; a difference from the committed file fails, and eco-frozen-update renews it
+# the [frozen] exceptions of the ECO's own sign-off configuration, written from the ECO's report
 eco-frozen: $(ECO_REPORTS)/eco_function.rpt
 	python3 scripts/eco_frozen.py --report $< --out $(ECO_BUILD)/pts_top_eco_frozen.toml
-	diff signoff/pts_top_eco_frozen.toml $(ECO_BUILD)/pts_top_eco_frozen.toml
 
-eco-frozen-update: $(ECO_REPORTS)/eco_function.rpt
-	python3 scripts/eco_frozen.py --report $< --out signoff/pts_top_eco_frozen.toml
-
-# views and hand-off of release 1.1's top; its abstract must equal release 1.0's pins and bands
+# views and hand-off of the changed top; its abstract must equal the start's pins and bands
 views-eco: $(ECO_VIEWS)/pts_top.lef
 
 $(ECO_VIEWS)/pts_top.lef: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_BASE_VIEWS)/pts_top_views.sdc $(ECO_BASE_VIEWS)/pts_tile.lef
@@ -115,26 +111,7 @@ handoff-eco: views-eco
 	    $(ECO_BASE_VIEWS)/pts_tile.lef,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(ECO_BASE_VIEWS)/pts_tile_typical.lib)
 	cd $(HANDOFF) && find pts_top -type f | sort | xargs sha256sum > MANIFEST
 
-# make handoff writes release 1.1's set too, and builds the ECO first where its final database is missing
-handoff: handoff-eco
-
-$(ECO_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory release-1-1 THREADS=$(THREADS)
-
-# the project's checks on release 1.1: each is release 1.0's target on the ECO's database and sources
-ECO_OVERRIDES = TOP_RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS)
-
-# the floorplan check reads release 1.0's placed DEF for the floorplan and its M6 keep-outs, which the ECO
-# keeps, and release 1.1's routed DEF for the metal in the bands
-eco-checks: timing-top
-	$(MAKE) --no-print-directory scan-shift-top vt-mix-top flat-timing $(ECO_OVERRIDES) THREADS=$(THREADS)
-	$(MAKE) --no-print-directory fourstate CHECKS=$(ECO_CHECKS) THREADS=$(THREADS) \
-	    TOP_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pts_top_eco.json"))["files"]))')"
-	python3 scripts/top_floorplan_check.py --def $(TOP_RESULTS)/3_place.def --config flow/pts_top/config.mk \
-	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-	    --routed-def $(ECO_RESULTS)/6_final.def
-
-# the cone list on a copy of release 1.0's netlist with one AND2 turned OR2 must find a changed
+# the cone list on a copy of the top's synthesized netlist with one AND2 turned OR2 must find a changed
 # endpoint, and on the netlist itself none
 eco-cones-case: $(TOP_NETLIST) scripts/eco_cones.py
 	mkdir -p $(ECO_BUILD)/case
@@ -151,7 +128,7 @@ eco-cones-case: $(TOP_NETLIST) scripts/eco_cones.py
 	grep -q "^eco_cones: 0 new registers, 0 changed endpoints" $(ECO_BUILD)/case/same.rpt
 	grep -q "^eco_cones: 0 new registers, [1-9][0-9]* changed endpoints" $(ECO_BUILD)/case/swapped.rpt
 
-# the abstract comparison on a copy of release 1.0's abstract with one pin shape moved must fail
+# the abstract comparison on a copy of the top's abstract with one pin shape moved must fail
 abstract-compare-case: $(ECO_BASE_VIEWS)/pts_top.lef
 	mkdir -p $(ECO_CHECKS)
 	awk '/^  PIN / && !done {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.054; done = 1} {print}' $< > $(ECO_CHECKS)/pin_moved.lef
