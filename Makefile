@@ -33,22 +33,19 @@
 #   make equivalence-tile, scan-shift-tile, scan-shift-top, fourstate, vt-mix-tile, vt-mix-top, flat-timing
 #                          the project's own checks (tools/checks.mk)
 #   make picture-gds       small picture of the top's merged GDS in build/pictures/ (cells, and M6 with its
-#                          empty bands); picture-gds-eco the same of release 1.1, pictures-record copies both
-#                          into runs/ when a run is recorded
+#                          empty bands); pictures-record copies it into runs/ when a run is recorded
 #   make doc-pins RUN=...  pin tables of the integration notes, from both abstracts in build/views/
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
-#   make release-1-1       release 1.1, the functional ECO of the top on release 1.0's final database:
-#                          eco/release_1_1.patch applied to a copy of the sources (eco-source), its top
-#                          synthesized (synth-eco), the changed cones listed (eco-cones), built into the
-#                          database (eco-function), the timing stage (eco-timing), GDS (finish-eco) and
-#                          the [frozen] exceptions compared with signoff/pts_top_eco_frozen.toml (eco-frozen)
-#   make handoff-eco, eco-checks
-#                          release 1.1's hand-off set in build/handoff/release_1_1/, and the checks above on
-#                          its layout and sources
+#   make functional-eco ECO_PATCH=eco/NAME.patch
+#                          a functional ECO of the top on its final database, as release 1.1 was made: the
+#                          patch applied to a copy of the sources (eco-source), its top synthesized
+#                          (synth-eco), the changed cones listed (eco-cones), built into the database
+#                          (eco-function), the timing stage (eco-timing), GDS (finish-eco) and the [frozen]
+#                          exceptions of its own sign-off configuration (eco-frozen); eco-cones-case runs the
+#                          cone list on a netlist with one gate changed, which must show a changed endpoint
 #   make signoff           every level to GDS, the sign-off command at each level, the checks above and
 #                          the release bars (SIGNOFF_RECORD=1 also records the figures)
-#   make signoff-review    the sign-off command at each level and on release 1.1 with another draw of
-#                          samples (SEED)
+#   make signoff-review    the sign-off command on each configuration with another draw of samples (SEED)
 #   make release-rebuild RELEASE=1.1
 #                          rebuilds a recorded release (1.0 or 1.1) from its commit with that commit's
 #                          make signoff, in build/releases/RELEASE/; verdicts.txt lists its steps and verdicts
@@ -83,16 +80,17 @@ clock-report:
 signoff:
 	THREADS=$(THREADS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh
 
-# the sign-off command once more at each level and on release 1.1 on the layouts as built, with another
-# draw of DRC windows and mutants (SEED), each in a folder of its own
+# the sign-off command once more on each configuration on the layouts as built, with another draw of DRC
+# windows and mutants (SEED), each in a folder of its own
 SEED ?= 2
+SIGNOFF_CONFIGS := pts_tile pts_tile_fast pts_top pts_top_fast
 signoff-review:
-	for level in pts_tile pts_top pts_top_eco; do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) --seed $(SEED) --out build/signoff/$$level.seed$(SEED) \
 	        | tee build/signoff/$$level.seed$(SEED).verdict; \
 	done
-	tail -qn1 $(foreach level,pts_tile pts_top pts_top_eco,build/signoff/$(level).seed$(SEED).verdict) \
-	    | grep -c "^SIGNOFF PASS" | grep -qx 3
+	tail -qn1 $(foreach level,$(SIGNOFF_CONFIGS),build/signoff/$(level).seed$(SEED).verdict) \
+	    | grep -c "^SIGNOFF PASS" | grep -qx 4
 
 # a recorded release rebuilt from its own commit in a worktree under build/releases, with that
 # commit's make signoff; the locked limits that the release was signed off against are its own copies
@@ -121,7 +119,7 @@ release-rebuild:
 # the build writes it under build/pictures, and pictures-record copies it into runs/ with a run record
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURES := $(BUILD)/pictures
-.PHONY: picture-gds picture-gds-eco pictures-record
+.PHONY: picture-gds pictures-record
 
 # $(1) merged GDS, $(2) picture
 gds_picture = mkdir -p $(PICTURES) && rm -f $(2) && \
@@ -132,11 +130,8 @@ gds_picture = mkdir -p $(PICTURES) && rm -f $(2) && \
 picture-gds:
 	$(call gds_picture,$(TOP_RESULTS)/6_final.gds,$(PICTURES)/pts_top_gds.png)
 
-picture-gds-eco:
-	$(call gds_picture,$(ECO_RESULTS)/6_final.gds,$(PICTURES)/pts_top_release_1_1_gds.png)
-
 pictures-record:
-	cp $(wildcard $(PICTURES)/pts_top_gds.png $(PICTURES)/pts_top_release_1_1_gds.png) runs/
+	cp $(PICTURES)/pts_top_gds.png runs/
 
 # pin tables of doc/integration.rst from both abstracts, naming the run that built them (RUN)
 .PHONY: doc-pins

@@ -11,9 +11,22 @@ if {$mode ni {func shift}} {
     error "pts_tile.sdc: SIGNOFF_MODE must be func or shift, not '$mode'"
 }
 
+# core period: the layout is closed at the 1.2 GHz grade's 833 ps, and the 1.0 GHz grade is judged on
+# the same layout with CORE_PERIOD_PS = 1000
+if {[info exists ::CORE_PERIOD_PS]} {
+    set func_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+} else {
+    set func_period 833
+}
+if {$func_period ni {833 1000}} {
+    error "pts_tile.sdc: CORE_PERIOD_PS must be 833 or 1000, not '$func_period'"
+}
+
 # core clock
 if {$mode eq "func"} {
-    set period 1000
+    set period $func_period
 } else {
     set period 10000
 }

@@ -11,9 +11,22 @@ if {$mode ni {func shift}} {
     error "pts_top.sdc: SIGNOFF_MODE must be func or shift, not '$mode'"
 }
 
+# core period: the layout is closed at the 1.2 GHz grade's 833 ps, and the 1.0 GHz grade is judged on
+# the same layout with CORE_PERIOD_PS = 1000
+if {[info exists ::CORE_PERIOD_PS]} {
+    set func_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+} else {
+    set func_period 833
+}
+if {$func_period ni {833 1000}} {
+    error "pts_top.sdc: CORE_PERIOD_PS must be 833 or 1000, not '$func_period'"
+}
+
 # core clock and register clock, asynchronous to each other
 if {$mode eq "func"} {
-    set core_period 1000
+    set core_period $func_period
     set config_period 4000
 } else {
     set core_period 10000
@@ -111,9 +124,9 @@ if {$mode eq "shift"} {
 # path that a register of one clock launches into the other, and hold is not checked on it
 set config_registers [all_registers -clock clk_cfg]
 set core_registers [all_registers -clock clk]
-set_max_delay -ignore_clock_latency -from $config_registers -to [get_clocks clk] 1000
+set_max_delay -ignore_clock_latency -from $config_registers -to [get_clocks clk] $func_period
 set_false_path -hold -from $config_registers -to [get_clocks clk]
-set_max_delay -ignore_clock_latency -from $core_registers -to [get_clocks clk_cfg] 1000
+set_max_delay -ignore_clock_latency -from $core_registers -to [get_clocks clk_cfg] $func_period
 set_false_path -hold -from $core_registers -to [get_clocks clk_cfg]
 
 # the reset pins are asynchronous at the chip in func, and the tester holds them inactive while the

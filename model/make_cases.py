@@ -265,6 +265,30 @@ def drops(rng):
     return builder, 4
 
 
+def occurrence_counts(rng):
+    builder = StreamBuilder()
+    builder.skip(3)
+
+    # one Gb occurrence, closed by its own mrk_last, and a Ga marker after it
+    first = builder.occurrence(None, gb=1, last=1, advance=0)
+    builder.occurrence(None, gb=0, start=first + 60, advance=0)
+    builder.put(first, rng.samples(model.SPAN_SAMPLES))
+    builder.cursor = first + model.SPAN_SAMPLES
+    builder.quiet_words(PACKET_GAP_WORDS)
+
+    # Ga, a Gb too close to it, Ga, then a Gb in the last word before the time-out
+    start = builder.occurrence(None, gb=0, neg=1)
+    builder.occurrence(None, gb=1, start=start + 90, advance=0)
+    latest = builder.occurrence(None, gb=0, start=start + 129)
+    final = 2 * model.timeout_word(latest) + 1
+    builder.occurrence(None, gb=1, neg=1, start=final)
+    for position in range(start, final + model.SPAN_SAMPLES):
+        builder.put(position, rng.samples(1))
+    builder.cursor = final + model.SPAN_SAMPLES
+    builder.quiet_words(model.TIMEOUT_WORDS + 4)
+    return builder, 5
+
+
 def cases():
     rng = Random(20241225)
     listed = [(f"r1_distance_{d}", f"Ga = 31 at span samples 5 and {5 + d}, no Gb", two_impulse(d))
@@ -287,6 +311,8 @@ def cases():
         ("timeout", "packet without mrk_last closed by time-out, then a normal packet", timeout(rng)),
         ("marker_errors", "markers too close, after mrk_last and without smp_valid", marker_errors(rng)),
         ("drop", "three packets in a row, the third dropped", drops(rng)),
+        ("occurrence_counts", "one Gb occurrence with mrk_last, then Ga Ga and a Gb in the time-out's last word",
+         occurrence_counts(rng)),
     ]
     return listed
 
@@ -311,7 +337,7 @@ def write_case(out, name, description, builder, round_shift):
                       header + ["span samples 0..143 of Ga then Gb for each result: [31:16] Q [15:0] I"])
     model.write_expected(out / f"{name}.exp", case, header + [
         "round_shift, stream lines, PKT_COUNT, DROP_COUNT, TIMEOUT_COUNT, MARKER_ERRORS, RESULT_COUNT",
-        "then per result: packet, hypothesis, metric, metrics of hypotheses 0..15",
+        "then per result: packet, hypothesis, metric, Ga and Gb occurrences, metrics of hypotheses 0..15",
         "then the dropped packet numbers"])
     return case
 

@@ -23,6 +23,8 @@ SPAN_MIN, SPAN_MAX = -32768, 32767
 OPERAND_MIN, OPERAND_MAX = -32, 31
 ACCUMULATOR_BITS = 20
 X12_MIN, X12_MAX = -2048, 2047
+OCCURRENCE_COUNT_MAX = 255
+REVISION = 0x0000_0101
 
 # The bank model counts clk cycles (one stream line each) and brackets what the RTL can do, because the
 # model has no pipeline: a close takes up to CLOSE_LATENCY cycles for the tails, a bank may be handed back
@@ -193,6 +195,10 @@ class Packet:
     @property
     def latest_start(self):
         return self.occurrences[-1].start
+
+    @property
+    def occurrence_counts(self):
+        return tuple(min(sum(1 for o in self.occurrences if o.gb == gb), OCCURRENCE_COUNT_MAX) for gb in (0, 1))
 
 
 @dataclass
@@ -449,6 +455,16 @@ class Result:
     metric: int
     metrics: list
     spans: list
+    ga_occurrences: int = 0
+    gb_occurrences: int = 0
+
+    @property
+    def occurrences_register(self):
+        return occurrences_register(self.packet, self.ga_occurrences, self.gb_occurrences)
+
+
+def occurrences_register(packet, ga, gb):
+    return (packet & 0xFF) << 16 | (gb & 0xFF) << 8 | (ga & 0xFF)
 
 
 @dataclass
@@ -469,7 +485,8 @@ def run_case(words, round_shift, lanes=16):
             continue
         values = metrics(packet.spans[0], packet.spans[1], round_shift)
         hypothesis, metric = best_hypothesis(values)
-        results.append(Result(packet.number, hypothesis, metric, [int(v) for v in values], packet.spans))
+        results.append(Result(packet.number, hypothesis, metric, [int(v) for v in values], packet.spans,
+                              *packet.occurrence_counts))
     return CaseOutcome(round_shift, len(words), outcome.counters, results, outcome.drops, outcome.open_packet)
 
 
@@ -520,7 +537,8 @@ def expected_values(case):
     values = [case.round_shift, case.words, counters.packets, counters.drops, counters.timeouts,
               counters.marker_errors, counters.results]
     for result in case.results:
-        values += [result.packet, result.hypothesis, result.metric, *result.metrics]
+        values += [result.packet, result.hypothesis, result.metric, result.ga_occurrences, result.gb_occurrences,
+                   *result.metrics]
     return values + list(case.drops)
 
 
@@ -531,14 +549,14 @@ def write_expected(path, case, header):
 def read_expected(path):
     values = read_hex_lines(path)
     round_shift, words, packets, drops, timeouts, marker_errors, results = values[:7]
-    record = 3 + HYPOTHESES
+    record = 5 + HYPOTHESES
     body = values[7:7 + results * record]
     records = [body[n:n + record] for n in range(0, len(body), record)]
     return {
         "round_shift": round_shift,
         "words": words,
         "counters": Counters(packets, drops, timeouts, marker_errors, results),
-        "results": [(r[0], r[1], r[2], r[3:]) for r in records],
+        "results": [(r[0], r[1], r[2], r[3], r[4], r[5:]) for r in records],
         "drops": values[7 + results * record:],
     }
 
@@ -551,7 +569,8 @@ def print_case(case, out=sys.stdout):
     print(f"packets {counters.packets} drops {counters.drops} timeouts {counters.timeouts} "
           f"marker_errors {counters.marker_errors} results {counters.results}", file=out)
     for result in case.results:
-        print(f"packet {result.packet}: hypothesis {result.hypothesis} metric {result.metric}", file=out)
+        print(f"packet {result.packet}: hypothesis {result.hypothesis} metric {result.metric}, "
+              f"occurrences Ga {result.ga_occurrences} Gb {result.gb_occurrences}", file=out)
         print("  metrics " + " ".join(str(v) for v in result.metrics), file=out)
     if case.drops:
         print("dropped " + " ".join(str(n) for n in case.drops), file=out)

@@ -339,6 +339,82 @@ def test_packet_numbers_wrap():
     assert outcome.counters.packets == 1
 
 
+# occurrence counts
+
+def counts(words, lanes=16):
+    return [(r.packet, r.ga_occurrences, r.gb_occurrences) for r in model.run_case(words, 4, lanes).results]
+
+
+@pytest.mark.parametrize("gb", [0, 1])
+def test_first_marker_counts_one_of_its_type(gb):
+    samples = [(1, 1)] * 400
+    assert counts(words_from_samples(samples, {3: marker(gb=gb, last=1)})) == [(0, 1 - gb, gb)]
+
+
+def test_later_markers_add_to_their_type():
+    samples = [(1, 1)] * 1400
+    words = words_from_samples(samples, {0: marker(gb=1), 64: marker(), 128: marker(gb=1), 200: marker(),
+                                         300: marker(gb=1, last=1)})
+    assert counts(words) == [(0, 2, 3)]
+
+
+def test_ignored_markers_do_not_count():
+    samples = [(1, 1)] * 1000
+    # too close (word 63 odd), with smp_valid low, after mrk_last and in the word that closes the packet
+    words = words_from_samples(samples, {0: marker(), 63: marker(gb=1, odd=1, last=1), 64: marker(gb=1, last=1),
+                                         100: marker(), 135: marker(gb=1)})
+    words.insert(20, model.Word(0, 0, 1, 1, 0, 0, 0))
+    outcome = model.run_case(words, 4)
+    assert outcome.counters.marker_errors == 3
+    assert counts(words) == [(0, 1, 1)]
+
+
+def test_marker_in_last_word_before_timeout_counts():
+    samples = [(1, 0)] * 2400
+    # span sample 143 of the occurrence at sample 0 is in word 71, so word 327 is the time-out's last
+    words = words_from_samples(samples, {0: marker(), 327: marker(gb=1)})
+    outcome = model.run_case(words, 4)
+    assert outcome.counters.timeouts == 1
+    assert counts(words) == [(0, 1, 1)]
+
+
+def test_dropped_packets_change_no_counts():
+    samples = [(1, 0)] * 8000
+    starts = {0: marker(last=1), 200: marker(gb=1), 264: marker(gb=1), 328: marker(last=1),
+              600: marker(gb=1), 664: marker(), 728: marker(last=1), 1000: marker(), 1064: marker(gb=1, last=1)}
+    words = words_from_samples(samples, starts)
+    outcome = model.run_case(words, 4)
+    assert outcome.drops == [2, 3]
+    assert counts(words) == [(0, 1, 0), (1, 1, 2)]
+
+
+def test_bank_retaken_gets_new_counts():
+    samples = [(1, 0)] * 16000
+    starts = {0: marker(), 64: marker(), 128: marker(last=1), 400: marker(gb=1, last=1), 5000: marker(gb=1),
+              5064: marker(gb=1, last=1)}
+    words = words_from_samples(samples, starts)
+    assert [p.bank for p in outcome_packets(words)] == [0, 1, 0]
+    assert counts(words) == [(0, 3, 0), (1, 0, 1), (2, 0, 2)]
+
+
+@pytest.mark.parametrize("occurrences, expected", [(254, 254), (255, 255), (256, 255), (300, 255)])
+def test_counts_hold_at_255(occurrences, expected):
+    samples = [(1, 0)] * (128 * (occurrences + 3))
+    starts = {64 * n: marker(gb=1, last=int(n == occurrences - 1)) for n in range(occurrences)}
+    starts[64 * occurrences + 40] = marker(last=1)
+    words = words_from_samples(samples, starts)
+    outcome = model.run_case(words, 4)
+    assert outcome.counters.marker_errors == 0
+    assert [(r.ga_occurrences, r.gb_occurrences) for r in outcome.results] == [(0, expected), (1, 0)]
+
+
+def test_occurrences_register_fields():
+    result = model.Result(0xA5, 3, 17, [], [], 0x12, 0xFF)
+    assert result.occurrences_register == 0x00A5_FF12
+    assert model.occurrences_register(255, 255, 0) == 0x00FF_00FF
+    assert model.REVISION == 0x0000_0101
+
+
 # case files
 
 def test_stream_word_packing():
@@ -363,7 +439,8 @@ def test_case_files_read_back():
         words = model.read_stream(exp.with_suffix(".stream"))
         assert len(words) == expected["words"]
         case = model.run_case(words, expected["round_shift"])
-        assert [(r.packet, r.hypothesis, r.metric, r.metrics) for r in case.results] == expected["results"]
+        assert [(r.packet, r.hypothesis, r.metric, r.ga_occurrences, r.gb_occurrences, r.metrics)
+                for r in case.results] == expected["results"]
         spans = model.read_spans(exp.with_suffix(".span"))
         for (ga, gb), result in zip(spans, case.results):
             assert model.metrics(ga, gb, expected["round_shift"]).tolist() == result.metrics
@@ -374,6 +451,8 @@ def test_directed_case_figures():
     for exp in CASES.glob("*.exp"):
         expected = model.read_expected(exp)
         figures[exp.stem] = [(r[1], r[2]) for r in expected["results"]]
+    occurrences = {exp.stem: [(r[0], r[3], r[4]) for r in model.read_expected(exp)["results"]]
+                   for exp in CASES.glob("*.exp")}
     for distance in (1, 15, 16, 17, 63, 64):
         assert figures[f"r1_distance_{distance}"] == [(6, 0)]
     assert figures["r1_distance_127"] == [(0, 0)]
@@ -381,8 +460,18 @@ def test_directed_case_figures():
     assert figures["constant_negative"] == [(0, 130048)]
     assert figures["constant_positive"] == [(0, 122048)]
     tie = model.read_expected(CASES / "tie.exp")["results"][0]
-    assert tie[3][tie[1]] == tie[3][tie[1] + 8] == tie[2]
+    assert tie[5][tie[1]] == tie[5][tie[1] + 8] == tie[2]
     counters = {exp.stem: model.read_expected(exp)["counters"] for exp in CASES.glob("*.exp")}
     assert counters["timeout"].timeouts == 1 and counters["timeout"].results == 2
     assert counters["drop"].drops == 1 and counters["drop"].packets == 3
     assert counters["marker_errors"].marker_errors == 3
+    assert counters["occurrence_counts"].timeouts == 1 and counters["occurrence_counts"].marker_errors == 2
+    for distance in (1, 15, 16, 17, 63, 64, 127):
+        assert occurrences[f"r1_distance_{distance}"] == [(0, 1, 0)]
+    assert occurrences["gb_only"] == [(0, 0, 2)]
+    assert occurrences["constant_positive"] == [(0, 4, 4)]
+    assert occurrences["saturate_shift_10"] == [(0, 255, 2)]
+    assert occurrences["timeout"] == [(0, 1, 1), (1, 1, 1)]
+    assert occurrences["marker_errors"] == [(0, 2, 1)]
+    assert occurrences["drop"] == [(0, 1, 1), (1, 0, 1)]
+    assert occurrences["occurrence_counts"] == [(0, 0, 1), (1, 2, 1)]

@@ -8,6 +8,8 @@ module pts_feeder #(
   input  logic [7:0]       search_packet,
   input  logic             search_has_ga,
   input  logic             search_has_gb,
+  input  logic [7:0]       search_ga_count,
+  input  logic [7:0]       search_gb_count,
   input  logic [3:0]       round_shift,
   input  logic [3:0][63:0] ram_read_data,
   output logic [3:0]       feed_read_enable,
@@ -16,6 +18,7 @@ module pts_feeder #(
   output logic             search_done,
   output logic             search_done_bank,
   output logic [7:0]       search_packet_active,
+  output logic [15:0]      search_occurrences_active,
   output logic             operand_valid,
   output logic [11:0]      operand_data,
   output logic [1:0]       operand_tag,
@@ -118,6 +121,11 @@ module pts_feeder #(
     end else if (active) begin
       position <= position + 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_start)
+      search_occurrences_active <= {search_gb_count, search_ga_count};
   end
 
   // one read per span word, and one at each window start

@@ -37,6 +37,8 @@ module pts_packet_control (
   output logic [7:0] search_packet,
   output logic       search_has_ga,
   output logic       search_has_gb,
+  output logic [7:0] search_ga_count,
+  output logic [7:0] search_gb_count,
   output logic       packet_event,
   output logic       timeout_event,
   output logic       marker_error_event,
@@ -77,6 +79,8 @@ module pts_packet_control (
   logic [7:0] bank_packet [2];
   logic [1:0] bank_has_ga;
   logic [1:0] bank_has_gb;
+  logic [7:0] bank_ga_count [2];
+  logic [7:0] bank_gb_count [2];
   logic       close_pending;
   logic       close_bank;
   logic       write_start;
@@ -109,6 +113,9 @@ module pts_packet_control (
   logic       write_done;
   logic       full_a;
   logic       full_b;
+  logic [1:0] take;
+  logic [1:0] step_ga;
+  logic [1:0] step_gb;
 
   // marker rules
   assign index_stopped = span_index[8] & span_index[7];
@@ -247,6 +254,34 @@ module pts_packet_control (
     end
   end
 
+  // occurrence counts, each bank with its own incrementers
+  // the hold at 255 is taken in the data rather than the enable, so that it stays off the late accept path
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      take[bank] = open_new & ~drop_new & (bank_new == bank[0]);
+      step_ga[bank] = accept & ~open_new & ~dropped & (packet_bank == bank[0]) & ~marker_gb;
+      step_gb[bank] = accept & ~open_new & ~dropped & (packet_bank == bank[0]) & marker_gb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (take[bank])
+        bank_ga_count[bank] <= {7'd0, ~marker_gb};
+      else if (step_ga[bank])
+        bank_ga_count[bank] <= bank_ga_count[bank] + {7'd0, ~(&bank_ga_count[bank])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (take[bank])
+        bank_gb_count[bank] <= {7'd0, marker_gb};
+      else if (step_gb[bank])
+        bank_gb_count[bank] <= bank_gb_count[bank] + {7'd0, ~(&bank_gb_count[bank])};
+    end
+  end
+
   // tail write-out, started once the last tail word is in the tail registers
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -298,6 +333,8 @@ module pts_packet_control (
   assign search_packet = bank_packet[search_bank];
   assign search_has_ga = bank_has_ga[search_bank];
   assign search_has_gb = bank_has_gb[search_bank];
+  assign search_ga_count = bank_ga_count[search_bank];
+  assign search_gb_count = bank_gb_count[search_bank];
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -355,6 +392,14 @@ module pts_packet_control (
         else $error("tail tracker loaded while busy");
       assert (!(write_start & tail_write_active))
         else $error("tail write-out started while busy");
+      for (int bank = 0; bank < 2; bank++) begin
+        if (bank_state[bank] != FREE) begin
+          assert ((bank_ga_count[bank] != 8'd0) == bank_has_ga[bank])
+            else $error("bank %0d Ga count disagrees with its type flag", bank);
+          assert ((bank_gb_count[bank] != 8'd0) == bank_has_gb[bank])
+            else $error("bank %0d Gb count disagrees with its type flag", bank);
+        end
+      end
     end
   end
 `endif

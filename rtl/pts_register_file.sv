@@ -21,6 +21,7 @@ module pts_register_file #(
   input  logic [7:0]  last_packet,
   input  logic [3:0]  last_hypothesis,
   input  logic [18:0] last_metric,
+  input  logic [15:0] last_occurrences,
   output logic [3:0]  round_shift,
   output logic [7:0]  packet_number
 );
@@ -34,7 +35,10 @@ module pts_register_file #(
   localparam logic [7:0] ADDRESS_MARKER_ERRORS = 8'h06;
   localparam logic [7:0] ADDRESS_RESULT_COUNT = 8'h07;
   localparam logic [7:0] ADDRESS_LAST_RESULT = 8'h08;
+  localparam logic [7:0] ADDRESS_OCCURRENCES = 8'h09;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h0A;
   localparam logic [31:0] ID = 32'h5054_5300 + LANES;
+  localparam logic [31:0] REVISION = 32'h0000_0101;
   localparam logic [3:0] ROUND_SHIFT_RESET = 4'd4;
   localparam logic [3:0] ROUND_SHIFT_MAX = 4'd10;
 
@@ -129,6 +133,10 @@ module pts_register_file #(
         read_data = {16'd0, result_count};
       ADDRESS_LAST_RESULT:
         read_data = {1'b0, last_packet, last_hypothesis, last_metric};
+      ADDRESS_OCCURRENCES:
+        read_data = {8'd0, last_packet, last_occurrences};
+      ADDRESS_REVISION:
+        read_data = REVISION;
       default:
         read_data = 32'd0;
     endcase

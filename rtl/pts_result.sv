@@ -6,10 +6,12 @@ module pts_result #(
   input  logic [7:0]      psum_valid,
   input  logic [7:0][15:0] psum_data,
   input  logic [7:0]      search_packet,
+  input  logic [15:0]     search_occurrences,
   output logic            res_valid,
   output logic [3:0]      res_hyp,
   output logic [18:0]     res_metric,
   output logic [7:0]      res_pkt,
+  output logic [15:0]     res_occurrences,
   output logic            result_event
 );
 
@@ -30,6 +32,7 @@ module pts_result #(
   logic [18:0]              total;
   logic [3:0]               total_hypothesis;
   logic [7:0]               packet;
+  logic [15:0]              occurrences;
   logic [18:0]              best_metric;
   logic [3:0]               best_hypothesis;
   logic                     better;
@@ -100,6 +103,11 @@ module pts_result #(
       packet <= search_packet;
   end
 
+  always_ff @(posedge clk) begin
+    if (level2_valid & (position == '0))
+      occurrences <= search_occurrences;
+  end
+
   // compare, the earlier hypothesis kept on a tie
   assign better = (total_hypothesis == 4'd0) | (total < best_metric);
 
@@ -127,6 +135,13 @@ module pts_result #(
         res_pkt <= packet;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      res_occurrences <= 16'd0;
+    else if (result_event)
+      res_occurrences <= occurrences;
   end
 
 `ifndef SYNTHESIS

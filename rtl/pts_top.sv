@@ -75,6 +75,8 @@ module pts_top #(
   logic [7:0]       search_packet;
   logic             search_has_ga;
   logic             search_has_gb;
+  logic [7:0]       search_ga_count;
+  logic [7:0]       search_gb_count;
   logic             packet_event;
   logic             timeout_event;
   logic             marker_error_event;
@@ -92,6 +94,7 @@ module pts_top #(
   logic             search_done;
   logic             search_done_bank;
   logic [7:0]       search_packet_active;
+  logic [15:0]      search_occurrences_active;
   logic             operand_valid;
   logic [11:0]      operand_data;
   logic [1:0]       operand_tag;
@@ -126,6 +129,7 @@ module pts_top #(
   logic [3:0]       round_shift;
   logic [7:0]       packet_number;
   logic             result_event;
+  logic [15:0]      res_occurrences;
 
   pts_reset u_reset (
     .clk            (clk),
@@ -199,6 +203,8 @@ module pts_top #(
     .search_packet      (search_packet),
     .search_has_ga      (search_has_ga),
     .search_has_gb      (search_has_gb),
+    .search_ga_count    (search_ga_count),
+    .search_gb_count    (search_gb_count),
     .packet_event       (packet_event),
     .timeout_event      (timeout_event),
     .marker_error_event (marker_error_event),
@@ -292,27 +298,30 @@ module pts_top #(
   pts_feeder #(
     .LANES (LANES)
   ) u_feeder (
-    .clk                  (clk),
-    .reset                (reset_feed),
-    .search_start         (search_start),
-    .search_bank          (search_bank),
-    .search_packet        (search_packet),
-    .search_has_ga        (search_has_ga),
-    .search_has_gb        (search_has_gb),
-    .round_shift          (round_shift),
-    .ram_read_data        (ram_read_data),
-    .feed_read_enable     (feed_read_enable),
-    .feed_read_address    (feed_read_address),
-    .feeder_busy          (feeder_busy),
-    .search_done          (search_done),
-    .search_done_bank     (search_done_bank),
-    .search_packet_active (search_packet_active),
-    .operand_valid        (operand_valid),
-    .operand_data         (operand_data),
-    .operand_tag          (operand_tag),
-    .operand_first        (operand_first),
-    .operand_last         (operand_last),
-    .operand_pass         (operand_pass)
+    .clk                       (clk),
+    .reset                     (reset_feed),
+    .search_start              (search_start),
+    .search_bank               (search_bank),
+    .search_packet             (search_packet),
+    .search_has_ga             (search_has_ga),
+    .search_has_gb             (search_has_gb),
+    .search_ga_count           (search_ga_count),
+    .search_gb_count           (search_gb_count),
+    .round_shift               (round_shift),
+    .ram_read_data             (ram_read_data),
+    .feed_read_enable          (feed_read_enable),
+    .feed_read_address         (feed_read_address),
+    .feeder_busy               (feeder_busy),
+    .search_done               (search_done),
+    .search_done_bank          (search_done_bank),
+    .search_packet_active      (search_packet_active),
+    .search_occurrences_active (search_occurrences_active),
+    .operand_valid             (operand_valid),
+    .operand_data              (operand_data),
+    .operand_tag               (operand_tag),
+    .operand_first             (operand_first),
+    .operand_last              (operand_last),
+    .operand_pass              (operand_pass)
   );
 
   pts_broadcast #(
@@ -530,16 +539,18 @@ module pts_top #(
   pts_result #(
     .LANES (LANES)
   ) u_result (
-    .clk           (clk),
-    .reset         (reset_result),
-    .psum_valid    (psum_valid),
-    .psum_data     (psum_data),
-    .search_packet (search_packet_active),
-    .res_valid     (res_valid),
-    .res_hyp       (res_hyp),
-    .res_metric    (res_metric),
-    .res_pkt       (res_pkt),
-    .result_event  (result_event)
+    .clk                (clk),
+    .reset              (reset_result),
+    .psum_valid         (psum_valid),
+    .psum_data          (psum_data),
+    .search_packet      (search_packet_active),
+    .search_occurrences (search_occurrences_active),
+    .res_valid          (res_valid),
+    .res_hyp            (res_hyp),
+    .res_metric         (res_metric),
+    .res_pkt            (res_pkt),
+    .res_occurrences    (res_occurrences),
+    .result_event       (result_event)
   );
 
   pts_register_port u_register_port (
@@ -583,6 +594,7 @@ module pts_top #(
     .last_packet        (res_pkt),
     .last_hypothesis    (res_hyp),
     .last_metric        (res_metric),
+    .last_occurrences   (res_occurrences),
     .round_shift        (round_shift),
     .packet_number      (packet_number)
   );

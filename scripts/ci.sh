@@ -50,13 +50,14 @@ step early_tile signoff_step signoff/pts_tile.toml --early build/pts_tile/result
 step synth_top make synth-top THREADS="$THREADS"
 step early_top signoff_step signoff/pts_top.toml --early build/pts_top/synth/pts_top.v
 
-# release 1.1: the patched sources' function at the top, and the constraints on their synthesized top
-step eco_source make eco-source
-step eco_model "$PYTHON" -m pytest -q -p no:cacheprovider build/eco/src/model
-step signoff_eco_function signoff_step signoff/pts_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
-step synth_eco make synth-eco THREADS="$THREADS"
-step eco_cones make eco-cones eco-cones-case THREADS="$THREADS"
-step early_eco signoff_step signoff/pts_top_eco.toml --early build/eco/synth/pts_top.v
+# the 1.2 GHz grade: the same RTL and bench at its clock, and its constraints before routing
+step signoff_top_fast_bench signoff_step signoff/pts_top_fast.toml --only lock,design,bench --out build/signoff/ci_top_fast_bench
+step signoff_tile_fast_bench signoff_step signoff/pts_tile_fast.toml --only lock,design,bench --out build/signoff/ci_tile_fast_bench
+step early_tile_fast signoff_step signoff/pts_tile_fast.toml --early build/pts_tile/results/asap7/pts_tile/base/3_place.def
+step early_top_fast signoff_step signoff/pts_top_fast.toml --early build/pts_top/synth/pts_top.v
+
+# functional ECO tooling: the cone list must find the one changed gate of a netlist case
+step eco_cones_case make eco-cones-case THREADS="$THREADS"
 
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"

@@ -48,9 +48,11 @@ step tile_views make views-tile THREADS="$THREADS"
 step top_layout make place-top cts-top grt-top route-top eco-top finish-top THREADS="$THREADS"
 step handoff make handoff THREADS="$THREADS"
 
-# sign-off, the tile first, since the top's levels check reads the tile's run
+# sign-off at both grades, each tile first, since the top's levels check reads its tile's run
 step signoff_tile signoff_level signoff/pts_tile.toml
 step signoff_top signoff_level signoff/pts_top.toml
+step signoff_tile_fast signoff_level signoff/pts_tile_fast.toml
+step signoff_top_fast signoff_level signoff/pts_top_fast.toml
 
 # the project's own checks
 step floorplan_tile make floorplan-check
@@ -69,14 +71,8 @@ step picture make picture-gds
 # release bars at each level, on the layouts just signed off
 step release_tile release_level signoff/pts_tile.toml
 step release_top release_level signoff/pts_top.toml
-
-# release 1.1: the functional ECO on release 1.0's top, its sign-off, checks and release bars
-step eco_layout make release-1-1 THREADS="$THREADS"
-step eco_handoff make handoff-eco abstract-compare-case THREADS="$THREADS"
-step signoff_eco signoff_level signoff/pts_top_eco.toml
-step eco_checks make eco-checks THREADS="$THREADS"
-step eco_picture make picture-gds-eco
-step release_eco release_level signoff/pts_top_eco.toml
+step release_tile_fast release_level signoff/pts_tile_fast.toml
+step release_top_fast release_level signoff/pts_top_fast.toml
 
 echo "failed steps:${failed_steps:- none}"
 echo "run time: $(((SECONDS - start_all) / 60)) min"

@@ -9,12 +9,12 @@ gds = "build/pts_tile/results/asap7/pts_tile/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pts_tile.sdc"]
-vars = { SIGNOFF_MODE = "func" }
+vars = { SIGNOFF_MODE = "func", CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pts_tile.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
+vars = { SIGNOFF_MODE = "shift", CORE_PERIOD_PS = "1000" }
 
 [[inserted]]
 hold = { scan_en = 0 }

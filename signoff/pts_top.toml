@@ -9,12 +9,12 @@ gds = "build/pts_top/results/asap7/pts_top/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pts_top.sdc"]
-vars = { SIGNOFF_MODE = "func" }
+vars = { SIGNOFF_MODE = "func", CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pts_top.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
+vars = { SIGNOFF_MODE = "shift", CORE_PERIOD_PS = "1000" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -5,7 +5,7 @@
 module pts_tb;
   import pts_tb_model::*;
 
-  localparam int MAX_PACKETS = 320;
+  localparam int MAX_PACKETS = 512;
   localparam int DROP_WINDOW = 64;
   localparam int FREE_LEAD = 64;
   localparam int RESET_ACT = 9;
@@ -20,6 +20,10 @@ module pts_tb;
   localparam bit [7:0] ADDR_MARKER_ERRORS = 8'h06;
   localparam bit [7:0] ADDR_RESULT_COUNT = 8'h07;
   localparam bit [7:0] ADDR_LAST_RESULT = 8'h08;
+  localparam bit [7:0] ADDR_OCCURRENCES = 8'h09;
+  localparam bit [7:0] ADDR_REVISION = 8'h0a;
+  localparam bit [31:0] REVISION = 32'h0000_0101;
+  localparam int COUNT_MAX = 255;
 
   // design ports
   logic clk = 1'b0;
@@ -82,15 +86,17 @@ module pts_tb;
 
   // run options
   string test_name = "directed";
+  string cases_dir = "tests/cases/";
   int seed = 1;
   real period_ns = 1.0;
   real cfg_period_ns = 4.0;
   real cfg_phase_ns = 0.37;
-  real watchdog_us = 300.0;
+  real watchdog_us = 1000.0;
   real cfg_stretch_ns = 0.0;
   random_source rng;
   random_source idle_rng;
   random_source cfg_rng;
+  random_source watch_rng;
 
   int errors = 0;
   bit verbose = 1'b0;
@@ -116,6 +122,8 @@ module pts_tb;
   int rec_num [MAX_PACKETS];
   int rec_epoch [MAX_PACKETS];
   int rec_occurrences [MAX_PACKETS];
+  int rec_ga [MAX_PACKETS];
+  int rec_gb [MAX_PACKETS];
   int rec_expect_shift [MAX_PACKETS];
   int rec_known_hyp [MAX_PACKETS];
   int rec_known_metric [MAX_PACKETS];
@@ -149,7 +157,6 @@ module pts_tb;
   longint occ_start [2] = '{0, 0};
   bit timer_on = 1'b0;
   int timer_words = 0;
-  longint last_close_cycle = -1000;
 
   int pkt_number = 0;
   int pkt_count = 0;
@@ -158,6 +165,7 @@ module pts_tb;
   int marker_errors = 0;
   int result_count = 0;
   bit [31:0] last_result = '0;
+  bit [31:0] occurrences = '0;
 
   // register CONFIG history: value took effect somewhere in [low, high] (clk cycles)
   longint config_low [$];
@@ -205,7 +213,6 @@ module pts_tb;
     occ_on[0] = 1'b0;
     occ_on[1] = 1'b0;
     timer_on = 1'b0;
-    last_close_cycle = at;
   endfunction
 
   function automatic void model_marker(longint start, bit gb, bit neg, bit last, longint at);
@@ -228,6 +235,8 @@ module pts_tb;
       rec_cancel[open_rec] = -1;
       rec_timeout[open_rec] = 1'b0;
       rec_occurrences[open_rec] = 0;
+      rec_ga[open_rec] = 0;
+      rec_gb[open_rec] = 0;
       for (int w = 0; w < 2; w++)
         for (int s = 0; s < SPAN; s++) begin
           rec_span_i[open_rec][w][s] = 0;
@@ -254,6 +263,10 @@ module pts_tb;
     if (last)
       last_seen = 1'b1;
     rec_occurrences[open_rec]++;
+    if (gb && rec_gb[open_rec] < COUNT_MAX)
+      rec_gb[open_rec]++;
+    if (!gb && rec_ga[open_rec] < COUNT_MAX)
+      rec_ga[open_rec]++;
   endfunction
 
   function automatic void model_sample(longint s, int sample_i, int sample_q, longint at);
@@ -305,8 +318,6 @@ module pts_tb;
       model_marker(base + w.odd, w.gb, w.neg, w.last, at);
     model_sample(base, signed8(w.data[7:0]), signed8(w.data[15:8]), at);
     model_sample(base + 1, signed8(w.data[23:16]), signed8(w.data[31:24]), at);
-    if (w.marker === 1'b1 && last_close_cycle == at && !open_packet)
-      stimulus_error("marker in the word that closes a packet");
     valid_words++;
   endfunction
 
@@ -326,6 +337,7 @@ module pts_tb;
     marker_errors = 0;
     result_count = 0;
     last_result = '0;
+    occurrences = '0;
     config_event(at, at + RESET_ACT, 4);
   endfunction
 
@@ -416,6 +428,19 @@ module pts_tb;
   int observed_hyp [$];
   int observed_metric [$];
   int observed_drop [$];
+  longint observed_occ [$];
+
+  // OCCURRENCES read after each result: result index, and the reset epoch it belongs to
+  bit occ_watch = 1'b0;
+  bit occ_busy = 1'b0;
+  int occ_queue [$];
+  int occ_queue_epoch [$];
+  int occ_checked = 0;
+  int occ_skipped = 0;
+
+  function automatic bit [31:0] occurrences_of(int r);
+    return {8'h00, rec_num[r][7:0], rec_gb[r][7:0], rec_ga[r][7:0]};
+  endfunction
 
   function automatic void check_result();
     int r;
@@ -429,6 +454,7 @@ module pts_tb;
     observed_pkt.push_back(res_pkt);
     observed_hyp.push_back(res_hyp);
     observed_metric.push_back(res_metric);
+    observed_occ.push_back(-1);
     r = -1;
     for (int q = 0; q < rec_count; q++)
       if (rec_close[q] >= 0 && rec_drop[q] < 0 && rec_result[q] < 0 &&
@@ -476,6 +502,11 @@ module pts_tb;
     if (rec_cancel[r] < 0) begin
       result_count++;
       last_result = {1'b0, rec_num[r][7:0], first_hyp[3:0], first_value[18:0]};
+      occurrences = occurrences_of(r);
+      if (occ_watch) begin
+        occ_queue.push_back(observed_pkt.size() - 1);
+        occ_queue_epoch.push_back(epoch);
+      end
     end
   endfunction
 
@@ -637,8 +668,19 @@ module pts_tb;
     previous_rdata = cfg_rdata;
   end
 
+  bit cfg_busy = 1'b0;
+
   task automatic cfg_transfer(input bit we, input bit [7:0] addr, input bit [31:0] wdata,
                               output bit [31:0] rdata, output bit done);
+    while (cfg_busy)
+      @(negedge clk_cfg);
+    cfg_busy = 1'b1;
+    cfg_handshake(we, addr, wdata, rdata, done);
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic cfg_handshake(input bit we, input bit [7:0] addr, input bit [31:0] wdata,
+                               output bit [31:0] rdata, output bit done);
     int n;
     done = 1'b0;
     rdata = '0;
@@ -707,7 +749,7 @@ module pts_tb;
     cfg_transfer(1'b1, addr, data, previous, done);
     if (!done)
       fail($sformatf("write to %h not completed", addr));
-    else if ((check_before || addr == ADDR_CONFIG || addr == ADDR_ID || addr > ADDR_LAST_RESULT) && previous !== expected)
+    else if ((check_before || addr == ADDR_CONFIG || addr == ADDR_ID || addr >= ADDR_REVISION) && previous !== expected)
       fail($sformatf("write to %h returns %h on cfg_rdata, expected the previous value %h", addr, previous, expected));
     if (done && addr == ADDR_CONFIG)
       config_event(cfg_raise_cycle, cfg_ack_cycle, config_stored(data));
@@ -731,6 +773,8 @@ module pts_tb;
       ADDR_MARKER_ERRORS: return marker_errors % 65536;
       ADDR_RESULT_COUNT: return result_count % 65536;
       ADDR_LAST_RESULT: return last_result;
+      ADDR_OCCURRENCES: return occurrences;
+      ADDR_REVISION: return REVISION;
       default: return 0;
     endcase
   endfunction
@@ -742,9 +786,92 @@ module pts_tb;
       fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
   endtask
 
+  // OCCURRENCES [23:16] names the packet of LAST_RESULT [30:23]
+  function automatic void check_pair(bit [31:0] result, bit [31:0] counts);
+    if (counts[23:16] !== result[30:23])
+      fail($sformatf("OCCURRENCES %h names packet %0d, LAST_RESULT %h packet %0d", counts, counts[23:16], result,
+                     result[30:23]));
+  endfunction
+
   task automatic check_registers();
-    for (int a = 0; a <= 8; a++)
-      reg_check(a, expected_register(a));
+    bit [31:0] data [ADDR_REVISION + 1];
+    int results;
+    results = observed_pkt.size();
+    for (int a = 0; a <= ADDR_REVISION; a++) begin
+      reg_read(a, data[a]);
+      if (data[a] !== expected_register(a))
+        fail($sformatf("register %h reads %h, expected %h", a, data[a], expected_register(a)));
+    end
+    if (observed_pkt.size() == results)
+      check_pair(data[ADDR_LAST_RESULT], data[ADDR_OCCURRENCES]);
+  endtask
+
+  // LAST_RESULT and OCCURRENCES in either order, some time after a result, while no other result comes
+  task automatic read_occurrences(int k, int k_epoch);
+    bit [31:0] result;
+    bit [31:0] counts;
+    bit [31:0] expected_result;
+    bit [31:0] expected_counts;
+    int delay;
+    int pick;
+    pick = watch_rng.below(20);
+    delay = pick < 14 ? watch_rng.below(40) : pick < 19 ? watch_rng.range(40, 600) : watch_rng.range(2000, 3400);
+    wait_cycles(delay);
+    if (k != observed_pkt.size() - 1 || k_epoch != epoch) begin
+      occ_skipped++;
+      return;
+    end
+    expected_result = last_result;
+    expected_counts = occurrences;
+    if (watch_rng.below(2)) begin
+      reg_read(ADDR_OCCURRENCES, counts);
+      reg_read(ADDR_LAST_RESULT, result);
+    end else begin
+      reg_read(ADDR_LAST_RESULT, result);
+      reg_read(ADDR_OCCURRENCES, counts);
+    end
+    if (k != observed_pkt.size() - 1 || k_epoch != epoch) begin
+      occ_skipped++;
+      return;
+    end
+    occ_checked++;
+    observed_occ[k] = counts;
+    check_pair(result, counts);
+    if (counts !== expected_counts)
+      fail($sformatf("OCCURRENCES after the result of packet %0d reads %h (Ga %0d Gb %0d), expected %h (Ga %0d Gb %0d)",
+                     expected_counts[23:16], counts, counts[7:0], counts[15:8], expected_counts, expected_counts[7:0],
+                     expected_counts[15:8]));
+    if (result !== expected_result)
+      fail($sformatf("LAST_RESULT after the result of packet %0d reads %h, expected %h", expected_result[30:23], result,
+                     expected_result));
+  endtask
+
+  initial begin : occurrences_reader
+    forever begin
+      @(negedge clk);
+      if (occ_queue.size() != 0) begin
+        int k;
+        int k_epoch;
+        occ_busy = 1'b1;
+        k = occ_queue.pop_front();
+        k_epoch = occ_queue_epoch.pop_front();
+        read_occurrences(k, k_epoch);
+        occ_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic wait_reader();
+    int n;
+    n = 0;
+    while (occ_busy || occ_queue.size() != 0) begin
+      @(negedge clk);
+      n++;
+      if (n > 20000) begin
+        fail("OCCURRENCES reader does not finish");
+        return;
+      end
+    end
   endtask
 
   task automatic read_id();
@@ -848,6 +975,7 @@ module pts_tb;
       end
     end
     wait_cycles(4);
+    wait_reader();
   endtask
 
   // wait until at most `banks` accepted packets still hold a bank
@@ -873,6 +1001,19 @@ module pts_tb;
       n++;
       if (n > 100000) begin
         fail("packet never opened");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_result_of(int r);
+    int n;
+    n = 0;
+    while (rec_result[r] < 0) begin
+      @(negedge clk);
+      n++;
+      if (n > 3 * search_length + 2000) begin
+        fail($sformatf("no result for packet %0d", rec_num[r]));
         return;
       end
     end
@@ -996,7 +1137,8 @@ module pts_tb;
   endtask
 
   // a packet of random occurrences, back to back unless spread
-  task automatic build_packet(int ga, int gb, bit odd, bit with_last, int tail, bit spread = 1'b0);
+  task automatic build_packet(int ga, int gb, bit odd, bit with_last, int tail, bit spread = 1'b0,
+                              bit gb_first = 1'b0);
     int pos;
     int total;
     bit kinds [$];
@@ -1004,7 +1146,10 @@ module pts_tb;
     for (int n = 0; n < ga; n++)
       kinds.push_back(1'b0);
     for (int n = 0; n < gb; n++)
-      kinds.push_back(1'b1);
+      if (gb_first)
+        kinds.push_front(1'b1);
+      else
+        kinds.push_back(1'b1);
     if (spread)
       for (int n = kinds.size() - 1; n > 0; n--) begin
         int other;
@@ -1032,10 +1177,17 @@ module pts_tb;
       fail("a packet is still open at the end of the test");
     if (verbose)
       for (int r = 0; r < rec_count; r++)
-        $display("packet %0d: first marker %0d, close %0d, drop %0d, result %0d, reset %0d, occurrences %0d",
-                 rec_num[r], rec_first[r], rec_close[r], rec_drop[r], rec_result[r], rec_cancel[r], rec_occurrences[r]);
+        $display("packet %0d: first marker %0d, close %0d, drop %0d, result %0d, reset %0d, occurrences %0d (Ga %0d Gb %0d)",
+                 rec_num[r], rec_first[r], rec_close[r], rec_drop[r], rec_result[r], rec_cancel[r], rec_occurrences[r],
+                 rec_ga[r], rec_gb[r]);
+    wait_reader();
+    if (occ_watch && observed_pkt.size() != 0 && occ_checked == 0)
+      fail("OCCURRENCES not read after any result");
     $display("summary: %0d packets, %0d results, %0d drops, %0d cycles", rec_count, observed_pkt.size(),
              observed_drop.size(), cycle);
+    if (occ_watch)
+      $display("OCCURRENCES read after %0d results, %0d reads left out across a reset or a later result", occ_checked,
+               occ_skipped);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1045,6 +1197,7 @@ module pts_tb;
 
   // cases written by the reference model
   localparam int CASE_LINES = 20000;
+  localparam int CASE_RECORD = 5 + HYPOTHESES;
   localparam bit [31:0] CASE_EMPTY = 32'hdead_beef;
   logic [39:0] case_stream [CASE_LINES];
   logic [31:0] case_exp [512];
@@ -1053,7 +1206,7 @@ module pts_tb;
                             "r1_distance_63", "r1_distance_64", "r1_distance_127", "all_minus_32",
                             "constant_negative", "constant_positive", "full_scale_shift_0", "tie",
                             "feeder_ties", "gb_only", "random_1", "random_2", "random_3", "drop",
-                            "marker_errors", "timeout", "saturate_shift_10"};
+                            "marker_errors", "timeout", "occurrence_counts", "saturate_shift_10"};
 
   function automatic int case_results();
     return int'(case_exp[6]);
@@ -1062,9 +1215,9 @@ module pts_tb;
   task automatic load_case(string name);
     foreach (case_exp[n])
       case_exp[n] = CASE_EMPTY;
-    $readmemh({"tests/cases/", name, ".exp"}, case_exp);
-    $readmemh({"tests/cases/", name, ".stream"}, case_stream);
-    $readmemh({"tests/cases/", name, ".span"}, case_span);
+    $readmemh({cases_dir, name, ".exp"}, case_exp);
+    $readmemh({cases_dir, name, ".stream"}, case_stream);
+    $readmemh({cases_dir, name, ".span"}, case_span);
     if (case_exp[1] === CASE_EMPTY || $isunknown(case_exp[1]) || case_exp[1] > CASE_LINES) begin
       fail({"case ", name, " cannot be read"});
       case_exp[1] = 0;
@@ -1106,7 +1259,7 @@ module pts_tb;
     shift = int'(case_exp[0]);
     for (int d = 0; d < int'(case_exp[3]); d++)
       for (int r = 0; r < rec_count; r++)
-        if (rec_num[r] == int'(case_exp[7 + 19 * results + d]) && rec_drop[r] < 0) begin
+        if (rec_num[r] == int'(case_exp[7 + CASE_RECORD * results + d]) && rec_drop[r] < 0) begin
           rec_drop[r] = 0;
           drop_count++;
           break;
@@ -1135,14 +1288,17 @@ module pts_tb;
         end
       search(span_i, span_q, shift, metric);
       best_of(metric, hyp, value);
-      base = 7 + 19 * k;
+      base = 7 + CASE_RECORD * k;
       if (rec_num[r] != int'(case_exp[base]) || hyp != int'(case_exp[base + 1]) || value != int'(case_exp[base + 2]))
         fail($sformatf("case %s result %0d: bench model pkt %0d hyp %0d metric %0d, reference pkt %0d hyp %0d metric %0d",
                        name, k, rec_num[r], hyp, value, case_exp[base], case_exp[base + 1], case_exp[base + 2]));
+      if (rec_ga[r] != int'(case_exp[base + 3]) || rec_gb[r] != int'(case_exp[base + 4]))
+        fail($sformatf("case %s result %0d: bench model Ga %0d Gb %0d occurrences, reference Ga %0d Gb %0d",
+                       name, k, rec_ga[r], rec_gb[r], case_exp[base + 3], case_exp[base + 4]));
       for (int h = 0; h < HYPOTHESES; h++)
-        if (metric[h] != int'(case_exp[base + 3 + h]))
+        if (metric[h] != int'(case_exp[base + 5 + h]))
           fail($sformatf("case %s result %0d: hypothesis %0d metric %0d in the bench model, %0d in the reference",
-                         name, k, h, metric[h], case_exp[base + 3 + h]));
+                         name, k, h, metric[h], case_exp[base + 5 + h]));
       k++;
     end
     if (k != results)
@@ -1182,7 +1338,14 @@ module pts_tb;
     results = case_results();
     for (int k = 0; k < results; k++) begin
       int base;
-      base = 7 + 19 * k;
+      bit [31:0] counts;
+      base = 7 + CASE_RECORD * k;
+      counts = {8'h00, case_exp[base][7:0], case_exp[base + 4][7:0], case_exp[base + 3][7:0]};
+      if (case_first_result + k < observed_pkt.size() && occ_watch &&
+          observed_occ[case_first_result + k] != longint'(counts))
+        fail($sformatf("case %s result %0d: OCCURRENCES %s after it, reference %h", name, k,
+                       observed_occ[case_first_result + k] < 0 ? "not read" :
+                       $sformatf("reads %h", observed_occ[case_first_result + k][31:0]), counts));
       if (case_first_result + k >= observed_pkt.size())
         fail($sformatf("case %s: result %0d missing", name, k));
       else if (observed_pkt[case_first_result + k] != int'(case_exp[base]) ||
@@ -1194,7 +1357,7 @@ module pts_tb;
     end
     for (int d = 0; d < int'(case_exp[3]); d++)
       if (case_first_drop + d >= observed_drop.size() ||
-          observed_drop[case_first_drop + d] != int'(case_exp[7 + 19 * results + d]))
+          observed_drop[case_first_drop + d] != int'(case_exp[7 + CASE_RECORD * results + d]))
         fail($sformatf("case %s: drop %0d missing or with another number", name, d));
     if (counters) begin
       reg_check(ADDR_PKT_COUNT, case_exp[2]);
@@ -1254,7 +1417,7 @@ module pts_tb;
     only = "";
     void'($value$plusargs("case=%s", only));
     read_id();
-    for (int c = 9; c < 20; c++) begin
+    for (int c = 9; c < 21; c++) begin
       int first;
       if (only != "" && only != case_names[c])
         continue;
@@ -1270,7 +1433,7 @@ module pts_tb;
 
   // register map, R2
   task automatic test_regmap();
-    bit [7:0] unmapped [$] = '{8'h09, 8'h0a, 8'h0f, 8'h10, 8'h1f, 8'h20, 8'h41, 8'h7f, 8'h80, 8'h81, 8'hc8, 8'hfe, 8'hff};
+    bit [7:0] unmapped [$] = '{8'h0b, 8'h0c, 8'h0f, 8'h10, 8'h1f, 8'h20, 8'h41, 8'h7f, 8'h80, 8'h81, 8'hc8, 8'hfe, 8'hff};
     bit [31:0] config_writes [$] = '{0, 1, 10, 11, 12, 15, 32'hffff_fff3, 32'h0000_0017, 32'h1234_567b, 32'h8000_0009};
     read_id();
     check_registers();
@@ -1281,7 +1444,7 @@ module pts_tb;
       reg_check(ADDR_CONFIG, config_stored(config_writes[n]));
     end
     reg_write(ADDR_CONFIG, 6);
-    for (int a = 0; a <= 8; a++)
+    for (int a = 0; a <= ADDR_REVISION; a++)
       if (a != ADDR_CONFIG)
         reg_write(a, rng.next(), 1'b1);
     foreach (unmapped[a])
@@ -1302,6 +1465,16 @@ module pts_tb;
     reg_check(ADDR_PKT_COUNT, 1);
     wait_results();
     check_registers();
+
+    // writes to the read-only registers of release 1.1 return their value and change nothing
+    if (occurrences == 0)
+      fail("no result to hold in OCCURRENCES");
+    reg_write(ADDR_OCCURRENCES, ~occurrences, 1'b1);
+    reg_write(ADDR_OCCURRENCES, 0, 1'b1);
+    reg_write(ADDR_REVISION, 0, 1'b1);
+    reg_write(ADDR_REVISION, ~REVISION, 1'b1);
+    reg_check(ADDR_OCCURRENCES, occurrences);
+    reg_check(ADDR_REVISION, REVISION);
 
     // rst_cfg_n keeps the registers
     reg_write(ADDR_CONFIG, 9);
@@ -1419,6 +1592,25 @@ module pts_tb;
     build_send(0);
     wait_results();
     check_registers();
+
+    // after that result, OCCURRENCES read as each reset ends: rst_cfg_n keeps it, both together clear it
+    if (occurrences == 0)
+      fail("no result to hold in OCCURRENCES");
+    fork
+      cfg_side_reset();
+      begin
+        #(1.0 * cfg_period_ns);
+        reg_check(ADDR_OCCURRENCES, occurrences);
+      end
+    join
+    fork
+      both_resets();
+      begin
+        #(1.0 * cfg_period_ns);
+        reg_check(ADDR_OCCURRENCES, 0);
+        reg_check(ADDR_REVISION, REVISION);
+      end
+    join
   endtask
 
   // R6: a packet without mrk_last closes by the time-out
@@ -1443,7 +1635,8 @@ module pts_tb;
     build_send(8);
     wait_drained();
     wait_results();
-    if (rec_count != base + 2 || !rec_timeout[base] || rec_occurrences[base] != 3 || rec_timeout[base + 1])
+    if (rec_count != base + 2 || !rec_timeout[base] || rec_occurrences[base] != 3 || rec_timeout[base + 1] ||
+        rec_ga[base] != 2 || rec_gb[base] != 1)
       fail("time-out stimulus did not frame as intended");
     check_registers();
     reg_check(ADDR_TIMEOUT_COUNT, 1);
@@ -1495,18 +1688,43 @@ module pts_tb;
     check_registers();
 
     // a packet of one type on a bank that holds another packet's spans, then a drop of two occurrences of the
-    // other type while it waits: neither the drop's first marker nor its later one may mark that type present
-    for (int type_first = 0; type_first < 2; type_first++) begin
+    // other type while it waits: neither the drop's first marker nor its later one may mark that type present.
+    // Then a packet of both types and a drop that starts with each type, and an accepted packet after the drop.
+    for (int variant = 0; variant < 4; variant++) begin
       base = rec_count;
       build_packet(1, 1, 1'b0, 1'b1, 40);
-      build_packet(type_first == 0 ? 0 : 2, type_first == 0 ? 2 : 0, 1'b1, 1'b1, 40);
-      build_packet(type_first == 0 ? 2 : 0, type_first == 0 ? 0 : 2, 1'b0, 1'b1, 40);
+      case (variant)
+        0: begin
+          build_packet(0, 2, 1'b1, 1'b1, 40);
+          build_packet(2, 0, 1'b0, 1'b1, 40);
+        end
+        1: begin
+          build_packet(2, 0, 1'b1, 1'b1, 40);
+          build_packet(0, 2, 1'b0, 1'b1, 40);
+        end
+        2: begin
+          build_packet(3, 2, 1'b1, 1'b1, 40);
+          build_packet(1, 1, 1'b0, 1'b1, 40);
+        end
+        default: begin
+          build_packet(3, 2, 1'b1, 1'b1, 40, 1'b0, 1'b1);
+          build_packet(1, 1, 1'b0, 1'b1, 40, 1'b0, 1'b1);
+        end
+      endcase
+      build_send(0);
+      wait_close(base + 2);
+      wait_banks(1);
+      build_packet(2, 1, 1'b1, 1'b1, 40, 1'b1);
       build_send(0);
       wait_results();
-      if (rec_drop[base + 2] < 0)
-        fail("third packet not dropped while both banks are busy");
+      if (rec_count != base + 4 || rec_drop[base + 2] < 0 || rec_drop[base + 3] >= 0)
+        fail("drop between two accepted packets did not happen as intended");
     end
     check_registers();
+
+    retake_sweep();
+    check_registers();
+    $display("backtoback: retake sweep done at cycle %0d", cycle);
 
     // a flood of one-occurrence packets: packet numbers wrap, most are dropped
     base = rec_count;
@@ -1517,6 +1735,75 @@ module pts_tb;
     if (pkt_count < 256 || drop_count < 200)
       fail("flood did not wrap the packet number");
     check_registers();
+  endtask
+
+  // counts of the bank retaking sweep, so that neighbouring packets differ
+  task automatic build_sweep_packet(int n);
+    case (n % 5)
+      0: build_packet(1, 0, 1'b0, 1'b1, 40);
+      1: build_packet(2, 3, 1'b1, 1'b1, 40, 1'b0, 1'b1);
+      2: build_packet(0, 2, 1'b0, 1'b1, 40);
+      3: build_packet(3, 1, 1'b1, 1'b1, 40, 1'b0, 1'b1);
+      default: build_packet(1, 2, 1'b0, 1'b1, 40);
+    endcase
+    build_send(0);
+  endtask
+
+  // While one bank is searched and the other holds a closed packet, a new packet's first marker is swept over
+  // 30 cycles either side of the searched bank's release. The new packet is dropped or takes the bank, maybe
+  // before the searched packet's result is out, and every result must still carry its own packet's counts.
+  localparam int RELEASE_TO_RESULT = 24;
+
+  task automatic retake_sweep();
+    int sent;
+    int last;
+    int searched;
+    int waiting;
+    int taker;
+    int dropped;
+    int early;
+    longint target;
+    wait_results();
+    sent = 0;
+    last = rec_count;
+    build_sweep_packet(sent++);
+    wait_close(last);
+    searched = rec_count;
+    build_sweep_packet(sent++);
+    wait_close(searched);
+    wait_result_of(last);
+    waiting = rec_count;
+    build_sweep_packet(sent++);
+    wait_close(waiting);
+    dropped = 0;
+    early = 0;
+    for (int offset = -30; offset <= 30; offset++) begin
+      wait_result_of(last);
+      if (rec_result[last] < 0)
+        return;
+      target = rec_result[last] + search_length + 1 - RELEASE_TO_RESULT + offset;
+      while (cycle < target - 1)
+        @(negedge clk);
+      taker = rec_count;
+      build_sweep_packet(sent++);
+      wait_close(taker);
+      if (rec_drop[taker] >= 0) begin
+        dropped++;
+        taker = rec_count;
+        build_sweep_packet(sent++);
+        wait_close(taker);
+      end else if (rec_result[searched] < 0 || rec_first[taker] < rec_result[searched]) begin
+        early++;
+      end
+      last = searched;
+      searched = waiting;
+      waiting = taker;
+    end
+    wait_results();
+    $display("retake sweep: %0d packets, %0d dropped, %0d took the bank before the result of its previous packet",
+             sent, dropped, early);
+    if (dropped == 0 || early == 0)
+      fail("retake sweep did not straddle the release of the bank");
   endtask
 
   // S2: CONFIG written during a search applies from the next search
@@ -1570,15 +1857,29 @@ module pts_tb;
     build_occurrence(386, 1'b0, 1'b1, 1'b0);
     build_occurrence(514, 1'b1, 1'b1, 1'b1);
     build_marker(644, 1'b0, 1'b0, 1'b1);
+    // span sample 143 of the last occurrence is sample 657, so this marker is in the word that closes the packet
+    build_marker(656, 1'b1, 1'b0, 1'b0);
     build_extend(514 + SPAN + 60);
     build_send(10);
     build_packet(2, 3, 1'b1, 1'b1, 40, 1'b1);
     build_send(10);
     wait_drained();
     wait_results();
-    if (rec_count != base + 2 || rec_occurrences[base] != 5 || marker_errors != 3)
+    if (rec_count != base + 2 || rec_occurrences[base] != 5 || marker_errors != 4 || rec_ga[base] != 3 ||
+        rec_gb[base] != 2)
       fail("marker stimulus did not frame as intended");
     check_registers();
+
+    // one occurrence of each type, mrk_last on the first marker
+    for (int gb = 0; gb < 2; gb++) begin
+      base = rec_count;
+      build_packet(1 - gb, gb, gb[0], 1'b1, 40);
+      build_send(10);
+      wait_results();
+      if (rec_count != base + 1 || rec_ga[base] != 1 - gb || rec_gb[base] != gb)
+        fail("one-occurrence packet did not frame as intended");
+      check_registers();
+    end
   endtask
 
   // saturating spans at round_shift 10, full scale at round_shift 0, square root digit boundaries
@@ -1604,6 +1905,14 @@ module pts_tb;
     root_packet(31, -20, 1'b1);
     root_packet(-22, -22, 1'b0);
     root_packet(30, 30, 1'b1);
+    check_registers();
+
+    // Gb count held at 255 after 257 Gb occurrences, Ga count 1
+    build_packet(1, 257, 1'b1, 1'b1, 40, 1'b0, 1'b1);
+    build_send(0);
+    wait_results();
+    if (rec_gb[rec_count - 1] != COUNT_MAX || rec_ga[rec_count - 1] != 1 || rec_occurrences[rec_count - 1] != 258)
+      fail("saturating Gb packet did not frame as intended");
     check_registers();
   endtask
 
@@ -1646,6 +1955,60 @@ module pts_tb;
     bit [31:0] data;
     bit done;
     setup(6);
+
+    // OCCURRENCES and REVISION while the next packet averages, then read through rst_n: a request raised
+    // during the reset is served in the first cycle after it and finds OCCURRENCES cleared
+    base = rec_count;
+    build_packet(3, 1, 1'b0, 1'b1, 40);
+    build_send(5);
+    wait_results();
+    build_packet(1, 2, 1'b1, 1'b1, 40, 1'b0, 1'b1);
+    build_send(5);
+    wait_open_count(base + 2);
+    wait_cycles(100);
+    if (occurrences != occurrences_of(base))
+      fail("first result of the run not taken");
+    reg_check(ADDR_OCCURRENCES, occurrences);
+    reg_check(ADDR_REVISION, REVISION);
+    wait_results();
+    reg_check(ADDR_OCCURRENCES, occurrences_of(base + 1));
+    fork
+      core_reset();
+      begin
+        #(2.0 * cfg_period_ns);
+        reg_check(ADDR_OCCURRENCES, 0);
+        reg_check(ADDR_REVISION, REVISION);
+      end
+    join
+    fork
+      core_reset();
+      begin
+        #(2.0 * cfg_period_ns);
+        reg_check(ADDR_REVISION, REVISION);
+      end
+    join
+    check_registers();
+
+    // rst_cfg_n keeps OCCURRENCES: a request raised as it ends reads the held counts
+    base = rec_count;
+    build_packet(2, 3, 1'b0, 1'b1, 40, 1'b1);
+    build_send(5);
+    wait_results();
+    fork
+      cfg_side_reset();
+      begin
+        #(1.0 * cfg_period_ns);
+        reg_check(ADDR_OCCURRENCES, occurrences_of(base));
+      end
+    join
+    fork
+      cfg_side_reset();
+      begin
+        #(1.0 * cfg_period_ns);
+        reg_check(ADDR_REVISION, REVISION);
+      end
+    join
+    check_registers();
 
     // rst_n while a packet averages: the rest of the stream frames a new packet 0
     base = rec_count;
@@ -1819,6 +2182,8 @@ module pts_tb;
   endtask
 
   task automatic run_test();
+    // these runs time their own transfers against the resets, so OCCURRENCES is read only where they check
+    occ_watch = test_name != "regmap" && test_name != "cfg_reset" && test_name != "reset_traffic";
     case (test_name)
       "directed": test_directed();
       "cases": test_cases();
@@ -1844,10 +2209,12 @@ module pts_tb;
     void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
     void'($value$plusargs("cfg_phase_ns=%f", cfg_phase_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("cases=%s", cases_dir));
     verbose = $test$plusargs("verbose");
     rng = new(seed);
     idle_rng = new(seed + 1000);
     cfg_rng = new(seed + 2000);
+    watch_rng = new(seed + 3000);
     $display("test %s seed %0d clk %0.3f ns clk_cfg %0.3f ns", test_name, seed, period_ns, cfg_period_ns);
     fork
       forever #(period_ns / 2.0) clk = ~clk;

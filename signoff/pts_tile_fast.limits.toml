@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+
+# fast speed grade of the tile, the same 16 lanes at about 28,000 cells; ceiling twice the estimate
+cells = 56000
+
+# 3% per rail shared between levels: 1% inside the tile
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# core clock of the fast grade, functional: 1.2 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.010, 0.030]
+
+# core clock, scan shift at 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
