@@ -482,7 +482,9 @@ means that no result has been given since ``rst_n``. ``rst_cfg_n`` keeps it. A r
 for at least 4,097 ``clk`` cycles (8,193 below 16 lanes), the shortest time to the next result.
 
 REVISION reads 0x0000_0101 after either reset and at any time. A write to either register is acknowledged,
-has no effect and returns the register's value from before the write on ``cfg_rdata``.
+has no effect and returns the register's value from before the write on ``cfg_rdata``. REVISION gives the
+revision of the register map, not of the implementation, so release 2.0, which runs the same map at either
+clock grade, keeps 0x0000_0101.
 
 
 .. _interface-handshake:

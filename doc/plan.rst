@@ -993,9 +993,10 @@ Release 1.1
 
 Release 1.1 adds the occurrence counts of each result (OCCURRENCES at 0x09) and a revision register
 (REVISION at 0x0A) to the top, as specified in :ref:`interface-occurrences`. Ports, pins, budgets, clocks,
-reset rules and the tiles are those of release 1.0. The change is made as a functional ECO on release 1.0's
-routed, filled and timing-repaired top, and release 1.0 is still rebuilt unchanged by ``make signoff`` before
-it.
+reset rules and the tiles are those of release 1.0. The change was made as a functional ECO on release 1.0's
+routed, filled and timing-repaired top. Since release 2.0 the change is part of the main line's RTL, model,
+testbench and case files, and release 1.1 is rebuilt from its own commit by ``make release-rebuild
+RELEASE=1.1``. This section describes release 1.1 as it was built.
 
 Logic
 -----
@@ -1102,3 +1103,182 @@ release 1.0 and then release 1.1 from a clean checkout. Only the top's figures t
    * - power at TT on the workload
      - 71.5 mW (estimate)
      - 71.6 mW (estimate)
+
+.. _spec-release-2-0:
+
+Release 2.0
+===========
+
+Release 2.0 runs the synchronizer at 1.2 GHz, so that the channel estimator receives a search's result
+(4,135 cycles) after 3.4 µs. It is a new implementation of both levels from release 1.1's RTL, changed for
+the clock. One layout of each level is closed at a ``clk`` period of 833 ps and judged at both grades: by
+``pts_tile`` and ``pts_top`` at 1.0 GHz and by ``pts_tile_fast`` and ``pts_top_fast`` at 1.2 GHz. The
+function, the register map (REVISION stays 0x0000_0101), the ports and the pins' edges and order are those of
+release 1.1.
+
+Clock grades
+------------
+
+Both grades share the RTL, the testbench, the layouts and the constraint files. ``CORE_PERIOD_PS`` selects
+the ``clk`` period of ``func`` in both SDC files (833 or 1000 ps, 833 when unset). The layout flow runs at
+833 ps. Every other figure of the constraints is that of release 1.1: the uncertainties, the 5% derates,
+``clk_cfg`` at 4 ns, shift at 100 MHz and the port budgets in nanoseconds, because the front end, the
+demodulator control and the register port are those of the 1.0 GHz product. The tile's port budgets stay at
+65% of the period, 541 ps at 833 ps, which leaves 292 ps inside the tile less the uncertainty.
+
+At 1.2 GHz the 1.76 GS/s stream fills 73% of the cycles, so ``smp_valid`` is low in about a quarter of
+them. A packet of 9 Ga and 9 Gb occurrences then takes L ≈ 2,210 cycles, which is still well under the bound
+of 4,200 in :ref:`spec-spacing`.
+
+Paths that 833 ps breaks
+------------------------
+
+Release 1.0's routed tile and top were timed at 833 ps with their own parasitics (SS, 5% derates, 30 ps
+uncertainty). Every lane stage but the last misses, and the worst paths run through ripple chains of full
+adders, which synthesis builds for the ``+`` and ``-`` operators. Each RTL change answers one of these paths.
+
+.. list-table:: Worst setup slack at 833 ps on release 1.0's layouts, and the change
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - endpoints
+     - slack (ps)
+     - change
+   * - lane product register
+     - -138
+     - the four 6 × 6 partial products are registered, and their sums move into the accumulate
+   * - lane accumulator (20-bit ripple of 12 full adders)
+     - -144
+     - still one cycle: a carry-save step takes the accumulator and the two partial products, and a
+       parallel-prefix adder (``pts_prefix_adder``) resolves it
+   * - lane rounding
+     - -114
+     - the rounding constant's carry is formed directly, and the 12-bit increment by a prefix AND
+   * - lane squares and their sum
+     - -142
+     - the two squares are registered, and their sum moves into the next stage on a prefix adder
+   * - lane root, three digits (``remainder_1``)
+     - -146
+     - the sum of squares and root digits 1 and 2 in one stage
+   * - lane root, two digits (``remainder_2``, ``root_2``)
+     - -146
+     - one root digit a stage for digits 3 to 6
+   * - tile adder tree, eight magnitudes (``west_half``, ``east_half``)
+     - -137
+     - four sums of four magnitudes, then two halves, on prefix adders
+   * - tile adder tree, total
+     - -112
+     - prefix adder
+   * - top adder tree, ``level2``
+     - -75
+     - prefix adder (``level1`` was -0.5 and takes one too)
+   * - top averaging tail adder (``pts_span_adder``)
+     - -82
+     - prefix adder with the same saturation
+   * - ``res_*`` outputs
+     - -56
+     - layout: the result registers stand at the result pins (their clock arrived 20 ps after the mean, and
+       three repeaters and an output buffer carried them 287 ps)
+
+Paths that 833 ps shortens at the top were worked out before placement:
+
+* The feeder's sample register drives the column broadcast registers along the spine, about 330 µm to the
+  farthest. Repeated about every 55 µm at about 30 ps a segment, the wire takes about 180 ps, and with the
+  register's clock-to-output and the setup time the path takes about 320 ps of the 770 ps that 833 ps leaves
+  after the uncertainty and the derate. It needs no second column register (the plan's fallback in
+  :ref:`spec-floorplan`).
+* The SRAM read gives its data 218 ps after the clock, 240 ps with the 10% derate of a typical-only view, and
+  the feeder's sample select, bias, shift and saturate follow in the same cycle. The path met 1.0 GHz with
+  +8 ps after the Vt recovery had returned it to RVT, and is closed again at 833 ps with the low-Vt cells that
+  the recovery leaves on failing paths.
+* The result port's budget of 550 ps leaves 253 ps for the register's clock-to-output and the wire to the pin
+  after the uncertainty. The result registers are placed by query within a few µm of the ``res_*`` pins.
+* The sample input's budget of 400 ps leaves 403 ps to the input register behind the pins, which had +61 ps at
+  833 ps on release 1.0's top.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which an operand is at the tiles' ``bc_*`` ports, as in :ref:`spec-pipeline`.
+
+.. list-table:: Pipeline of release 2.0
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - cycle
+     - level
+     - register
+   * - 0 to 2
+     - top, tile
+     - as in release 1.1: column broadcast register, chain head and broadcast input register, lane group
+       register and chain stage 0
+   * - 3
+     - tile
+     - the four partial products, 12 bits each, zero without a match
+   * - 4
+     - tile
+     - accumulator
+   * - 5
+     - tile
+     - rounded 12-bit correlation
+   * - 6
+     - tile
+     - the two squares
+   * - 7
+     - tile
+     - sum of squares and root digits 1 and 2
+   * - 8 to 11
+     - tile
+     - root digits 3, 4, 5 and 6, lane magnitude at 11
+   * - 12 to 14
+     - tile
+     - adder tree: four sums of four lanes, two halves, total
+   * - 15
+     - tile
+     - ``psum_valid`` and ``psum_data``
+   * - 16
+     - top
+     - partial capture registers
+   * - 17 and 18
+     - top
+     - adder tree of the eight partials
+   * - 19
+     - top
+     - metric register
+   * - 20
+     - top
+     - minimum register and ``res_*`` registers, ``res_valid`` high
+
+The result latency is 20 cycles against the limit of 40, and a search takes 4,135 cycles against the goal of
+4,160. The assertion on the latency and the testbench's measured count stand as in release 1.1. The lane gains
+94 flip-flops and the tile about 1,500.
+
+Outline and floorplan
+---------------------
+
+The tile's outline is fixed again at release 2.0's RTL freeze from its first synthesis, as in
+:ref:`spec-floorplan`: 56% starting utilization with every flip-flop counted as its scan twin, a margin of
+four rows and 1.5:1. The top follows from the tile with the formula of the top floorplan (two rows of four
+tiles, channels of 10 µm, the spine of 40 µm). The pins keep their edges and order, and the M6 bands keep the
+middle third of each tile. The floorplan, pin, grid and clock scripts find every object by query and take the
+new sizes unchanged.
+
+The bump rule is kept and laid over the new die: 16 µm pads on every other M9 strap pair, three rows, five feed
+points along the strap under each pad. ``scripts/bump_sources.py`` writes the sources of ``[power]`` from the
+die and the M9 strap pitch, and the integration notes give them.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only changes, about 1% of the cells: inverters, NAND2, NOR2, a
+two-input mux and scan flip-flops, with their inputs tied low. They are placed by query after global placement
+beside the logic that later changes are most likely to touch: the top's register file, packet control and
+result path, and each tile's lane control (the tracking and clock-enable registers). The integration notes
+list them.
+
+Power at 1.2 GHz
+----------------
+
+Each SRAM is taken at 3.6 mW, and the logic's dynamic power grows with the clock, so the grid must carry about
+1.2 times release 1.1's current. The IR drop of both levels is judged at the fast grade's power, against 1% in
+the tile and 2% at the top. A grid that cannot meet its share is changed in the floorplan.
