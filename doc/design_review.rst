@@ -295,3 +295,126 @@ of the patched testbench, and the layout checks passed in the run *Release 1.1* 
      - The time in which software must read a result's counts was unstated.
      - The interface states 4,097 ``clk`` cycles (8,193 below 16 lanes).
      - Follows from the search cycle count, measured by ``test=workload``.
+
+Release 2.0
+===========
+
+The plan of release 2.0 (:ref:`spec-release-2-0`) was reviewed before its RTL was written, against the
+statement of work, the specification, the locked testbench, the constraints and release 1.0's routed layouts
+timed at 833 ps. P1 to P4 are the plan's own rows, N1 to N12 the review's findings. The last column names the
+check or run that covers each row; the run record *Release 2.0, first pass* (``runs/release_2_0_first_pass.rst``)
+gives what each of them showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 11 30 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - serious
+     - The abstracts change with the outline, and supply feed points typed in for release 1.0's die no longer
+       lie on the new die's M9 straps.
+     - The bump rule (16 µm pads on every other M9 strap pair, three rows, five feed points under each pad) is
+       kept and written over the new die by ``scripts/bump_sources.py``; the integration notes give the feed
+       points.
+     - Sign-off ``ir`` at the fast grade's power at both levels (``pts_tile_fast``, ``pts_top_fast``).
+   * - P2
+     - serious
+     - The outline fixed at release 1.0's RTL freeze cannot hold release 2.0's larger tile at 56%.
+     - The outline is fixed again at release 2.0's RTL freeze from its first synthesis.
+     - The floorplan check at 56% on release 2.0's synthesized tile (``make floorplan-check``).
+   * - P3
+     - moderate
+     - REVISION could be taken to count implementations, and the mutant draws of release 1.1 say nothing about
+       the new lane and tile logic.
+     - REVISION stays 0x0000_0101 (:ref:`interface-occurrences`); the mutants run on the new RTL.
+     - Sign-off ``mutants`` with the default draw and with seed 3 on release 2.0's RTL.
+   * - P4
+     - minor
+     - The fast grade adds sign-off runs to CI, whose aim is 20 minutes.
+     - CI runs coverage and mutants once, on ``pts_tile`` and ``pts_top``, whose RTL and testbench the fast
+       configurations share, and only the bench and the early sign-off on ``pts_tile_fast`` and
+       ``pts_top_fast``.
+     - CI's time and split in the README.
+   * - N1
+     - serious
+     - The tile limits of the 1.0 GHz grade carry the goal ``die_area_um2`` at most 6,820 µm², release 1.0's
+       outline. With about 1,560 more flip-flops at 0.3645 µm² the synthesized area is at least 4,187 µm², and
+       at 56% and 1.5:1 the die is at least 7,972 µm². Keeping 6,820 µm² would need 64.8% starting utilization.
+     - None by design: the statement of work fixes the outline at 56% at RTL freeze. The goal's miss stands in
+       ``signoff/pending`` with its figure until the goal is renewed from release 2.0's outline.
+     - Sign-off ``goals`` on ``pts_tile``; the floorplan check.
+   * - N2
+     - serious
+     - ``signoff/pts_tile_fast.toml`` asked for 0.65 ns port budgets while the SDC gives 65% of 833 ps
+       (541 ps), so the early sign-off failed ``sdc`` on 39 inputs and 36 outputs.
+     - The fast configuration states the tile budgets as 65% of the period, as the SDC does.
+     - CI step ``early_tile_fast``; sign-off ``sdc`` on ``pts_tile_fast``.
+   * - N3
+     - serious
+     - Release 1.0's tile drops 0.925% at 6.36 mW. The same workload at 833 ps draws 7.63 mW (1.11%), the drop
+       peaks in the M6-free middle third and grows with the square of its height, which the larger tile raises
+       to at least 24.3 µm: about 1.3% against the share of 1%.
+     - The tile grid is derived again for the band (denser or wider M5 straps over the middle third).
+     - Sign-off ``ir`` on ``pts_tile_fast`` and ``pts_tile``, with the IR map of the middle third.
+   * - N4
+     - moderate
+     - Release 1.0's top drops 1.648% at 71.5 mW; at the fast grade's 85.7 mW it would be 1.97% against 2%,
+       before the tile's growth. Laid over a wider die, the bump columns leave 43 µm to the east edge.
+     - The top grid is sized with the fast grade's power, and the bump columns are chosen from the die width
+       so that both edges keep a column within one pitch.
+     - Sign-off ``ir`` on ``pts_top_fast``.
+   * - N5
+     - moderate
+     - Release 1.0's top at 833 ps misses on 16 SRAM ``wdata_in`` pins by up to 43 ps: the write select's
+       fan-out takes 1,064 ps at SS, and hold buffers for the SRAM's 50 ps hold add 196 ps.
+     - The flow repairs hold at 833 ps with the setup check in force. If placed timing still misses, the
+       write port gets a register stage in ``pts_span_ram``.
+     - Sign-off ``slack`` at SS on the SRAM input pins, both grades.
+   * - N6
+     - minor
+     - The plan stated that the SRAM read met 1.0 GHz with +8 ps after a Vt recovery that no flow ran, and
+       that the feeder's select, bias, shift and saturate share its cycle.
+     - The text gives the measured +156.6 ps at 833 ps and the feeder's own stages; the read needs no change.
+     - Sign-off ``slack`` (paths from the SRAM read ports).
+   * - N7
+     - moderate
+     - The first SRAM pair starts at a constant 59 µm chosen to clear the south pin cluster of tiles 0 and 7.
+       The cluster spans 8 + W/2 ± 5.88 µm, so a tile wider than 104.1 µm puts its pins over the SRAM's halo.
+     - The pair's start is derived by query from the tile's pin cluster, with the halo and a clearance.
+     - The top floorplan check; global-route overflow near the first pair.
+   * - N8
+     - moderate
+     - Spare scan flip-flops lie on no chain, so the scan shift check that every scan flip-flop is on a chain
+       fails; tied-low gates have constant outputs, and a spare flip-flop with its clock tied is unclocked.
+     - Spares are named ``spare_*``; the DFT section and the scan shift check leave them out of the chains by
+       name, and their outputs are left open, so no net carries their constant.
+     - ``make scan-shift-tile``, ``make scan-shift-top``; sign-off ``structure`` and ``constrained``.
+   * - N9
+     - minor
+     - At 833 ps the SLVT share rises, and the flow has no Vt recovery stage to bring it back under 32%.
+     - The mix is measured on the first pass; recovery runs if the mix misses, with timing again at both
+       grades and leakage before and after.
+     - ``make vt-mix-tile``, ``make vt-mix-top`` on release 2.0's layouts.
+   * - N10
+     - minor
+     - The hand-off constraints are written with the 833 ps period only, though the 1.0 GHz product is
+       delivered from the same layout.
+     - The hand-off writes the constraints of each grade.
+     - ``make handoff``.
+   * - N11
+     - minor
+     - The tile's trackers and clock enables were not given for the deeper pipeline. With release 1.1's window
+       the stages from 12 to 15 would not be clocked, and ``psum_data`` would hold a stale sum.
+     - The pipeline section gives the tracker range, the enable window and their reset.
+     - Testbench runs ``test=directed`` and ``test=cases``; the four-state simulation.
+   * - N12
+     - minor
+     - The plan gave 2,210 cycles for a packet of 9 Ga and 9 Gb occurrences; that figure belongs to the
+       longest preamble of 16 Ga and 9 Gb.
+     - Corrected.
+     - None needed.

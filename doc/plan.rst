@@ -1127,8 +1127,8 @@ demodulator control and the register port are those of the 1.0 GHz product. The 
 65% of the period, 541 ps at 833 ps, which leaves 292 ps inside the tile less the uncertainty.
 
 At 1.2 GHz the 1.76 GS/s stream fills 73% of the cycles, so ``smp_valid`` is low in about a quarter of
-them. A packet of 9 Ga and 9 Gb occurrences then takes L ≈ 2,210 cycles, which is still well under the bound
-of 4,200 in :ref:`spec-spacing`.
+them. The longest preamble of :ref:`spec-spacing` (16 Ga and 9 Gb occurrences, 1,608 words) then
+takes L ≈ 2,214 cycles, which is still well under the bound of 4,200.
 
 Paths that 833 ps breaks
 ------------------------
@@ -1187,10 +1187,14 @@ Paths that 833 ps shortens at the top were worked out before placement:
   register's clock-to-output and the setup time the path takes about 320 ps of the 770 ps that 833 ps leaves
   after the uncertainty and the derate. It needs no second column register (the plan's fallback in
   :ref:`spec-floorplan`).
-* The SRAM read gives its data 218 ps after the clock, 240 ps with the 10% derate of a typical-only view, and
-  the feeder's sample select, bias, shift and saturate follow in the same cycle. The path met 1.0 GHz with
-  +8 ps after the Vt recovery had returned it to RVT, and is closed again at 833 ps with the low-Vt cells that
-  the recovery leaves on failing paths.
+* The SRAM read gives its data 218 ps after the clock, 240 ps with the 10% derate of a typical-only view, into
+  the feeder's sample register, and the bias, shift and saturate follow in stages of their own. Release 1.0's
+  top timed at 833 ps has +156.6 ps on the worst path from a read port, so the read needs no change.
+* The SRAM write inputs are driven through the write select of the tail words, whose fan-out buffers and the
+  hold buffers in front of the SRAM's 50 ps hold take 1,064 ps and 196 ps at SS. Release 1.0's top timed at
+  833 ps misses on 16 ``wdata_in`` pins by up to 43 ps. The flow repairs hold at 833 ps with the setup check
+  in force, so that the hold buffers are sized for the fast corner's window only, and the first placement
+  shows whether the write port needs a register of its own.
 * The result port's budget of 550 ps leaves 253 ps for the register's clock-to-output and the wire to the pin
   after the uncertainty. The result registers are placed by query within a few µm of the ``res_*`` pins.
 * The sample input's budget of 400 ps leaves 403 ps to the input register behind the pins, which had +61 ps at
@@ -1249,7 +1253,10 @@ Cycle 0 is the cycle in which an operand is at the tiles' ``bc_*`` ports, as in 
      - top
      - minimum register and ``res_*`` registers, ``res_valid`` high
 
-The result latency is 20 cycles against the limit of 40, and a search takes 4,135 cycles against the goal of
+The tile's trackers follow the depth: ``last_at`` runs to cycle 14, the post-processing clock gate is
+enabled from cycle 4 to 14 after a last operand, ``psum_data`` loads on ``last_at[14]``, and the tile's reset
+register clears every tracker at once, so a reset of the minimum length does not depend on the depth. The
+result latency is 20 cycles against the limit of 40, and a search takes 4,135 cycles against the goal of
 4,160. The assertion on the latency and the testbench's measured count stand as in release 1.1. The lane gains
 94 flip-flops and the tile about 1,500.
 

@@ -22,12 +22,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location in the layout flow"
 
-# tile port budgets: 0.35 ns inside the tile on each side, 0.30 ns for the top's wiring
+# tile port budgets: 35% of the period inside the tile on each side, the rest for the top's wiring
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_pct = [0, 65]
+output_pct = [0, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
