@@ -32,10 +32,10 @@ export TOP_CHANNEL = 10
 export TOP_SPINE = 40
 export TOP_MARGIN_X = 8
 export TOP_MARGIN_Y = 4
-# SRAM pairs: pair A starts east of the pins that tiles 0 and 7 turn to the spine (x 52.7 to
-# 64.3 um), whose routes would otherwise come down through its channel; pair B stands 120 um
-# further east, with the averaging lanes and the feeder between the pairs
-export TOP_SRAM_START = 59
+# SRAM pairs: pair A starts 2.7 um east of the pins that tiles 0 and 7 turn to the spine, whose
+# routes would otherwise come down through its channel; pair B stands 120 um further east, with
+# the averaging lanes and the feeder between the pairs
+export TOP_SRAM_CLEARANCE = 2.7
 export TOP_SRAM_CHANNEL = 16
 export TOP_SRAM_PAIR_GAP = 120
 TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_LEF) 2>/dev/null)

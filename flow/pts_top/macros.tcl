@@ -141,7 +141,25 @@ foreach inst $tiles {
 # the pairs stand apart with the averaging and feeder logic between them, and every macro's pins
 # face that logic, bank A's east and bank B's west; the outer macro's nets rise in the pair's
 # channel and cross the inner macro on M6, the inner macro's nets go straight into the logic
-set sram_start [expr {[$die xMin] + $margin_x + [um $::env(TOP_SRAM_START)]}]
+# pair A starts a clearance east of the pins that the first column's tiles turn to the spine, whose
+# routes would otherwise come down through its channel
+set cluster_east [$die xMin]
+set edge_tolerance [um 0.5]
+foreach inst $tiles {
+    set box [$inst getBBox]
+    if {[$box xMin] > [$die xMin] + $margin_x + $tile_width / 2} continue
+    set north [expr {[$box yMin] >= $spine_high}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {$north ? abs([$pin yMin] - [$box yMin]) < $edge_tolerance : abs([$pin yMax] - [$box yMax]) < $edge_tolerance} {
+            set cluster_east [expr {max($cluster_east, [$pin xMax])}]
+        }
+    }
+}
+set sram_start [expr {$cluster_east + [um $::env(TOP_SRAM_CLEARANCE)]}]
+puts [format "macros: first column's spine pins end at x %.3f, pair A from x %.3f" \
+    [expr {$cluster_east / double($dbu)}] [expr {$sram_start / double($dbu)}]]
 set sram_channel [um $::env(TOP_SRAM_CHANNEL)]
 set pair_gap [um $::env(TOP_SRAM_PAIR_GAP)]
 set srams [instances_of fakeregfile_128x64]
