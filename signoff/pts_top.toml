@@ -141,6 +141,12 @@ sources.VSS = [
     ["M9", 415.48, 137.0], ["M9", 415.48, 141.0], ["M9", 415.48, 145.0], ["M9", 415.48, 149.0], ["M9", 415.48, 153.0],
 ]
 
+# the register port's request during rst_n and a write cut by rst_cfg_n, which the testbench leaves open
+[[extra_bench]]
+top = "pts_extra_tb"
+files = ["tests/extra/pts_extra_tb.sv"]
+plusargs = ["+test=pending_request", "+test=cancelled_write"]
+
 # only CONFIG[3:0] is writable, so the register port holds no other write-data bit
 [[allow]]
 what = "unread_input"
