@@ -158,7 +158,7 @@ for {set round 1} {$round <= $rounds && [llength $found]} {incr round} {
             repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
         }
         if {"$mode hold" in $found} {
-            repair_timing -hold -hold_margin [expr {$hold_margin + $round}] -skip_pin_swap
+            repair_timing -hold -hold_margin [expr {$hold_margin + $round}] -hold_missed_only -skip_pin_swap
         }
     }
 
