@@ -60,7 +60,7 @@ SIGNOFF_MODE ?= func
 
 BUILD := build
 TILE_BUILD := $(BUILD)/pts_tile
-TILE_RTL := rtl/pts_pkg.sv rtl/pts_clock_gate.sv rtl/pts_lane.sv rtl/pts_tile.sv
+TILE_RTL := rtl/pts_pkg.sv rtl/pts_clock_gate.sv rtl/pts_prefix_adder.sv rtl/pts_lane.sv rtl/pts_tile.sv
 TILE_SDC := constraints/pts_tile.sdc
 
 .DELETE_ON_ERROR:

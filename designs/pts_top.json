@@ -3,6 +3,7 @@
   "files": [
     "rtl/pts_pkg.sv",
     "rtl/pts_clock_gate.sv",
+    "rtl/pts_prefix_adder.sv",
     "rtl/pts_lane.sv",
     "rtl/pts_tile.sv",
     "rtl/pts_sync.sv",

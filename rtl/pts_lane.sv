@@ -16,13 +16,19 @@ module pts_lane (
   function automatic logic [11:0] round_magnitude(input logic [19:0] sum);
     logic        negative;
     logic [19:0] folded;
-    logic [19:0] biased;
+    logic        carry;
+    logic [11:0] carry_run;
     logic [11:0] scaled;
     logic        limit;
     negative = sum[19];
     folded = sum ^ {20{negative}};
-    biased = folded + 20'd128 + {19'd0, negative};
-    scaled = biased[19:8];
+    // 128 + negative added to the low byte carries into bit 8 exactly when the byte reaches 128
+    carry = folded[7] | (negative & (&folded[6:0]));
+    // increment of the upper bits, where bit k flips when the carry and every bit below k are set
+    carry_run = {folded[18:8], carry};
+    for (int span = 1; span < 12; span = span * 2)
+      carry_run = carry_run & ((carry_run << span) | ~(12'hfff << span));
+    scaled = folded[19:8] ^ carry_run;
     // scaled never exceeds 2048, so bit 11 alone marks the one value that is out of range when positive
     limit = scaled[11] & ~negative;
     return {scaled[11] & negative, scaled[10:0] | {11{limit}}};
@@ -60,40 +66,92 @@ module pts_lane (
     return {root, digit, rest};
   endfunction
 
-  // complex product b * conj(c), operands sign-extended to the product width
-  logic signed [12:0] broadcast_i;
-  logic signed [12:0] broadcast_q;
-  logic signed [12:0] chain_i;
-  logic signed [12:0] chain_q;
+  // partial products of b * conj(c)
+  logic signed [5:0]  broadcast_i;
+  logic signed [5:0]  broadcast_q;
+  logic signed [5:0]  chain_i;
+  logic signed [5:0]  chain_q;
   logic               match;
-  logic signed [12:0] product_i_next;
-  logic signed [12:0] product_q_next;
+  logic signed [11:0] product_ii_next;
+  logic signed [11:0] product_qq_next;
+  logic signed [11:0] product_qi_next;
+  logic signed [11:0] product_iq_next;
 
-  assign broadcast_i = {{7{broadcast_data[5]}}, broadcast_data[5:0]};
-  assign broadcast_q = {{7{broadcast_data[11]}}, broadcast_data[11:6]};
-  assign chain_i = {{7{chain_data[5]}}, chain_data[5:0]};
-  assign chain_q = {{7{chain_data[11]}}, chain_data[11:6]};
+  assign broadcast_i = broadcast_data[5:0];
+  assign broadcast_q = broadcast_data[11:6];
+  assign chain_i = chain_data[5:0];
+  assign chain_q = chain_data[11:6];
   assign match = broadcast_valid & chain_valid & (broadcast_tag == chain_tag);
-  assign product_i_next = broadcast_i * chain_i + broadcast_q * chain_q;
-  assign product_q_next = broadcast_q * chain_i - broadcast_i * chain_q;
+  assign product_ii_next = broadcast_i * chain_i;
+  assign product_qq_next = broadcast_q * chain_q;
+  assign product_qi_next = broadcast_q * chain_i;
+  assign product_iq_next = broadcast_i * chain_q;
 
-  logic signed [12:0] product_i;
-  logic signed [12:0] product_q;
+  logic signed [11:0] product_ii;
+  logic signed [11:0] product_qq;
+  logic signed [11:0] product_qi;
+  logic signed [11:0] product_iq;
   logic               product_first;
 
   always_ff @(posedge clk_mac) begin
-    product_i <= match ? product_i_next : 13'sd0;
-    product_q <= match ? product_q_next : 13'sd0;
+    product_ii <= match ? product_ii_next : 12'sd0;
+    product_qq <= match ? product_qq_next : 12'sd0;
+    product_qi <= match ? product_qi_next : 12'sd0;
+    product_iq <= match ? product_iq_next : 12'sd0;
     product_first <= broadcast_first;
   end
 
   // accumulate, one product a cycle
   logic [19:0] accumulator_i;
   logic [19:0] accumulator_q;
+  logic [19:0] start_i;
+  logic [19:0] start_q;
+  logic [19:0] term_ii;
+  logic [19:0] term_qq;
+  logic [19:0] term_qi;
+  logic [19:0] term_iq;
+  logic [19:0] partial_sum_i;
+  logic [19:0] partial_carry_i;
+  logic [19:0] partial_sum_q;
+  logic [19:0] partial_carry_q;
+  logic [19:0] accumulator_i_next;
+  logic [19:0] accumulator_q_next;
+
+  assign start_i = product_first ? 20'd0 : accumulator_i;
+  assign start_q = product_first ? 20'd0 : accumulator_q;
+  assign term_ii = {{8{product_ii[11]}}, product_ii};
+  assign term_qq = {{8{product_qq[11]}}, product_qq};
+  assign term_qi = {{8{product_qi[11]}}, product_qi};
+  // the subtrahend enters inverted, and its +1 as the carry-in of the q adder
+  assign term_iq = ~{{8{product_iq[11]}}, product_iq};
+
+  // carry-save step
+  assign partial_sum_i = start_i ^ term_ii ^ term_qq;
+  assign partial_carry_i = {(start_i[18:0] & term_ii[18:0]) | (start_i[18:0] & term_qq[18:0]) | (term_ii[18:0] & term_qq[18:0]), 1'b0};
+  assign partial_sum_q = start_q ^ term_qi ^ term_iq;
+  assign partial_carry_q = {(start_q[18:0] & term_qi[18:0]) | (start_q[18:0] & term_iq[18:0]) | (term_qi[18:0] & term_iq[18:0]), 1'b0};
+
+  pts_prefix_adder #(
+    .WIDTH (20)
+  ) u_accumulate_i (
+    .a        (partial_sum_i),
+    .b        (partial_carry_i),
+    .carry_in (1'b0),
+    .sum      (accumulator_i_next)
+  );
+
+  pts_prefix_adder #(
+    .WIDTH (20)
+  ) u_accumulate_q (
+    .a        (partial_sum_q),
+    .b        (partial_carry_q),
+    .carry_in (1'b1),
+    .sum      (accumulator_q_next)
+  );
 
   always_ff @(posedge clk_mac) begin
-    accumulator_i <= (product_first ? 20'd0 : accumulator_i) + {{7{product_i[12]}}, product_i};
-    accumulator_q <= (product_first ? 20'd0 : accumulator_q) + {{7{product_q[12]}}, product_q};
+    accumulator_i <= accumulator_i_next;
+    accumulator_q <= accumulator_q_next;
   end
 
   // post-processing runs on its own clock, which only ticks while a sum travels down this pipeline
@@ -105,56 +163,93 @@ module pts_lane (
     round_q <= mask ? 12'd0 : round_magnitude(accumulator_q);
   end
 
-  // squares
-  logic [23:0] square_i;
-  logic [23:0] square_q;
-  logic [23:0] sum_squares;
+  // squares, at most 2048^2
+  // bit 1 of a square is always 0, so the registers hold bits 22 to 2 and bit 0 alone
+  logic [22:0] square_i_next;
+  logic [22:0] square_q_next;
+  logic [21:0] square_i;
+  logic [21:0] square_q;
 
-  assign square_i = round_i * round_i;
-  assign square_q = round_q * round_q;
+  assign square_i_next = round_i * round_i;
+  assign square_q_next = round_q * round_q;
 
   always_ff @(posedge clk_post) begin
-    sum_squares <= square_i + square_q;
+    square_i <= {square_i_next[22:2], square_i_next[0]};
+    square_q <= {square_q_next[22:2], square_q_next[0]};
   end
 
-  // root, first three digits
+  // sum of squares, then root digits 1 and 2
+  logic [23:0] sum_squares;
   logic [24:0] step_a;
   logic [24:0] step_b;
-  logic [24:0] step_c;
-  logic [5:0]  root_1;
-  logic [6:0]  remainder_1;
-  logic [11:0] radicand_1;
+  logic [3:0]  root_2;
+  logic [4:0]  remainder_2;
+  logic [15:0] radicand_2;
+
+  pts_prefix_adder #(
+    .WIDTH (24)
+  ) u_sum_squares (
+    .a        ({1'b0, square_i[21:1], 1'b0, square_i[0]}),
+    .b        ({1'b0, square_q[21:1], 1'b0, square_q[0]}),
+    .carry_in (1'b0),
+    .sum      (sum_squares)
+  );
 
   assign step_a = root_step(10'd0, 11'd0, sum_squares[23:20]);
   assign step_b = root_step({8'd0, step_a[14:13]}, {8'd0, step_a[2:0]}, sum_squares[19:16]);
-  assign step_c = root_step({6'd0, step_b[16:13]}, {6'd0, step_b[4:0]}, sum_squares[15:12]);
 
   always_ff @(posedge clk_post) begin
-    root_1 <= step_c[18:13];
-    remainder_1 <= step_c[6:0];
-    radicand_1 <= sum_squares[11:0];
+    root_2 <= step_b[16:13];
+    remainder_2 <= step_b[4:0];
+    radicand_2 <= sum_squares[15:0];
   end
 
-  // root, two more digits
-  logic [24:0] step_d;
-  logic [24:0] step_e;
-  logic [9:0]  root_2;
-  logic [10:0] remainder_2;
-  logic [3:0]  radicand_2;
+  // root, digit 3
+  logic [24:0] step_c;
+  logic [5:0]  root_3;
+  logic [6:0]  remainder_3;
+  logic [11:0] radicand_3;
 
-  assign step_d = root_step({4'd0, root_1}, {4'd0, remainder_1}, radicand_1[11:8]);
-  assign step_e = root_step({2'd0, step_d[20:13]}, {2'd0, step_d[8:0]}, radicand_1[7:4]);
+  assign step_c = root_step({6'd0, root_2}, {6'd0, remainder_2}, radicand_2[15:12]);
 
   always_ff @(posedge clk_post) begin
-    root_2 <= step_e[22:13];
-    remainder_2 <= step_e[10:0];
-    radicand_2 <= radicand_1[3:0];
+    root_3 <= step_c[18:13];
+    remainder_3 <= step_c[6:0];
+    radicand_3 <= radicand_2[11:0];
+  end
+
+  // root, digit 4
+  logic [24:0] step_d;
+  logic [7:0]  root_4;
+  logic [8:0]  remainder_4;
+  logic [7:0]  radicand_4;
+
+  assign step_d = root_step({4'd0, root_3}, {4'd0, remainder_3}, radicand_3[11:8]);
+
+  always_ff @(posedge clk_post) begin
+    root_4 <= step_d[20:13];
+    remainder_4 <= step_d[8:0];
+    radicand_4 <= radicand_3[7:0];
+  end
+
+  // root, digit 5
+  logic [24:0] step_e;
+  logic [9:0]  root_5;
+  logic [10:0] remainder_5;
+  logic [3:0]  radicand_5;
+
+  assign step_e = root_step({2'd0, root_4}, {2'd0, remainder_4}, radicand_4[7:4]);
+
+  always_ff @(posedge clk_post) begin
+    root_5 <= step_e[22:13];
+    remainder_5 <= step_e[10:0];
+    radicand_5 <= radicand_4[3:0];
   end
 
   // root, last digit
   logic [24:0] step_f;
 
-  assign step_f = root_step(root_2, remainder_2, radicand_2);
+  assign step_f = root_step(root_5, remainder_5, radicand_5);
 
   always_ff @(posedge clk_post) begin
     magnitude <= step_f[24:13];

@@ -21,8 +21,10 @@ module pts_result #(
   logic                     capture_valid;
   logic [7:0][15:0]         capture;
   logic                     level1_valid;
+  logic [3:0][16:0]         level1_next;
   logic [3:0][16:0]         level1;
   logic                     level2_valid;
+  logic [1:0][17:0]         level2_next;
   logic [1:0][17:0]         level2;
   logic [POSITION_BITS-1:0] position;
   logic                     position_final;
@@ -60,11 +62,31 @@ module pts_result #(
     end
   end
 
+  for (genvar pair = 0; pair < 4; pair++) begin : g_level1
+    pts_prefix_adder #(
+      .WIDTH (17)
+    ) u_adder (
+      .a        ({1'b0, capture[2*pair]}),
+      .b        ({1'b0, capture[2*pair+1]}),
+      .carry_in (1'b0),
+      .sum      (level1_next[pair])
+    );
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_level2
+    pts_prefix_adder #(
+      .WIDTH (18)
+    ) u_adder (
+      .a        ({1'b0, level1[2*pair]}),
+      .b        ({1'b0, level1[2*pair+1]}),
+      .carry_in (1'b0),
+      .sum      (level2_next[pair])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 4; pair++)
-      level1[pair] <= {1'b0, capture[2*pair]} + {1'b0, capture[2*pair+1]};
-    for (int pair = 0; pair < 2; pair++)
-      level2[pair] <= {1'b0, level1[2*pair]} + {1'b0, level1[2*pair+1]};
+    level1 <= level1_next;
+    level2 <= level2_next;
   end
 
   // position in the search, pass in the low bit

@@ -8,7 +8,15 @@ module pts_span_adder (
   logic [16:0] wide;
   logic        overflow;
 
-  assign wide = {span[15], span} + {{8{sample[8]}}, sample};
+  pts_prefix_adder #(
+    .WIDTH (17)
+  ) u_adder (
+    .a        ({span[15], span}),
+    .b        ({{8{sample[8]}}, sample}),
+    .carry_in (1'b0),
+    .sum      (wide)
+  );
+
   assign overflow = wide[16] ^ wide[15];
 
   always_comb begin

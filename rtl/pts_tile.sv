@@ -59,7 +59,7 @@ module pts_tile #(
 
   // operand and result tracking, indexed by cycle
   logic [3:2]  valid_at;
-  logic [11:2] last_at;
+  logic [14:2] last_at;
   logic [4:2]  pass_at;
 
   always_ff @(posedge clk) begin
@@ -69,8 +69,8 @@ module pts_tile #(
       psum_valid <= 1'b0;
     end else begin
       valid_at <= {valid_at[2], bc_valid_q};
-      last_at <= {last_at[10:2], bc_valid_q & bc_last_q};
-      psum_valid <= last_at[11];
+      last_at <= {last_at[13:2], bc_valid_q & bc_last_q};
+      psum_valid <= last_at[14];
     end
     pass_at <= {pass_at[3:2], bc_pass_q};
   end
@@ -80,7 +80,7 @@ module pts_tile #(
   logic post_enable;
 
   assign mac_enable = reset | bc_valid_q | (|valid_at);
-  assign post_enable = reset | (|last_at[11:4]);
+  assign post_enable = reset | (|last_at[14:4]);
 
   // lane groups: clock gates and a copy of the broadcast register
   logic [GROUPS-1:0] mac_clock;
@@ -196,10 +196,13 @@ module pts_tile #(
 
   // adder tree
   logic        tree_clock;
-  logic [14:0] west_sum;
-  logic [14:0] east_sum;
+  logic [13:0] quarter_next [4];
+  logic [13:0] quarter [4];
+  logic [14:0] west_half_next;
+  logic [14:0] east_half_next;
   logic [14:0] west_half;
   logic [14:0] east_half;
+  logic [15:0] total_next;
   logic [15:0] total;
 
   pts_clock_gate u_gate_tree (
@@ -209,22 +212,70 @@ module pts_tile #(
     .gated_clk   (tree_clock)
   );
 
-  always_comb begin
-    west_sum = '0;
-    east_sum = '0;
-    for (int k = 0; k < 8; k++) begin
-      west_sum = west_sum + 15'(magnitude[k]);
-      east_sum = east_sum + 15'(magnitude[k + 8]);
+  // quarters of four lanes, two carry-save steps and one carry-propagate add
+  for (genvar k = 0; k < 4; k++) begin : tree_quarter
+    logic [13:0] first_sum;
+    logic [13:0] first_carry;
+    logic [13:0] second_sum;
+    logic [13:0] second_carry;
+    logic [13:0] term [4];
+
+    for (genvar m = 0; m < 4; m++) begin : term_extend
+      assign term[m] = {2'b00, magnitude[4 * k + m]};
     end
+
+    assign first_sum = term[0] ^ term[1] ^ term[2];
+    assign first_carry = {(term[0][12:0] & term[1][12:0]) | (term[0][12:0] & term[2][12:0]) | (term[1][12:0] & term[2][12:0]), 1'b0};
+    assign second_sum = first_sum ^ first_carry ^ term[3];
+    assign second_carry = {(first_sum[12:0] & first_carry[12:0]) | (first_sum[12:0] & term[3][12:0]) | (first_carry[12:0] & term[3][12:0]), 1'b0};
+
+    pts_prefix_adder #(
+      .WIDTH (14)
+    ) u_adder (
+      .a        (second_sum),
+      .b        (second_carry),
+      .carry_in (1'b0),
+      .sum      (quarter_next[k])
+    );
   end
 
+  // halves and total
+  pts_prefix_adder #(
+    .WIDTH (15)
+  ) u_west_half (
+    .a        ({1'b0, quarter[0]}),
+    .b        ({1'b0, quarter[1]}),
+    .carry_in (1'b0),
+    .sum      (west_half_next)
+  );
+
+  pts_prefix_adder #(
+    .WIDTH (15)
+  ) u_east_half (
+    .a        ({1'b0, quarter[2]}),
+    .b        ({1'b0, quarter[3]}),
+    .carry_in (1'b0),
+    .sum      (east_half_next)
+  );
+
+  pts_prefix_adder #(
+    .WIDTH (16)
+  ) u_total (
+    .a        ({1'b0, west_half}),
+    .b        ({1'b0, east_half}),
+    .carry_in (1'b0),
+    .sum      (total_next)
+  );
+
   always_ff @(posedge tree_clock) begin
-    west_half <= west_sum;
-    east_half <= east_sum;
-    total <= 16'(west_half) + 16'(east_half);
+    for (int k = 0; k < 4; k++)
+      quarter[k] <= quarter_next[k];
+    west_half <= west_half_next;
+    east_half <= east_half_next;
+    total <= total_next;
     if (reset)
       psum_data <= 16'd0;
-    else if (last_at[11])
+    else if (last_at[14])
       psum_data <= total;
   end
 

@@ -5,7 +5,7 @@ export DESIGN_NAME = pts_tile
 export DESIGN_NICKNAME = pts_tile
 export PLATFORM = asap7
 
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/pts_pkg.sv $(PROJECT_DIR)/rtl/pts_clock_gate.sv $(PROJECT_DIR)/rtl/pts_lane.sv $(PROJECT_DIR)/rtl/pts_tile.sv
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/pts_pkg.sv $(PROJECT_DIR)/rtl/pts_clock_gate.sv $(PROJECT_DIR)/rtl/pts_prefix_adder.sv $(PROJECT_DIR)/rtl/pts_lane.sv $(PROJECT_DIR)/rtl/pts_tile.sv
 export SDC_FILE = $(PROJECT_DIR)/constraints/pts_tile.sdc
 
 # libraries: slow corner for setup, fast for hold, LVT first for flops and clock buffers

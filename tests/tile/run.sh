@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 out=build/tile_bench
 mkdir -p "$out"
-rtl="rtl/pts_pkg.sv rtl/pts_tile.sv rtl/pts_lane.sv rtl/pts_clock_gate.sv rtl/cells/ICGx1_ASAP7_75t_R.sv"
+rtl="rtl/pts_pkg.sv rtl/pts_tile.sv rtl/pts_lane.sv rtl/pts_prefix_adder.sv rtl/pts_clock_gate.sv rtl/cells/ICGx1_ASAP7_75t_R.sv"
 bench=tests/tile/tile_tb.sv
 passed=0
 failed=0

@@ -370,7 +370,7 @@ module tile_tb #(
           end
         end
       end
-      if (pending && cycle == pending_cycle + 9) begin
+      if (pending && cycle == pending_cycle + 11) begin
         for (int tile = 0; tile < 2; tile++) begin
           for (int j = 0; j < LANES; j++) begin
             checks++;
@@ -382,7 +382,7 @@ module tile_tb #(
         end
       end
       for (int tile = 0; tile < 2; tile++) begin
-        if (pending && cycle == pending_cycle + 12) begin
+        if (pending && cycle == pending_cycle + 15) begin
           checks++;
           if (psum_valid[tile] !== 1'b1 || psum_data[tile] !== 16'(expect_psum[tile]))
             fail($sformatf("h %0d pass %0d tile %0d: psum %b %0d, expected 1 %0d", pending_hypothesis, pending_pass, position + tile, psum_valid[tile], psum_data[tile], expect_psum[tile]));
@@ -390,7 +390,7 @@ module tile_tb #(
           fail($sformatf("tile %0d: psum_valid %b outside a result", position + tile, psum_valid[tile]));
         end
       end
-      if (pending && cycle == pending_cycle + 12) begin
+      if (pending && cycle == pending_cycle + 15) begin
         pending = 1'b0;
         results++;
       end
@@ -405,7 +405,7 @@ module tile_tb #(
 
   int distances [7];
 
-  // clock gates: the MAC clock runs for three cycles after each operand, post-processing from 4 to 11 cycles after a last one
+  // clock gates: the MAC clock runs for three cycles after each operand, post-processing from 4 to 14 cycles after a last one
   always @(posedge clk) begin
     bit mac_expected;
     bit post_expected;
@@ -415,7 +415,7 @@ module tile_tb #(
       post_expected = 1'b0;
       for (int k = 2; k <= 4; k++)
         mac_expected = mac_expected | (run_start[(cycle - k) % DEPTH] >= 0);
-      for (int k = 5; k <= 12; k++)
+      for (int k = 5; k <= 15; k++)
         post_expected = post_expected | ends[(cycle - k) % DEPTH];
       checks++;
       if (u_tile_a.mac_clock[0] !== mac_expected || u_tile_b.mac_clock[LANES / 4 - 1] !== mac_expected)
