@@ -1227,7 +1227,7 @@ Cycle 0 is the cycle in which an operand is at the tiles' ``bc_*`` ports, as in 
      - rounded 12-bit correlation
    * - 6
      - tile
-     - the two squares
+     - the two squares, 22 bits each (bit 1 of a square is always 0 and is not stored)
    * - 7
      - tile
      - sum of squares and root digits 1 and 2
@@ -1257,8 +1257,15 @@ The tile's trackers follow the depth: ``last_at`` runs to cycle 14, the post-pro
 enabled from cycle 4 to 14 after a last operand, ``psum_data`` loads on ``last_at[14]``, and the tile's reset
 register clears every tracker at once, so a reset of the minimum length does not depend on the depth. The
 result latency is 20 cycles against the limit of 40, and a search takes 4,135 cycles against the goal of
-4,160. The assertion on the latency and the testbench's measured count stand as in release 1.1. The lane gains
-94 flip-flops and the tile about 1,500.
+4,160. The assertion on the latency and the testbench's measured count stand as in release 1.1. A lane holds 269
+flip-flops (177 in release 1.1) and the tile's adder tree 118 (62), so the synthesized tile has 4,767
+flip-flops against 3,236.
+
+The adders of the lane, the tile tree, the top's first two tree levels and the averaging tail are instances of
+``pts_prefix_adder``, a Kogge-Stone adder written as logic. Synthesis still optimizes the logic of each
+instance for the timing that it estimates, and where that leaves time it may rebuild part of a carry chain
+from full-adder cells. The structure sets what synthesis can reach, and the placed and routed slack is what
+judges it.
 
 Outline and floorplan
 ---------------------
