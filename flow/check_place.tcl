@@ -26,10 +26,18 @@ check_setup -verbose > $results/check_setup_$::env(SIGNOFF_MODE).rpt
 set report [open $results/check_setup_$::env(SIGNOFF_MODE).rpt]
 set text [read $report]
 close $report
+# the spare flops are clocked from tie cells, so their pins are left out of the counts
+set warnings {}
+set what ""
 foreach line [split $text \n] {
     if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> count what]} {
-        lappend failures "$count $what"
+        dict set warnings $what $count
+    } elseif {$what ne "" && [regexp {^\s+spare_\S+$} $line]} {
+        dict incr warnings $what -1
     }
+}
+dict for {what count} $warnings {
+    if {$count > 0} { lappend failures "$count $what" }
 }
 
 # legal placement, macros inside the core and on the grid

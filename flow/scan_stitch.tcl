@@ -101,3 +101,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # supplies of the new scan_out buffers
 global_connect
+
+# spare cells, after the chains so that none joins one
+source $::env(PROJECT_FLOW_DIR)/spares.tcl

@@ -257,7 +257,8 @@ def check(arguments):
             loads.setdefault(net, []).append(key)
             nets_of[key] = net
     masters = {name: c[0] for name, c in design["components"].items()}
-    scan_flops = {n for n, m in masters.items() if m.startswith("SDFH")}
+    # spare flops stay off the chains
+    scan_flops = {n for n, m in masters.items() if m.startswith("SDFH") and not n.startswith("spare_")}
     seen = set()
     lengths = []
     for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):

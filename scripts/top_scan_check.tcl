@@ -92,9 +92,10 @@ foreach chain {0 1 2 3 4} {
     puts "top_scan_check: chain $chain has [llength $flops] top flops on $domain"
 }
 
+# spare flops stay off the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 if {[llength [lsort -unique $seen]] != $scan_flops} {
     lappend failures "[llength [lsort -unique $seen]] of $scan_flops scan flops lie on a chain"

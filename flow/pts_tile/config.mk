@@ -33,6 +33,12 @@ export MAX_ROUTING_LAYER = M6
 
 # placement, scan chains stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scan_stitch.tcl
+# spare cells, added by the stitch hook once the chains are made (flow/spares.tcl), beside the lane
+# control: the tracking and clock-enable registers and the clock gates; ASAP7 has no two-input mux,
+# so AO22 with a spare inverter on the select stands for one
+export SPARE_CELLS = INVx1_ASAP7_75t_R:80 NAND2x1_ASAP7_75t_R:60 NOR2x1_ASAP7_75t_R:60 AO22x1_ASAP7_75t_R:40 SDFHx1_ASAP7_75t_R:60
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_NEAR = valid_at* last_at* pass_at* reset* *u_gate_*
 export PRE_RESIZE_TCL = $(PROJECT_FLOW_DIR)/pts_tile/resize.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100

@@ -58,6 +58,11 @@ export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/pts_top/fastroute.tcl
 # placement, guided at both ends of the spine; scan chains stitched by location after global placement
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/pts_top/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/pts_top/scan_stitch.tcl
+# spare cells, added by the stitch hook once the chains are made (flow/spares.tcl), beside the register
+# file, the packet control and the result path; AO22 with a spare inverter stands for a two-input mux
+export SPARE_CELLS = INVx1_ASAP7_75t_R:40 NAND2x1_ASAP7_75t_R:30 NOR2x1_ASAP7_75t_R:30 AO22x1_ASAP7_75t_R:20 SDFHx1_ASAP7_75t_R:30
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_NEAR = u_registers.* u_packet.* u_result.*
 export PLACE_DENSITY = 0.40
 export TNS_END_PERCENT = 100
 

@@ -137,3 +137,6 @@ $buffer setPlacementStatus PLACED
 puts "scan stitch: chain 4 has [llength $config_flops] register clock flops"
 
 global_connect
+
+# spare cells, after the chains so that none joins one
+source $::env(PROJECT_FLOW_DIR)/spares.tcl
