@@ -35,6 +35,10 @@
 #   make picture-gds       small picture of the top's merged GDS in build/pictures/ (cells, and M6 with its
 #                          empty bands); pictures-record copies it into runs/ when a run is recorded
 #   make doc-pins RUN=...  pin tables of the integration notes, from both abstracts in build/views/
+#   make bump-sources      the top's supply feed points (signoff/pts_top_bumps.toml), laid over the die
+#                          that the tile abstract in build/views gives the top; bump-sources-check fails
+#                          when the committed file differs, bump-sources-case when release 1.0's die no
+#                          longer gives release 1.0's points (tests/cases/bump_sources_release_1_0.toml)
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
 #   make functional-eco ECO_PATCH=eco/NAME.patch
 #                          a functional ECO of the top on its final database, as release 1.1 was made: the
@@ -137,6 +141,27 @@ pictures-record:
 .PHONY: doc-pins
 doc-pins:
 	python3 scripts/pin_table.py $(BUILD)/views/pts_top.lef $(BUILD)/views/pts_tile.lef --run '$(RUN)' --out doc/pins.inc
+
+# supply feed points of the top's sign-off; the die comes from the top's own formula in its config.mk
+BUMP_SOURCES := signoff/pts_top_bumps.toml
+top_area = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/pts_top/config.mk TILE_VIEWS=$(abspath $(BUILD)/views) \
+	--eval 'area: ; @echo $$($(1))' area)
+bump_sources = test -f $(BUILD)/views/pts_tile.lef || { echo "bump-sources: no $(BUILD)/views/pts_tile.lef"; exit 1; }; \
+	python3 scripts/bump_sources.py --die-area "$(call top_area,DIE_AREA)" --core-area "$(call top_area,CORE_AREA)" \
+	    --pdn flow/pts_top/pdn.tcl
+.PHONY: bump-sources bump-sources-check bump-sources-case
+
+bump-sources:
+	$(bump_sources) --out $(BUMP_SOURCES)
+
+bump-sources-check:
+	mkdir -p $(BUILD)
+	$(bump_sources) --out $(BUILD)/pts_top_bumps.toml
+	diff $(BUMP_SOURCES) $(BUILD)/pts_top_bumps.toml
+
+bump-sources-case:
+	python3 scripts/bump_sources.py --die-area "0 0 450.136 183.000" --core-area "1.080 4.000 449.056 179.000" \
+	    --pdn flow/pts_top/pdn.tcl --expect tests/cases/bump_sources_release_1_0.toml
 
 # continuous integration, as .ci/run calls it
 .PHONY: ci model-test

@@ -1,4 +1,4 @@
-include = "signoff/pts_top_fast.limits.toml"
+include = ["signoff/pts_top_fast.limits.toml", "signoff/pts_top_bumps.toml"]
 design = "designs/pts_top_fast.json"
 
 [files]
@@ -69,77 +69,6 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-
-# supply bumps: 16 um pads on the M9 straps, every other strap pair (43.2 um) in rows 55 um apart,
-# VSS between the VDD columns; five feed points along the strap under each pad
-[power]
-sources.VDD = [
-    ["M9", 8.28, 27.0], ["M9", 8.28, 31.0], ["M9", 8.28, 35.0], ["M9", 8.28, 39.0], ["M9", 8.28, 43.0],
-    ["M9", 51.48, 27.0], ["M9", 51.48, 31.0], ["M9", 51.48, 35.0], ["M9", 51.48, 39.0], ["M9", 51.48, 43.0],
-    ["M9", 94.68, 27.0], ["M9", 94.68, 31.0], ["M9", 94.68, 35.0], ["M9", 94.68, 39.0], ["M9", 94.68, 43.0],
-    ["M9", 137.88, 27.0], ["M9", 137.88, 31.0], ["M9", 137.88, 35.0], ["M9", 137.88, 39.0], ["M9", 137.88, 43.0],
-    ["M9", 181.08, 27.0], ["M9", 181.08, 31.0], ["M9", 181.08, 35.0], ["M9", 181.08, 39.0], ["M9", 181.08, 43.0],
-    ["M9", 224.28, 27.0], ["M9", 224.28, 31.0], ["M9", 224.28, 35.0], ["M9", 224.28, 39.0], ["M9", 224.28, 43.0],
-    ["M9", 267.48, 27.0], ["M9", 267.48, 31.0], ["M9", 267.48, 35.0], ["M9", 267.48, 39.0], ["M9", 267.48, 43.0],
-    ["M9", 310.68, 27.0], ["M9", 310.68, 31.0], ["M9", 310.68, 35.0], ["M9", 310.68, 39.0], ["M9", 310.68, 43.0],
-    ["M9", 353.88, 27.0], ["M9", 353.88, 31.0], ["M9", 353.88, 35.0], ["M9", 353.88, 39.0], ["M9", 353.88, 43.0],
-    ["M9", 397.08, 27.0], ["M9", 397.08, 31.0], ["M9", 397.08, 35.0], ["M9", 397.08, 39.0], ["M9", 397.08, 43.0],
-    ["M9", 440.28, 27.0], ["M9", 440.28, 31.0], ["M9", 440.28, 35.0], ["M9", 440.28, 39.0], ["M9", 440.28, 43.0],
-    ["M9", 8.28, 82.0], ["M9", 8.28, 86.0], ["M9", 8.28, 90.0], ["M9", 8.28, 94.0], ["M9", 8.28, 98.0],
-    ["M9", 51.48, 82.0], ["M9", 51.48, 86.0], ["M9", 51.48, 90.0], ["M9", 51.48, 94.0], ["M9", 51.48, 98.0],
-    ["M9", 94.68, 82.0], ["M9", 94.68, 86.0], ["M9", 94.68, 90.0], ["M9", 94.68, 94.0], ["M9", 94.68, 98.0],
-    ["M9", 137.88, 82.0], ["M9", 137.88, 86.0], ["M9", 137.88, 90.0], ["M9", 137.88, 94.0], ["M9", 137.88, 98.0],
-    ["M9", 181.08, 82.0], ["M9", 181.08, 86.0], ["M9", 181.08, 90.0], ["M9", 181.08, 94.0], ["M9", 181.08, 98.0],
-    ["M9", 224.28, 82.0], ["M9", 224.28, 86.0], ["M9", 224.28, 90.0], ["M9", 224.28, 94.0], ["M9", 224.28, 98.0],
-    ["M9", 267.48, 82.0], ["M9", 267.48, 86.0], ["M9", 267.48, 90.0], ["M9", 267.48, 94.0], ["M9", 267.48, 98.0],
-    ["M9", 310.68, 82.0], ["M9", 310.68, 86.0], ["M9", 310.68, 90.0], ["M9", 310.68, 94.0], ["M9", 310.68, 98.0],
-    ["M9", 353.88, 82.0], ["M9", 353.88, 86.0], ["M9", 353.88, 90.0], ["M9", 353.88, 94.0], ["M9", 353.88, 98.0],
-    ["M9", 397.08, 82.0], ["M9", 397.08, 86.0], ["M9", 397.08, 90.0], ["M9", 397.08, 94.0], ["M9", 397.08, 98.0],
-    ["M9", 440.28, 82.0], ["M9", 440.28, 86.0], ["M9", 440.28, 90.0], ["M9", 440.28, 94.0], ["M9", 440.28, 98.0],
-    ["M9", 8.28, 137.0], ["M9", 8.28, 141.0], ["M9", 8.28, 145.0], ["M9", 8.28, 149.0], ["M9", 8.28, 153.0],
-    ["M9", 51.48, 137.0], ["M9", 51.48, 141.0], ["M9", 51.48, 145.0], ["M9", 51.48, 149.0], ["M9", 51.48, 153.0],
-    ["M9", 94.68, 137.0], ["M9", 94.68, 141.0], ["M9", 94.68, 145.0], ["M9", 94.68, 149.0], ["M9", 94.68, 153.0],
-    ["M9", 137.88, 137.0], ["M9", 137.88, 141.0], ["M9", 137.88, 145.0], ["M9", 137.88, 149.0], ["M9", 137.88, 153.0],
-    ["M9", 181.08, 137.0], ["M9", 181.08, 141.0], ["M9", 181.08, 145.0], ["M9", 181.08, 149.0], ["M9", 181.08, 153.0],
-    ["M9", 224.28, 137.0], ["M9", 224.28, 141.0], ["M9", 224.28, 145.0], ["M9", 224.28, 149.0], ["M9", 224.28, 153.0],
-    ["M9", 267.48, 137.0], ["M9", 267.48, 141.0], ["M9", 267.48, 145.0], ["M9", 267.48, 149.0], ["M9", 267.48, 153.0],
-    ["M9", 310.68, 137.0], ["M9", 310.68, 141.0], ["M9", 310.68, 145.0], ["M9", 310.68, 149.0], ["M9", 310.68, 153.0],
-    ["M9", 353.88, 137.0], ["M9", 353.88, 141.0], ["M9", 353.88, 145.0], ["M9", 353.88, 149.0], ["M9", 353.88, 153.0],
-    ["M9", 397.08, 137.0], ["M9", 397.08, 141.0], ["M9", 397.08, 145.0], ["M9", 397.08, 149.0], ["M9", 397.08, 153.0],
-    ["M9", 440.28, 137.0], ["M9", 440.28, 141.0], ["M9", 440.28, 145.0], ["M9", 440.28, 149.0], ["M9", 440.28, 153.0],
-]
-sources.VSS = [
-    ["M9", 26.68, 27.0], ["M9", 26.68, 31.0], ["M9", 26.68, 35.0], ["M9", 26.68, 39.0], ["M9", 26.68, 43.0],
-    ["M9", 69.88, 27.0], ["M9", 69.88, 31.0], ["M9", 69.88, 35.0], ["M9", 69.88, 39.0], ["M9", 69.88, 43.0],
-    ["M9", 113.08, 27.0], ["M9", 113.08, 31.0], ["M9", 113.08, 35.0], ["M9", 113.08, 39.0], ["M9", 113.08, 43.0],
-    ["M9", 156.28, 27.0], ["M9", 156.28, 31.0], ["M9", 156.28, 35.0], ["M9", 156.28, 39.0], ["M9", 156.28, 43.0],
-    ["M9", 199.48, 27.0], ["M9", 199.48, 31.0], ["M9", 199.48, 35.0], ["M9", 199.48, 39.0], ["M9", 199.48, 43.0],
-    ["M9", 242.68, 27.0], ["M9", 242.68, 31.0], ["M9", 242.68, 35.0], ["M9", 242.68, 39.0], ["M9", 242.68, 43.0],
-    ["M9", 285.88, 27.0], ["M9", 285.88, 31.0], ["M9", 285.88, 35.0], ["M9", 285.88, 39.0], ["M9", 285.88, 43.0],
-    ["M9", 329.08, 27.0], ["M9", 329.08, 31.0], ["M9", 329.08, 35.0], ["M9", 329.08, 39.0], ["M9", 329.08, 43.0],
-    ["M9", 372.28, 27.0], ["M9", 372.28, 31.0], ["M9", 372.28, 35.0], ["M9", 372.28, 39.0], ["M9", 372.28, 43.0],
-    ["M9", 415.48, 27.0], ["M9", 415.48, 31.0], ["M9", 415.48, 35.0], ["M9", 415.48, 39.0], ["M9", 415.48, 43.0],
-    ["M9", 26.68, 82.0], ["M9", 26.68, 86.0], ["M9", 26.68, 90.0], ["M9", 26.68, 94.0], ["M9", 26.68, 98.0],
-    ["M9", 69.88, 82.0], ["M9", 69.88, 86.0], ["M9", 69.88, 90.0], ["M9", 69.88, 94.0], ["M9", 69.88, 98.0],
-    ["M9", 113.08, 82.0], ["M9", 113.08, 86.0], ["M9", 113.08, 90.0], ["M9", 113.08, 94.0], ["M9", 113.08, 98.0],
-    ["M9", 156.28, 82.0], ["M9", 156.28, 86.0], ["M9", 156.28, 90.0], ["M9", 156.28, 94.0], ["M9", 156.28, 98.0],
-    ["M9", 199.48, 82.0], ["M9", 199.48, 86.0], ["M9", 199.48, 90.0], ["M9", 199.48, 94.0], ["M9", 199.48, 98.0],
-    ["M9", 242.68, 82.0], ["M9", 242.68, 86.0], ["M9", 242.68, 90.0], ["M9", 242.68, 94.0], ["M9", 242.68, 98.0],
-    ["M9", 285.88, 82.0], ["M9", 285.88, 86.0], ["M9", 285.88, 90.0], ["M9", 285.88, 94.0], ["M9", 285.88, 98.0],
-    ["M9", 329.08, 82.0], ["M9", 329.08, 86.0], ["M9", 329.08, 90.0], ["M9", 329.08, 94.0], ["M9", 329.08, 98.0],
-    ["M9", 372.28, 82.0], ["M9", 372.28, 86.0], ["M9", 372.28, 90.0], ["M9", 372.28, 94.0], ["M9", 372.28, 98.0],
-    ["M9", 415.48, 82.0], ["M9", 415.48, 86.0], ["M9", 415.48, 90.0], ["M9", 415.48, 94.0], ["M9", 415.48, 98.0],
-    ["M9", 26.68, 137.0], ["M9", 26.68, 141.0], ["M9", 26.68, 145.0], ["M9", 26.68, 149.0], ["M9", 26.68, 153.0],
-    ["M9", 69.88, 137.0], ["M9", 69.88, 141.0], ["M9", 69.88, 145.0], ["M9", 69.88, 149.0], ["M9", 69.88, 153.0],
-    ["M9", 113.08, 137.0], ["M9", 113.08, 141.0], ["M9", 113.08, 145.0], ["M9", 113.08, 149.0], ["M9", 113.08, 153.0],
-    ["M9", 156.28, 137.0], ["M9", 156.28, 141.0], ["M9", 156.28, 145.0], ["M9", 156.28, 149.0], ["M9", 156.28, 153.0],
-    ["M9", 199.48, 137.0], ["M9", 199.48, 141.0], ["M9", 199.48, 145.0], ["M9", 199.48, 149.0], ["M9", 199.48, 153.0],
-    ["M9", 242.68, 137.0], ["M9", 242.68, 141.0], ["M9", 242.68, 145.0], ["M9", 242.68, 149.0], ["M9", 242.68, 153.0],
-    ["M9", 285.88, 137.0], ["M9", 285.88, 141.0], ["M9", 285.88, 145.0], ["M9", 285.88, 149.0], ["M9", 285.88, 153.0],
-    ["M9", 329.08, 137.0], ["M9", 329.08, 141.0], ["M9", 329.08, 145.0], ["M9", 329.08, 149.0], ["M9", 329.08, 153.0],
-    ["M9", 372.28, 137.0], ["M9", 372.28, 141.0], ["M9", 372.28, 145.0], ["M9", 372.28, 149.0], ["M9", 372.28, 153.0],
-    ["M9", 415.48, 137.0], ["M9", 415.48, 141.0], ["M9", 415.48, 145.0], ["M9", 415.48, 149.0], ["M9", 415.48, 153.0],
-]
 
 # the register port's request during rst_n and a write cut by rst_cfg_n, which the testbench leaves open
 [[extra_bench]]
