@@ -49,4 +49,9 @@ foreach port [get_ports *] {
     }
 }
 place_edge $west 0 $spine_low $spine_high
-place_edge $east $die_width $spine_low $spine_high
+
+# the result pins are packed at 12 M4 tracks about the spine's middle, so that the result registers,
+# which stand at their pins, keep close to the compare that feeds them
+set result_half [expr {[llength $east] * 12 * 0.048 / 2 + 0.001}]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+place_edge $east $die_width [expr {$spine_middle - $result_half}] [expr {$spine_middle + $result_half}]

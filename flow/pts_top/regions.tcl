@@ -1,6 +1,6 @@
 # placement guides at both ends of the spine
 # inclusive regions: the named cells stay inside, and any other cell may also go there
-global block spine_low spine_high inset
+global block
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -24,17 +24,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc guide {name x_low x_high instances} {
-    global block spine_low spine_high inset
+proc guide {name x_low y_low x_high y_high instances} {
+    global block
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x_low [expr {$spine_low + $inset}] $x_high [expr {$spine_high - $inset}]
+    odb::dbBox_create $region $x_low $y_low $x_high $y_high
     set group [odb::dbGroup_create $region $name]
     foreach inst $instances {
         $group addInst $inst
     }
-    puts [format "regions: %s, %d cells from x %.1f to %.1f um" $name [llength $instances] \
-        [expr {$x_low / double([$block getDbUnitsPerMicron])}] [expr {$x_high / double([$block getDbUnitsPerMicron])}]]
+    set dbu [$block getDbUnitsPerMicron]
+    return [format "%d cells from x %.1f to %.1f um, y %.1f to %.1f um" [llength $instances] \
+        [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}]]
 }
 
 proc cells_of {patterns} {
@@ -55,9 +56,12 @@ proc cells_of {patterns} {
 
 # input registers west of the SRAMs, beside their pins
 # the register port stays free: its core side reads the result and counters in one clk cycle
-guide west [$die xMin] [expr {$sram_west - round(2 * $dbu)}] [cells_of {u_input.*}]
+puts "regions: west, [guide west [$die xMin] [expr {$spine_low + $inset}] [expr {$sram_west - round(2 * $dbu)}] \
+    [expr {$spine_high - $inset}] [cells_of {u_input.*}]]"
 
-# result register beside the res_* pins on the east edge, found through any port buffers
+# each result register in a box of its own at its res_* pin, found through any port buffers
+# the port budget leaves about 250 ps at 833 ps for clock-to-output, inverter and wire, and a register
+# held only to a wide strip is pulled away from its pin by its inputs
 proc port_register {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -73,10 +77,31 @@ proc port_register {net} {
     }
     return ""
 }
-set result_registers {}
+set result_pins {}
 foreach bterm [$block getBTerms] {
-    if {[string match res_* [$bterm getName]]} {
-        lappend result_registers [port_register [$bterm getNet]]
-    }
+    if {![string match res_* [$bterm getName]]} continue
+    set register [port_register [$bterm getNet]]
+    if {$register eq ""} { error "regions: no register drives [$bterm getName]" }
+    set box [$bterm getBBox]
+    lappend result_pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $register [$bterm getName]]
 }
-guide result [expr {[$die xMax] - round(30 * $dbu)}] [$die xMax] [lsort -unique [lsearch -all -inline -not $result_registers {}]]
+set result_pins [lsort -integer -index 0 $result_pins]
+
+# boxes reach halfway to the neighbouring pins, on whole rows, and 3 um into the core
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set east [$core xMax]
+set west [expr {$east - round(3 * $dbu)}]
+set guided {}
+set count [llength $result_pins]
+for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $result_pins $index] y register name
+    if {[dict exists $guided $register]} continue
+    set below [expr {$index > 0 ? [lindex $result_pins $index-1 0] : $y - $row_height}]
+    set above [expr {$index < $count - 1 ? [lindex $result_pins $index+1 0] : $y + $row_height}]
+    set low [expr {[$core yMin] + round((($y + $below) / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+    set high [expr {[$core yMin] + round((($y + $above) / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+    if {$high <= $low} { set high [expr {$low + $row_height}] }
+    dict set guided $register [guide result_$index $west $low $east $high [list $register]]
+    puts "regions: $name from [$register getName], [dict get $guided $register]"
+}
