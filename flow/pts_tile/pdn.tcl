@@ -9,7 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# the cells in the band are fed along the M5 straps alone, over about 11 um to the nearest M6 strap, so
+# the M5 straps are wide: at 0.12 um release 1.0's tile dropped 1.10% at the 1.2 GHz grade's power, at
+# 0.408 um 0.45%
+add_pdn_stripe -grid tile -layer M5 -width 0.408 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
