@@ -21,9 +21,10 @@ export OUTLINE_UTILIZATION = 0.56
 export OUTLINE_ASPECT = 1.5
 export OUTLINE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/outline.tcl
-# frozen at RTL freeze (commit 4df9e24) from the first synthesis: 3,617.9 um2 with flops as scan flops
-export DIE_AREA = 0 0 101.034 67.500
-export CORE_AREA = 1.080 1.080 99.954 66.420
+# frozen at release 2.0's RTL freeze (commit 2bd81af) from its first synthesis: 4,516.1 um2 with flops
+# as scan flops
+export DIE_AREA = 0 0 112.806 75.060
+export CORE_AREA = 1.080 1.080 111.726 73.980
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_FLOW_DIR)/pts_tile/pins.tcl
 export PDN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/pdn.tcl
