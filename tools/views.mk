@@ -59,7 +59,8 @@ floorplan-case-abstract:
 # corner as the timer writes them; the Vt mix; and a manifest
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(VIEWS)/handoff
-HANDOFF_MODES := func shift
+# the func constraints of each clock grade (1.2 GHz and 1.0 GHz), and shift once
+HANDOFF_MODES := func:833:_1200mhz func:1000:_1000mhz shift:833:
 HANDOFF_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYPNR) -exit -threads $(THREADS)
 
 # $(1) cell, $(2) results folder, $(3) macro views (CORNER is replaced), $(4) macro LEFs and
@@ -79,17 +80,18 @@ define handoff_level
 	HANDOFF_DIR=$(abspath $(HANDOFF))/$(1) HANDOFF_CELL=$(1) HANDOFF_ODB=$(abspath $(2))/6_final.odb \
 	    $(HANDOFF_RUN) flow/handoff_spef.tcl > $(HANDOFF_WORK)/$(1)/spef.log 2>&1 \
 	    || { tail -30 $(HANDOFF_WORK)/$(1)/spef.log; exit 1; }
-	for mode in $(HANDOFF_MODES); do \
+	for entry in $(HANDOFF_MODES); do \
+	    mode=$$(echo $$entry | cut -d: -f1); period=$$(echo $$entry | cut -d: -f2); grade=$$(echo $$entry | cut -d: -f3); \
 	    for corner in $(VIEWS_CORNERS); do \
-	        name=$(1)_$${mode}_$$corner; \
+	        name=$(1)_$${mode}$${grade}_$$corner; \
 	        export HANDOFF_CORNER=$$corner HANDOFF_MACRO_LIBS="$(3)" HANDOFF_ODB=$(abspath $(2))/6_final.odb \
 	            HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1)_$$corner.spef HANDOFF_SDC=$(abspath $(HANDOFF))/$(1)/$$name.sdc \
 	            HANDOFF_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)/$$name.slacks; \
-	        HANDOFF_SOURCE_SDC=constraints/$(1).sdc SIGNOFF_MODE=$$mode \
+	        HANDOFF_SOURCE_SDC=constraints/$(1).sdc SIGNOFF_MODE=$$mode CORE_PERIOD_PS=$$period \
 	            $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$name.log 2>&1 \
 	            || { tail -30 $(HANDOFF_WORK)/$(1)/$$name.log; exit 1; }; \
 	        ! grep -E "^source|reference_pin|at_mean_arrival" $(HANDOFF)/$(1)/$$name.sdc || exit 1; \
-	        $(HANDOFF_RUN) flow/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$(1)/$${name}_check.log 2>&1; status=$$?; \
+	        CORE_PERIOD_PS=$$period $(HANDOFF_RUN) flow/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$(1)/$${name}_check.log 2>&1; status=$$?; \
 	        grep "^handoff_sdc" $(HANDOFF_WORK)/$(1)/$${name}_check.log | tail -5; \
 	        test $$status -eq 0 || exit 1; \
 	    done; \
