@@ -219,8 +219,9 @@ class Design:
 
     def flops(self, name):
         total = 0
-        for cell, _, _ in self.modules[name].instances:
-            if SCAN_FLOP.match(cell):
+        for cell, instance, _ in self.modules[name].instances:
+            # spare flip-flops for metal-only changes stand on no chain, with their inputs tied
+            if SCAN_FLOP.match(cell) and not instance.lstrip("\\").startswith("spare_"):
                 total += 1
             elif cell in self.modules:
                 total += self.flops(cell)
