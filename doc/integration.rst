@@ -10,6 +10,12 @@ the block needs at its ports are in :ref:`the specification <spec>` and :ref:`th
 Figures measured on the layouts are collected in :ref:`integration-figures`, which names the run that made
 them.
 
+These notes describe release 2.0 as the head builds it: one layout of each level closed at a ``clk`` period
+of 833 ps and delivered for both clock grades, 1.2 GHz and 1.0 GHz. Release 2.0 is not yet signed off. The
+signed-off design is release 1.1, whose notes stand at its commit (f8530e7) and which ``make release-rebuild
+RELEASE=1.1`` rebuilds. The outline, pins, bands, feed points and spare cells below are those of release 2.0;
+the figures in :ref:`integration-figures` are release 1.0's until release 2.0's whole run replaces them.
+
 
 Hand-off views
 ==============
@@ -41,9 +47,9 @@ the top's netlist or parasitics reads the tile's as well.
      - parasitics of the level's own nets, extracted as sign-off extracts them. The kit's extraction rules
        hold one RC corner, so the three files carry the same values. Those of ``pts_tile`` are read under
        each tile instance.
-   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
-     - the constraints of each mode written by the timer after the clock tree, one file for each corner
-       (``slow``, ``typical``, ``fast``). Every port delay is a number: the budget plus the clock arrival at
+   * - ``LEVEL_func_1200mhz_CORNER.sdc``, ``LEVEL_func_1000mhz_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - the constraints of each mode written by the timer after the clock tree, ``func`` once for each clock
+       grade, one file for each corner (``slow``, ``typical``, ``fast``). Every port delay is a number: the budget plus the clock arrival at
        the reference register at that corner, so the files read in any timer without the project's scripts.
        Output delays come out up to 11 ps (tile) and 31 ps (top) tighter at SS than in the block's own
        timing, because a number cannot carry the credit for the clock path that the reference register
@@ -66,12 +72,8 @@ obstructs M1 to M5 over its whole outline and M6 outside its own band (y 22.500 
 which lies under the top's bands. ``make floorplan-check-abstract`` holds both abstracts and both GDS files to
 the bands.
 
-Release 1.1 changes the top only (:ref:`spec-release-1-1`). ``make handoff-eco`` writes its views into
-``build/handoff/release_1_1/pts_top/`` with the same files and a MANIFEST of their own, and the tile's views stay
-those of release 1.0. The abstract of release 1.1 is checked to be equal to release 1.0's in size, pins with
-their shapes and obstructions (``scripts/compare_abstract.py``), so a chip floorplanned with release 1.0 takes
-it unchanged. Its timing views, netlists, parasitics and SDC replace release 1.0's. Scan chains 0 to 3 each
-hold 20 more flip-flops of the top, so a load takes 20 more shift cycles.
+Release 2.0 changes the outline of both levels, the positions of the pins along their edges and the M6 bands,
+so a chip floorplanned with release 1.1 must be floorplanned again. The pins keep their edges and order.
 
 
 .. _integration-pins:
@@ -79,8 +81,8 @@ hold 20 more flip-flops of the top, so a load takes 20 more shift cycles.
 Outline and pins
 ================
 
-The top's outline is (4W + 46) × (2H + 48) µm for a tile of W × H µm, 450.136 × 183.000 µm with the frozen
-tile of 101.034 × 67.500 µm. Its signal pins stand on M4 tracks on the west and east edges, spread evenly over
+The top's outline is (4W + 46) × (2H + 48) µm for a tile of W × H µm, 497.224 × 198.120 µm with release 2.0's
+frozen tile of 112.806 × 75.060 µm. Its signal pins stand on M4 tracks on the west and east edges, spread evenly over
 the 40 µm height of the spine between the two tile rows. The sample input stage sits right behind the west
 pins because the front end abuts the block there, and the result registers sit right behind the east pins.
 The north and south edges carry no pins. Each pin shape reaches 0.084 µm into the block, and the chip's wire
@@ -101,7 +103,7 @@ Metal use, M6 bands and keep-outs
 The block routes signals on M1 to M7 and uses M8 and M9 for its power grid. Over the middle third of each
 tile row it leaves M6 empty, for signals and straps alike, across its full width from the west to the east
 edge, so that the chip's sample and result buses can pass over it without a jog. The tile rows stand at
-y 3.996 to 71.496 µm (south) and 111.504 to 179.004 µm (north), so the bands are
+y 4.020 to 79.080 µm (south) and 119.040 to 194.100 µm (north), so the bands are
 
 .. list-table:: M6 bands, in µm from the block's lower left corner
    :header-rows: 1
@@ -112,15 +114,15 @@ y 3.996 to 71.496 µm (south) and 111.504 to 179.004 µm (north), so the bands a
      - y
      - M6 tracks
    * - south
-     - 0 to 450.136
-     - 26.496 to 48.996
-     - 351
+     - 0 to 497.224
+     - 29.040 to 54.060
+     - 390
    * - north
-     - 0 to 450.136
-     - 134.004 to 156.504
-     - 351
+     - 0 to 497.224
+     - 144.060 to 169.080
+     - 390
 
-Each band is 22.5 µm high, a third of the tile's height. The top's flow places an M6 routing blockage over
+Each band is 25.02 µm high, a third of the tile's height. The top's flow places an M6 routing blockage over
 each band (``flow/pts_top/floorplan.tcl``), and the top floorplan check fails if the routed layout holds any
 M6 wire, via or strap there. The tiles keep the same band free inside their own outline.
 
@@ -136,7 +138,8 @@ M6 wire, via or strap there. The tiles keep the same band free inside their own 
      - open to the chip's M6 wires only. M5 and M7 stay obstructed over the bands, so the chip's wires enter and
        leave a band at the west and east edges, on M6.
    * - the west and east edges
-     - signal pins on M4 between y 72.3 and 110.7 µm. The chip reaches them from outside the outline.
+     - signal pins on M4 over the spine between the tile rows (pin tables below). The chip reaches them from
+       outside the outline.
    * - the M9 straps
      - supply pins, reached from above (:ref:`integration-power`)
 
@@ -150,16 +153,16 @@ Power
 =====
 
 ``VDD`` and ``VSS`` reach the chip on the block's M9 straps, 1.6 µm wide and 21.6 µm apart, running north and
-south. There are 21 of each net, and their positions are given in the supply table above. The abstract lists
+south. Their positions are given in the supply table above. The abstract lists
 the rest of the grid (M1 to M8) under the same pins, but the chip connects from above to M9 only.
 
 The static IR drop of the block is at most 3% of the supply on each rail, shared out between the levels
 because their drops add. 1% is spent inside a tile, from its M6 supply pins to its cells, and 2% in the top,
 from the M9 straps to the tiles' pins and the top's cells. Each SRAM counts as 3 mW on top of its Liberty
-power. The chip's own drop to the M9 straps comes on top of the block's 3%.
+power at 1.0 GHz and 3.6 mW at 1.2 GHz. The chip's own drop to the M9 straps comes on top of the block's 3%.
 
-The top's 2% was computed with ideal supplies at the feed points below, the ``[power]`` sources of
-``signoff/pts_top.toml``. They stand for 16 µm pads on every other M9 strap pair in three rows 55 µm apart,
+The top's 2% is computed with ideal supplies at the feed points below, the ``[power]`` sources that both top
+configurations include from ``signoff/pts_top_bumps.toml``, which ``make bump-sources`` writes from the die. They stand for 16 µm pads on every other M9 strap pair in three rows 55 µm apart,
 with the VSS columns between the VDD columns, and five points 4 µm apart along the strap under each pad. No
 document gives the chip's supply bumps yet, so this is an assumption that the chip must meet: every strap
 listed must be fed at least at these rows, from bumps or from the chip's own grid, with the chip's drop to
@@ -175,13 +178,13 @@ its own feed points.
      - strap centres, x
      - points along each strap, y
    * - ``VDD``
-     - 165
-     - 8.28 to 440.28, every 43.2 (11 straps)
-     - 27 to 43, 82 to 98 and 137 to 153, every 4
+     - 180
+     - 8.28 to 483.48, every 43.2 (12 straps)
+     - 37 to 53, 92 to 108 and 147 to 163, every 4
    * - ``VSS``
-     - 150
-     - 26.68 to 415.48, every 43.2 (10 straps)
-     - 27 to 43, 82 to 98 and 137 to 153, every 4
+     - 165
+     - 26.68 to 458.68, every 43.2 (11 straps)
+     - 37 to 53, 92 to 108 and 147 to 163, every 4
 
 
 Clocks
@@ -337,6 +340,20 @@ packets wait behind the running search, and a packet that finds both banks busy 
 The register master follows the four-phase handshake of :ref:`interface-handshake`. Every input is taken into
 a register at the pin, and every output comes from one.
 
+
+Spare cells
+===========
+
+Both levels carry spare cells for metal-only changes: inverters, NAND2, NOR2, AO22 (the kit has no two-input
+mux, so an AO22 with a spare inverter on its select serves as one) and scan flip-flops. Their inputs are tied
+low, each through a tie cell of its own, their outputs are open, and every name starts with ``spare_``. Each
+tile holds 300 (about 1% of its cells) beside its lane control, the tracking and clock-enable registers and
+the clock gates. The top holds 150 beside the register file, the packet control and the result path. The
+spare flip-flops stand on no scan chain, and their clock pins are tied low. A change connects a spare by
+cutting its tie nets and routing its pins on metal. ``make doc-spares`` writes the list below from the final
+DEFs.
+
+.. include:: spares.inc
 
 Scan
 ====
