@@ -59,6 +59,9 @@ step early_top_fast signoff_step signoff/pts_top_fast.toml --early build/pts_top
 # functional ECO tooling: the cone list must find the one changed gate of a netlist case
 step eco_cones_case make eco-cones-case THREADS="$THREADS"
 
+# supply feed points: release 1.0's die must still give release 1.0's points
+step bump_sources_case make bump-sources-case
+
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
