@@ -4,6 +4,7 @@ import numpy as np
 import pytest
 
 import make_cases
+import make_extra_cases
 import pts_model as model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -425,12 +426,34 @@ def test_stream_word_packing():
 
 
 def test_committed_cases_are_current(tmp_path):
-    make_cases.main(["--out", str(tmp_path), "--quiet"])
-    generated = sorted(path.name for path in tmp_path.iterdir())
+    make_cases.main(["--out", str(tmp_path / "main"), "--quiet"])
+    make_extra_cases.main(["--out", str(tmp_path / "extra"), "--quiet"])
+    generated = {path.name: path for path in (tmp_path / "main").iterdir()}
+    extra = {path.name: path for path in (tmp_path / "extra").iterdir()}
+    assert all(name.startswith("extra_") for name in extra) and not set(generated) & set(extra)
+    generated.update(extra)
     committed = sorted(path.name for path in CASES.iterdir() if path.suffix in (".stream", ".span", ".exp"))
-    assert generated == committed
-    for name in generated:
-        assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
+    assert sorted(generated) == committed
+    for name, path in generated.items():
+        assert path.read_text() == (CASES / name).read_text(), name
+
+
+def test_extra_case_targets():
+    # tile 2, quarter 1 (lags 36 to 39): bit 8 of the first sum and the first carry set, lane 7's bit 8 clear
+    ga, gb = model.read_spans(CASES / "extra_tree_carry.span")[0]
+    operands = model.feeder_operands(ga, 0), model.feeder_operands(gb, 0)
+    lanes = [int(value) for value in model.hypothesis_magnitudes(*operands, 0)[36:40]]
+    assert lanes == [771, 763, 754, 746]
+    first_sum = lanes[0] ^ lanes[1] ^ lanes[2]
+    first_carry = ((lanes[0] & lanes[1]) | (lanes[0] & lanes[2]) | (lanes[1] & lanes[2])) << 1
+    assert (first_sum >> 8) & (first_carry >> 8) & 1 and not (lanes[3] >> 8) & 1
+
+    # lag 114: the Q part rounds to 210 in every hypothesis, so bit 7 of round_q is set where the result is decided
+    ga, gb = model.read_spans(CASES / "extra_turning_spans.span")[0]
+    operands = model.feeder_operands(ga, 0), model.feeder_operands(gb, 0)
+    for hypothesis in range(model.HYPOTHESES):
+        rounded = model.round12(model.accumulator(model.lag_sums(*operands, hypothesis)[114]))
+        assert abs(int(rounded[1])) == 210
 
 
 def test_case_files_read_back():

@@ -350,10 +350,127 @@ module pts_extra_tb;
       fail("the sweep did not reach both outcomes of the cancelled write");
   endtask
 
+  // cases written by model/make_extra_cases.py, replayed from rst_n and judged at the result pins and registers
+  localparam int CASE_LINES = 16384;
+  localparam int CASE_RECORD = 21;
+  localparam bit [7:0] ADDR_PKT_COUNT = 8'h03;
+  localparam bit [7:0] ADDR_LAST_RESULT = 8'h08;
+  localparam bit [7:0] ADDR_OCCURRENCES = 8'h09;
+
+  logic [39:0] case_stream [CASE_LINES];
+  logic [31:0] case_exp [256];
+  bit collecting = 1'b0;
+  int result_pkt [$];
+  int result_hyp [$];
+  int result_metric [$];
+  int drop_pkt [$];
+
+  always @(negedge clk) begin
+    if (collecting) begin
+      if ($isunknown({res_valid, res_drop}))
+        fail("res_valid or res_drop unknown");
+      if (res_valid === 1'b1) begin
+        result_pkt.push_back(int'(res_pkt));
+        result_hyp.push_back(int'(res_hyp));
+        result_metric.push_back(int'(res_metric));
+      end
+      if (res_drop === 1'b1)
+        drop_pkt.push_back(int'(res_drop_pkt));
+    end
+  end
+
+  task automatic drive_line(logic [39:0] line);
+    smp_data = line[31:0];
+    smp_valid = line[32];
+    mrk_valid = line[33];
+    mrk_gb = line[34];
+    mrk_neg = line[35];
+    mrk_odd = line[36];
+    mrk_last = line[37];
+  endtask
+
+  task automatic replay_case(string name);
+    int lines;
+    int results;
+    int drops;
+    int waited;
+    bit [31:0] data;
+    string summary;
+    foreach (case_exp[n])
+      case_exp[n] = 32'hdead_beef;
+    $readmemh({"tests/cases/", name, ".exp"}, case_exp);
+    $readmemh({"tests/cases/", name, ".stream"}, case_stream);
+    lines = int'(case_exp[1]);
+    results = int'(case_exp[6]);
+    drops = int'(case_exp[3]);
+    if ($isunknown(case_exp[1]) || lines <= 0 || lines > CASE_LINES) begin
+      fail({"case ", name, " cannot be read"});
+      return;
+    end
+
+    transfer(1'b1, ADDR_CONFIG, case_exp[0], data);
+    check_read(ADDR_CONFIG, case_exp[0]);
+    result_pkt.delete();
+    result_hyp.delete();
+    result_metric.delete();
+    drop_pkt.delete();
+    collecting = 1'b1;
+    for (int n = 0; n < lines; n++) begin
+      @(negedge clk);
+      drive_line(case_stream[n]);
+    end
+    @(negedge clk);
+    drive_line('0);
+
+    // two searches' length is enough for the last result, and a while longer shows any extra one
+    waited = 0;
+    while (result_pkt.size() < results && waited < 2 * 4400) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (400)
+      @(negedge clk);
+    collecting = 1'b0;
+
+    if (result_pkt.size() != results)
+      fail($sformatf("case %s: %0d results, expected %0d", name, result_pkt.size(), results));
+    for (int k = 0; k < results && k < result_pkt.size(); k++) begin
+      int base;
+      base = 7 + CASE_RECORD * k;
+      if (result_pkt[k] != int'(case_exp[base]) || result_hyp[k] != int'(case_exp[base + 1]) ||
+          result_metric[k] != int'(case_exp[base + 2]))
+        fail($sformatf("case %s result %0d: pkt %0d hyp %0d metric %0d, expected pkt %0d hyp %0d metric %0d", name, k,
+                       result_pkt[k], result_hyp[k], result_metric[k], case_exp[base], case_exp[base + 1],
+                       case_exp[base + 2]));
+    end
+    if (drop_pkt.size() != drops)
+      fail($sformatf("case %s: %0d drops, expected %0d", name, drop_pkt.size(), drops));
+    for (int d = 0; d < drops && d < drop_pkt.size(); d++)
+      if (drop_pkt[d] != int'(case_exp[7 + CASE_RECORD * results + d]))
+        fail($sformatf("case %s: drop %0d of packet %0d, expected %0d", name, d, drop_pkt[d],
+                       case_exp[7 + CASE_RECORD * results + d]));
+
+    // counters, and the last result in LAST_RESULT and OCCURRENCES
+    for (int a = 0; a < 5; a++)
+      check_read(ADDR_PKT_COUNT + 8'(a), case_exp[2 + a]);
+    if (results > 0) begin
+      int base;
+      base = 7 + CASE_RECORD * (results - 1);
+      check_read(ADDR_LAST_RESULT, {1'b0, case_exp[base][7:0], case_exp[base + 1][3:0], case_exp[base + 2][18:0]});
+      check_read(ADDR_OCCURRENCES, {8'h00, case_exp[base][7:0], case_exp[base + 4][7:0], case_exp[base + 3][7:0]});
+    end
+    summary = "";
+    foreach (result_metric[k])
+      summary = {summary, $sformatf(" %0d", result_metric[k])};
+    $display("%s: %0d results of %0d, metrics%s", test_name, result_pkt.size(), results, summary);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "pending_request": test_pending_request();
       "cancelled_write": test_cancelled_write();
+      "tree_carry": replay_case("extra_tree_carry");
+      "turning_spans": replay_case("extra_turning_spans");
       default: fail({"unknown test ", test_name});
     endcase
   endtask

@@ -17,7 +17,7 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-I
 passed=0
 failed=0
 for period in 1.0 0.833; do
-  for test in pending_request cancelled_write; do
+  for test in pending_request cancelled_write tree_carry turning_spans; do
     name="test=$test,period_ns=$period"
     log="$build/$name.log"
     start=$(date +%s.%N)
@@ -31,7 +31,7 @@ for period in 1.0 0.833; do
       failed=$((failed + 1))
       verdict=FAIL
     fi
-    printf '%-40s %s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m1 -E '^(pending_request|cancelled_write):' "$log" || true)"
+    printf '%-40s %s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m1 "^$test:" "$log" || true)"
   done
 done
 echo "$passed passed, $failed failed"
