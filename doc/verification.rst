@@ -289,9 +289,10 @@ the accumulator is an invariant over time, which a bounded proof does not reach.
 Release 1.1
 ===========
 
-The patch of release 1.1 (``eco/release_1_1.patch``) brings its own model, case files and testbench, and sign-off
-runs them on the patched RTL under the configuration ``pts_top_eco`` (``designs/pts_top_eco.json``), in CI and
-in ``make signoff``. The testbench takes the patched case files from ``+cases``.
+The patch of release 1.1 (``eco/release_1_1.patch`` at release 1.1's commit) brought its own model, case files
+and testbench, and sign-off ran them on the patched RTL under the configuration ``pts_top_eco``. Since release
+2.0 these files are the main line's, and the testbench and the case files are locked as release 1.1 left them.
+The testbench takes the case files from ``+cases``.
 
 The model gives each result's Ga and Gb counts, and ``model/test_model.py`` gains tests of the first marker's
 type, of markers that count and markers that do not (too close, after ``mrk_last``, in the close word, with
@@ -333,3 +334,85 @@ control bar met. Its seven survivors lie in logic that the patch leaves as it is
 (``rtl/pts_register_port.sv:36`` and ``:44``), the span SRAM's write gate (``rtl/pts_span_ram.sv:25``), the
 lane (``rtl/pts_lane.sv:27``, ``:46``, ``:50``) and the tile (``rtl/pts_tile.sv:66``). They have no better test
 yet and are listed as open in the README.
+
+
+.. _verification-release-2-0:
+
+Release 2.0
+===========
+
+Release 2.0 keeps release 1.1's testbench and case files unchanged. Sign-off runs the testbench with the period
+of each configuration's ``clk``: 1.0 ns for ``pts_tile`` and ``pts_top``, 0.833 ns for ``pts_tile_fast`` and
+``pts_top_fast``. Every run passes at both periods, and ``test=workload`` measures 4,135 search cycles. The
+retake sweep of ``test=backtoback`` assumes 24 cycles from a bank's release to the result, where release 2.0
+takes 27, and still straddles the release (28 packets dropped, 26 taking the bank before the previous result,
+in a run on a copy of release 1.1's RTL delayed to release 2.0's latency).
+
+The tile unit bench checks the lane magnitude 11 cycles and the partial sum 15 cycles after a last operand, and
+the post-processing clock window from cycle 5 to 15. It fails when the window is narrowed to release 1.1's.
+``pts_prefix_adder`` was proved equal to a + b + carry-in by Yosys's SAT solver at widths 2, 3 and 14 to 24,
+and the new accumulate and rounding equal to release 1.1's over all their inputs; a wrong reference fails the
+same proof.
+
+On release 2.0's RTL the default draw of mutants catches 28 of 30 at the top with the testbench alone (one more
+proved equivalent) and 18 of 20 in control logic (four more proved equivalent), with lines at 100% (636) and
+branches at 98.8% (253 of 256). With the extra testbench below it catches 29 of 30. At the tile it catches 30
+of 30 and 15 of 20 in control logic, with branches at 97%. The draw with seed 3 catches 26 of 30 with the extra
+testbench, against the bar of 26, and 24 with the testbench alone, which is what a release counts, and 19 of
+20 in control logic. The bars of a release are judged on the default draw, which the testbench alone meets.
+
+The extra testbench ``tests/extra/pts_extra_tb.sv`` (``[[extra_bench]]`` of both top configurations) holds two
+runs for release 1.0 logic that the testbench leaves open. ``pending_request`` raises register requests while
+``rst_n`` is low and checks that ``cfg_ack`` does not rise before the synchronizers' depth after the reset
+ends (two ``clk`` edges of the reset synchronizer, two of the region reset registers, two of the request
+synchronizer, one of the acknowledge level, then three ``clk_cfg`` edges). The bound holds the register port to
+the depths that the specification gives, so a port that answered sooner would fail it. ``cancelled_write``
+cuts a CONFIG write with ``rst_cfg_n`` and changes ``cfg_wdata`` while the request falls, over 33 offsets, and
+checks that CONFIG takes the first data or none. Each run fails on its mutant of the seed-3 draw at 1.0 and
+0.833 ns, and the extra bench runs in well under a second. Extra benches do not count at a release.
+
+Two further runs answer survivors in release 2.0's new logic. ``tree_carry`` sends constant spans whose
+magnitudes at lags 36 to 39 (771, 763, 754 and 746) set bit 8 of both the sum and the carry of the first
+carry-save step of tile 2's second quarter, so that a lost carry lowers every metric by 512. ``turning_spans``
+sends a span that turns by a quarter every two samples, so that the Q part of lag 114 rounds to 210 and sets bit
+7 of the square's operand. ``model/make_extra_cases.py`` writes their case files (``tests/cases/extra_*``). Each
+run fails on its mutant at both periods.
+
+The survivors that remain on release 2.0's RTL change nothing at the ports under any stimulus that the
+specification allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - draw, id
+     - mutant
+     - reason
+   * - default 26, seed 3 18
+     - ``rtl/pts_lane.sv:52`` and ``:53``, the first root digit's trial of 3 (sign forced, bit 1 inverted)
+     - Each rounded part is at most 2,048, so the sum of squares is at most 2 × 2,048² = 2²³ and its top four
+       bits at most 8. The digit 3 needs 9, so that trial never wins.
+   * - seed 3, 23
+     - ``rtl/pts_lane.sv:33``, the limit of a positive full-scale rounding applied to lag 3
+     - Lag 3 sums at most 250 products with an I part of at least -1,984, so its sum stays above -496,000 and
+       never rounds to 2,048.
+   * - seed 3, 26
+     - ``rtl/pts_lane.sv:56``, a bit of the first root digit's choice at lag 49
+     - Lag 49 sums at most 158 products, so its magnitude stays under about 1,265, the top bits of the sum of
+       squares are 0 or 1, and the digit is 0 or 1 with remainder 0.
+   * - seed 3, 17
+     - ``rtl/pts_span_ram.sv:25``, the write clock gate's enable stuck at 1
+     - The SRAM writes only while its write enable is high, which is a term of the gate's enable; extra clock
+       edges write nothing. Power only.
+   * - seed 3, 91
+     - ``rtl/pts_tile.sv:66``, ``last_at`` without its reset in tile 3
+     - A minimum ``rst_n`` gives at least 16 reset edges in the tile. ``bc_valid_q`` clears at the first, so
+       zeros shift through ``last_at`` (cycles 2 to 14) and it is empty two edges before the reset ends.
+   * - default 111
+     - ``rtl/pts_tile.sv:50``, the reset value of ``bc_valid_q`` inverted in tile 7
+     - After the reset, every chain stage and ``bc_first`` are 0, so no product forms and no post-processing
+       follows; the MAC clock runs two or three extra edges. Power only.
+   * - default 113
+     - ``rtl/pts_tile.sv:82``, the MAC clock enable stuck at 1 in tile 0
+     - Between searches every product is 0 and the accumulators hold, and entries left in the chain never
+       match a broadcast operand. Power only.
