@@ -8,7 +8,10 @@ occurrences of a packet's preamble into two spans of 144 complex samples and the
 hypotheses on them. For hypothesis h (0 to 15) and lag k, Ra(k) and Rb(k) are the aperiodic
 autocorrelations of the 128-sample windows that start at span sample h of the Ga and of the Gb span. The
 metric of h is the sum over k = 1 to 127 of floor(sqrt(\|round12(Ra(k) + Rb(k))\|²)), and the result is
-the hypothesis with the smallest metric. The block is built in ASAP7 for a 1.0 GHz core clock.
+the hypothesis with the smallest metric. The block is built in ASAP7. Releases 1.0 and 1.1 run the core clock
+at 1.0 GHz; release 2.0 closes one layout at 833 ps for a 1.2 GHz grade and a 1.0 GHz grade
+(:ref:`spec-release-2-0`), and the pipeline, floorplan and figures of the sections before it are those of
+release 1.1 where that section gives others.
 
 The design has two levels. The top, ``pts_top``, holds the input stage, the averaging lanes, four span
 SRAMs, the feeder, the result path and the register port in a spine between two rows of correlator tiles.
@@ -1295,4 +1298,17 @@ Power at 1.2 GHz
 
 Each SRAM is taken at 3.6 mW, and the logic's dynamic power grows with the clock, so the grid must carry about
 1.2 times release 1.1's current. The IR drop of both levels is judged at the fast grade's power, against 1% in
-the tile and 2% at the top. A grid that cannot meet its share is changed in the floorplan.
+the tile and 2% at the top. A grid that cannot meet its share is changed in the floorplan. The tile's M5
+straps are 0.408 µm wide, since the cells of the M6-free band draw their current along M5 alone, and the top's
+M7 straps stand every 5.4 µm, where the first top, with M7 every 10.8 µm, dropped 2.21% at the fast grade's
+power (run record *Release 2.0, first pass*).
+
+Outline as frozen
+-----------------
+
+The first synthesis of release 2.0's tile gave 29,189 cells with 4,767 flip-flops and 4,516.1 µm² with every
+flip-flop counted as its scan twin. At 56% the core is 110.646 × 72.900 µm and the tile 112.806 × 75.060 µm
+(8,467.2 µm²), frozen at RTL freeze in ``flow/pts_tile/config.mk``. The top is then 497.224 × 198.120 µm, the
+tile rows stand at y 4.020 and 119.040 µm, and the M6 bands are 25.02 µm high. The specification's die-area
+goal of the tile at 1.0 GHz (6,820 µm²) is release 1.0's outline, which release 2.0's tile exceeds; the miss
+stands in ``signoff/pending`` until the goal is renewed.
