@@ -209,6 +209,51 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      -
      - 0 (router and deck), 82,779 stock markers not judged
      - 2,213 (taps excluded)
+   * - release_1_1_rebuild, ``pts_tile``, ``pts_top``, ``pts_top_eco`` (``make release-rebuild``)
+     - worktree of f8530e7
+     - sign-off PASS, 28, 30 and 31 checks, ``record`` within 2%; release bars PASS
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile_2_0_trial (no spare cells, M5 straps 0.12 µm)
+     - RTL 2bd81af
+     - ECO stage
+     - -8.7 (+8.7 before the stage's hold padding; +8.7 with padding only of missed ends)
+     - 0.0
+     - +13.6 (+11.0)
+     - 0
+     - 0
+     -
+   * - tile_2_0 (``pts_tile``, ``pts_tile_fast``)
+     - layout 2b15f3d
+     - GDS; sign-off PASS at 1.2 GHz (26 checks), OPEN at 1.0 GHz (die-area goal)
+     - +14.8 at 833 ps, +75.2 at 1,000 ps
+     - 0.0
+     - +10.6
+     - 0
+     - 0
+     - 4,759.7 (taps excluded)
+   * - top_2_0_m7_10_8 (``pts_top_fast``, M7 every 10.8 µm)
+     - layout 2b15f3d
+     - GDS; sign-off FAIL at 1.2 GHz on ``ir`` alone (2.21%)
+     - +49.0
+     - 0.0
+     - +24.8
+     - 0
+     - 0
+     -
+   * - top_2_0 (``pts_top``, ``pts_top_fast``, M7 every 5.4 µm)
+     - layout 0235b45
+     - GDS; sign-off PASS at 1.2 GHz (29 checks); OPEN at 1.0 GHz on ``levels`` alone (+202.3 ps)
+     - +45.0 at 833 ps
+     - 0.0
+     - +22.9
+     - 0
+     - 0
+     - 2,135.2 (taps excluded)
 
 The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
 recorded in ``top_routed.rst``. The first flat timing run of the routed top, whose hold misses into the SRAM
@@ -223,6 +268,7 @@ Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clo
 replaced in the documents are in ``figures_before_clean_signoff.rst``. The ECO stage's runs on the clean
 layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``. Release 1.0, its release
 bars and the review run with another seed are in ``release_1_0.rst``, and release 1.1, the functional ECO on
-its top, in ``release_1_1.rst``. The reading of the top's
+its top, in ``release_1_1.rst``; its rebuild from its own commit in ``release_1_1_rebuild.rst``. Release 2.0's
+first pass of both levels at 833 ps is in ``release_2_0_first_pass.rst``. The reading of the top's
 global routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives
 the last progress line for the runs before it and the final table from it on.

@@ -1,35 +1,50 @@
 name,figure,value
-pts_tile,bench_search_cycles,4132
-pts_tile,bench_workload_end_ns,27148
+pts_tile,bench_search_cycles,4135
+pts_tile,bench_workload_end_ns,27241
 pts_tile,bench_workload_start_ns,84
-pts_tile,cell_area_um2,3734.68
-pts_tile,core_area_um2,6460.43
-pts_tile,die_area_um2,6819.8
+pts_tile,cell_area_um2,4759.7
+pts_tile,core_area_um2,8066.09
+pts_tile,die_area_um2,8467.22
 pts_tile,excepted_endpoints,0
 pts_tile,exceptions,1
-pts_tile,hold_slack_ns,0.010018
+pts_tile,hold_slack_ns,0.010628
 pts_tile,period_ns,1
-pts_tile,power_mw,6.36138
-pts_tile,setup_slack_ns,0.026637
-pts_tile,synth_cells,24305
-pts_tile,timed_endpoints,16279
-pts_tile,wire_length_um,77910.4
-pts_top,bench_search_cycles,4132
-pts_top,bench_workload_end_ns,27148
+pts_tile,power_mw,8.06181
+pts_tile,setup_slack_ns,0.075167
+pts_tile,synth_cells,29189
+pts_tile,timed_endpoints,23934
+pts_tile,wire_length_um,93434.3
+pts_tile_fast,bench_search_cycles,4135
+pts_tile_fast,bench_workload_end_ns,22745
+pts_tile_fast,bench_workload_start_ns,83
+pts_tile_fast,cell_area_um2,4759.7
+pts_tile_fast,core_area_um2,8066.09
+pts_tile_fast,die_area_um2,8467.22
+pts_tile_fast,excepted_endpoints,0
+pts_tile_fast,exceptions,1
+pts_tile_fast,hold_slack_ns,0.010628
+pts_tile_fast,period_ns,0.833
+pts_tile_fast,power_mw,9.62048
+pts_tile_fast,setup_slack_ns,0.014789
+pts_tile_fast,synth_cells,29189
+pts_tile_fast,timed_endpoints,23934
+pts_tile_fast,wire_length_um,93434.3
+pts_top,bench_search_cycles,4135
+pts_top,bench_workload_end_ns,27241
 pts_top,bench_workload_start_ns,84
-pts_top,cell_area_um2,2138.68
-pts_top,core_area_um2,78248.9
-pts_top,die_area_um2,82374.9
+pts_top,cell_area_um2,2135.24
+pts_top,core_area_um2,93959.4
+pts_top,die_area_um2,98510
 pts_top,excepted_endpoints,300
 pts_top,exceptions,9
-pts_top,hold_slack_ns,0.028255
+pts_top,hold_slack_ns,0.022873
 pts_top,max_delays_ns,11
 pts_top,period_ns,1
-pts_top,power_mw,71.5216
-pts_top,setup_slack_ns,0.091576
-pts_top,synth_cells,7148
-pts_top,timed_endpoints,12927
-pts_top,wire_length_um,154497
+pts_top,power_mw,85.4769
+pts_top,setup_slack_ns,0.202348
+pts_top,synth_cells,7691
+pts_top,timed_endpoints,13327
+pts_top,wire_length_um,164673
 pts_top_eco,bench_search_cycles,4132
 pts_top_eco,bench_workload_end_ns,27237
 pts_top_eco,bench_workload_start_ns,84
@@ -46,3 +61,19 @@ pts_top_eco,setup_slack_ns,0.066168
 pts_top_eco,synth_cells,7156
 pts_top_eco,timed_endpoints,13327
 pts_top_eco,wire_length_um,169407
+pts_top_fast,bench_search_cycles,4135
+pts_top_fast,bench_workload_end_ns,22745
+pts_top_fast,bench_workload_start_ns,83
+pts_top_fast,cell_area_um2,2135.24
+pts_top_fast,core_area_um2,93959.4
+pts_top_fast,die_area_um2,98510
+pts_top_fast,excepted_endpoints,300
+pts_top_fast,exceptions,9
+pts_top_fast,hold_slack_ns,0.022873
+pts_top_fast,max_delays_ns,10.833
+pts_top_fast,period_ns,0.833
+pts_top_fast,power_mw,101.996
+pts_top_fast,setup_slack_ns,0.044961
+pts_top_fast,synth_cells,7691
+pts_top_fast,timed_endpoints,13327
+pts_top_fast,wire_length_um,164673
