@@ -226,7 +226,15 @@ SIGNOFF FAIL on the same goal with the same 26 checks passed; it was run again o
      - 96.7%, 90%
 
 The runs were made with ``--record``, so ``runs/signoff.csv`` holds their figures, and none of them judged
-``record``. No run with the release bars was made.
+``record``. The release bars then ran on the two 1.2 GHz configurations, on the same layouts, in folders of
+their own:
+
+::
+
+   SIGNOFF PASS pts_tile_fast: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS pts_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They were not run at 1.0 GHz, where both levels are open.
 
 Project checks
 --------------
@@ -240,4 +248,5 @@ setup +10.7 ps and hold +9.5 ps inside the tiles, +158.3 ps and +58.9 ps across 
 The scan shift check first failed on the tile's 60 spare flip-flops, which stand on no chain; it now leaves
 ``spare_*`` out (commit dbeb2b2), and the cut-chain case still fails.
 
-Not run: ``make signoff`` from a clean checkout, the release bars, and a review draw with another seed.
+Not run: ``make signoff`` from a clean checkout, the release bars at 1.0 GHz, and a review draw with another
+seed.

@@ -229,7 +229,7 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      -
    * - tile_2_0 (``pts_tile``, ``pts_tile_fast``)
      - layout 2b15f3d
-     - GDS; sign-off PASS at 1.2 GHz (26 checks), OPEN at 1.0 GHz (die-area goal)
+     - GDS; sign-off PASS at 1.2 GHz (26 checks; release bars PASS, 27), OPEN at 1.0 GHz (die-area goal)
      - +14.8 at 833 ps, +75.2 at 1,000 ps
      - 0.0
      - +10.6
@@ -247,7 +247,8 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      -
    * - top_2_0 (``pts_top``, ``pts_top_fast``, M7 every 5.4 µm)
      - layout 0235b45
-     - GDS; sign-off PASS at 1.2 GHz (29 checks); OPEN at 1.0 GHz on ``levels`` alone (+202.3 ps)
+     - GDS; sign-off PASS at 1.2 GHz (29 checks; release bars PASS, 30); OPEN at 1.0 GHz on ``levels`` alone
+       (+202.3 ps)
      - +45.0 at 833 ps
      - 0.0
      - +22.9
