@@ -26,7 +26,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-# outline fixed at RTL freeze: 1.5:1 at 56% of the synthesized area with flops as scan flops
+# outline fixed at the RTL freeze of release 2.0: 1.5:1 at 56% of the synthesized area with flops as scan flops
+# (112.806 x 75.060 um)
 [[goal]]
 figure = "die_area_um2"
-max = 6820
+max = 8468
