@@ -13,7 +13,8 @@
 #   make vt-mix-top        the same for the top
 #   make vt-mix-case       the count on a copy of the tile DEF with RVT turned SLVT, which must fail
 #   make vt-recovery-tile  Vt recovery on a copy of the routed tile, then its mix, leakage and timing
-#   make flat-timing       the routed top and its tiles timed flat at SS and FF, func and shift
+#   make flat-timing       the routed top and its tiles timed flat at SS and FF, func and shift, at 833 and
+#                          1,000 ps
 #   make flat-timing-tile  the same script on the routed tile alone
 #   make flat-timing-case  the same on the tile with every tenth net's parasitics left out; must fail
 #
@@ -252,37 +253,37 @@ vt-mix-case: $(VT_TILE_DEF)
 # flat-timing-tile runs the same script on the tile alone
 # It runs in sta: laypnr read the tiles' parasitics under -path with cell delays up to 9 ps slower a
 # stage and clock arrivals 47 ps later inside the tiles than sta and than the tile timed alone.
-# Both modes run side by side, one thread each.
+# Both modes at both grades run side by side, one thread each.
 STA := $(shell command -v sta)
 FLAT := $(CHECKS)/flat_timing
 FLAT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -no_splash -exit scripts/flat_timing.tcl
 
 flat-timing: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
 	mkdir -p $(FLAT)
-	for mode in func shift; do \
+	for period in 833 1000; do for mode in func shift; do \
 	    { FLAT_TOP=pts_top FLAT_NETLISTS="$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
 	      FLAT_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_BLOCK_SPEFS="pts_tile $(TILE_RESULTS)/6_final.spef" \
 	      FLAT_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib FLAT_SDC=$(TOP_SDC) \
-	      FLAT_REPORT=$(FLAT)/pts_top_$$mode.txt SIGNOFF_MODE=$$mode \
-	      $(FLAT_RUN) > $(FLAT)/pts_top_$$mode.log 2>&1; echo $$? > $(FLAT)/pts_top_$$mode.status; } & \
-	done; wait
-	for mode in func shift; do \
-	    grep '^flat_timing' $(FLAT)/pts_top_$$mode.log; \
-	    test "$$(cat $(FLAT)/pts_top_$$mode.status)" = 0 && test -s $(FLAT)/pts_top_$$mode.txt || exit 1; \
-	done
+	      FLAT_REPORT=$(FLAT)/pts_top_$${mode}_$$period.txt SIGNOFF_MODE=$$mode CORE_PERIOD_PS=$$period \
+	      $(FLAT_RUN) > $(FLAT)/pts_top_$${mode}_$$period.log 2>&1; echo $$? > $(FLAT)/pts_top_$${mode}_$$period.status; } & \
+	done; done; wait
+	for period in 833 1000; do for mode in func shift; do \
+	    grep '^flat_timing' $(FLAT)/pts_top_$${mode}_$$period.log | sed "s/^flat_timing: /flat_timing: $$period ps /"; \
+	    test "$$(cat $(FLAT)/pts_top_$${mode}_$$period.status)" = 0 && test -s $(FLAT)/pts_top_$${mode}_$$period.txt || exit 1; \
+	done; done
 
 flat-timing-tile: $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef
 	mkdir -p $(FLAT)
-	for mode in func shift; do \
+	for period in 833 1000; do for mode in func shift; do \
 	    { FLAT_TOP=pts_tile FLAT_NETLISTS=$(TILE_RESULTS)/6_final.v FLAT_SPEF=$(TILE_RESULTS)/6_final.spef \
 	      FLAT_BLOCK_SPEFS="" FLAT_MACRO_LIBS="" FLAT_SDC=$(TILE_SDC) \
-	      FLAT_REPORT=$(FLAT)/pts_tile_$$mode.txt SIGNOFF_MODE=$$mode \
-	      $(FLAT_RUN) > $(FLAT)/pts_tile_$$mode.log 2>&1; echo $$? > $(FLAT)/pts_tile_$$mode.status; } & \
-	done; wait
-	for mode in func shift; do \
-	    grep '^flat_timing' $(FLAT)/pts_tile_$$mode.log; \
-	    test "$$(cat $(FLAT)/pts_tile_$$mode.status)" = 0 && test -s $(FLAT)/pts_tile_$$mode.txt || exit 1; \
-	done
+	      FLAT_REPORT=$(FLAT)/pts_tile_$${mode}_$$period.txt SIGNOFF_MODE=$$mode CORE_PERIOD_PS=$$period \
+	      $(FLAT_RUN) > $(FLAT)/pts_tile_$${mode}_$$period.log 2>&1; echo $$? > $(FLAT)/pts_tile_$${mode}_$$period.status; } & \
+	done; done; wait
+	for period in 833 1000; do for mode in func shift; do \
+	    grep '^flat_timing' $(FLAT)/pts_tile_$${mode}_$$period.log | sed "s/^flat_timing: /flat_timing: $$period ps /"; \
+	    test "$$(cat $(FLAT)/pts_tile_$${mode}_$$period.status)" = 0 && test -s $(FLAT)/pts_tile_$${mode}_$$period.txt || exit 1; \
+	done; done
 
 # flat timing of the tile on a copy of its parasitics without every tenth net, which must fail
 flat-timing-case: $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef

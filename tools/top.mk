@@ -84,6 +84,7 @@ route-top:
 
 # engineering change on the routed and filled top (flow/eco.tcl), with the tiles' and SRAM's views
 TOP_HOLD_MARGIN ?= $(shell awk '$$2 == "HOLD_SLACK_MARGIN" {print $$4}' flow/pts_top/config.mk)
+eco-top: export PORT_HOLD_EXTRA_PS = $(shell awk '$$2 == "PORT_HOLD_EXTRA_PS" {print $$4}' flow/pts_top/config.mk)
 
 eco-top:
 	$(call eco_run,$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_SDC),$(TOP_HOLD_MARGIN),$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(TILE_VIEWS))/pts_tile_CORNER.lib)
