@@ -42,6 +42,9 @@
 #                          when the committed file differs, bump-sources-case when release 1.0's die no
 #                          longer gives release 1.0's points (tests/cases/bump_sources_release_1_0.toml)
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
+#   make hold-classes      hold at FF of every top endpoint by path class, in the top's own timing and flat,
+#                          with the flow's and the sign-off extraction's parasitics, at both grades and in
+#                          both modes (after the sign-off runs); hold-classes-case must fail
 #   make functional-eco ECO_PATCH=eco/NAME.patch
 #                          a functional ECO of the top on its final database, as release 1.1 was made: the
 #                          patch applied to a copy of the sources (eco-source), its top synthesized
@@ -113,13 +116,52 @@ release-rebuild:
 	git worktree prune
 	mkdir -p $(RELEASE_DIR)/shared/lock/signoff
 	git worktree add --detach $(RELEASE_DIR)/tree $(RELEASE_COMMIT)
-	for level in pts_tile pts_top; do \
-	    git show $(RELEASE_COMMIT):signoff/$$level.limits.toml > $(RELEASE_DIR)/shared/lock/signoff/$$level.limits.toml; \
+	for file in $$(git ls-tree --name-only $(RELEASE_COMMIT) signoff/ | grep '\.limits\.toml$$'); do \
+	    git show $(RELEASE_COMMIT):$$file > $(RELEASE_DIR)/shared/lock/$$file; \
 	done
 	cd $(RELEASE_DIR)/tree && mkdir -p build && $(MAKE) --no-print-directory signoff THREADS=$(THREADS) \
 	    > ../signoff.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL) |^SIGNOFF |steps|passed|run time" ../signoff.log > ../verdicts.txt; \
 	    cat ../verdicts.txt; exit $$status
+
+# hold slack at FF of every top endpoint, by path class, in the top's own timing and flat, with the flow's
+# parasitics and with the sign-off extraction, at both grades and in both modes; it fails on any negative
+# slack, and on an endpoint of the top's own timing with the flow's parasitics under its class margin
+HOLD_CLASSES ?= $(BUILD)/checks/hold_classes
+HOLD_SIGNOFF_TOP_SPEF ?= $(BUILD)/signoff/pts_top_fast/parasitics/FF.spef
+HOLD_SIGNOFF_TILE_SPEF ?= $(BUILD)/signoff/pts_tile_fast/parasitics/FF.spef
+HOLD_CLASS_MARGINS := --default-margin $(TOP_HOLD_MARGIN) \
+	--margin "ports=$(shell expr $(TOP_HOLD_MARGIN) + $(shell awk '$$2 == "PORT_HOLD_EXTRA_PS" {print $$4}' flow/pts_top/config.mk))"
+.PHONY: hold-classes hold-classes-case
+
+hold-classes: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+		$(VIEWS)/pts_tile_fast.lib $(HOLD_SIGNOFF_TOP_SPEF) $(HOLD_SIGNOFF_TILE_SPEF)
+	rm -rf $(HOLD_CLASSES)
+	mkdir -p $(HOLD_CLASSES)
+	for view in own flat; do for parasitics in flow signoff; do for mode in func shift; do for period in 833 1000; do \
+	    name=$${view}_$${mode}_$${period}_$$parasitics; \
+	    if [ $$parasitics = flow ]; then top=$(TOP_RESULTS)/6_final.spef; tile=$(TILE_RESULTS)/6_final.spef; \
+	    else top=$(HOLD_SIGNOFF_TOP_SPEF); tile=$(HOLD_SIGNOFF_TILE_SPEF); fi; \
+	    if [ $$view = own ]; then libs="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(VIEWS)/pts_tile_fast.lib"; \
+	        netlists=$(TOP_RESULTS)/6_final.v; \
+	    else libs=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib; netlists="$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v"; fi; \
+	    echo "PLATFORM_DIR=$(PLATFORM_DIR) HOLD_VIEW=$$view HOLD_OUT=$(HOLD_CLASSES)/$$name.tsv HOLD_MACRO_LIBS='$$libs'" \
+	        "HOLD_NETLISTS='$$netlists' HOLD_SPEF=$$top HOLD_TILE_SPEF=$$tile HOLD_SDC=$(TOP_SDC) SIGNOFF_MODE=$$mode" \
+	        "CORE_PERIOD_PS=$$period $(STA) -no_splash -exit scripts/hold_classes.tcl > $(HOLD_CLASSES)/$$name.log 2>&1" \
+	        "|| echo $$name >> $(HOLD_CLASSES)/failed"; \
+	done; done; done; done > $(HOLD_CLASSES)/runs
+	xargs -P $(THREADS) -I{} -d '\n' sh -c {} < $(HOLD_CLASSES)/runs
+	test ! -e $(HOLD_CLASSES)/failed || { echo "hold-classes: failed: $$(cat $(HOLD_CLASSES)/failed)"; exit 1; }
+	grep -h '^hold_classes' $(HOLD_CLASSES)/*.log
+	python3 scripts/hold_classes.py $(HOLD_CLASS_MARGINS) --tables $(HOLD_CLASSES) | tee $(HOLD_CLASSES)/classes.txt
+
+# a pair of tables in tests/cases with one flat endpoint under zero, and one with an endpoint of the
+# top's own timing under its class margin; each must fail
+hold-classes-case:
+	! python3 scripts/hold_classes.py --combos func_833 --default-margin 10 --tables tests/cases/hold_classes_negative > $(BUILD)/hold_classes_case.log 2>&1
+	grep 'FAIL .*negative' $(BUILD)/hold_classes_case.log
+	! python3 scripts/hold_classes.py --combos func_833 --default-margin 10 --tables tests/cases/hold_classes_margin > $(BUILD)/hold_classes_case.log 2>&1
+	grep 'FAIL .*under its class margin' $(BUILD)/hold_classes_case.log
 
 # picture of the top's merged GDS: the tiles' and the top's cells, and M6, whose bands show empty;
 # the build writes it under build/pictures, and pictures-record copies it into runs/ with a run record

@@ -66,6 +66,13 @@ set_load 5 [all_outputs]
 
 # port budgets, from the mean clock arrival at the registers
 # in shift the tester drives and samples every pin at 40% of the period
+# The layout flow sets PORT_HOLD_EXTRA_PS to pad port paths for hold by that much more than the rest
+# (flow/pts_top/config.mk gives the figures); sign-off leaves it unset.
+if {[info exists ::env(PORT_HOLD_EXTRA_PS)]} {
+    set port_hold [expr {-$::env(PORT_HOLD_EXTRA_PS)}]
+} else {
+    set port_hold 0
+}
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set config [at_mean_arrival clk_cfg]
@@ -77,23 +84,23 @@ proc budget {func_budget period} {
 # samples and markers: the front end abuts
 set stream [get_ports {smp_* mrk_*}]
 set_input_delay {*}$core -max [budget 400 $core_period] $stream
-set_input_delay {*}$core -min 0 $stream
+set_input_delay {*}$core -min $port_hold $stream
 
 # results: the demodulator control sits across the die
 set_output_delay {*}$core -max [budget 550 $core_period] [get_ports res_*]
-set_output_delay {*}$core -min 0 [get_ports res_*]
+set_output_delay {*}$core -min $port_hold [get_ports res_*]
 
 # register port on clk_cfg
 set_input_delay {*}$config -max [budget 1800 $config_period] [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set_input_delay {*}$config -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$config -min $port_hold [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_output_delay {*}$config -max [budget 1800 $config_period] [get_ports {cfg_ack cfg_rdata*}]
-set_output_delay {*}$config -min 0 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$config -min $port_hold [get_ports {cfg_ack cfg_rdata*}]
 
 # resets: each pin goes to the first stage of its own synchronizer, and in shift past it to the registers
 set_input_delay {*}$core -max [budget 0 $core_period] [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -min $port_hold [get_ports rst_n]
 set_input_delay {*}$config -max [budget 0 $config_period] [get_ports rst_cfg_n]
-set_input_delay {*}$config -min 0 [get_ports rst_cfg_n]
+set_input_delay {*}$config -min $port_hold [get_ports rst_cfg_n]
 
 # scan: chains 0 to 3 on clk, chain 4 on clk_cfg
 set core_scan [expr {0.4 * $core_period}]
@@ -101,21 +108,21 @@ set config_scan [expr {0.4 * $config_period}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max $core_scan $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min $port_hold $core_scan_in
 set_output_delay {*}$core -max $core_scan $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$core -min $port_hold $core_scan_out
 set_input_delay {*}$config -max $config_scan [get_ports {scan_in[4]}]
-set_input_delay {*}$config -min 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$config -min $port_hold [get_ports {scan_in[4]}]
 set_output_delay {*}$config -max $config_scan [get_ports {scan_out[4]}]
-set_output_delay {*}$config -min 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$config -min $port_hold [get_ports {scan_out[4]}]
 
 # scan_en is a shift-mode input to the scan flops and clock gates of both domains, so it is timed
 # against each clock, and the crossing bounds below start at registers so that they leave it alone
 if {$mode eq "shift"} {
     set_input_delay {*}$core -max $core_scan [get_ports scan_en]
-    set_input_delay {*}$core -min 0 [get_ports scan_en]
+    set_input_delay {*}$core -min $port_hold [get_ports scan_en]
     set_input_delay {*}$config -max $config_scan -add_delay [get_ports scan_en]
-    set_input_delay {*}$config -min 0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$config -min $port_hold -add_delay [get_ports scan_en]
 }
 
 # crossings

@@ -71,9 +71,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SRAM clock pins leave the tree build and rejoin on the register tree
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_top/sram_clock_off.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_top/sram_clock_on.tcl
-# hold margin for the SRAM inputs: flat timing with the tiles' netlists and parasitics read 9.7 ps of hold
-# miss at FF on paths that the sign-off run, with the tile's Liberty view, met by 4 ps
-export HOLD_SLACK_MARGIN = 25
+# hold margins by path class, from make hold-classes at FF, both grades and both modes, on release 2.0's
+# first top (25 ps everywhere) and on one built with 10 ps: the largest drop of hold slack from the flow's
+# own timing to sign-off's extraction and to flat timing, among a class's endpoints under 50 ps, with 2 ps
+# to spare and the tile's 10 ps at least
+#   top flop to flop 5.9 ps, scan shift 5.9, SRAM inputs 5.7: 10 ps
+#   tile pins: no endpoint under 50 ps (59.8 ps at the least, drop 16.1 ps at most): 10 ps
+#   ports 9.9 ps (scan_en to the SE pins of u_input in shift): 12 ps, the 2 ps as PORT_HOLD_EXTRA_PS
+export HOLD_SLACK_MARGIN = 10
+export PORT_HOLD_EXTRA_PS = 2
 
 # final report: M8 and M9 get the resistance that the platform leaves out
 export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/pts_top/final_report.tcl
