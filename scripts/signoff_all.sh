@@ -6,21 +6,20 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 log_dir=build/signoff_all
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_steps=""
 start_all=$SECONDS
 
+# each step's verdict goes to a file, since the project's checks run in a group of their own beside
+# the release bars
+results=$log_dir/steps.txt
+: > "$results"
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$results"
   else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
+    echo "FAIL $name ($((SECONDS - start)) s)" >> "$results"
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
     tail -25 "$log_dir/$name.log" | sed 's/^/    /'
   fi
@@ -54,27 +53,36 @@ step signoff_top signoff_level signoff/pts_top.toml
 step signoff_tile_fast signoff_level signoff/pts_tile_fast.toml
 step signoff_top_fast signoff_level signoff/pts_top_fast.toml
 
-# the project's own checks
-step floorplan_tile make floorplan-check
-step floorplan_top make floorplan-check-top THREADS="$THREADS"
-step floorplan_abstract make floorplan-check-abstract floorplan-case-abstract THREADS="$THREADS"
-step scan_shift_tile make scan-shift-tile THREADS="$THREADS"
-step scan_shift_top make scan-shift-top THREADS="$THREADS"
-step fourstate make fourstate
-step vt_mix_tile make vt-mix-tile THREADS="$THREADS"
-step vt_mix_top make vt-mix-top THREADS="$THREADS"
-step flat_timing make flat-timing THREADS="$THREADS"
-step flat_timing_case make flat-timing-case
-step clock_report make clock-report
-step picture make picture-gds
+# the project's own checks, on half the threads, beside the release bars on the layouts just signed off
+# hold-classes reads the whole runs' extractions of pts_top_fast and pts_tile_fast
+checks_threads=$(((THREADS + 1) / 2))
+(
+  step floorplan_tile make floorplan-check
+  step floorplan_top make floorplan-check-top THREADS="$checks_threads"
+  step floorplan_abstract make floorplan-check-abstract floorplan-case-abstract THREADS="$checks_threads"
+  step scan_shift_tile make scan-shift-tile THREADS="$checks_threads"
+  step scan_shift_top make scan-shift-top THREADS="$checks_threads"
+  step fourstate make fourstate
+  step vt_mix_tile make vt-mix-tile THREADS="$checks_threads"
+  step vt_mix_top make vt-mix-top THREADS="$checks_threads"
+  step flat_timing make flat-timing THREADS="$checks_threads"
+  step flat_timing_case make flat-timing-case
+  step hold_classes make hold-classes THREADS="$checks_threads"
+  step hold_classes_case make hold-classes-case
+  step clock_report make clock-report
+  step picture make picture-gds
+) &
+checks=$!
 
-# release bars at each level, on the layouts just signed off
 step release_tile release_level signoff/pts_tile.toml
 step release_top release_level signoff/pts_top.toml
 step release_tile_fast release_level signoff/pts_tile_fast.toml
 step release_top_fast release_level signoff/pts_top_fast.toml
+wait $checks
 
-echo "failed steps:${failed_steps:- none}"
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+echo "failed steps: $(grep '^FAIL ' "$results" | awk '{print $2}' | tr '\n' ' ')"
 echo "run time: $(((SECONDS - start_all) / 60)) min"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
