@@ -53,6 +53,8 @@ not made, and the reason is given. Where the last column cites a layout check, i
      - Testbench run ``test=cfg_reset``: ``rst_n``, ``rst_cfg_n`` and both at 34 offsets across a read and a
        write, at the minimum lengths, with the monitor's checks of one acknowledge per request and stable
        ``cfg_rdata`` while ``cfg_ack`` is high. Run ``test=reset_traffic`` for each reset in mid-traffic.
+       Extra testbench run ``cfg_reset_phase``: the same resets in every ``clk`` cycle of a transfer, with
+       the ``clk_cfg`` phase moved across the ``clk`` cycle.
    * - R4
      - serious at 12 to 15 lanes
      - With a one-bit window tag at 12 lanes, second-pass Ga operands still in the chain matched the next

@@ -70,13 +70,13 @@ output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# the register port's request during rst_n and a write cut by rst_cfg_n, which the testbench leaves open, and
-# two cases of the extra model-written set: single carry terms of the tile adder trees, and turning spans
+# the register port's request during rst_n, a write cut by rst_cfg_n, and each reset in every clk cycle of a
+# transfer with the clk_cfg phase moved, which the testbench leaves open, and two cases of the extra model-written set: single carry terms of the tile adder trees, and turning spans
 # that set the high bits of the Q part at the long lags of the form 4n + 2
 [[extra_bench]]
 top = "pts_extra_tb"
 files = ["tests/extra/pts_extra_tb.sv"]
-plusargs = ["+test=pending_request", "+test=cancelled_write", "+test=tree_carry", "+test=turning_spans"]
+plusargs = ["+test=pending_request", "+test=cancelled_write", "+test=cfg_reset_phase", "+test=tree_carry", "+test=turning_spans"]
 
 # only CONFIG[3:0] is writable, so the register port holds no other write-data bit
 [[allow]]

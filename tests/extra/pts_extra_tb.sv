@@ -86,6 +86,8 @@ module pts_extra_tb;
 
   // handshake monitor
   bit cfg_judged = 1'b0;
+  bit request_open = 1'b0;
+  int request_acks = 0;
   logic previous_ack = 1'b0;
   logic [31:0] previous_rdata = '0;
 
@@ -93,6 +95,13 @@ module pts_extra_tb;
     if (cfg_judged && rst_cfg_n === 1'b1) begin
       if ($isunknown(cfg_ack))
         fail("cfg_ack unknown");
+      if (cfg_ack === 1'b1 && previous_ack === 1'b0) begin
+        if (!request_open)
+          fail("cfg_ack rose with no request open");
+        else if (request_acks != 0)
+          fail("second acknowledge for one request");
+        request_acks++;
+      end
       if (cfg_ack === 1'b1 && previous_ack === 1'b1 && cfg_rdata !== previous_rdata)
         fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack high", previous_rdata, cfg_rdata));
       if (cfg_ack === 1'b0 && previous_ack === 1'b1 && cfg_req === 1'b1)
@@ -104,6 +113,8 @@ module pts_extra_tb;
 
   // register master, driven at the falling edge of clk_cfg
   task automatic raise_request(input bit we, input bit [7:0] addr, input bit [31:0] data);
+    request_open = 1'b1;
+    request_acks = 0;
     cfg_req = 1'b1;
     cfg_we = we;
     cfg_addr = addr;
@@ -143,6 +154,7 @@ module pts_extra_tb;
         return;
       end
     end
+    request_open = 1'b0;
   endtask
 
   task automatic transfer(input bit we, input bit [7:0] addr, input bit [31:0] data, output bit [31:0] rdata);
@@ -321,6 +333,7 @@ module pts_extra_tb;
             @(negedge clk_cfg);
           rst_cfg_n = 1'b0;
           cfg_req = 1'b0;
+          request_open = 1'b0;
           cfg_wdata = other;
           if (step % 2 == 1)
             cfg_addr = ADDR_STATUS;
@@ -348,6 +361,283 @@ module pts_extra_tb;
     $display("cancelled_write: %0d steps, write performed in %0d, not performed in %0d", steps, performed, skipped);
     if (performed == 0 || skipped == 0)
       fail("the sweep did not reach both outcomes of the cancelled write");
+  endtask
+
+  // clock rises, for the phase between the clocks
+  longint clk_rises = 0;
+  real clk_rise = 0.0;
+  real clk_period_seen = 0.0;
+  real cfg_rise = 0.0;
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise;
+    clk_rise = $realtime;
+    clk_rises++;
+  end
+
+  always @(posedge clk_cfg)
+    cfg_rise = $realtime;
+
+  function automatic real wrap(real value, real range);
+    return value - range * $floor(value / range);
+  endfunction
+
+  function automatic bit near_phase(real time_ns, real phase_ns);
+    real error;
+    error = wrap(time_ns - clk_rise - phase_ns + clk_period_seen / 2.0, clk_period_seen) - clk_period_seen / 2.0;
+    return error > -0.002 && error < 0.002;
+  endfunction
+
+  // rst_n, rst_cfg_n and both at their minimum length against a read and a write of CONFIG. clk_cfg is
+  // stretched so that the edge which registers the request level comes at four points of the clk cycle, and
+  // the next one by a further quarter or three quarters of a clk cycle, so that the acknowledge crosses at a
+  // phase of its own. The reset falls in every clk cycle (rst_cfg_n alone: every clk_cfg cycle) from two
+  // clk_cfg cycles before the request level to the end of the transfer. The access comes at the third clk rise after the request level
+  // is registered, and the core reset acts at the port from the third to the fifth clk rise after the pin
+  // falls, so the outcome is fixed where these cannot meet and free in the two clk cycles between.
+  localparam int PHASE_STEPS = 4;
+  localparam int LEAD_CYCLES = 3;
+
+  task automatic test_cfg_reset_phase();
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] other_value;
+    bit [31:0] config_value;
+    int outcomes [3][2][4];
+    int trials;
+    int moves;
+    string kind_name [3];
+    string access_name [2];
+    old_value = 32'd5;
+    new_value = 32'd10;
+    other_value = 32'd9;
+    config_value = CONFIG_RESET;
+    kind_name = '{"rst_n", "rst_cfg_n", "both resets"};
+    access_name = '{"read", "write"};
+    foreach (outcomes[k, w, o])
+      outcomes[k][w][o] = 0;
+    trials = 0;
+    moves = 0;
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int write = 0; write < 2; write++)
+        for (int phase = 0; phase < 2 * PHASE_STEPS; phase++) begin
+          int steps;
+          steps = kind == 1 ? 10 : int'($ceil(10.0 * cfg_period_ns / period_ns));
+          for (int step = 0; step < steps; step++) begin
+            bit [31:0] data;
+            bit [31:0] rdata;
+            bit [31:0] after;
+            bit [31:0] reset_value;
+            real start;
+            real target;
+            real stretch;
+            real drift;
+            real level_time;
+            real reset_time;
+            longint level_rises;
+            longint reset_rises;
+            bit held;
+            bit done;
+            bit cut;
+            bit access_first;
+            bit reset_first;
+            string name;
+
+            if (config_value != old_value)
+              transfer(1'b1, ADDR_CONFIG, old_value, data);
+
+            // the rise LEAD_CYCLES clk_cfg cycles from here registers the request level
+            @(posedge clk_cfg);
+            start = $realtime;
+            target = (phase % PHASE_STEPS + 0.5) * clk_period_seen / PHASE_STEPS;
+            drift = (phase / PHASE_STEPS == 0 ? 0.25 : 0.75) * clk_period_seen;
+            stretch = wrap(target - (start + LEAD_CYCLES * cfg_period_ns - clk_rise), clk_period_seen);
+            cfg_stretch_ns = stretch;
+            level_time = start + LEAD_CYCLES * cfg_period_ns + stretch;
+            if (kind == 1)
+              reset_time = level_time + (step - 1) * cfg_period_ns - cfg_period_ns / 4.0;
+            else
+              reset_time = level_time - 2.0 * cfg_period_ns + step * clk_period_seen;
+            level_rises = 0;
+            reset_rises = 0;
+            held = 1'b0;
+            done = 1'b0;
+            cut = 1'b0;
+            rdata = '0;
+
+            fork
+              begin
+                repeat (LEAD_CYCLES - 1)
+                  @(posedge clk_cfg);
+                @(negedge clk_cfg);
+                while (kind != 0 && rst_cfg_n !== 1'b1) begin
+                  held = 1'b1;
+                  @(negedge clk_cfg);
+                end
+                if (cfg_ack !== 1'b0)
+                  fail("cfg_ack high before the request");
+                raise_request(write[0], ADDR_CONFIG, new_value);
+                for (int n = 0; !cut && cfg_ack !== 1'b1; n++) begin
+                  @(negedge clk_cfg);
+                  if (n > 100) begin
+                    fail("no acknowledge");
+                    break;
+                  end
+                end
+                if (!cut && cfg_ack === 1'b1) begin
+                  done = 1'b1;
+                  rdata = cfg_rdata;
+                  cfg_req = 1'b0;
+                  free_pins();
+                  for (int n = 0; !cut && cfg_ack !== 1'b0; n++) begin
+                    @(negedge clk_cfg);
+                    if (n > 100) begin
+                      fail("cfg_ack stays high after the request fell");
+                      break;
+                    end
+                  end
+                  request_open = 1'b0;
+                end
+              end
+
+              begin
+                real level_seen;
+                repeat (LEAD_CYCLES)
+                  @(posedge clk_cfg);
+                level_rises = clk_rises;
+                level_seen = $realtime;
+                cfg_stretch_ns = drift;
+                @(posedge clk_cfg);
+                if (level_seen < level_time - 0.002 || level_seen > level_time + 0.002 ||
+                    $realtime < level_time + cfg_period_ns + drift - 0.002 ||
+                    $realtime > level_time + cfg_period_ns + drift + 0.002)
+                  fail($sformatf("clk_cfg rose at %0.3f and %0.3f ns, expected %0.3f and %0.3f ns", level_seen, $realtime,
+                                 level_time, level_time + cfg_period_ns + drift));
+                else if (!near_phase($realtime, wrap(target + cfg_period_ns + drift, clk_period_seen)))
+                  fail($sformatf("clk_cfg rose %0.3f ns after clk", $realtime - clk_rise));
+                else
+                  moves++;
+              end
+
+              begin
+                real into;
+                #(reset_time - $realtime);
+                if (kind != 1)
+                  @(negedge clk);
+                reset_time = $realtime;
+                reset_rises = clk_rises;
+                into = $realtime - cfg_rise;
+                if (kind != 1)
+                  rst_n = 1'b0;
+                if (kind != 0) begin
+                  rst_cfg_n = 1'b0;
+                  if (request_open) begin
+                    cut = !done;
+                    cfg_req = 1'b0;
+                    cfg_wdata = other_value;
+                    request_open = 1'b0;
+                  end
+                end
+                fork
+                  if (kind != 1) begin
+                    #(16.0 * clk_period_seen);
+                    rst_n = 1'b1;
+                  end
+                  // eight whole clk_cfg cycles, one of which may be stretched
+                  if (kind != 0) begin
+                    repeat (8)
+                      @(posedge clk_cfg);
+                    #(into);
+                    rst_cfg_n = 1'b1;
+                    @(negedge clk_cfg);
+                    if (cfg_ack !== 1'b0 || cfg_rdata !== '0)
+                      fail("cfg_ack or cfg_rdata not 0 in the first clk_cfg cycle after rst_cfg_n");
+                  end
+                join
+              end
+            join
+            free_pins();
+            repeat (2)
+              @(negedge clk_cfg);
+            transfer(1'b0, ADDR_CONFIG, '1, after);
+            config_value = after;
+            trials++;
+
+            // outcome against the request's own timing
+            access_first = reset_rises >= level_rises;
+            reset_first = reset_rises + 3 <= level_rises;
+            reset_value = kind == 1 ? old_value : CONFIG_RESET;
+            name = $sformatf("%s, %s, clk_cfg %0.3f ns after clk, then %0.3f ns later, reset %0.3f ns from the request level",
+                             kind_name[kind], access_name[write], target, drift, reset_time - level_time);
+            if (verbose)
+              $display("%s: held %0d done %0d cut %0d rdata %0h CONFIG %0h", name, held, done, cut, rdata, after);
+            if (kind == 0) begin
+              if (!done)
+                fail({name, ": transfer lost"});
+              else if (rdata != old_value && rdata != CONFIG_RESET)
+                fail($sformatf("%s: cfg_rdata %0h", name, rdata));
+              else if (access_first && rdata != old_value)
+                fail($sformatf("%s: access before the reset gives %0h, not the value before it", name, rdata));
+              else if (reset_first && rdata != CONFIG_RESET)
+                fail($sformatf("%s: access after the reset gives %0h, not the reset value", name, rdata));
+              else if (!write && after != CONFIG_RESET)
+                fail($sformatf("%s: CONFIG %0h after the reset", name, after));
+              else if (write && rdata == old_value && after != CONFIG_RESET)
+                fail($sformatf("%s: write performed before the reset survives it (CONFIG %0h)", name, after));
+              else if (write && rdata == CONFIG_RESET && after != new_value)
+                fail($sformatf("%s: write performed after the reset lost (CONFIG %0h)", name, after));
+              outcomes[kind][write][rdata == old_value ? 0 : 1]++;
+            end else if (held) begin
+              if (!done)
+                fail({name, ": request raised after the reset not served"});
+              else if (rdata != reset_value)
+                fail($sformatf("%s, request raised after the reset: cfg_rdata %0h", name, rdata));
+              else if (after != (write ? new_value : reset_value))
+                fail($sformatf("%s, request raised after the reset: CONFIG %0h", name, after));
+              outcomes[kind][write][3]++;
+            end else if (done) begin
+              if (rdata != old_value)
+                fail($sformatf("%s, acknowledged before the reset: cfg_rdata %0h", name, rdata));
+              else if (after != (write && kind == 1 ? new_value : reset_value))
+                fail($sformatf("%s, acknowledged before the reset: CONFIG %0h", name, after));
+              outcomes[kind][write][2]++;
+            end else begin
+              if (!cut)
+                fail({name, ": request neither acknowledged nor cut"});
+              else if (!write && after != reset_value)
+                fail($sformatf("%s, cut: CONFIG %0h", name, after));
+              else if (write && after != new_value && after != reset_value)
+                fail($sformatf("%s, cut: CONFIG %0h, neither the written nor the reset value", name, after));
+              else if (write && reset_time < level_time && after != reset_value)
+                fail($sformatf("%s, cut before the request level rose: write performed (CONFIG %0h)", name, after));
+              else if (write && kind == 1 && reset_time >= level_time && after != new_value)
+                fail($sformatf("%s, cut after the request level rose: write lost (CONFIG %0h)", name, after));
+              else if (write && kind == 2 && access_first && after != reset_value)
+                fail($sformatf("%s, cut after the access: write performed again after rst_n (CONFIG %0h)", name, after));
+              outcomes[kind][write][after == new_value ? 1 : 0]++;
+            end
+          end
+        end
+
+    $display("cfg_reset_phase: %0d trials, clk_cfg moved to the chosen phases in %0d, %0.1f us", trials, moves,
+             $realtime / 1000.0);
+    for (int kind = 0; kind < 3; kind++)
+      for (int write = 0; write < 2; write++)
+        if (kind == 0)
+          $display("%s %s: performed before the reset %0d, after it %0d", kind_name[kind], access_name[write],
+                   outcomes[kind][write][0], outcomes[kind][write][1]);
+        else
+          $display("%s %s: cut %0d (CONFIG new %0d), acknowledged before %0d, raised after %0d", kind_name[kind],
+                   access_name[write], outcomes[kind][write][0] + outcomes[kind][write][1], outcomes[kind][write][1],
+                   outcomes[kind][write][2], outcomes[kind][write][3]);
+    if (moves != trials)
+      fail("clk_cfg phase not moved in every trial");
+    for (int write = 0; write < 2; write++)
+      if (outcomes[0][write][0] == 0 || outcomes[0][write][1] == 0)
+        fail("rst_n sweep did not reach both sides of the access");
+    if (outcomes[1][1][0] == 0 || outcomes[1][1][1] == 0)
+      fail("rst_cfg_n sweep did not reach both outcomes of a cut write");
   endtask
 
   // cases written by model/make_extra_cases.py, replayed from rst_n and judged at the result pins and registers
@@ -469,6 +759,7 @@ module pts_extra_tb;
     case (test_name)
       "pending_request": test_pending_request();
       "cancelled_write": test_cancelled_write();
+      "cfg_reset_phase": test_cfg_reset_phase();
       "tree_carry": replay_case("extra_tree_carry");
       "turning_spans": replay_case("extra_turning_spans");
       default: fail({"unknown test ", test_name});
@@ -478,6 +769,8 @@ module pts_extra_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (test_name == "cfg_reset_phase")
+      watchdog_us = 1500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     verbose = $test$plusargs("verbose");
     $display("test %s clk %0.3f ns clk_cfg %0.3f ns", test_name, period_ns, cfg_period_ns);
