@@ -67,8 +67,9 @@ Every run checks these in every cycle after the first reset:
      - ID, the CONFIG limit, writes to read-only and unmapped addresses, the CONFIG reset value after
        ``rst_n`` with a correct first result, ``rst_cfg_n`` keeping the registers, and both resets together.
    * - ``test=cfg_reset``
-     - ``rst_n``, ``rst_cfg_n`` and both at 34 offsets across a read and a write, with the ``clk_cfg`` phase
-       moved between transfers, and the outcome of every transfer against the specification.
+     - ``rst_n``, ``rst_cfg_n`` and both at 34 offsets across a read and a write, and the outcome of every
+       transfer against the specification. The phase move that it asks for between transfers is not applied
+       (:ref:`verification-cfg-phase`).
    * - ``test=timeout``
      - A packet without ``mrk_last`` closes 256 valid words after its latest span, idle words do not count,
        and a normal packet follows.
@@ -416,3 +417,123 @@ specification allows:
      - ``rtl/pts_tile.sv:82``, the MAC clock enable stuck at 1 in tile 0
      - Between searches every product is 0 and the accumulators hold, and entries left in the chain never
        match a broadcast operand. Power only.
+
+.. _verification-cfg-phase:
+
+Phase moves of test=cfg_reset
+-----------------------------
+
+Before each of its 204 transfers, ``test=cfg_reset`` sets ``cfg_stretch_ns`` to 0.29 ns so that one
+``clk_cfg`` half period is longer and the phase between the clocks moves. The testbench's clock generator
+evaluates its delay when a half period starts and clears the stretch when it ends, so the stretch is always
+cleared before it is used. A copy of the testbench that prints each half period other than 2.0 ns and the
+phase of the ``clk_cfg`` rise that registers each request was run on this revision's RTL in the simulator
+that sign-off uses:
+
+.. list-table:: Probe of ``test=cfg_reset``
+   :header-rows: 1
+   :widths: 14 14 14 44 14
+
+   * - ``clk`` period
+     - stretches set
+     - stretches applied
+     - ``clk_cfg`` rise after the ``clk`` rise, over 204 transfers
+     - result
+   * - 1.0 ns
+     - 204
+     - 0
+     - 0.870 ns in every transfer
+     - BENCH PASS
+   * - 0.833 ns
+     - 204
+     - 0
+     - 0.001 to 0.831 ns, 162 values, because 4.0 ns is not a multiple of the period
+     - BENCH PASS
+
+At 1.0 ns each reset is therefore tested at one phase only, and the offsets of 1.93 ns reach every second
+``clk`` cycle.
+
+The extra testbench run ``cfg_reset_phase`` repeats the sweep with the phase moved. Before each transfer one
+``clk_cfg`` half period is stretched so that the rise that registers the request level comes 1/8, 3/8, 5/8 or
+7/8 of a ``clk`` period after a ``clk`` rise. The next rise is moved by a further quarter or three quarters of a
+``clk`` period, so that the acknowledge crosses at a phase of its own. The bench measures both rises and fails
+a transfer whose stretch was not applied. ``rst_n`` and both resets together fall at every ``clk`` falling
+edge from two ``clk_cfg`` cycles before the request level to eight cycles after it (40 offsets at 1.0 ns, 48
+at 0.833 ns), and ``rst_cfg_n`` alone a quarter cycle before each of ten ``clk_cfg`` rises from one before the
+request level on. Every reset is held
+for its minimum length, and each offset is run for a read and a write of CONFIG (old value 5, new value 10).
+The access comes at the third ``clk`` rise after the request level, and the core reset reaches the port from
+the third to the fifth ``clk`` rise after the pin falls, so the outcome is fixed except in the two ``clk``
+cycles between.
+
+.. list-table:: Outcome rules of ``cfg_reset_phase``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - rule
+   * - ``rst_n``
+     - The transfer completes. A reset that falls after the last ``clk`` rise before the request level finds
+       the access done, and the transfer returns the value from before the reset. One that falls three or
+       more ``clk`` rises before the request level returns the reset value. A write that returns the value from before the reset leaves
+       CONFIG at 4, and one that returns 4 leaves the written value. A read leaves 4.
+   * - ``rst_cfg_n``
+     - A request cut before the request level rose has no effect, and a write cut after it is performed. A
+       transfer acknowledged before the reset returns the value from before it. A request raised during the
+       reset is served once when it ends.
+   * - both
+     - As for ``rst_cfg_n``, against the core's reset values. A write cut after its access is not performed
+       again after ``rst_n``. Only a write cut before its access may leave the written value.
+
+For every run of the extra testbench, the monitor also fails an acknowledge with no request open and a second
+acknowledge for one request, and ``cfg_reset_phase`` checks that ``cfg_ack`` and ``cfg_rdata`` are 0 in the
+first ``clk_cfg`` cycle after ``rst_cfg_n``. ``tests/extra/run.sh`` runs it at both periods:
+
+.. list-table:: ``cfg_reset_phase`` on this revision's RTL
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - ``clk`` period
+     - transfers
+     - simulated time
+     - result
+   * - 1.0 ns
+     - 1,440
+     - 198 us
+     - BENCH PASS in about 2 s
+   * - 0.833 ns
+     - 1,728
+     - 237 us
+     - BENCH PASS in about 2 to 3 s
+
+The run was seen to fail on a mutant of ``rtl/pts_register_port.sv`` in which ``rst_n`` also clears the
+acknowledge level (``if (~request_sync | reset)``), which brings back fault R3 of the design review. A reset
+that reaches the port just after the access clears the acknowledge before ``clk_cfg`` captures it, and the
+request is performed again after the reset against the reset values.
+
+.. list-table:: The acknowledge-level mutant
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - testbench
+     - 1.0 ns
+     - 0.833 ns
+   * - ``test=cfg_reset``
+     - BENCH PASS
+     - BENCH PASS
+   * - ``test=cfg_reset`` with ``cfg_phase.patch``
+     - BENCH PASS
+     - BENCH PASS
+   * - ``cfg_reset_phase``
+     - 8 errors (access before the reset returns 4)
+     - 24 errors (as at 1.0 ns, and a write acknowledged with the old value survives the reset)
+
+``tests/locked_bench/cfg_phase.patch`` corrects the testbench's generator so that the stretch is applied,
+checks that it was applied and that the phases cover the ``clk`` cycle, and adds two outcome checks from the
+rules above. It is to be applied to ``tb/pts_tb.sv`` once release 2.0 is released, and
+``make locked-bench-patch-check`` runs it on a copy. With the patch, ``test=cfg_reset`` passes on this
+revision's RTL at both periods, with the ``clk_cfg`` rises spread over the ``clk`` cycle (widest gap 0.010 ns
+at 1.0 ns and 0.026 ns at 0.833 ns). It still passes on the mutant. Its 34 offsets per reset, 1.93 ns apart, put
+a reset in the mutant's window of about one ``clk_cfg`` cycle after the access only in a few transfers, and
+there the outcome that the mutant gives is one that the rules allow for that offset. ``cfg_reset_phase``
+remains the run that covers fault R3.
