@@ -815,17 +815,60 @@ count by 1. The routed top needs no second register.
 Sign-off times the top against the tile's views. Flat timing across both levels (``make flat-timing``) reads
 the routed tiles' netlist and parasitics under every tile instance together with the top's own, and reports
 the worst slack of the whole array and of the paths that cross a tile boundary, in both modes. The tile
-budgets hold when every boundary path keeps positive setup slack at SS and hold slack at FF. The top's flow
-repairs hold to a margin of 25 ps, which widens the thinnest hold slack of the top (run record *Top: SRAM
-floorplan against the spine's congestion, first routed layout*, section *Hold margin of 25 ps*). Both
-analyses' slacks are given in :ref:`spec-figures`.
+budgets hold when every boundary path keeps positive setup slack at SS and hold slack at FF. Both analyses'
+slacks are given in :ref:`spec-figures`.
+
+The top's hold margin is set by path class from measured figures. ``make hold-classes`` times every endpoint
+of the routed top at FF twice, in the top's own timing through the tile and SRAM views and flat with the
+tiles' netlist and parasitics, each with the flow's parasitics and with the sign-off extraction, at both
+grades and in both modes. A class's margin covers the largest drop of hold slack from the flow's own timing
+to the other three, among the class's endpoints under 50 ps, with 2 ps to spare, and is never below the tile's
+10 ps. The table gives the figures of release 2.0's first top, which the flow had repaired to 25 ps (run
+record *Release 2.0*).
+
+.. list-table:: Hold margin of the top by path class
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - path class
+     - largest drop under 50 ps
+     - largest drop anywhere
+     - margin
+   * - top flip-flop to flip-flop
+     - 5.9 ps
+     - 8.1 ps
+     - 10 ps
+   * - scan shift between top flip-flops
+     - 5.9 ps
+     - 5.9 ps
+     - 10 ps
+   * - to and from tile pins
+     - none under 50 ps (59.8 ps at the least)
+     - 16.1 ps
+     - 10 ps
+   * - SRAM inputs
+     - 4.3 ps
+     - 7.5 ps
+     - 10 ps
+   * - ports
+     - 9.9 ps (``scan_en`` to the scan flip-flops' SE in ``shift``)
+     - 20.0 ps
+     - 12 ps
+
+The flow repairs every class to 10 ps (``HOLD_SLACK_MARGIN``), and the top's SDC moves every port's minimum
+delay by 2 ps (``PORT_HOLD_EXTRA_PS``) in the flow alone, which gives port paths their 12 ps. The drops between
+the top's own timing and flat timing are at most 0.5 ps on the top's own paths and 2.6 ps into the tiles, once
+the tile's views are written one corner a session; most of each drop comes from the extraction. Flat figures
+of ports take their budgets from the mean clock arrival over the tiles' registers too, so the port class
+follows the extraction alone. The check fails on a negative slack in any of the four timings and on an
+endpoint under its class margin.
 
 After detailed routing, an ECO stage at each level (``flow/eco.tcl``) extracts the routed database with the
 final report's rules and times setup at SS and hold at FF in both modes. It repairs every endpoint under the
-level's margins (setup 0, hold 10 ps in the tile and 25 ps at the top, no slew, capacitance or fanout
-violation) with the existing cells held in place, routes the touched nets again and times once more, and it
+level's margins (setup 0, hold 10 ps at both levels and 12 ps on the top's port paths, no slew, capacitance
+or fanout violation) with the existing cells held in place, routes the touched nets again and times once more, and it
 fails if a miss is left. The flow repairs hold on estimated wires and ``shift`` only after the clock tree, so
-the stage finds nothing in the tile and repairs the top's endpoints that extraction leaves under 25 ps (run
+the stage finds little in either level and repairs the endpoints that extraction leaves under the margin (run
 record *ECO stage on the routed database*, ``runs/eco_stage.rst``).
 
 Vt mix and leakage
