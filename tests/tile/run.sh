@@ -40,7 +40,7 @@ done
 for lanes in 16 15 14 13 12; do
   model=$out/verilator_$lanes
   log=$model.build.log
-  if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -GLANES=$lanes --top-module tile_tb \
+  if ! verilator --binary --timing -j "${THREADS:-8}" --timescale 1ns/1ps -GLANES=$lanes --top-module tile_tb \
       -Mdir "$model" -o tile_tb $bench $rtl > "$log" 2>&1; then
     failed=$((failed + 1))
     echo "FAIL build LANES=$lanes (see $log)"
