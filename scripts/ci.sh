@@ -71,6 +71,10 @@ step eco_cones_case 1 "synth_top" 'make eco-cones-case THREADS=$THREADS'
 step floorplan_abstract 1 "" 'make floorplan-case-abstract'
 step bump_sources_case 1 "" 'make bump-sources-case'
 
+# the hold-class check on its failing tables, and the testbench's phase correction on the RTL
+step hold_classes_case 1 "" 'make hold-classes-case'
+step locked_bench_patch 1 "" 'make locked-bench-patch-check THREADS=$THREADS'
+
 # scheduling
 # Steps start in the order above as their needs end and threads free up, and never hold more than
 # THREADS threads together. Each runs in a process group of its own, so that an interrupt can end it.
