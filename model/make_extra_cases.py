@@ -16,6 +16,9 @@ GENERATOR = "model/make_extra_cases.py"
 # a packet opens only after the search before it has freed its bank
 SEARCH_GAP_WORDS = model.OPERANDS_PER_SEARCH + model.CLOSE_LATENCY + model.SEARCH_TAIL + 64
 
+# one past the 256 full-scale adds that reach -32768 exactly
+NEGATIVE_OCCURRENCES = 257
+
 
 def turning(first, count=model.SPAN_SAMPLES):
     # samples n and n + 1 share a value, and each pair is the pair before it times j
@@ -50,11 +53,26 @@ def turning_spans():
     return packets([turning((31, 31)), turning((22, 22))])
 
 
+def negative_saturation():
+    # 257 occurrences of -128 take every span sample below -32768 on the last add, so the head adders and all
+    # tail adders end on the negative limit, which round_shift 10 turns into -32 and any lower magnitude into -31
+    builder = make_cases.StreamBuilder()
+    builder.skip(3)
+    value = make_cases.constant((make_cases.FULL_SCALE_LOW, make_cases.FULL_SCALE_LOW))
+    for gb in (0, 1):
+        for count in range(NEGATIVE_OCCURRENCES):
+            last = gb == 1 and count == NEGATIVE_OCCURRENCES - 1
+            builder.occurrence(value, gb=gb, last=int(last))
+    return builder, model.ROUND_SHIFT_MAX
+
+
 def cases():
     return [
         ("extra_tree_carry", "constant spans of -32 +7j, 24 +24j and -32 +25j at round_shift 0", tree_carry()),
         ("extra_turning_spans", "spans turning a quarter every two samples from 31 +31j and 22 +22j at "
                                 "round_shift 0", turning_spans()),
+        ("extra_negative_saturation", f"{NEGATIVE_OCCURRENCES} Ga and {NEGATIVE_OCCURRENCES} Gb occurrences of "
+                                      "-128 -128j at round_shift 10", negative_saturation()),
     ]
 
 

@@ -455,6 +455,13 @@ def test_extra_case_targets():
         rounded = model.round12(model.accumulator(model.lag_sums(*operands, hypothesis)[114]))
         assert abs(int(rounded[1])) == 210
 
+    # every span sample ends on the negative limit, and one tail sample a little above it moves the result
+    ga, gb = model.read_spans(CASES / "extra_negative_saturation.span")[0]
+    assert (ga == model.SPAN_MIN).all() and (gb == model.SPAN_MIN).all()
+    raised = gb.copy()
+    raised[128:144:2, 0] = model.SPAN_MIN + 1024
+    assert model.best_hypothesis(model.metrics(ga, raised, model.ROUND_SHIFT_MAX))[0] != 0
+
 
 def test_case_files_read_back():
     for exp in sorted(CASES.glob("*.exp")):

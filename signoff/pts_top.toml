@@ -76,7 +76,7 @@ load_ff = 5
 [[extra_bench]]
 top = "pts_extra_tb"
 files = ["tests/extra/pts_extra_tb.sv"]
-plusargs = ["+test=pending_request", "+test=cancelled_write", "+test=cfg_reset_phase", "+test=tree_carry", "+test=turning_spans"]
+plusargs = ["+test=pending_request", "+test=cancelled_write", "+test=cfg_reset_phase", "+test=tree_carry", "+test=turning_spans", "+test=negative_saturation"]
 
 # only CONFIG[3:0] is writable, so the register port holds no other write-data bit
 [[allow]]

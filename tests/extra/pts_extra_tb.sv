@@ -641,7 +641,7 @@ module pts_extra_tb;
   endtask
 
   // cases written by model/make_extra_cases.py, replayed from rst_n and judged at the result pins and registers
-  localparam int CASE_LINES = 16384;
+  localparam int CASE_LINES = 65536;
   localparam int CASE_RECORD = 21;
   localparam bit [7:0] ADDR_PKT_COUNT = 8'h03;
   localparam bit [7:0] ADDR_LAST_RESULT = 8'h08;
@@ -762,6 +762,7 @@ module pts_extra_tb;
       "cfg_reset_phase": test_cfg_reset_phase();
       "tree_carry": replay_case("extra_tree_carry");
       "turning_spans": replay_case("extra_turning_spans");
+      "negative_saturation": replay_case("extra_negative_saturation");
       default: fail({"unknown test ", test_name});
     endcase
   endtask

@@ -17,7 +17,7 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-I
 passed=0
 failed=0
 for period in 1.0 0.833; do
-  for test in pending_request cancelled_write cfg_reset_phase tree_carry turning_spans; do
+  for test in pending_request cancelled_write cfg_reset_phase tree_carry turning_spans negative_saturation; do
     name="test=$test,period_ns=$period"
     log="$build/$name.log"
     start=$(date +%s.%N)
