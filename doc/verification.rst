@@ -418,6 +418,122 @@ specification allows:
      - Between searches every product is 0 and the accumulators hold, and entries left in the chain never
        match a broadcast operand. Power only.
 
+Review draw with seed 2
+-----------------------
+
+The sign-off command's mutants check with seed 2 on release 2.0's RTL (run record *Release 2.0*, section
+*Review with seed 2*) drew its own mutants, numbered below as in that draw. Every bar is met. At the top the
+testbench alone caught as many as the testbench and the extra testbench together, and the tile has no extra
+testbench.
+
+.. list-table:: Mutants caught in the draw with seed 2 (bars 85 % of all and 70 % of control mutants)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - level
+     - all
+     - control
+   * - ``pts_top``
+     - 26 of 30, 2 more proved equivalent
+     - 19 of 20
+   * - ``pts_tile``
+     - 29 of 30, 2 more proved equivalent
+     - 17 of 20
+
+Survivor 15 of the top can change a port. Its limit of -31,744 rounds to the operand -31 instead of -32 at
+``round_shift`` 10 and to -32 at every smaller shift, so it shows only where a Gb tail sample saturates below
+zero at ``round_shift`` 10. That is legal input. A span sample sums one sign-corrected sample from each
+occurrence of its type, each as low as -128, and the specification sets no limit on the occurrences of a
+packet (a count that reaches 255 holds there while the averaging goes on), so 257 occurrences of -128 reach
+-32,896 and saturate.
+
+The extra testbench run ``negative_saturation`` sends one packet of 257 Ga and then 257 Gb occurrences of
+-128 - 128j at ``round_shift`` 10. Every span sample, the tail words included, ends on -32,768 in I and Q, so
+every operand is -32 - 32j, every hypothesis has the metric 130,048 and hypothesis 0 wins. A tail sample above
+the limit lowers the metrics of the hypotheses that reach it. ``model/make_extra_cases.py`` writes the case
+files (``tests/cases/extra_negative_saturation.*``).
+
+.. list-table:: ``negative_saturation`` (``tests/extra/run.sh`` and copies of the RTL)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - RTL
+     - 1.0 ns
+     - 0.833 ns
+   * - ``rtl/``
+     - BENCH PASS in 0.3 s
+     - BENCH PASS in 0.5 s
+   * - survivor 15, limit 16'h8400 in ``u_tail_gb.g_part[0]``
+     - BENCH FAIL, hypothesis 15, metric 129,923
+     - BENCH FAIL, hypothesis 15, metric 129,923
+   * - the same fault in ``u_tail_ga.g_part[3]``
+     - BENCH FAIL, hypothesis 14, metric 129,927
+     - BENCH FAIL, hypothesis 14, metric 129,927
+
+The draw was not run again with the new run. The other survivors change nothing at the ports under any
+stimulus that the specification allows. Most sit where survivors of release 1.0's draw with seed 2 did, and
+each reason below was checked again against release 2.0's RTL.
+
+.. list-table:: Survivors of the draw with seed 2 on release 2.0's RTL
+   :header-rows: 1
+   :widths: 9 9 32 50
+
+   * - level
+     - number
+     - place
+     - outcome
+   * - top
+     - 15
+     - ``rtl/pts_span_adder.sv:26``, bit 10 of the negative limit 16'h8000 stuck at 1 in
+       ``u_average.u_tail_gb.g_part[0]`` (I of the even tail samples)
+     - Caught by the extra testbench run ``negative_saturation``.
+   * - top
+     - 6, 17
+     - ``rtl/pts_register_port.sv:72`` (``reset_config`` stuck at 0 at the reset input) and
+       ``rtl/pts_sync.sv:13`` (reset condition stuck), reset of the acknowledge synchronizer
+       ``u_register_port.u_sync_ack`` lost
+     - Equivalent, as 5 and 16 of release 1.0's draw. ``reset_config`` is high from the fourth ``clk_cfg``
+       edge after ``rst_cfg_n`` falls, the request level clears at the fifth, and ``ack_level`` falls within
+       one more ``clk_cfg`` cycle, because it follows the synchronized request level whatever ``rst_n`` does.
+       The synchronizer holds 0 from the eighth edge. ``reset_config`` stays high until three edges after
+       the pin rises, so a minimum reset of 8 cycles covers this path, and ``cfg_ack`` and ``cfg_rdata``
+       keep their own reset.
+   * - top
+     - 13
+     - ``rtl/pts_clock_gate.sv:8``, test enable at the ``SE`` pin of the MAC clock gate of
+       ``u_tile_5.group[1]`` stuck at 1
+     - Equivalent at the outputs, as 13 of release 1.0's draw and default 113. The MAC clock of lanes 4 to 7
+       of tile 5 runs between searches, where the group valid and ``bc_first`` are 0, so every product is 0
+       and the accumulators hold. The chain stages of these lanes fill with copies of lane 3's last entry,
+       which is Gb-tagged or invalid, and a lane of lag k meets old entries only during the first k operands
+       of the next search, which are Ga-tagged. Power only.
+   * - top
+     - 91
+     - ``rtl/pts_tile.sv:50``, reset value of ``bc_valid_q`` inverted in ``u_tile_2``
+     - Equivalent, as default 111. ``bc_valid_q`` is 1 for one edge after the tile's reset, while
+       ``bc_last_q`` and ``bc_first_q`` are 0 because the top's broadcast register is reset one edge
+       earlier, and every chain stage is 0. No product forms, ``last_at`` stays 0, and the MAC clock runs
+       two or three extra edges.
+   * - tile
+     - 8
+     - ``rtl/pts_lane.sv:162``, ``mask`` stuck at 0 in the rounding of lane 9
+     - Equivalent with 16 lanes, as 7 of release 1.0's draw. The feeder's pass bit is then always 0, so the
+       mask is ``energy``, which is 1 only for lane 0 of tile 0.
+   * - tile
+     - 97, 103
+     - ``rtl/pts_tile.sv:83``, ``post_enable`` stuck at 1 (97 through ``|last_at[14:4]``)
+     - Equivalent at the outputs. Post-processing and the adder tree form a pipeline without feedback,
+       eleven registers from the accumulator to ``psum_data`` (rounding, square, four root stages,
+       magnitude, quarter, half, total, ``psum_data``). The gated clock ticks at the eleven edges with
+       ``last_at[4]`` to ``last_at[14]`` set, and ``psum_data`` loads only at the last of them, so it depends
+       on those edges alone, at which both clocks tick alike. Power only.
+   * - tile
+     - 104
+     - ``rtl/pts_tile.sv:158``, reset of chain stage valid lost in lane 8
+     - Equivalent, as 103 of release 1.0's draw. The stage takes lane 7's valid, which is reset, so it is 0
+       from the second edge of the tile's reset, and the MAC clock runs during reset. A minimum ``rst_n``
+       gives at least 16 reset edges in the tile.
+
 .. _verification-cfg-phase:
 
 Phase moves of test=cfg_reset
