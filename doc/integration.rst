@@ -10,19 +10,20 @@ the block needs at its ports are in :ref:`the specification <spec>` and :ref:`th
 Figures measured on the layouts are collected in :ref:`integration-figures`, which names the run that made
 them.
 
-These notes describe release 2.0 as the head builds it: one layout of each level closed at a ``clk`` period
-of 833 ps and delivered for both clock grades, 1.2 GHz and 1.0 GHz. Release 2.0 is not yet signed off. The
-signed-off design is release 1.1, whose notes stand at its commit (f8530e7) and which ``make release-rebuild
-RELEASE=1.1`` rebuilds. The outline, pins, bands, feed points and spare cells below are those of release 2.0;
-the figures in :ref:`integration-figures` are release 1.0's until release 2.0's whole run replaces them.
+These notes describe release 2.0: one layout of each level, closed at a ``clk`` period of 833 ps and
+delivered for two clock grades, 1.2 GHz and 1.0 GHz. Both grades share the layouts, the netlists, the
+abstracts, the Liberty views and the parasitics. They differ only in the ``clk`` period of ``func`` and in the
+figures that follow from it. Release 2.0 is not yet signed off. The signed-off design is release 1.1, whose
+notes stand at its commit (f8530e7) and which ``make release-rebuild RELEASE=1.1`` rebuilds.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels from the routed layouts into ``build/handoff/pts_top/`` and
-``build/handoff/pts_tile/``. The top's views hold the tiles as instances of ``pts_tile``, so a chip that reads
-the top's netlist or parasitics reads the tile's as well.
+``build/handoff/pts_tile/``, and writes ``build/handoff/MANIFEST`` with the SHA-256 of every file of both
+levels. The top's views hold the tiles as instances of ``pts_tile``, so a chip that reads the top's netlist or
+parasitics reads the tile's as well.
 
 .. list-table::
    :header-rows: 1
@@ -49,26 +50,26 @@ the top's netlist or parasitics reads the tile's as well.
        each tile instance.
    * - ``LEVEL_func_1200mhz_CORNER.sdc``, ``LEVEL_func_1000mhz_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
      - the constraints of each mode written by the timer after the clock tree, ``func`` once for each clock
-       grade, one file for each corner (``slow``, ``typical``, ``fast``). Every port delay is a number: the budget plus the clock arrival at
-       the reference register at that corner, so the files read in any timer without the project's scripts.
-       Output delays come out up to 11 ps (tile) and 31 ps (top) tighter at SS than in the block's own
-       timing, because a number cannot carry the credit for the clock path that the reference register
-       shares with the launching one.
+       grade (833 ps and 1,000 ps), one file for each corner (``slow``, ``typical``, ``fast``). Every port
+       delay is a number, the budget plus the clock arrival at the reference register at that corner, so the
+       files read in any timer without the project's scripts. Port slacks come out up to 12 ps (tile) and
+       30 ps (top) tighter at SS than in the block's own timing, and up to 18 ps at FF, because a number
+       cannot carry the credit for the clock path that the reference register shares with the launching one.
+       The ``shift`` files serve both grades. In the top's, the paths between ``clk`` and ``clk_cfg`` are
+       bounded by 833 ps, which is tighter than the 1.0 ns of the 1.0 GHz grade.
    * - ``LEVEL_vt_mix.txt``
      - cells and their share by Vt flavour, and the leakage at TT before and after Vt recovery
-   * - ``MANIFEST``
-     - SHA-256 of every file of both levels
 
 The top's Liberty views are written in ``func`` mode, where ``scan_en`` and ``test_mode`` are held at 0 and have
 no arcs, so shift timing of the block takes the netlist, the parasitics and the ``shift`` SDC. The tile's
 Liberty views are written from its shift-mode constraints, which hold no case analysis, so they keep the scan
-and clock-gate test arcs. They are the views against which the top was built and signed off. The SRAM's
-timing view is typical-only (with a 10% derate at the other corners), so every timing and power figure that
-involves the SRAMs is an estimate.
+and clock-gate test arcs. They are the views against which the top was built and signed off. The Liberty
+views hold no clock period and serve both grades. The SRAM's timing view is typical-only (with a 10% derate
+at the other corners), so every timing and power figure that involves the SRAMs is an estimate.
 
 The top's abstract obstructs every layer from M1 to M9 over the whole die, except the two M6 bands, which are
 left open across the full die width for the chip's buses (:ref:`integration-metal`). The tile's abstract
-obstructs M1 to M5 over its whole outline and M6 outside its own band (y 22.500 to 45.000 µm of the tile),
+obstructs M1 to M5 over its whole outline and M6 outside its own band (y 25.020 to 50.040 µm of the tile),
 which lies under the top's bands. ``make floorplan-check-abstract`` holds both abstracts and both GDS files to
 the bands.
 
@@ -197,11 +198,11 @@ Clocks
    * - pin
      - requirement
    * - ``clk``
-     - 1.0 GHz in ``func``, 100 MHz in ``shift``, with 30 ps setup and 10 ps hold uncertainty. Runs during
-       reset.
+     - 1.2 GHz (833 ps) in ``func`` for the 1.2 GHz grade and 1.0 GHz (1,000 ps) for the 1.0 GHz grade,
+       100 MHz in ``shift`` for both, with 30 ps setup and 10 ps hold uncertainty. Runs during reset.
    * - ``clk_cfg``
      - 250 MHz in ``func``, asynchronous to ``clk``, 100 MHz in ``shift``, with 120 ps setup and 10 ps hold
-       uncertainty. Runs during reset.
+       uncertainty, at both grades. Runs during reset.
 
 Each clock pin drives its own tree inside the block. The ``clk`` tree reaches the top's registers, the SRAM
 clock gates and the eight tiles' ``clk`` pins, and each tile's own tree is balanced into it. The ``clk_cfg``
@@ -213,7 +214,8 @@ Every port budget is an external delay taken from the mean clock arrival at the 
 the clock pin. The chip's tree must therefore reach ``clk`` and ``clk_cfg`` early by the insertion delay at
 each corner, so that the block's registers see the same edge as the chip's registers at the other end of each
 port. The budgets then assume only the skew among the block's own port registers, which sign-off holds to 5%
-of the period at every corner: 50 ps for ``clk`` and 200 ps for ``clk_cfg`` in ``func``, 500 ps in ``shift``.
+of the period at every corner. In ``func`` that is 41.65 ps for ``clk`` at 1.2 GHz, 50 ps at 1.0 GHz and
+200 ps for ``clk_cfg``, and in ``shift`` 500 ps.
 The tile was signed off under the same rule for its own ports. Any skew between the chip's registers and the
 block's mean arrival comes out of the chip's share of the budget.
 
@@ -221,74 +223,92 @@ block's mean arrival comes out of the chip's share of the budget.
 Port budgets
 ============
 
-The budgets below are those that each level was signed off against (``[[timing.port]]`` in
-``signoff/pts_top.toml`` and ``signoff/pts_top.limits.toml``, and ``signoff/pts_tile.toml``) and that its SDC
-sets. Each is the part of the period taken outside the block, from the mean clock arrival. Every input and
-output is driven by a BUFx2 cell and loaded with 5 fF, and every minimum delay is 0.
+The budgets below are those that each level was signed off against at each grade (``[[timing.port]]`` in
+``signoff/pts_top.toml``, ``signoff/pts_top_fast.toml`` and their limits files, and in
+``signoff/pts_tile.toml`` and ``signoff/pts_tile_fast.toml``) and that its SDC sets. Each is the part of the
+period taken outside the block, from the mean clock arrival. Every input and output is driven by a BUFx2 cell
+and loaded with 5 fF, and every minimum delay is 0. Only the budgets that are a share of the ``clk`` period
+differ between the grades.
 
 .. list-table:: ``pts_top``
    :header-rows: 1
-   :widths: 28 12 30 30
+   :widths: 24 10 22 22 22
 
    * - ports
      - clock
-     - ``func``
+     - ``func``, 1.2 GHz
+     - ``func``, 1.0 GHz
      - ``shift``
    * - ``smp_*``, ``mrk_*``
      - ``clk``
+     - in 0.40 ns
      - in 0.40 ns
      - in 4.0 ns
    * - ``res_*``
      - ``clk``
      - out 0.55 ns
+     - out 0.55 ns
      - out 4.0 ns
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
+     - in 1.8 ns
      - in 1.8 ns
      - in 4.0 ns
    * - ``cfg_ack``, ``cfg_rdata``
      - ``clk_cfg``
      - out 1.8 ns
+     - out 1.8 ns
      - out 4.0 ns
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``clk``
-     - 0.4 ns each way
+     - 0.333 ns each way (40% of the period)
+     - 0.40 ns each way
      - 4.0 ns each way
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``clk_cfg``
+     - 1.6 ns each way
      - 1.6 ns each way
      - 4.0 ns each way
    * - ``scan_en``
      - both
      - held at 0
+     - held at 0
      - in 4.0 ns on each clock
    * - ``test_mode``
-     - 
+     -
+     - held at 0
      - held at 0
      - held at 1
    * - ``rst_n``, ``rst_cfg_n``
-     - 
+     -
+     - at most 0.833 ns to the first synchronizer stage, hold not checked
      - at most 1.0 ns to the first synchronizer stage, hold not checked
      - at most 10 ns to the reset registers, hold not checked
 
 The reset pins are asynchronous at the chip in ``func``. In ``shift`` the tester holds them inactive while the
-chains shift, which is why their bound is one core period of the mode and their hold is not checked.
+chains shift, which is why their bound is one ``clk`` period of the mode and their hold is not checked.
 
 .. list-table:: ``pts_tile``, for reference
    :header-rows: 1
-   :widths: 28 12 30 30
+   :widths: 24 10 22 22 22
 
    * - ports
      - clock
-     - ``func``
+     - ``func``, 1.2 GHz
+     - ``func``, 1.0 GHz
      - ``shift``
    * - every input and output
      - ``clk``
+     - 0.541 ns each way
      - 0.65 ns each way
-     - 6.5 ns each way (65% of the period)
+     - 6.5 ns each way
 
-The tile keeps 0.35 ns of each period inside, so a path between two tiles leaves 0.33 ns of the period,
-after the uncertainty, for the top's wiring and the skew between the two tiles' clocks. The derivation is in :ref:`the specification <spec>`.
+Every tile budget is 65% of the period, so the tile keeps 35% inside, 0.29 ns at 1.2 GHz and 0.35 ns at
+1.0 GHz, less the 30 ps uncertainty. A path between two tiles then leaves 0.28 ns at 1.2 GHz and 0.33 ns at
+1.0 GHz for the top's wiring and the skew between the two tiles' clocks. This is the amount by which the two
+tiles' budgets (1.08 ns and 1.30 ns) exceed the period after the uncertainty (0.80 ns and 0.97 ns). The
+derivation is in :ref:`the specification <spec-floorplan>`, with the figures at 833 ps in
+:ref:`spec-release-2-0`.
 
 
 Resets
@@ -332,7 +352,7 @@ cycle, so the consumer must take both. Every packet number appears exactly once,
 ``res_drop_pkt``, unless ``rst_n`` ends the packet first. Packet numbers start from 0 after ``rst_n`` and wrap
 after 255. Results come in packet order.
 
-A result follows 17 cycles after the last operand enters the array (at most 40). For a packet that closes while
+A result follows 20 cycles after the last operand enters the array (at most 40). For a packet that closes while
 the block is idle, ``res_valid`` follows the word with span sample 143 of the packet's last occurrence by at
 most 4,160 cycles. Packets whose first markers are at least 4,160 cycles apart are never dropped. Closer
 packets wait behind the running search, and a packet that finds both banks busy is dropped.
@@ -377,16 +397,16 @@ The block is fully scanned, with five chains. In ``shift`` both clocks run at 10
      - ``clk_cfg``
      - the register port's ``clk_cfg`` flip-flops
 
-The top's ``clk`` flip-flops are dealt to chains 0 to 3 in turn from west to east, and each tile has four
-chains of equal length, so chains 0 to 3 differ by one flip-flop at most. The chains are stitched by location
-in the layout flow (``flow/pts_top/scan_stitch.tcl`` at the top, ``flow/scan_stitch.tcl`` in the tile) and are
-traced and shifted through on the routed netlists by ``make scan-shift-top``. Their lengths, which flip-flops
+The top's ``clk`` flip-flops are dealt to chains 0 to 3 in turn from west to east, and the four chains of
+each tile differ by one flip-flop at most, so chains 0 to 3 differ by a few flip-flops. The chains are
+stitched by location in the layout flow (``flow/pts_top/scan_stitch.tcl`` at the top, ``flow/scan_stitch.tcl``
+in the tile) and are traced and shifted through on the routed netlists by ``make scan-shift-top``. Their lengths, which flip-flops
 invert, and the time of one load are given in :ref:`integration-figures`.
 
-A load takes as many shift cycles as the longest chain holds flip-flops, about 7,000 at 100 MHz, so about
-70 µs, and the unload of one pattern overlaps the load of the next. Almost all the flip-flops lie in the tiles,
+A load takes as many shift cycles as the longest chain holds flip-flops, about 10,100 at 100 MHz, so about
+101 µs, and the unload of one pattern overlaps the load of the next. Almost all the flip-flops lie in the tiles,
 and the tiles' chains run in series, so more chains at the top alone cannot shorten the load much. The shortest
-load that the hardened tile allows is one tile chain (809 flip-flops, about 8 µs), with each of the 32 tile
+load that the hardened tile allows is one tile chain (1,192 flip-flops, about 12 µs), with each of the 32 tile
 chains and the top's own flip-flops brought to pins of their own. That needs a change of the top's stitching
 and pins, and the chip's test plan decides between it and compression at the chip.
 
@@ -404,11 +424,14 @@ typical-only SRAM view or on the assumed feed points, and are estimates.
 Figures of the layouts as built
 ===============================
 
-The figures below come from the run *Release 1.0* (``runs/release_1_0.rst``), one ``make signoff`` from a
-clean checkout at commit 6784604. A later whole run replaces the table as a whole. The pin table above is
-generated from the same run's abstracts.
+The figures below come from the run *Release 2.0* (``runs/release_2_0.rst``), one ``make signoff`` from a
+clean checkout at commit cf5fe7d, with the sign-off command's whole run on each of the four configurations
+and the project's own checks. A later whole run replaces the table as a whole. The pin and spare-cell tables
+above are generated from the same run's abstracts and final DEFs. Both grades are judged on the same layouts,
+so most figures hold for both. Where the grades differ, a cell gives the figure at 1.2 GHz (``pts_top_fast``,
+``pts_tile_fast``) before the slash and the figure at 1.0 GHz (``pts_top``, ``pts_tile``) after it.
 
-.. list-table:: Figures of the run *Release 1.0* (commit 6784604)
+.. list-table:: Figures of the run *Release 2.0* (commit cf5fe7d)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -416,51 +439,56 @@ generated from the same run's abstracts.
      - ``pts_top``
      - ``pts_tile``
    * - ``clk`` insertion delay at SS, TT, FF
-     - 451.8, 322.9, 249.6 ps
-     - 240.5, 168.3, 127.7 ps
+     - 401.9, 312.4, 264.3 ps
+     - 286.9, 204.8, 158.1 ps
    * - ``clk_cfg`` insertion delay at SS, TT, FF
-     - 234.2, 172.2, 136.1 ps
+     - 241.9, 182.8, 150.3 ps
      -
-   * - skew of the ``clk`` port registers at SS, TT, FF, ``func`` (limit 50 ps)
-     - 13.5, 10.3, 8.4 ps
-     - 6.3, 4.3, 4.9 ps
+   * - skew of the ``clk`` port registers at SS, TT, FF, ``func`` (limit 41.65 ps / 50 ps)
+     - 15.7, 12.7, 13.0 ps
+     - 3.4, 4.7, 5.5 ps
    * - skew of the ``clk_cfg`` port registers at SS, TT, FF, ``func`` (limit 200 ps)
-     - 3.6, 2.1, 2.2 ps
+     - 1.7, 1.0, 1.2 ps
      -
    * - clock skew, and clock-pin slew at TT (limit 60 ps)
-     - 26.3 ps, 31.8 ps
-     - 10.7 ps, 26.0 ps
-   * - worst setup slack at SS, ``func`` and ``shift``
-     - +91.6 ps, +239.0 ps (estimate)
-     - +26.6 ps, +2,766.3 ps
+     - 39.3 ps, 25.5 ps
+     - 10.5 ps, 26.6 ps
+   * - worst setup slack at SS, ``func``
+     - +54.3 ps / +221.3 ps (estimate)
+     - +14.8 ps / +75.2 ps
+   * - worst setup slack at SS, ``shift``
+     - +213.9 ps / +380.9 ps (estimate)
+     - +2,673.7 ps
    * - worst hold slack at FF, ``func`` and ``shift``
-     - +28.3 ps, +28.3 ps (estimate)
-     - +10.0 ps, +10.0 ps
-   * - flat timing of both levels, worst setup at SS and hold at FF
-     - +23.5 ps, +9.4 ps, in both modes
+     - +10.8 ps, +10.8 ps (estimate)
+     - +10.6 ps, +10.6 ps
+   * - flat timing of both levels, worst setup at SS and hold at FF, both modes
+     - +10.7 ps / +171.3 ps and +9.5 ps, inside a tile; across tile boundaries +182.6 ps / +282.8 ps in
+       ``func``, +3,382.0 ps in ``shift``, and +59.5 ps
      -
    * - static IR drop, VDD and VSS
-     - 1.65% (11.5 mV at ``u_tile_5``), 1.56% (10.9 mV at ``u_tile_1``), at the assumed feed points
-       (estimate)
-     - 0.93%, 0.92%, ideal supplies at the M6 pins
+     - VDD 1.54% / 1.29% (10.8 / 9.0 mV at a ``clk`` leaf buffer), VSS 1.73% / 1.45% (12.1 / 10.2 mV at
+       ``u_tile_4``), at the assumed feed points (estimate)
+     - VDD 0.46% / 0.38%, VSS 0.63% / 0.53%, ideal supplies at the M6 pins
    * - power at TT on the testbench's workload
-     - 71.5 mW, of which tiles and SRAMs 66.5 mW (estimate)
-     - 6.36 mW
+     - 101.8 mW / 85.3 mW, of which tiles and SRAMs 95.6 mW / 80.1 mW (estimate)
+     - 9.62 mW / 8.06 mW
    * - Vt mix, RVT and SLVT share of cells
-     - 88.5%, 5.5%
-     - 65.2%, 9.7%
+     - 81.5%, 8.8%
+     - 66.9%, 9.7%
    * - ``search_cycles`` (at most 4,160)
-     - 4,132
+     - 4,135
      -
    * - scan chains, flip-flops in each
-     - 7,033 (chain 0), 7,032 (chains 1 to 3), 52 (chain 4)
-     - 809 (chains 0 to 3)
+     - 10,109 (chain 0), 10,116 (chains 1 to 3), 52 (chain 4)
+     - 1,191 (chain 0), 1,192 (chains 1 to 3)
    * - chains that return the pattern inverted
      - chain 0
-     - all four
+     - chain 0
    * - scan flip-flops on a chain
-     - 28,181 of 28,181, tiles included
-     - 3,236 of 3,236
+     - 40,509 of 40,509, tiles included
+     - 4,767 of 4,767
    * - one load of the longest chain at 100 MHz
-     - 70.3 µs (7,033 cycles)
-     - 8.1 µs (809 cycles)
+     - 101.2 µs (10,116 cycles)
+     - 11.9 µs (1,192 cycles)
+

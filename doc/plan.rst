@@ -891,14 +891,15 @@ Cell ceilings are 56,000 for a tile and 24,000 for the top's own cells, twice th
 Figures of the layouts as built
 ===============================
 
-Every figure below comes from the run *Release 1.0* (``runs/release_1_0.rst``), one ``make signoff`` from a
-clean checkout at commit 6784604 that rebuilt both levels from the frozen RTL to GDS, with the ECO stage, and
-ran the sign-off command and the project's own checks on them. A later whole run replaces the table as a whole. Timing is at
-SS for setup and FF for hold, with 5% OCV and the clock uncertainty of the constraints, and power at TT on
-the testbench's workload run. Figures marked (estimate) rest on the tile's views, the SRAM's typical-only
-view or the assumed supply feed points.
+Every figure below comes from the run *Release 2.0* (``runs/release_2_0.rst``), one ``make signoff`` from a
+clean checkout at commit cf5fe7d that built both levels from the frozen RTL to GDS, with the ECO stage, and
+ran the sign-off command at both grades and the project's own checks on them. A later whole run replaces the
+table as a whole. Timing is at SS for setup and FF for hold, with 5% OCV and the clock uncertainty of the
+constraints, and power at TT on the testbench's workload run. Where the grades differ, a cell gives the
+figure at 1.2 GHz before the slash and at 1.0 GHz after it. Figures marked (estimate) rest on the tile's
+views, the SRAM's typical-only view or the assumed supply feed points.
 
-.. list-table:: Figures of the run *Release 1.0* (commit 6784604)
+.. list-table:: Figures of the run *Release 2.0* (commit cf5fe7d)
    :header-rows: 1
    :widths: 28 24 28 20
 
@@ -907,20 +908,20 @@ view or the assumed supply feed points.
      - ``pts_top``
      - measured by
    * - ``search_cycles`` (goal at most 4,160)
-     - 4,132
-     - 4,132
+     - 4,135
+     - 4,135
      - testbench run ``test=workload``
    * - cells after synthesis
-     - 24,305
-     - 7,148 own; the eight tiles add 194,440
+     - 29,189
+     - 7,691 own; 241,164 with the eight tiles
      - sign-off size check
    * - cells placed, and their area, taps and fill aside
-     - 25,529, 3,734.7 µm²
-     - 18,342, 2,138.7 µm²
+     - 31,731, 4,759.7 µm²
+     - 15,551, 1,995.6 µm²
      - sign-off placement check
    * - utilization of the core
-     - 58.2%
-     - 74.2% with the macros
+     - 59.4%
+     - 75.7% with the macros
      - sign-off placement check
    * - global-route overflow, detailed-route violations
      - 0, 0
@@ -928,71 +929,75 @@ view or the assumed supply feed points.
      - the layout flow's routing logs (final congestion table)
    * - M6 shapes in the two bands
      -
-     - 0 of 18,409 M6 shapes
+     - 0 of 23,782 M6 shapes
      - top floorplan check on the routed DEF
    * - setup slack, ``func`` and ``shift``
-     - +26.6 ps, +2,766.3 ps
-     - +91.6 ps, +239.0 ps (estimate)
+     - +14.8 ps / +75.2 ps, +2,673.7 ps
+     - +54.3 ps / +221.3 ps, +213.9 ps / +380.9 ps (estimate)
      - sign-off slack check
    * - hold slack, ``func`` and ``shift``
-     - +10.0 ps, +10.0 ps
-     - +28.3 ps, +28.3 ps (estimate)
+     - +10.6 ps, +10.6 ps
+     - +10.8 ps, +10.8 ps (estimate)
      - sign-off slack check
-   * - flat timing, worst setup and hold of the whole array
+   * - flat timing, worst setup and hold of the whole array, both modes
      -
-     - +23.5 ps (inside a tile), +9.4 ps, in both modes
+     - +10.7 ps / +171.3 ps (inside a tile), +9.5 ps
      - ``make flat-timing``
    * - flat timing, paths across tile boundaries, setup in ``func`` and ``shift``, hold
      -
-     - +260.7 ps, +4,066.5 ps, +44.6 ps
+     - +182.6 ps / +282.8 ps, +3,382.0 ps, +59.5 ps
      - ``make flat-timing``
+   * - hold at FF of every top endpoint, by class
+     -
+     - worst +10.8 ps; largest drop among endpoints under 50 ps 5.2 ps (8.2 ps at ports, margin 12 ps)
+     - ``make hold-classes``
    * - ``clk`` insertion delay at SS, TT, FF (mean arrival at the registers)
-     - 240.5, 168.3, 127.7 ps
-     - 451.8, 322.9, 249.6 ps
+     - 286.9, 204.8, 158.1 ps
+     - 401.9, 312.4, 264.3 ps
      - sign-off clocks check
    * - ``clk_cfg`` insertion delay at SS, TT, FF
      -
-     - 234.2, 172.2, 136.1 ps
+     - 241.9, 182.8, 150.3 ps
      - sign-off clocks check
    * - clock skew
-     - 10.7 ps
-     - 26.3 ps
+     - 10.5 ps
+     - 39.3 ps
      - sign-off clocks check (``make clock-report``)
-   * - skew of the ``clk`` port registers at SS, ``func`` (limit 50 ps)
-     - 6.3 ps
-     - 13.5 ps
+   * - skew of the ``clk`` port registers at SS, ``func`` (limit 41.65 ps / 50 ps)
+     - 3.4 ps
+     - 15.7 ps
      - sign-off clocks check
    * - clock-pin slew at TT (limit 60 ps)
-     - 26.0 ps
-     - 31.8 ps
+     - 26.6 ps
+     - 25.5 ps
      - sign-off clocks check
    * - static IR drop, VDD and VSS (limits 1% and 2%)
-     - 0.93%, 0.92%
-     - 1.65% (11.5 mV at ``u_tile_5``), 1.56% (estimate)
+     - 0.46% / 0.38%, 0.63% / 0.53%
+     - 1.54% / 1.29%, 1.73% / 1.45% (estimate)
      - sign-off IR check
    * - power at TT on the workload
-     - 6.36 mW
-     - 71.5 mW, of which tiles and SRAMs 66.5 mW (estimate)
+     - 9.62 mW / 8.06 mW
+     - 101.8 mW / 85.3 mW, of which tiles and SRAMs 95.6 mW / 80.1 mW (estimate)
      - sign-off power check
    * - Vt mix, RVT and SLVT share of cells
-     - 65.2%, 9.7%
-     - 88.5%, 5.5%
+     - 66.9%, 9.7%
+     - 81.5%, 8.8%
      - ``make vt-mix-tile``, ``vt-mix-top``
    * - leakage at TT
-     - 24.6 µW
-     - 11.1 µW own cells
+     - 39.1 µW
+     - 17.0 µW own cells
      - ``make vt-mix-tile``, ``vt-mix-top``
    * - scan chains, flip-flops in each
-     - 4 × 809
-     - 7,033, 7,032, 7,032 and 7,032 on ``clk``, 52 on ``clk_cfg``
+     - 1,191, 1,192, 1,192, 1,192
+     - 10,109, 10,116, 10,116 and 10,116 on ``clk``, 52 on ``clk_cfg``
      - ``make scan-shift-tile``, ``scan-shift-top``
-   * - scan flip-flops on a chain
-     - 3,236 of 3,236
-     - 28,181 of 28,181 with the tiles
+   * - scan flip-flops on a chain, spare flip-flops aside
+     - 4,767 of 4,767
+     - 40,509 of 40,509 with the tiles
      - ``make scan-shift-tile``, ``scan-shift-top``
    * - one load of the longest chain at 100 MHz
-     - 8.1 µs
-     - 70.3 µs
+     - 11.9 µs
+     - 101.2 µs
      - from the chain lengths
    * - DRC and LVS
      - pass
@@ -1026,10 +1031,12 @@ die, the placement of tiles and SRAMs, the pins and the bands follow the floorpl
    * - ``LANES``
      - 16, set at the first synthesis (24,958 tile cells, nearest to 28,000)
    * - RTL freeze commit
-     - 4df9e24. Later RTL changes need a reason from a report, a review or a failing test.
+     - 2bd81af for release 2.0 (4df9e24 for release 1.0). Later RTL changes need a reason from a report, a
+       review or a failing test.
    * - tile outline
-     - die 101.034 × 67.500 µm (6,819.8 µm²), core 98.874 × 65.340 µm at 56.0% starting utilization,
-       width to height 1.497
+     - die 112.806 × 75.060 µm (8,467.2 µm²), core 110.646 × 72.900 µm at 56% starting utilization of the
+       synthesized area with every flip-flop as its scan twin, width to height 1.5 (release 1.0: 101.034 ×
+       67.500 µm)
 
 
 .. _spec-release-1-1:

@@ -106,8 +106,8 @@ Checks beyond sign-off
 
 The project's own checks cover what the sign-off command does not measure. Each has been seen to fail, on a
 case target built to fail or, for flat timing, on a trial layout, and the run records give the details.
-``make signoff`` runs all of them after the sign-off command. The results below are those of the run *Release 1.0*
-(commit 6784604), and its figures are given in :ref:`spec-figures`.
+``make signoff`` runs all of them after the sign-off command. The results below are those of the run *Release 2.0*
+(commit cf5fe7d), and its figures are given in :ref:`spec-figures`.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +132,13 @@ case target built to fail or, for flat timing, on a trial layout, and the run re
      - routed tile and routed top
      - Pass at both levels, so no recovery is needed.
    * - ``make flat-timing``
-     - routed top with the routed tiles' netlists and parasitics
-     - Pass in both modes, at SS and FF, inside the tiles and across their boundaries.
+     - routed top with the routed tiles' netlists and parasitics, at 833 and 1,000 ps
+     - Pass in both modes at both grades, at SS and FF, inside the tiles and across their boundaries.
+   * - ``make hold-classes``, ``hold-classes-case``
+     - routed top at FF, in its own timing and flat, with the flow's parasitics and the sign-off extraction,
+       at both grades and in both modes; two tables in ``tests/cases/hold_classes_*``
+     - Pass: no negative slack, and every endpoint at its class margin (``doc/plan.rst``). Each case fails
+       as it must, on a negative flat slack and on an endpoint under its margin.
    * - ``make floorplan-check-abstract``, ``floorplan-case-abstract``
      - both abstracts and both levels' GDS, and a tile abstract with its band covered
        (``tests/cases/abstract_band_covered.lef``)
