@@ -56,7 +56,7 @@
 #                          the release bars (SIGNOFF_RECORD=1 also records the figures)
 #   make signoff-review    the sign-off command on each configuration with another draw of samples (SEED)
 #   make release-rebuild RELEASE=1.1
-#                          rebuilds a recorded release (1.0 or 1.1) from its commit with that commit's
+#                          rebuilds a recorded release (1.0, 1.1 or 2.0) from its commit with that commit's
 #                          make signoff, in build/releases/RELEASE/; verdicts.txt lists its steps and verdicts
 #   make locked-bench-patch-check
 #                          the testbench with tests/locked_bench/cfg_phase.patch applied, in a copy under
@@ -107,7 +107,7 @@ signoff-review:
 # a recorded release rebuilt from its own commit in a worktree under build/releases, with that
 # commit's make signoff; the locked limits that the release was signed off against are its own copies
 # of them, put where its sign-off command looks for the lock
-RELEASE_COMMITS := 1.0=6784604 1.1=f8530e7
+RELEASE_COMMITS := 1.0=6784604 1.1=f8530e7 2.0=cf5fe7d
 RELEASE ?= 1.1
 RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASE_COMMITS)))
 RELEASE_DIR = $(BUILD)/releases/$(RELEASE)
