@@ -347,8 +347,9 @@ gives what each of them showed.
      - The tile limits of the 1.0 GHz grade carry the goal ``die_area_um2`` at most 6,820 µm², release 1.0's
        outline. With about 1,560 more flip-flops at 0.3645 µm² the synthesized area is at least 4,187 µm², and
        at 56% and 1.5:1 the die is at least 7,972 µm². Keeping 6,820 µm² would need 64.8% starting utilization.
-     - None by design: the statement of work fixes the outline at 56% at RTL freeze. The goal's miss stands in
-       ``signoff/pending`` with its figure until the goal is renewed from release 2.0's outline.
+     - None by design: the statement of work fixes the outline at 56% at RTL freeze. The goal was renewed
+       from release 2.0's outline (at most 8,468 µm² at both grades), and ``pts_tile`` passes it (run record
+       *Release 2.0*).
      - Sign-off ``goals`` on ``pts_tile``; the floorplan check.
    * - N2
      - serious

@@ -13,8 +13,8 @@ them.
 These notes describe release 2.0: one layout of each level, closed at a ``clk`` period of 833 ps and
 delivered for two clock grades, 1.2 GHz and 1.0 GHz. Both grades share the layouts, the netlists, the
 abstracts, the Liberty views and the parasitics. They differ only in the ``clk`` period of ``func`` and in the
-figures that follow from it. Release 2.0 is not yet signed off. The signed-off design is release 1.1, whose
-notes stand at its commit (f8530e7) and which ``make release-rebuild RELEASE=1.1`` rebuilds.
+figures that follow from it. Release 2.0 is signed off at commit cf5fe7d (run record *Release 2.0*). Release
+1.1's notes stand at its commit (f8530e7), which ``make release-rebuild RELEASE=1.1`` rebuilds.
 
 
 Hand-off views

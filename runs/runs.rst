@@ -255,6 +255,33 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      - 0
      - 0
      - 2,135.2 (taps excluded)
+   * - top_2_0_hold10 (``pts_top_fast``, hold margin 10 ps, timing and hold classes only)
+     - trial: the flow of 72c651c with PORT_HOLD_EXTRA_PS unset
+     - GDS; ``make hold-classes`` pass at 10 ps, ports' drop under 50 ps 7.6 ps
+     - +41.4
+     - 0.0
+     - +10.9
+     - 0
+     - 0
+     -
+   * - release_2_0, ``pts_tile``, ``pts_tile_fast`` (``make signoff``, fresh clone)
+     - cf5fe7d
+     - GDS; sign-off PASS (27 checks each), release bars PASS
+     - +14.8 at 833 ps, +75.2 at 1,000 ps
+     - 0.0
+     - +10.6
+     - 0
+     - 0
+     - 4,759.7 (taps excluded)
+   * - release_2_0, ``pts_top``, ``pts_top_fast`` (hold margin 10 ps, 12 ps on ports)
+     - cf5fe7d
+     - GDS; sign-off PASS (29 checks each), release bars PASS; 1,756 hold buffers
+     - +54.3 at 833 ps, +221.3 at 1,000 ps
+     - 0.0
+     - +10.8
+     - 0
+     - 0
+     - 1,995.6 (taps excluded)
 
 The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
 recorded in ``top_routed.rst``. The first flat timing run of the routed top, whose hold misses into the SRAM
@@ -270,6 +297,7 @@ replaced in the documents are in ``figures_before_clean_signoff.rst``. The ECO s
 layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``. Release 1.0, its release
 bars and the review run with another seed are in ``release_1_0.rst``, and release 1.1, the functional ECO on
 its top, in ``release_1_1.rst``; its rebuild from its own commit in ``release_1_1_rebuild.rst``. Release 2.0's
-first pass of both levels at 833 ps is in ``release_2_0_first_pass.rst``. The reading of the top's
+first pass of both levels at 833 ps is in ``release_2_0_first_pass.rst``, and the release itself, with the
+top's hold margin by path class, in ``release_2_0.rst``. The reading of the top's
 global routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives
 the last progress line for the runs before it and the final table from it on.

@@ -32,19 +32,19 @@ pts_tile_fast,wire_length_um,93434.3
 pts_top,bench_search_cycles,4135
 pts_top,bench_workload_end_ns,27241
 pts_top,bench_workload_start_ns,84
-pts_top,cell_area_um2,2135.24
+pts_top,cell_area_um2,1995.64
 pts_top,core_area_um2,93959.4
 pts_top,die_area_um2,98510
 pts_top,excepted_endpoints,300
 pts_top,exceptions,9
-pts_top,hold_slack_ns,0.022873
+pts_top,hold_slack_ns,0.010775
 pts_top,max_delays_ns,11
 pts_top,period_ns,1
-pts_top,power_mw,85.4769
-pts_top,setup_slack_ns,0.202348
+pts_top,power_mw,85.3218
+pts_top,setup_slack_ns,0.221263
 pts_top,synth_cells,7691
 pts_top,timed_endpoints,13327
-pts_top,wire_length_um,164673
+pts_top,wire_length_um,163689
 pts_top_eco,bench_search_cycles,4132
 pts_top_eco,bench_workload_end_ns,27237
 pts_top_eco,bench_workload_start_ns,84
@@ -64,16 +64,16 @@ pts_top_eco,wire_length_um,169407
 pts_top_fast,bench_search_cycles,4135
 pts_top_fast,bench_workload_end_ns,22745
 pts_top_fast,bench_workload_start_ns,83
-pts_top_fast,cell_area_um2,2135.24
+pts_top_fast,cell_area_um2,1995.64
 pts_top_fast,core_area_um2,93959.4
 pts_top_fast,die_area_um2,98510
 pts_top_fast,excepted_endpoints,300
 pts_top_fast,exceptions,9
-pts_top_fast,hold_slack_ns,0.022873
+pts_top_fast,hold_slack_ns,0.010775
 pts_top_fast,max_delays_ns,10.833
 pts_top_fast,period_ns,0.833
-pts_top_fast,power_mw,101.996
-pts_top_fast,setup_slack_ns,0.044961
+pts_top_fast,power_mw,101.81
+pts_top_fast,setup_slack_ns,0.054263
 pts_top_fast,synth_cells,7691
 pts_top_fast,timed_endpoints,13327
-pts_top_fast,wire_length_um,164673
+pts_top_fast,wire_length_um,163689
