@@ -456,7 +456,9 @@ The extra testbench run ``negative_saturation`` sends one packet of 257 Ga and t
 -128 - 128j at ``round_shift`` 10. Every span sample, the tail words included, ends on -32,768 in I and Q, so
 every operand is -32 - 32j, every hypothesis has the metric 130,048 and hypothesis 0 wins. A tail sample above
 the limit lowers the metrics of the hypotheses that reach it. ``model/make_extra_cases.py`` writes the case
-files (``tests/cases/extra_negative_saturation.*``).
+files (``tests/cases/extra_negative_saturation.*``). The mutants check with seed 2, run again on the top with
+the extra testbench that holds this run, catches survivor 15 and reaches 27 of 30 (90%), the testbench alone
+still 26 of 30; control stays at 19 of 20. The other survivors are the same.
 
 .. list-table:: ``negative_saturation`` (``tests/extra/run.sh`` and copies of the RTL)
    :header-rows: 1

@@ -260,9 +260,9 @@ the mutants check alone, are discussed in ``doc/verification.rst``, section *Rev
 Not run
 -------
 
-``make release-rebuild RELEASE=2.0`` was not run; this run is the release. The sign-off command's mutants
-check has not been run with the extra testbench run ``negative_saturation``, which was added after the release
-for survivor 15 of the draw with seed 2 and checked on copies of the RTL. The four-state simulation of the
+``make release-rebuild RELEASE=2.0`` was not run; this run is the release. The extra testbench run
+``negative_saturation`` was added after the release for survivor 15 of the draw with seed 2; the mutants check
+with seed 2 was run again with it on the top alone (27 of 30 caught), not as part of a whole run. The four-state simulation of the
 synthesized netlists (``make fourstate-gates``) and the Vt recovery stage on a copy of the tile
 (``make vt-recovery-tile``) are not part of ``make signoff`` and were not run on this layout.
 
