@@ -253,9 +253,21 @@ DEFs.
 Review with seed 2
 ------------------
 
-``make signoff-review SEED=2`` on the four configurations, on the layouts of this run, had not ended when this
-record was written; its result is added here when it does. The draw's mutants, run on release 2.0's RTL with
-the mutants check alone, are discussed in ``doc/verification.rst``, section *Review draw with seed 2*.
+``make signoff-review SEED=2`` then ran the sign-off command on the four configurations, on the layouts of
+this run and at commit cf5fe7d, with another draw of DRC windows and mutants, in 72 minutes:
+
+::
+
+   SIGNOFF PASS pts_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pts_tile_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pts_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pts_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The draw caught 26 of 30 mutants at the top (86.7%, control 95.0%) and 29 of 30 in the tile (96.7%, control
+85.0%), with ``record`` passing against this run's figures. Survivor 15 of the top, a Gb tail adder's negative
+limit, can change a port; the extra testbench run ``negative_saturation`` was added for it after the release,
+and the mutants check with seed 2, run again on the top with it, catches it (27 of 30). The other survivors
+change nothing at the ports (``doc/verification.rst``, section *Review draw with seed 2*).
 
 Not run
 -------
