@@ -58,9 +58,6 @@
 #   make release-rebuild RELEASE=1.1
 #                          rebuilds a recorded release (1.0, 1.1 or 2.0) from its commit with that commit's
 #                          make signoff, in build/releases/RELEASE/; verdicts.txt lists its steps and verdicts
-#   make locked-bench-patch-check
-#                          the testbench with tests/locked_bench/cfg_phase.patch applied, in a copy under
-#                          build/, test=cfg_reset at both clock periods
 #   make ci                the continuous-integration run that .ci/run calls
 #
 # Every step runs with THREADS threads at most. The tools behind each step, and their options,
@@ -219,11 +216,6 @@ bump-sources-check:
 bump-sources-case:
 	python3 scripts/bump_sources.py --die-area "0 0 450.136 183.000" --core-area "1.080 4.000 449.056 179.000" \
 	    --pdn flow/pts_top/pdn.tcl --expect tests/cases/bump_sources_release_1_0.toml
-
-# the correction of the testbench's clk_cfg phase moves, applied to a copy
-.PHONY: locked-bench-patch-check
-locked-bench-patch-check:
-	THREADS=$(THREADS) tests/locked_bench/run.sh
 
 # continuous integration, as .ci/run calls it
 .PHONY: ci model-test

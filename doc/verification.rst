@@ -546,7 +546,7 @@ each reason below was checked again against release 2.0's RTL.
 Phase moves of test=cfg_reset
 -----------------------------
 
-Before each of its 204 transfers, ``test=cfg_reset`` sets ``cfg_stretch_ns`` to 0.29 ns so that one
+In the testbench of release 2.0, before each of its 204 transfers, ``test=cfg_reset`` sets ``cfg_stretch_ns`` to 0.29 ns so that one
 ``clk_cfg`` half period is longer and the phase between the clocks moves. The testbench's clock generator
 evaluates its delay when a half period starts and clears the stretch when it ends, so the stretch is always
 cleared before it is used. A copy of the testbench that prints each half period other than 2.0 ns and the
@@ -641,22 +641,22 @@ request is performed again after the reset against the reset values.
    * - testbench
      - 1.0 ns
      - 0.833 ns
-   * - ``test=cfg_reset``
+   * - ``test=cfg_reset``, release 2.0's testbench
      - BENCH PASS
      - BENCH PASS
-   * - ``test=cfg_reset`` with ``cfg_phase.patch``
+   * - ``test=cfg_reset``, renewed testbench
      - BENCH PASS
      - BENCH PASS
    * - ``cfg_reset_phase``
      - 8 errors (access before the reset returns 4)
      - 24 errors (as at 1.0 ns, and a write acknowledged with the old value survives the reset)
 
-``tests/locked_bench/cfg_phase.patch`` corrects the testbench's generator so that the stretch is applied,
-checks that it was applied and that the phases cover the ``clk`` cycle, and adds two outcome checks from the
-rules above. It is to be applied to ``tb/pts_tb.sv`` once release 2.0 is released, and
-``make locked-bench-patch-check`` runs it on a copy. With the patch, ``test=cfg_reset`` passes on this
-revision's RTL at both periods, with the ``clk_cfg`` rises spread over the ``clk`` cycle (widest gap 0.010 ns
-at 1.0 ns and 0.026 ns at 0.833 ns). It still passes on the mutant. Its 34 offsets per reset, 1.93 ns apart, put
-a reset in the mutant's window of about one ``clk_cfg`` cycle after the access only in a few transfers, and
-there the outcome that the mutant gives is one that the rules allow for that offset. ``cfg_reset_phase``
+The testbench was renewed after release 2.0 with a correction of its generator: the stretch is applied, the
+testbench checks that it was applied and that the phases cover the ``clk`` cycle, and two outcome checks from
+the rules above are added. Before it was renewed, the correction was run on a copy of the testbench. There
+``test=cfg_reset`` passed on release 2.0's RTL at both periods, with the ``clk_cfg`` rises spread over the
+``clk`` cycle (widest gap 0.010 ns at 1.0 ns and 0.026 ns at 0.833 ns). It still passes on the mutant. Its
+34 offsets per reset, 1.93 ns apart, put a reset in the mutant's window of about one ``clk_cfg`` cycle after
+the access only in a few transfers, and there the outcome that the mutant gives is one that the rules allow
+for that offset. ``cfg_reset_phase``
 remains the run that covers fault R3.

@@ -73,7 +73,6 @@ step bump_sources_case 1 "" 'make bump-sources-case'
 
 # the hold-class check on its failing tables, and the testbench's phase correction on the RTL
 step hold_classes_case 1 "" 'make hold-classes-case'
-step locked_bench_patch 1 "" 'make locked-bench-patch-check THREADS=$THREADS'
 
 # scheduling
 # Steps start in the order above as their needs end and threads free up, and never hold more than

@@ -93,6 +93,15 @@ module pts_tb;
   real cfg_phase_ns = 0.37;
   real watchdog_us = 1000.0;
   real cfg_stretch_ns = 0.0;
+  int cfg_stretches = 0;
+  real clk_rise = 0.0;
+  real cfg_phase = 0.0;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  always @(posedge clk_cfg)
+    cfg_phase = $realtime - clk_rise;
   random_source rng;
   random_source idle_rng;
   random_source cfg_rng;
@@ -1508,6 +1517,9 @@ module pts_tb;
     int reset_value;
     int outcomes [3][2][2][2];
     bit performed;
+    int stretches;
+    real phases [$];
+    real widest;
     foreach (outcomes[a, b, c, d])
       outcomes[a][b][c][d] = 0;
     read_id();
@@ -1518,10 +1530,14 @@ module pts_tb;
         for (int step = 0; step < 34; step++) begin
           // one longer clk_cfg half period moves the phase between the clocks for the next transfer
           cfg_stretch_ns = 0.29;
+          stretches = cfg_stretches;
           reg_write(ADDR_CONFIG, old_value);
+          if (cfg_stretches != stretches + 1)
+            fail("clk_cfg stretch not applied");
           offset = -4.0 + 1.93 * step;
           @(negedge clk_cfg);
           raise_time = $realtime + cfg_period_ns;
+          phases.push_back(cfg_phase);
           ack_time = 1.0e9;
           reset_time = raise_time + offset;
           fork
@@ -1572,6 +1588,18 @@ module pts_tb;
             else if (kind == 1 && (done || performed) && after != new_value)
               fail($sformatf("write performed before rst_cfg_n lost (CONFIG %h)", after));
           end
+          // the access comes within one clk_cfg cycle of the request level and rst_n takes more than two clk
+          // cycles to reach the port, so a transfer whose reset falls later was performed before it
+          if (kind != 1 && done && reset_time + 2.0 * period_ns >= raise_time + 1.5 * cfg_period_ns &&
+              rdata != old_value)
+            fail($sformatf("%s before reset %0d at %0.2f ns returns %h, not the value from before it",
+                           write ? "write" : "read", kind, offset, rdata));
+          // a write that returns the value from before rst_n was performed before it, and one that returns the
+          // reset value after it
+          if (kind == 0 && write && rdata == old_value && after != reset_value)
+            fail($sformatf("write performed before rst_n survives it (returns %h, CONFIG %h)", rdata, after));
+          if (kind == 0 && write && rdata == reset_value && after != new_value)
+            fail($sformatf("write performed after rst_n lost (returns %h, CONFIG %h)", rdata, after));
           config_event(cycle, cycle, int'(after));
           if (done || write)
             outcomes[kind][write][0][write ? after == new_value : rdata == old_value]++;
@@ -1580,6 +1608,16 @@ module pts_tb;
             $display("reset %0d write %0d at %0.2f ns: done %0d ack %0.2f ns rdata %h CONFIG %h", kind, write, offset,
                      done, ack_time - raise_time, rdata, after);
         end
+    // the phase moves must spread the clk_cfg rises over the clk cycle
+    phases.sort();
+    widest = phases[0] + period_ns - phases[phases.size() - 1];
+    for (int n = 1; n < phases.size(); n++)
+      if (phases[n] - phases[n - 1] > widest)
+        widest = phases[n] - phases[n - 1];
+    $display("clk_cfg rises at %0d phases from %0.3f to %0.3f ns after clk, widest gap %0.3f ns", phases.size(),
+             phases[0], phases[phases.size() - 1], widest);
+    if (widest > period_ns / 8.0)
+      fail($sformatf("clk_cfg phase leaves a gap of %0.3f ns in the clk cycle", widest));
     for (int kind = 0; kind < 3; kind++)
       for (int write = 0; write < 2; write++)
         $display("%s %s: %0d cut, %0d completed; %s %0d, %s %0d", kind == 0 ? "rst_n" :
@@ -2220,9 +2258,14 @@ module pts_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(cfg_phase_ns);
+        // the stretch is taken as a half period starts, so that one set during a half period is not lost
         forever begin
-          #(cfg_period_ns / 2.0 + cfg_stretch_ns);
+          real half;
+          half = cfg_period_ns / 2.0 + cfg_stretch_ns;
+          if (cfg_stretch_ns != 0.0)
+            cfg_stretches++;
           cfg_stretch_ns = 0.0;
+          #(half);
           clk_cfg = ~clk_cfg;
         end
       end
