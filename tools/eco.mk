@@ -1,10 +1,13 @@
-# functional ECO of pts_top on its routed database, as release 1.1 was made
-# A patch in eco/ (ECO_PATCH) is applied to a copy of the sources, whose top gatesyn synthesizes; the
-# ECO script and the timing stage run in laypnr on the final database, and the ORFS flow writes the
-# final reports and GDS as the variant ECO_VARIANT.
+# ECOs of pts_top on its routed database
+# A patch in eco/ (ECO_PATCH) is applied to a copy of the sources, whose top gatesyn synthesizes. A
+# functional ECO (release 1.1) builds new cones in laypnr; a metal-only ECO (release 2.1) rewires the
+# spares that a map in flow/pts_top names (ECO_MAP). The ORFS flow then writes the final reports and
+# GDS as the variant ECO_VARIANT.
 
-ECO_PATCH ?=
-ECO_VARIANT ?= functional_eco
+ECO_PATCH ?= eco/release_2_1.patch
+ECO_VARIANT ?= release_2_1
+ECO_MAP ?= flow/pts_top/eco_release_2_1.tcl
+ECO_CONFIG ?= signoff/pts_top_eco.toml
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_NETLIST := $(ECO_BUILD)/synth/pts_top.v
@@ -17,7 +20,7 @@ ECO_START := $(TOP_RESULTS)/6_final.odb
 ECO_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(TILE_VIEWS))/pts_tile_CORNER.lib
 
 .PHONY: eco-source synth-eco eco-cones eco-function eco-timing finish-eco functional-eco eco-frozen \
-	views-eco handoff-eco eco-cones-case abstract-compare-case
+	views-eco handoff-eco eco-cones-case abstract-compare-case metal-eco eco-layers metal-eco-all
 
 # patched copy of the sources
 eco-source: $(ECO_SRC)/.patched
@@ -85,6 +88,29 @@ functional-eco: eco-source synth-eco eco-cones eco-function eco-timing finish-ec
 # the [frozen] exceptions of the ECO's own sign-off configuration, written from the ECO's report
 eco-frozen: $(ECO_REPORTS)/eco_function.rpt
 	python3 scripts/eco_frozen.py --report $< --out $(ECO_BUILD)/pts_top_eco_frozen.toml
+
+# metal-only change: the spares of the map rewired on the final database, only the touched nets routed
+# again (flow/eco_spares.tcl); its report lists spares, nets, slack before and after and antennas
+metal-eco: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_START) $(ECO_MAP) flow/eco_spares.tcl flow/pts_top/fastroute.tcl
+	mkdir -p $(@D) $(ECO_REPORTS)
+	rm -f $@
+	ECO_INPUT=$(abspath $(ECO_START)) ECO_MAP=$(abspath $(ECO_MAP)) ECO_OUTPUT=$(abspath $@) \
+	ECO_OUT=$(abspath $(ECO_REPORTS))/eco_spares ECO_SDC=$(abspath $(TOP_SDC)) ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" \
+	ECO_FASTROUTE_TCL=$(abspath flow/pts_top/fastroute.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/eco_spares.tcl > $(ECO_REPORTS)/eco_spares.log 2>&1 \
+	    || { grep '^eco_spares' $(ECO_REPORTS)/eco_spares.log; tail -5 $(ECO_REPORTS)/eco_spares.log; exit 1; }
+	grep -v '^eco_spares: \(tie\|net\) ' $(ECO_REPORTS)/eco_spares.rpt
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+# wiring and vias of the final DEF against the start's, by layer; fails on a change in a layer that the
+# ECO's sign-off configuration freezes
+eco-layers:
+	python3 scripts/eco_layers.py $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --config $(ECO_CONFIG) | tee $(ECO_REPORTS)/eco_layers.rpt
+
+metal-eco-all: eco-source synth-eco metal-eco finish-eco eco-layers
 
 # views and hand-off of the changed top; its abstract must equal the start's pins and bands
 views-eco: $(ECO_VIEWS)/pts_top.lef
