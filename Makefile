@@ -45,18 +45,27 @@
 #   make hold-classes      hold at FF of every top endpoint by path class, in the top's own timing and flat,
 #                          with the flow's and the sign-off extraction's parasitics, at both grades and in
 #                          both modes (after the sign-off runs); hold-classes-case must fail
-#   make functional-eco ECO_PATCH=eco/NAME.patch
+#   make metal-eco-all     release 2.1, a metal-only ECO of the top: eco/release_2_1.patch applied to a copy of
+#                          the sources (eco-source), its top synthesized (synth-eco), the spares of the map
+#                          flow/pts_top/eco_release_2_1.tcl rewired on release 2.0's final top (metal-eco), final
+#                          reports and GDS (finish-eco) and the layers compared with the start (eco-layers);
+#                          eco-layers-case must fail; eco-checks runs the checks above on its layout
+#   make regfile-bench, counter-proof
+#                          the register-file bench and the counters' proof on the patched copy; their -case
+#                          targets run them on release 2.0's RTL, where they must fail
+#   make functional-eco ECO_PATCH=eco/NAME.patch ECO_VARIANT=NAME
 #                          a functional ECO of the top on its final database, as release 1.1 was made: the
 #                          patch applied to a copy of the sources (eco-source), its top synthesized
 #                          (synth-eco), the changed cones listed (eco-cones), built into the database
 #                          (eco-function), the timing stage (eco-timing), GDS (finish-eco) and the [frozen]
 #                          exceptions of its own sign-off configuration (eco-frozen); eco-cones-case runs the
 #                          cone list on a netlist with one gate changed, which must show a changed endpoint
-#   make signoff           every level to GDS, the sign-off command at each level, the checks above and
-#                          the release bars (SIGNOFF_RECORD=1 also records the figures)
+#   make signoff           every level to GDS with release 2.1, the sign-off command with the release bars on
+#                          the six configurations, and the checks above (SIGNOFF_RECORD=1 first records the
+#                          figures)
 #   make signoff-review    the sign-off command on each configuration with another draw of samples (SEED)
 #   make release-rebuild RELEASE=1.1
-#                          rebuilds a recorded release (1.0, 1.1 or 2.0) from its commit with that commit's
+#                          rebuilds a recorded release (1.0, 1.1, 2.0 or 2.1) from its commit with that commit's
 #                          make signoff, in build/releases/RELEASE/; verdicts.txt lists its steps and verdicts
 #   make ci                the continuous-integration run that .ci/run calls
 #
@@ -83,8 +92,9 @@ include $(wildcard tools/views.mk tools/checks.mk tools/eco.mk)
 clock-report:
 	python3 scripts/clock_report.py pts_tile pts_top
 
-# every level to GDS, the sign-off command, the project's own checks and the release bars (outside
-# CI); SIGNOFF_RECORD=1 records the whole runs' figures in runs/signoff.csv
+# every level to GDS, release 2.1's metal-only change, the sign-off command with the release bars on all
+# six configurations and the project's own checks (outside CI); SIGNOFF_RECORD=1 first records each
+# configuration's figures in runs/signoff.csv in a whole run of its own
 .PHONY: signoff signoff-review
 signoff:
 	THREADS=$(THREADS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh
@@ -92,14 +102,14 @@ signoff:
 # the sign-off command once more on each configuration on the layouts as built, with another draw of DRC
 # windows and mutants (SEED), each in a folder of its own
 SEED ?= 2
-SIGNOFF_CONFIGS := pts_tile pts_tile_fast pts_top pts_top_fast
+SIGNOFF_CONFIGS := pts_tile pts_tile_fast pts_top pts_top_fast pts_top_eco pts_top_eco_fast
 signoff-review:
 	for level in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) --seed $(SEED) --out build/signoff/$$level.seed$(SEED) \
 	        | tee build/signoff/$$level.seed$(SEED).verdict; \
 	done
 	tail -qn1 $(foreach level,$(SIGNOFF_CONFIGS),build/signoff/$(level).seed$(SEED).verdict) \
-	    | grep -c "^SIGNOFF PASS" | grep -qx 4
+	    | grep -c "^SIGNOFF PASS" | grep -qx $(words $(SIGNOFF_CONFIGS))
 
 # a recorded release rebuilt from its own commit in a worktree under build/releases, with that
 # commit's make signoff; the locked limits that the release was signed off against are its own copies

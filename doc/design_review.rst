@@ -421,3 +421,120 @@ gives what each of them showed.
        longest preamble of 16 Ga and 9 Gb.
      - Corrected.
      - None needed.
+
+Release 2.1
+===========
+
+The change of release 2.1 (:ref:`interface-release-2-1`) and its metal-only procedure
+(:ref:`spec-release-2-1`) were reviewed before the patch was written, against the statement of work, the RTL
+and release 2.0's final top: its netlist, its spare cells as placed, and its timing at the slow corner at
+833 ps. Candidate nets were checked by an exhaustive function check. E1 to E16 are the review's rows. Rows of
+severity none are cases that were worked through and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 11 30 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - serious
+     - The hold of TIMEOUT_COUNT and MARKER_ERRORS put on their enable NAND2s misses 833 ps. The NAND2s sit
+       about 70 µm west of the counters and clock gates, where full can only be formed. Full arrives at 0.978 and
+       0.994 ns against a required 1.107 and 1.091 ns, and the NAND2 with its buffered run to the clock gate
+       takes 113 ps already, so about 70 µm of new wire and two more gates give about -35 and -65 ps.
+     - The gating sits at the clock gate: the old enable AND (not full or reset), with the spares within 17 µm.
+     - ``make metal-eco`` slack through each clock gate's ENA at both grades, before and after; sign-off
+       ``slack`` of ``pts_top_eco_fast``.
+   * - E2
+     - minor
+     - DROP_COUNT's enable OR2 takes the drop event in true polarity; its complement exists only at the packet
+       control, 140 µm away.
+     - A spare inverter on the event beside the OR2, three spares for DROP_COUNT.
+     - As E1.
+   * - E3
+     - none
+     - Full as one NOR2 of an existing incrementer net and count[15]'s QN.
+     - Holds: count[14:0] all ones (low) exists for each of the three counters.
+     - Sign-off ``equiv`` of both ECO configurations.
+   * - E4
+     - none
+     - An event in the cycle in which a counter reaches 0xFFFF, and in the cycle after.
+     - Holds: the enable is low while full, so further events leave 0xFFFF; the clock gate's latch blocks a
+       glitch on the enable.
+     - Testbench run ``test=markers`` (MARKER_ERRORS to its limit); the register-file bench; the counter
+       proof.
+   * - E5
+     - none
+     - An event in the same cycle as ``rst_n``, and a read in the first cycle after either reset.
+     - Holds while reset stays inside the enable. Gating after the existing OR would leave a counter at 0xFFFF
+       uncleared by ``rst_n``.
+     - Testbench runs ``test=markers``, ``test=reset_traffic`` and ``test=cfg_reset``; the counter proof.
+   * - E6
+     - moderate
+     - PKT_COUNT's enable NAND2 has the form of MARKER_ERRORS's and sits 2 µm from it. Were it taken, or the hold
+       set on the wrong counter, the packet number would stick at 0xFF after 65,535 packets and results would
+       lose their pairing. No testbench run wraps 16 bits, and ``equiv`` compares the netlist with the RTL only.
+     - The map names each clock gate's enable by its own clock gate. The register-file bench takes every
+       counter through its limit, and the proof covers the register file's five counters.
+     - The register-file bench; the register-file proof; ``equiv``.
+   * - E7
+     - none
+     - The counters' clock gates in shift and in capture.
+     - Holds: the gates' test enable is unchanged, no spare flip-flop is used and the chains keep their
+       lengths.
+     - ``make scan-shift-top`` on the ECO layout; the four-state simulation.
+   * - E8
+     - minor
+     - An antenna rule broken by a long new wire where no diode may be added cannot be shown: the kit's LEF has
+       no antenna rules, and sign-off's ``antenna`` check has nothing to judge.
+     - The report says so, and the map keeps every new connection within 17 µm.
+     - The ECO report's antenna counts; the map.
+   * - E9
+     - none
+     - A tie cell left without a load.
+     - Holds: 19 tie cells stay, each driving its own net with no load and no wire, and are listed.
+     - Sign-off ``frozen`` (cells removed 0) and ``structure``.
+   * - E10
+     - none
+     - Logic left dead in place.
+     - Holds: every existing cell whose pin moves keeps a load.
+     - The ECO script's check that every touched net has a driver and a load.
+   * - E11
+     - none
+     - REVISION's two bits before the read-hold register.
+     - Holds: the decode of address 0x0A exists, and the bits cost one spare and one moved pin. The path is the
+       register port's qualified crossing, so no new crossing appears.
+     - Testbench run ``test=regmap``; ``equiv``; sign-off ``crossings``.
+   * - E12
+     - none
+     - A read racing the counter's update at the limit.
+     - Holds: at 0xFFFF nothing changes, and during 0xFFFE to 0xFFFF either value is allowed.
+     - Testbench register checks.
+   * - E13
+     - moderate
+     - Only MARKER_ERRORS can reach its limit within the testbench's time (about 0.1 M cycles). DROP_COUNT needs
+       at least 4.8 M cycles and TIMEOUT_COUNT 21.5 M, so a mutant of the hold on one of those survives the
+       testbench.
+     - MARKER_ERRORS is simulated to its limit in the testbench; all three in the register-file bench; the hold
+       is proved on the counter and the register file.
+     - The mutants check on the patched design; the proofs.
+   * - E14
+     - minor
+     - The testbench and model expect the error counters to wrap and REVISION 0x0000_0101.
+     - The patch saturates the three counters in the model and testbench and sets 0x0000_0102.
+     - Every testbench run on the RTL and both netlists at both periods.
+   * - E15
+     - minor
+     - Touched nets routed on any of M2 to M7 would leave fewer layers frozen.
+     - New nets and nets that lose a pin are routed on M2 to M4; the rows are not filled again.
+     - Sign-off ``frozen``; ``make eco-layers``.
+   * - E16
+     - none
+     - Equivalence of the enable as built with the resynthesized RTL.
+     - Holds: ((event or reset) and (not full or reset)) equals (event and not full) or reset, and clock gates
+       are proved as enables. The ``rtl`` and ``equiv`` checks read the patched copy.
+     - Sign-off ``equiv`` and ``rtl``.

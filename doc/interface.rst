@@ -359,8 +359,9 @@ Register map
 Registers are 32-bit words at word addresses on ``cfg_addr``. They live in the ``clk`` domain and are cleared
 by ``rst_n`` only. ``rst_cfg_n`` keeps their contents. Bits not listed read 0. An unmapped address reads 0. A
 write to an unmapped address or to a read-only register is acknowledged and has no effect. Counters are 16 bits
-and wrap, except the 8-bit occurrence counts of OCCURRENCES, which hold at 255. OCCURRENCES and REVISION are
-new in release 1.1, and release 1.0 reads 0 at their addresses.
+and wrap, except the 8-bit occurrence counts of OCCURRENCES, which hold at 255, and from release 2.1 the
+error counters (:ref:`interface-release-2-1`). OCCURRENCES and REVISION are new in release 1.1, and release 1.0
+reads 0 at their addresses.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +428,8 @@ new in release 1.1, and release 1.0 reads 0 at their addresses.
    * - 0x0A
      - REVISION
      - RO
-     - 0x0000_0101
-     - Release 1.1. [15:8] major and [7:0] minor release number, independent of either reset
+     - 0x0000_0101, release 2.1: 0x0000_0102
+     - Release 1.1. [15:8] major and [7:0] minor revision of the register map, independent of either reset
 
 STATUS bit 4 is high from a packet's first marker to its close, for dropped packets too. Bit 5 is high from the
 start of a search until the feeder's last read of the bank.
@@ -438,6 +439,34 @@ counters step one cycle after their event is registered, for example PKT_COUNT a
 after ``res_drop`` is high. A read returns the register's value in the ``clk`` cycle in which the core
 performs the access.
 
+
+.. _interface-release-2-1:
+
+Error counters (release 2.1)
+----------------------------
+
+Software reads DROP_COUNT, TIMEOUT_COUNT and MARKER_ERRORS as error counters. From release 2.1 these three
+hold at 0xFFFF: an event that finds the counter at 0xFFFF leaves it there, so a count that reads 0xFFFF means
+65,535 events or more. ``rst_n`` still clears them, also in the cycle of an event, and ``rst_cfg_n`` still keeps
+them. PKT_COUNT and RESULT_COUNT still wrap, because the packet number is PKT_COUNT's low byte and software
+takes differences of both. REVISION reads 0x0000_0102 in release 2.1, since the register map's behaviour
+changed. Nothing else changes: ports, timing, resets and every other register are those of release 2.0.
+
+.. list-table:: Counters in release 2.1
+   :header-rows: 1
+
+   * - register
+     - at 0xFFFF, on an event
+     - ``rst_n``
+     - ``rst_cfg_n``
+   * - PKT_COUNT, RESULT_COUNT
+     - wraps to 0
+     - clears
+     - keeps
+   * - DROP_COUNT, TIMEOUT_COUNT, MARKER_ERRORS
+     - holds at 0xFFFF
+     - clears
+     - keeps
 
 .. _interface-occurrences:
 

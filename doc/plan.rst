@@ -1362,3 +1362,207 @@ flip-flop counted as its scan twin. At 56% the core is 110.646 × 72.900 µm and
 tile rows stand at y 4.020 and 119.040 µm, and the M6 bands are 25.02 µm high. The specification's die-area
 goal of the tile was release 1.0's outline (6,820 µm²) and has been renewed from this outline: at most
 8,468 µm² at both grades.
+
+.. _spec-release-2-1:
+
+Release 2.1
+===========
+
+Release 2.1 changes the register map of release 2.0 as :ref:`interface-release-2-1` specifies. DROP_COUNT,
+TIMEOUT_COUNT and MARKER_ERRORS hold at 0xFFFF, PKT_COUNT and RESULT_COUNT still wrap, and REVISION reads
+0x0000_0102. Ports, pins, budgets, clocks, reset rules, scan chains and the tiles are those of release 2.0.
+The change reaches silicon whose base layers are already made, so it is a metal-only ECO on release 2.0's
+final top. It uses the spare cells that release 2.0 placed and changes wiring and vias only. Release 2.0's
+sources stay as they are. The RTL, model and test changes are the patch ``eco/release_2_1.patch``, which
+``make eco-source`` applies to a copy of the sources in ``build/eco/src``.
+
+Logic
+-----
+
+An error counter's clock gate is enabled by (event and not full) or reset, where full is count = 0xFFFF. A
+counter at 0xFFFF therefore ignores further events, and ``rst_n`` still clears it because reset stays inside
+the enable. In the netlist the enable is formed as the old enable (event or reset) AND (not full or reset),
+so that the gating sits beside the clock gate and the event's path from the packet control is left as it
+is. Full is one NOR2 of two nets that release 2.0's netlist already has: the incrementer's count[14:0] all
+ones (low) and count[15]'s QN.
+
+REVISION's bits 0 and 1 change. Read data bit 0 (low) is an AND4 whose pin D carries the decode of address
+0x0A (low). That pin is moved onto the net of the same AND4's pin C, which removes the term. Read data bit 1
+(low) is an AO32 whose first product gains the same decode through a spare AO22 used as an AND2.
+
+Spare map
+---------
+
+The map was made on release 2.0's final netlist before the first layout run. It uses ten spares and no new
+cell. Each spare is named with its place in the start database (lower left corner, µm), the nets that its
+pins take, and the length of each new connection, as the Manhattan distance from the spare to the nearest
+cell already on the net. ``flow/pts_top/eco_release_2_1.tcl`` holds the map, and the ECO stops if a spare is
+not of its type or not at its place.
+
+.. list-table:: Spares used
+   :header-rows: 1
+   :widths: 16 16 18 30 20
+
+   * - spare
+     - type
+     - place (µm)
+     - pins and nets
+     - new connections (µm)
+   * - ``spare_nor2_13``
+     - NOR2x1
+     - 337.554, 101.250
+     - A: TIMEOUT_COUNT count[14:0] all ones, low (``_04569_``); B: count[15] QN (``_00235_``); Y: full
+     - 2.8, 3.8
+   * - ``spare_nand2_13``
+     - NAND2x1
+     - 334.476, 99.900
+     - A: full; B: reset, low (``net785``); Y: not full or reset
+     - 4.4, 1.1
+   * - ``spare_ao22_13``
+     - AO22x1 (as AND2)
+     - 338.850, 99.900
+     - A1: old enable (``net6119``); A2: not full or reset; Y: TIMEOUT_COUNT's clock gate ENA
+     - 1.9, 4.4, 1.9
+   * - ``spare_nor2_22``
+     - NOR2x1
+     - 340.794, 103.950
+     - A: MARKER_ERRORS count[14:0] all ones, low (``_04528_``); B: count[15] QN (``_00219_``); Y: full
+     - 3.1, 4.8
+   * - ``spare_nand2_22``
+     - NAND2x1
+     - 341.874, 105.300
+     - A: full; B: reset, low (``net6093``); Y: not full or reset
+     - 2.4, 0.4
+   * - ``spare_ao22_14``
+     - AO22x1 (as AND2)
+     - 352.890, 99.360
+     - A1: old enable (``net6118``); A2: not full or reset; Y: MARKER_ERRORS's clock gate ENA
+     - 15.6, 17.0, 15.6
+   * - ``spare_nor2_14``
+     - NOR2x1
+     - 350.730, 102.330
+     - A: DROP_COUNT count[14:0] all ones, low (``_04490_``); B: count[15] QN (``_00203_``); Y: full
+     - 3.6, 3.5
+   * - ``spare_inv_9``
+     - INVx1
+     - 351.918, 93.150
+     - A: drop event (``net1341``); Y: drop event, low
+     - 1.0
+   * - ``spare_nor2_9``
+     - NOR2x1
+     - 349.866, 92.340
+     - A: drop event, low; B: full; Y: event and not full, to pin B of DROP_COUNT's enable OR2 (``_09060_``)
+     - 2.9, 10.9, 3.8
+   * - ``spare_ao22_8``
+     - AO22x1 (as AND2)
+     - 356.238, 96.120
+     - A1: the AO32's first input (``_03906_``); A2: address is not 0x0A (``_03902_``); Y: the AO32's pin A1
+     - 14.5, 11.4, 15.3
+
+DROP_COUNT's enable is an OR2 of reset and the drop event beside its clock gate, so the gating goes onto its
+event input, with a spare inverter because the event is at hand only in true polarity. The unused inputs of
+an AO22 used as an AND2 (B1 and B2) stay on their ties.
+
+.. list-table:: Pins moved to another net
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cell and pin
+     - from
+     - to
+   * - TIMEOUT_COUNT's clock gate, ENA
+     - ``net6119``
+     - ``spare_ao22_13`` Y
+   * - MARKER_ERRORS's clock gate, ENA
+     - ``net6118``
+     - ``spare_ao22_14`` Y
+   * - ``_09060_`` (OR2), B
+     - ``net1341``
+     - ``spare_nor2_9`` Y
+   * - ``_09380_`` (AND4, read data bit 0), D
+     - ``_03902_``
+     - ``_03901_`` (its own pin C's net)
+   * - ``_09386_`` (AO32, read data bit 1), A1
+     - ``_03906_``
+     - ``spare_ao22_8`` Y
+
+.. list-table:: Spares of the top before and after release 2.1
+   :header-rows: 1
+
+   * - type
+     - release 2.0
+     - used
+     - left
+   * - INVx1
+     - 40
+     - 1
+     - 39
+   * - NAND2x1
+     - 30
+     - 2
+     - 28
+   * - NOR2x1
+     - 30
+     - 4
+     - 26
+   * - AO22x1
+     - 20
+     - 3
+     - 17
+   * - SDFHx1
+     - 30
+     - 0
+     - 30
+
+ECO procedure
+-------------
+
+``flow/eco_spares.tcl`` runs on release 2.0's ``6_final.odb``, the database after its ECO stage and fill:
+
+#. It times both grades and both modes from an extraction, and the paths through every pin that the change
+   moves, and counts antenna violations.
+#. Each used spare input leaves its tie. The tie net loses its wire and its load but keeps its tie, so that
+   every cell stays in the netlist.
+#. The spare pins and the moved pins are connected as the map gives.
+#. New nets and nets that lose a pin lose their wire and are routed again on M2 to M4. Nets that only gain a
+   load keep their wire, and the router adds the branch. Every other net is marked dont_touch for the route.
+#. It extracts and times again, and counts antenna violations.
+#. It fails on a routing violation, an antenna violation, any cell that is added, removed, moved or resized,
+   or more than five other nets whose wire the router moved to make way.
+
+A timing miss is to be met by rewiring, by another spare or by a spare inverter pair as a buffer, never by a
+new or resized cell. The kit's LEF carries no antenna rules, so the antenna counts are 0 by construction and
+no fix by a layer change can arise. The flow then writes the final reports, parasitics and GDS as its variant
+``release_2_1``, and ``make eco-layers`` compares the final DEF's wiring and vias with the start's, layer by
+layer.
+
+Layers
+------
+
+Every used spare input is reached through V1 on its M1 pin, so M1 (via enclosures), V1 and M2 change. New
+wires are held to M2 to M4, and three of the nets that lose a pin had wire on M4, so M3, V2, V3 and M4
+change too. V4 to V9, M5 to M9 and the pad layer are frozen.
+
+Targets of the ECO
+------------------
+
+Sign-off holds release 2.1 to the limits of ``signoff/pts_top.limits.toml`` and
+``signoff/pts_top_fast.limits.toml``, unchanged, in the configurations ``pts_top_eco`` and
+``pts_top_eco_fast``. Their ``[frozen]`` table starts from release 2.0's final DEF and keeps the ports, pins,
+pin order, outline, placement, base layers and clock tree, and the layers above.
+
+The goals on the frozen figures come from the map:
+
+* cells added, removed, moved and resized 0,
+* nets rerouted at most 48: the 24 nets that the map touches (10 new nets, 9 that gain a load and 5 that
+  lose a pin), the 19 tie nets that lose their wire, and 5 nets more that the router may move to make way.
+
+``equiv`` compares the final netlist with the patched RTL as synthesized by the same script and settings as
+release 2.0's top.
+
+Cells left in place
+-------------------
+
+A metal-only change removes no cell. The 19 tie cells whose spare inputs were taken stay in place, each on
+its own net with no load and no wire. No logic is left dead: every existing cell whose pin moved keeps at
+least one load on its output (the address decode ``_03902_`` keeps its load in the read data of bit 8).

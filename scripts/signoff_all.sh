@@ -25,37 +25,54 @@ step() {
   fi
 }
 
-# a level passes only on SIGNOFF PASS; OPEN is reported as a failure here
-# SIGNOFF_RECORD=1 writes the whole runs' figures to runs/signoff.csv
-record=${SIGNOFF_RECORD:+--record}
-signoff_level() {
-  signoff run "$1" -j "$THREADS" $record | tee "$log_dir/$(basename "$1" .toml).verdict"
-  tail -1 "$log_dir/$(basename "$1" .toml).verdict" | grep -q "^SIGNOFF PASS"
-}
-
-# the release bars, in a folder of their own, so that the whole run's reports stay
+# each configuration is judged with the release bars, in its default folder, where the top's levels check
+# finds its tile's run; a release compares its figures with runs/signoff.csv and cannot write it
 release_level() {
   local name
   name=$(basename "$1" .toml)
-  signoff run "$1" -j "$THREADS" --release --out "build/signoff/$name.release" | tee "$log_dir/$name.release.verdict"
-  tail -1 "$log_dir/$name.release.verdict" | grep -q "^SIGNOFF PASS"
+  signoff run "$1" -j "$2" --release | tee "$log_dir/$name.verdict"
+  tail -1 "$log_dir/$name.verdict" | grep -q "^SIGNOFF PASS"
 }
 
-# layout of both levels and the hand-off views
+# SIGNOFF_RECORD=1 first writes each configuration's figures to runs/signoff.csv in a whole run of its own,
+# one at a time, since every run rewrites that file
+record_level() {
+  local name
+  name=$(basename "$1" .toml)
+  signoff run "$1" -j "$THREADS" --record | tee "$log_dir/$name.record.verdict"
+  tail -1 "$log_dir/$name.record.verdict" | grep -q "^SIGNOFF PASS"
+}
+
+# two configurations side by side, each on half the threads
+half=$(((THREADS + 1) / 2))
+pair() {
+  step "signoff_$(basename "$1" .toml)" release_level "$1" "$half" &
+  local first=$!
+  step "signoff_$(basename "$2" .toml)" release_level "$2" "$half"
+  wait $first
+}
+
+# layout of both levels, release 2.1's metal-only change on release 2.0's top, and the hand-off views
 step tile_layout make finish-tile THREADS="$THREADS"
 step tile_views make views-tile THREADS="$THREADS"
 step top_layout make place-top cts-top grt-top route-top eco-top finish-top THREADS="$THREADS"
+step release_2_1 make metal-eco-all THREADS="$THREADS"
 step handoff make handoff THREADS="$THREADS"
+step abstract_compare_case make abstract-compare-case
+step eco_layers_case make eco-layers-case
 
-# sign-off at both grades, each tile first, since the top's levels check reads its tile's run
-step signoff_tile signoff_level signoff/pts_tile.toml
-step signoff_top signoff_level signoff/pts_top.toml
-step signoff_tile_fast signoff_level signoff/pts_tile_fast.toml
-step signoff_top_fast signoff_level signoff/pts_top_fast.toml
+# sign-off, the tiles first, since each top's levels check reads its tile's run
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  for config in pts_tile pts_tile_fast pts_top pts_top_fast pts_top_eco pts_top_eco_fast; do
+    step "record_$config" record_level "signoff/$config.toml"
+  done
+fi
+pair signoff/pts_tile.toml signoff/pts_tile_fast.toml
+pair signoff/pts_top.toml signoff/pts_top_fast.toml
 
-# the project's own checks, on half the threads, beside the release bars on the layouts just signed off
-# hold-classes reads the whole runs' extractions of pts_top_fast and pts_tile_fast
-checks_threads=$(((THREADS + 1) / 2))
+# the project's own checks on release 2.0, on a quarter of the threads, beside release 2.1's sign-off;
+# hold-classes reads the runs' extractions of pts_top_fast and pts_tile_fast
+checks_threads=$(((THREADS + 3) / 4))
 (
   step floorplan_tile make floorplan-check
   step floorplan_top make floorplan-check-top THREADS="$checks_threads"
@@ -74,15 +91,15 @@ checks_threads=$(((THREADS + 1) / 2))
 ) &
 checks=$!
 
-step release_tile release_level signoff/pts_tile.toml
-step release_top release_level signoff/pts_top.toml
-step release_tile_fast release_level signoff/pts_tile_fast.toml
-step release_top_fast release_level signoff/pts_top_fast.toml
+pair signoff/pts_top_eco.toml signoff/pts_top_eco_fast.toml
 wait $checks
+
+# the same checks on release 2.1's layout; its hold classes read pts_top_eco_fast's extraction
+step eco_checks make eco-checks THREADS="$THREADS"
 
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
 echo "failed steps: $(grep '^FAIL ' "$results" | awk '{print $2}' | tr '\n' ' ')"
-echo "run time: $(((SECONDS - start_all) / 60)) min"
+echo "run time: $(((SECONDS - start_all) / 60)) min on $THREADS threads"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
