@@ -20,7 +20,8 @@ ECO_START := $(TOP_RESULTS)/6_final.odb
 ECO_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(TILE_VIEWS))/pts_tile_CORNER.lib
 
 .PHONY: eco-source synth-eco eco-cones eco-function eco-timing finish-eco functional-eco eco-frozen \
-	views-eco handoff-eco eco-cones-case abstract-compare-case metal-eco eco-layers metal-eco-all
+	views-eco handoff-eco eco-cones-case abstract-compare-case metal-eco eco-layers metal-eco-all \
+	eco-layers-case eco-checks
 
 # patched copy of the sources
 eco-source: $(ECO_SRC)/.patched
@@ -111,6 +112,38 @@ eco-layers:
 	    --config $(ECO_CONFIG) | tee $(ECO_REPORTS)/eco_layers.rpt
 
 metal-eco-all: eco-source synth-eco metal-eco finish-eco eco-layers
+
+# the layer comparison on a copy of the final DEF with one M5 wire moved must fail
+eco-layers-case:
+	mkdir -p $(ECO_CHECKS)
+	awk '!done && /^ *(\+ ROUTED|NEW) M5 \( / {sub(/\( [0-9]+ /, "( 1000 "); done = 1} {print}' \
+	    $(ECO_RESULTS)/6_final.def > $(ECO_CHECKS)/m5_moved.def
+	! cmp -s $(ECO_RESULTS)/6_final.def $(ECO_CHECKS)/m5_moved.def
+	! python3 scripts/eco_layers.py $(TOP_RESULTS)/6_final.def $(ECO_CHECKS)/m5_moved.def \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --config $(ECO_CONFIG) > $(ECO_CHECKS)/layers_case.log
+	cat $(ECO_CHECKS)/layers_case.log
+	grep -q "^eco_layers: FAIL, frozen layers changed: .*M5" $(ECO_CHECKS)/layers_case.log
+
+# the project's own checks on the ECO's layout: floorplan with the routed bands (the placement is the
+# start's, which sign-off's frozen check holds), scan shift with the chain lengths of the start, four-state
+# reset on the patched RTL, Vt mix with leakage, flat timing and hold classes at both grades
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pts_top_eco.json"))["files"]))')
+ECO_SUB = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS)
+
+eco-checks: timing-top
+	python3 scripts/top_floorplan_check.py --def $(TOP_RESULTS)/3_place.def --config flow/pts_top/config.mk \
+	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    --routed-def $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-shift-top
+	$(ECO_SUB) scan-shift-top TOP_RESULTS=$(ECO_RESULTS)
+	for log in $(CHECKS)/scan_shift/pts_top_sim.log $(ECO_CHECKS)/scan_shift/pts_top_sim.log; do \
+	    grep '^scan_shift: chain' $$log | awk '{print $$3, $$5}' > $$log.lengths; done
+	diff $(CHECKS)/scan_shift/pts_top_sim.log.lengths $(ECO_CHECKS)/scan_shift/pts_top_sim.log.lengths
+	$(ECO_SUB) fourstate TOP_RTL_FILES="$(ECO_RTL_FILES)"
+	$(ECO_SUB) vt-mix-top TOP_RESULTS=$(ECO_RESULTS)
+	$(ECO_SUB) flat-timing TOP_RESULTS=$(ECO_RESULTS)
+	$(ECO_SUB) hold-classes TOP_RESULTS=$(ECO_RESULTS) HOLD_CLASSES=$(ECO_CHECKS)/hold_classes \
+	    HOLD_SIGNOFF_TOP_SPEF=$(BUILD)/signoff/pts_top_eco_fast/parasitics/FF.spef
 
 # views and hand-off of the changed top; its abstract must equal the start's pins and bands
 views-eco: $(ECO_VIEWS)/pts_top.lef
