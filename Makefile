@@ -203,8 +203,9 @@ doc-spares:
 	  echo "The tables below list the spare cells of the run *$(RUN)*, from the final DEF of each level."; echo; \
 	  echo "\`\`pts_tile\`\` (µm from the tile's lower left corner, in every tile):"; echo; \
 	  python3 scripts/spare_list.py --rst $(TILE_RESULTS)/6_final.def; echo; \
-	  echo "\`\`pts_top\`\` (µm from the top's lower left corner):"; echo; \
-	  python3 scripts/spare_list.py --rst $(TOP_RESULTS)/6_final.def; } > doc/spares.inc
+	  echo "\`\`pts_top\`\` after release 2.1 (µm from the top's lower left corner), from release 2.1's final DEF, where"; \
+	  echo "the spares that release 2.1 uses are marked:"; echo; \
+	  python3 scripts/spare_list.py --rst --used $(ECO_RESULTS)/6_final.def; } > doc/spares.inc
 
 # supply feed points of the top's sign-off; the die comes from the top's own formula in its config.mk
 BUMP_SOURCES := signoff/pts_top_bumps.toml

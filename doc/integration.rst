@@ -370,8 +370,12 @@ low, each through a tie cell of its own, their outputs are open, and every name 
 tile holds 300 (about 1% of its cells) beside its lane control, the tracking and clock-enable registers and
 the clock gates. The top holds 150 beside the register file, the packet control and the result path. The
 spare flip-flops stand on no scan chain, and their clock pins are tied low. A change connects a spare by
-cutting its tie nets and routing its pins on metal. ``make doc-spares`` writes the list below from the final
-DEFs.
+cutting its tie nets and routing its pins on metal.
+
+Release 2.1 uses ten of the top's spares (:ref:`spec-release-2-1`): one inverter, two NAND2, four NOR2 and
+three AO22. After it the top has 140 spares free: 39 INVx1, 28 NAND2x1, 26 NOR2x1, 17 AO22x1 and 30 SDFHx1.
+The tiles' spares are all free. The tie cells of the used spare inputs stay in place, each on a net of its
+own with no load. ``make doc-spares`` writes the list below from the final DEFs.
 
 .. include:: spares.inc
 

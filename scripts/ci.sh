@@ -67,11 +67,25 @@ step signoff_tile_fast_bench 1 "" \
 # functional ECO tooling: the cone list must find the one changed gate of a netlist case
 step eco_cones_case 1 "synth_top" 'make eco-cones-case THREADS=$THREADS'
 
+# release 2.1: the patch on a copy of the sources, the ECO configuration's function checks and its
+# constraints on the synthesized patch
+step eco_source 1 "" 'make eco-source'
+step eco_model 1 "eco_source" '"$PYTHON" -m pytest -q -p no:cacheprovider build/eco/src/model'
+step signoff_eco_mutants 2 "eco_source" \
+  'signoff_step signoff/pts_top_eco.toml --only mutants --out build/signoff/ci_eco_mutants'
+step signoff_eco_function 1 "eco_source" \
+  'signoff_step signoff/pts_top_eco.toml --only lock,design,bench,coverage --out build/signoff/ci_eco_function'
+step signoff_eco_fast_bench 1 "eco_source" \
+  'signoff_step signoff/pts_top_eco_fast.toml --only lock,design,bench --out build/signoff/ci_eco_fast_bench'
+step synth_eco 1 "eco_source synth_top" 'make synth-eco THREADS=$THREADS'
+step early_eco 1 "synth_eco" 'signoff_step signoff/pts_top_eco.toml --early build/eco/synth/pts_top.v'
+step early_eco_fast 1 "synth_eco" 'signoff_step signoff/pts_top_eco_fast.toml --early build/eco/synth/pts_top.v'
+
 # abstract bands and supply feed points, on their cases
 step floorplan_abstract 1 "" 'make floorplan-case-abstract'
 step bump_sources_case 1 "" 'make bump-sources-case'
 
-# the hold-class check on its failing tables, and the testbench's phase correction on the RTL
+# the hold-class check on its failing tables
 step hold_classes_case 1 "" 'make hold-classes-case'
 
 # scheduling
