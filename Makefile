@@ -50,9 +50,10 @@
 #                          flow/pts_top/eco_release_2_1.tcl rewired on release 2.0's final top (metal-eco), final
 #                          reports and GDS (finish-eco) and the layers compared with the start (eco-layers);
 #                          eco-layers-case must fail; eco-checks runs the checks above on its layout
-#   make regfile-bench, counter-proof
-#                          the register-file bench and the counters' proof on the patched copy; their -case
-#                          targets run them on release 2.0's RTL, where they must fail
+#   make eco-model-test, eco-regfile, eco-regfile-sim, eco-formal
+#                          release 2.1's model tests, register-file bench (in Verilator and in the simulator)
+#                          and counter proofs on the patched copy; the bench and proofs also run on release
+#                          2.0's RTL, where they must fail
 #   make functional-eco ECO_PATCH=eco/NAME.patch ECO_VARIANT=NAME
 #                          a functional ECO of the top on its final database, as release 1.1 was made: the
 #                          patch applied to a copy of the sources (eco-source), its top synthesized
@@ -227,6 +228,21 @@ bump-sources-check:
 bump-sources-case:
 	python3 scripts/bump_sources.py --die-area "0 0 450.136 183.000" --core-area "1.080 4.000 449.056 179.000" \
 	    --pdn flow/pts_top/pdn.tcl --expect tests/cases/bump_sources_release_1_0.toml
+
+# release 2.1's model tests, register-file bench and counter proofs on the patched copy; the bench and the
+# proofs run on release 2.0's RTL too, where they must fail
+.PHONY: eco-model-test eco-regfile eco-formal
+
+eco-model-test: $(ECO_SRC)/.patched
+	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+eco-regfile: $(ECO_SRC)/.patched
+	BUILD_DIR=$(abspath $(ECO_BUILD))/regfile THREADS=$(THREADS) sh $(ECO_SRC)/tests/regfile/run.sh $(ECO_SRC) pass
+	BUILD_DIR=$(abspath $(ECO_BUILD))/regfile_2_0 THREADS=$(THREADS) sh $(ECO_SRC)/tests/regfile/run.sh . fail
+
+eco-formal: $(ECO_SRC)/.patched
+	BUILD_DIR=$(abspath $(ECO_BUILD))/formal THREADS=$(THREADS) sh $(ECO_SRC)/tests/formal/run.sh $(ECO_SRC) pass
+	BUILD_DIR=$(abspath $(ECO_BUILD))/formal_2_0 THREADS=$(THREADS) sh $(ECO_SRC)/tests/formal/run.sh . fail
 
 # continuous integration, as .ci/run calls it
 .PHONY: ci model-test

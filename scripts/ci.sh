@@ -67,10 +67,13 @@ step signoff_tile_fast_bench 1 "" \
 # functional ECO tooling: the cone list must find the one changed gate of a netlist case
 step eco_cones_case 1 "synth_top" 'make eco-cones-case THREADS=$THREADS'
 
-# release 2.1: the patch on a copy of the sources, the ECO configuration's function checks and its
-# constraints on the synthesized patch
+# release 2.1: the patch on a copy of the sources, its model tests, register-file bench and counter proofs
+# (each also failing on release 2.0's RTL), the ECO configuration's function checks and its constraints on
+# the synthesized patch
 step eco_source 1 "" 'make eco-source'
-step eco_model 1 "eco_source" '"$PYTHON" -m pytest -q -p no:cacheprovider build/eco/src/model'
+step eco_model 1 "eco_source" 'make eco-model-test PYTHON="$PYTHON"'
+step eco_regfile 1 "eco_source" 'make eco-regfile eco-regfile-sim THREADS=$THREADS'
+step eco_formal 1 "eco_source" 'make eco-formal THREADS=$THREADS'
 step signoff_eco_mutants 2 "eco_source" \
   'signoff_step signoff/pts_top_eco.toml --only mutants --out build/signoff/ci_eco_mutants'
 step signoff_eco_function 1 "eco_source" \
