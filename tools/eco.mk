@@ -195,3 +195,24 @@ abstract-compare-case: $(ECO_BASE_VIEWS)/pts_top.lef
 	! python3 scripts/compare_abstract.py $< $(ECO_CHECKS)/pin_moved.lef > $(ECO_CHECKS)/abstract_case.log
 	cat $(ECO_CHECKS)/abstract_case.log
 	grep -q "compare_abstract: FAIL pin " $(ECO_CHECKS)/abstract_case.log
+
+# release 2.1's register-file bench in poppy, on the patched copy and on release 2.0's RTL, where it must fail
+.PHONY: eco-regfile-sim
+REGFILE_RTL = rtl/cells/ICGx1_ASAP7_75t_R.sv rtl/pts_clock_gate.sv rtl/pts_event_counter.sv rtl/pts_register_file.sv
+REGFILE_POPPY = $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS) --top pts_regfile_tb --seed 1
+REGFILE_SIM = $(ECO_BUILD)/regfile_sim
+
+eco-regfile-sim: $(ECO_SRC)/.patched
+	test -n "$(POPPY)" || { echo "eco-regfile-sim: no poppy"; exit 1; }
+	mkdir -p $(REGFILE_SIM)
+	$(REGFILE_POPPY) $(addprefix $(ECO_SRC)/,$(REGFILE_RTL)) $(ECO_SRC)/tests/regfile/pts_regfile_tb.sv \
+	    > $(REGFILE_SIM)/release_2_1.log 2>&1 && grep -q '^REGFILE PASS' $(REGFILE_SIM)/release_2_1.log \
+	    || { tail -20 $(REGFILE_SIM)/release_2_1.log; echo "regfile bench (poppy) on the patched RTL: FAIL"; exit 1; }
+	@echo "regfile bench (poppy) on the patched RTL: PASS"
+	$(REGFILE_POPPY) $(REGFILE_RTL) $(ECO_SRC)/tests/regfile/pts_regfile_tb.sv > $(REGFILE_SIM)/release_2_0.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q '^REGFILE FAIL' $(REGFILE_SIM)/release_2_0.log; then \
+	      echo "regfile bench (poppy) on release 2.0's RTL: FAIL as expected"; \
+	    else \
+	      tail -20 $(REGFILE_SIM)/release_2_0.log; echo "regfile bench (poppy) on release 2.0's RTL: no failure (exit $$status)"; exit 1; \
+	    fi
