@@ -178,19 +178,30 @@ hold-classes-case:
 # the build writes it under build/pictures, and pictures-record copies it into runs/ with a run record
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURES := $(BUILD)/pictures
-.PHONY: picture-gds pictures-record
+.PHONY: picture-gds picture-eco pictures-record
 
-# $(1) merged GDS, $(2) picture
+# $(1) merged GDS, $(2) picture, $(3) layers and colours, $(4) window in um (whole cell if empty), $(5) width
 gds_picture = mkdir -p $(PICTURES) && rm -f $(2) && \
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $(1) \
-	    --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $(2) --layers "11:\#a8b4c8,60:\#d06030" && \
+	    --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $(2) --layers "$(3)" \
+	    $(if $(4),--window $(4)) --width $(5) && \
 	convert $(2) -colors 16 $(2)
 
 picture-gds:
-	$(call gds_picture,$(TOP_RESULTS)/6_final.gds,$(PICTURES)/pts_top_gds.png)
+	$(call gds_picture,$(TOP_RESULTS)/6_final.gds,$(PICTURES)/pts_top_gds.png,11:\#a8b4c8$(comma)60:\#d06030,,1000)
+
+# release 2.1's wiring beside the register file: the final layout's M1 to M4 and V1 to V3 in grey, with
+# what the change added in red and what it removed in blue
+ECO_WINDOW := 328,88,362,110
+picture-eco:
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(TOP_RESULTS)/6_final.gds \
+	    --final $(ECO_RESULTS)/6_final.gds --window $(ECO_WINDOW) --out $(PICTURES)/pts_top_release_2_1_eco.png
+	convert $(PICTURES)/pts_top_release_2_1_eco.png -colors 16 $(PICTURES)/pts_top_release_2_1_eco.png
 
 pictures-record:
 	cp $(PICTURES)/pts_top_gds.png runs/
+	$(if $(wildcard $(PICTURES)/pts_top_release_2_1_eco.png),cp $(PICTURES)/pts_top_release_2_1_eco.png runs/)
 
 # pin tables of doc/integration.rst from both abstracts, naming the run that built them (RUN)
 .PHONY: doc-pins

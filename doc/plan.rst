@@ -1539,9 +1539,10 @@ layer.
 Layers
 ------
 
-Every used spare input is reached through V1 on its M1 pin, so M1 (via enclosures), V1 and M2 change. New
-wires are held to M2 to M4, and three of the nets that lose a pin had wire on M4, so M3, V2, V3 and M4
-change too. V4 to V9, M5 to M9 and the pad layer are frozen.
+Every used spare input is reached through V1 on its M1 pin, so V1 and M2 change. New wires are held to M2
+to M4, and three of the nets that lose a pin had wire on M4, so V2, M3, V3 and M4 change too. The vias'
+M1 enclosures lie inside the cells' M1 pins, so the M1 mask keeps its shapes. V4 to V9, M5 to M9 and the
+pad layer are frozen in the sign-off configurations.
 
 Targets of the ECO
 ------------------

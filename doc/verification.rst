@@ -660,3 +660,69 @@ the rules above are added. Before it was renewed, the correction was run on a co
 the access only in a few transfers, and there the outcome that the mutant gives is one that the rules allow
 for that offset. ``cfg_reset_phase``
 remains the run that covers fault R3.
+
+.. _verification-release-2-1:
+
+Release 2.1
+===========
+
+The patch of release 2.1 (``eco/release_2_1.patch``) carries the model, testbench and test changes with the
+RTL, and sign-off runs them on the patched copy under ``pts_top_eco`` and ``pts_top_eco_fast``. The testbench
+is the renewed one, with the phase correction above.
+
+The model holds DROP_COUNT, TIMEOUT_COUNT and MARKER_ERRORS at 65,535 and gives REVISION 0x0000_0102.
+``model/test_model.py`` gains tests around each limit and of PKT_COUNT and RESULT_COUNT wrapping, and the
+limit tests fail on a model whose counters wrap (119 tests). The testbench keeps its twelve runs, and every run
+reads REVISION. Its expected error counts saturate at 65,535, while PKT_COUNT and RESULT_COUNT keep their
+wrapping checks. ``test=markers`` now ends with one long packet that carries a marker error in every word
+between occurrences, so MARKER_ERRORS reaches 0xFFFF with errors in the cycles before, at and after the limit.
+The run reads 0xFFFF while errors still arrive and after the packet closes, then asserts ``rst_cfg_n`` alone
+during errors (the first read gives 0xFFFF) and ``rst_n`` with errors before and during it (the first read
+gives 0). On release 2.0's RTL the run fails, MARKER_ERRORS reading 0x000B where 0xFFFF is right. The twelve
+runs take 13.3 s together at 1.0 ns and 13.8 s at 0.833 ns.
+
+Counters at their limit
+-----------------------
+
+A packet control that drops or times out a packet spends at least 73 or 328 words on it, so DROP_COUNT would
+need about 4.8 million cycles and TIMEOUT_COUNT about 21.5 million to reach 0xFFFF, far beyond the testbench's
+time. The limit of each counter is therefore shown as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - counter
+     - top-level testbench
+     - register-file bench
+     - proof
+   * - MARKER_ERRORS
+     - to the limit and through both resets (``test=markers``)
+     - to the limit, held for 300 events and more, cleared at the limit
+     - holds (counter and register file)
+   * - DROP_COUNT, TIMEOUT_COUNT
+     - below the limit
+     - as MARKER_ERRORS
+     - holds (counter and register file)
+   * - PKT_COUNT, RESULT_COUNT
+     - below the wrap
+     - through 0xFFFF to 0
+     - wraps (register file)
+
+The register-file bench (``tests/regfile``, ``make eco-regfile``, and in the simulator ``make
+eco-regfile-sim``) drives the register file's five event inputs directly, in about 15 of 16 cycles and in
+every cycle near 0xFFFF, with register writes beside them, and checks all five counters, CONFIG and the packet
+number through the read data in every cycle. It ends with a reset at the limit with events in the same cycle.
+It passes on the patched RTL in Verilator and in the simulator (70,250 cycles) and fails on release 2.0's RTL
+with 1,120 errors.
+
+The proofs (``tests/formal``, ``make eco-formal``) run SymbiYosys with ABC's PDR engine, an unbounded proof,
+with a model of the clock-gate cell of their own (a latch that opens while the clock is low) and multiclock
+timing. They take every count: with the hold the counter stays at 0xFFFF without reset, clears on reset,
+counts up by one below the limit and keeps its value without an event, and without it wraps from 0xFFFF to 0.
+A second proof states the same through the register file's read data for all five counters, so the hold set
+on the wrong counter fails it. Cover tasks show that each case is reached. Each task has 120 s and the whole
+run 900 s; an error, a time-out or an undecided task fails the target. On the patched RTL every task passes in
+about 3 s. On release 2.0's RTL both hold proofs end in a counterexample at step 1, as they must. ``equiv``
+then carries the RTL's behaviour to the netlist. The proofs and the bench hold ``scan_en`` low: in shift the
+clock gate runs and a counter at 0xFFFF takes the scan data, as every register does.

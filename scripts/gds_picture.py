@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--layers", default="", help="GDS layer:colour pairs to show, such as 11:#b0b0b0; all if empty")
+    parser.add_argument("--window", default="", help="x0,y0,x1,y1 in um to show instead of the whole cell")
     args = parser.parse_args()
 
     view = lay.LayoutView()
@@ -47,6 +48,8 @@ def main():
 
     cell = view.active_cellview().cell
     box = cell.dbbox()
+    if args.window:
+        box = db.DBox(*(float(value) for value in args.window.split(",")))
     height = max(1, round(args.width * box.height() / box.width()))
     view.zoom_box(box)
     view.save_image(args.out, args.width, height)
