@@ -96,6 +96,7 @@ wait $checks
 
 # the same checks on release 2.1's layout; its hold classes read pts_top_eco_fast's extraction
 step eco_checks make eco-checks THREADS="$THREADS"
+step picture_eco make picture-eco
 
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
