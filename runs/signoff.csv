@@ -45,22 +45,38 @@ pts_top,setup_slack_ns,0.221263
 pts_top,synth_cells,7691
 pts_top,timed_endpoints,13327
 pts_top,wire_length_um,163689
-pts_top_eco,bench_search_cycles,4132
-pts_top_eco,bench_workload_end_ns,27237
+pts_top_eco,bench_search_cycles,4135
+pts_top_eco,bench_workload_end_ns,27241
 pts_top_eco,bench_workload_start_ns,84
-pts_top_eco,cell_area_um2,2213.3
-pts_top_eco,core_area_um2,78248.9
-pts_top_eco,die_area_um2,82374.9
+pts_top_eco,cell_area_um2,1995.64
+pts_top_eco,core_area_um2,93959.4
+pts_top_eco,die_area_um2,98510
 pts_top_eco,excepted_endpoints,300
 pts_top_eco,exceptions,9
-pts_top_eco,hold_slack_ns,0.028255
+pts_top_eco,hold_slack_ns,0.010775
 pts_top_eco,max_delays_ns,11
 pts_top_eco,period_ns,1
-pts_top_eco,power_mw,71.6404
-pts_top_eco,setup_slack_ns,0.066168
-pts_top_eco,synth_cells,7156
+pts_top_eco,power_mw,85.322
+pts_top_eco,setup_slack_ns,0.199406
+pts_top_eco,synth_cells,7700
 pts_top_eco,timed_endpoints,13327
-pts_top_eco,wire_length_um,169407
+pts_top_eco,wire_length_um,163821
+pts_top_eco_fast,bench_search_cycles,4135
+pts_top_eco_fast,bench_workload_end_ns,22745
+pts_top_eco_fast,bench_workload_start_ns,83
+pts_top_eco_fast,cell_area_um2,1995.64
+pts_top_eco_fast,core_area_um2,93959.4
+pts_top_eco_fast,die_area_um2,98510
+pts_top_eco_fast,excepted_endpoints,300
+pts_top_eco_fast,exceptions,9
+pts_top_eco_fast,hold_slack_ns,0.010775
+pts_top_eco_fast,max_delays_ns,10.833
+pts_top_eco_fast,period_ns,0.833
+pts_top_eco_fast,power_mw,101.811
+pts_top_eco_fast,setup_slack_ns,0.032406
+pts_top_eco_fast,synth_cells,7700
+pts_top_eco_fast,timed_endpoints,13327
+pts_top_eco_fast,wire_length_um,163821
 pts_top_fast,bench_search_cycles,4135
 pts_top_fast,bench_workload_end_ns,22745
 pts_top_fast,bench_workload_start_ns,83
