@@ -53,11 +53,14 @@ pair() {
 }
 
 # layout of both levels, release 2.1's metal-only change on release 2.0's top, and the hand-off views
-step tile_layout make finish-tile THREADS="$THREADS"
-step tile_views make views-tile THREADS="$THREADS"
-step top_layout make place-top cts-top grt-top route-top eco-top finish-top THREADS="$THREADS"
-step release_2_1 make metal-eco-all THREADS="$THREADS"
-step handoff make handoff THREADS="$THREADS"
+# The layout runs on the thread count that built the releases, so that it repeats them exactly and the
+# spares stand where release 2.1's map places them.
+layout_threads=${LAYOUT_THREADS:-8}
+step tile_layout make finish-tile THREADS="$layout_threads"
+step tile_views make views-tile THREADS="$layout_threads"
+step top_layout make place-top cts-top grt-top route-top eco-top finish-top THREADS="$layout_threads"
+step release_2_1 make metal-eco-all THREADS="$layout_threads"
+step handoff make handoff THREADS="$layout_threads"
 step abstract_compare_case make abstract-compare-case
 step eco_layers_case make eco-layers-case
 
