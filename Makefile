@@ -187,8 +187,9 @@ gds_picture = mkdir -p $(PICTURES) && rm -f $(2) && \
 	    $(if $(4),--window $(4)) --width $(5) && \
 	convert $(2) -colors 16 $(2)
 
+TOP_GDS_COLOURS := 11:\#a8b4c8,60:\#d06030
 picture-gds:
-	$(call gds_picture,$(TOP_RESULTS)/6_final.gds,$(PICTURES)/pts_top_gds.png,11:\#a8b4c8$(comma)60:\#d06030,,1000)
+	$(call gds_picture,$(TOP_RESULTS)/6_final.gds,$(PICTURES)/pts_top_gds.png,$(TOP_GDS_COLOURS),,1000)
 
 # release 2.1's wiring beside the register file: the final layout's M1 to M4 and V1 to V3 in grey, with
 # what the change added in red and what it removed in blue
