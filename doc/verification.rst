@@ -107,7 +107,11 @@ Checks beyond sign-off
 The project's own checks cover what the sign-off command does not measure. Each has been seen to fail, on a
 case target built to fail or, for flat timing, on a trial layout, and the run records give the details.
 ``make signoff`` runs all of them after the sign-off command. The results below are those of the run *Release 2.0*
-(commit cf5fe7d), and its figures are given in :ref:`spec-figures`.
+(commit cf5fe7d), and its figures are given in :ref:`spec-figures`. In the run *Release 2.1* (commit 4a9b3e4)
+they passed again on release 2.0's layouts, and ``make eco-checks`` ran them on release 2.1's top: the
+floorplan with the routed bands, scan shift with every chain at release 2.0's length (10,109, 10,116, 10,116,
+10,116 and 52), the four-state reset on the patched RTL, the Vt mix (SLVT 8.8%, RVT 81.5%), flat timing at
+both grades and the hold classes with the extraction of ``pts_top_eco_fast``.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +427,8 @@ specification allows:
      - Between searches every product is 0 and the accumulators hold, and entries left in the chain never
        match a broadcast operand. Power only.
 
+.. _verification-review-seed-2:
+
 Review draw with seed 2
 -----------------------
 
@@ -726,3 +732,21 @@ run 900 s; an error, a time-out or an undecided task fails the target. On the pa
 about 3 s. On release 2.0's RTL both hold proofs end in a counterexample at step 1, as they must. ``equiv``
 then carries the RTL's behaviour to the netlist. The proofs and the bench hold ``scan_en`` low: in shift the
 clock gate runs and a counter at 0xFFFF takes the scan data, as every register does.
+
+Mutants of release 2.1
+----------------------
+
+The mutants check of ``pts_top_eco`` and ``pts_top_eco_fast`` draws over the patched RTL. In the default draw it
+catches 29 of 30 with the extra testbench and 28 with the testbench alone, as at release 2.0 (one more proved
+equivalent), and 18 of 20 in control logic (four more proved equivalent). The survivors are release 2.0's
+(lines 53 and 174 of ``rtl/pts_lane.sv``, the latter caught by the extra testbench, and lines 50 and 82 of
+``rtl/pts_tile.sv``, answered above). One mutant of the draw lies in the new enable: ``event_pulse`` stuck at
+1 in ``event_pulse & ~full`` of TIMEOUT_COUNT, which ``test=timeout`` catches. Lines stay at 100% (636) and
+branches at 98.8% (253 of 256).
+
+``make signoff-review SEED=2`` on the two ECO configurations, on release 2.1's layout in the working build
+folder (the same DEFs as the run *Release 2.1*), gave SIGNOFF PASS on both. Its draw catches 27 of 30 with the
+extra testbench (26 by the testbench alone, two more proved equivalent) and 19 of 20 in control logic. The
+survivors, lines 72 of ``rtl/pts_register_port.sv``, 8 of ``rtl/pts_clock_gate.sv``, 13 of ``rtl/pts_sync.sv``
+and 50 of ``rtl/pts_tile.sv``, are among release 2.0's draw with seed 2 and are discussed in
+:ref:`verification-review-seed-2`; none lies in the logic that release 2.1 changes.

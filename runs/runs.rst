@@ -282,6 +282,42 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      - 0
      - 0
      - 1,995.6 (taps excluded)
+   * - eco_2_1_trial_all_nets (metal-only ECO, every touched net routed anew on M2 to M4)
+     - trial in the working build folder, before 0911d75
+     - ECO database; 0 routing violations, 1 neighbour moved; M4 and V3 changed by nets that only gain a load
+     - +19.8 at 833 ps
+     - 0.0
+     - +11.1
+     -
+     - 0
+     -
+   * - eco_2_1_trial_m2_m3 (every touched net held to M2 and M3; then with the wire of nets that only gain a load kept)
+     - trials in the working build folder, before 0911d75
+     - ECO database; 0 routing violations; M4 and V3 still changed by rerouted nets
+     - +16.7 and +17.2 at 833 ps
+     - 0.0
+     - +11.1
+     -
+     - 0
+     -
+   * - eco_2_1 (new nets and nets that lose a pin on M2 to M4, nets that gain a load keep their wire)
+     - 0911d75; a trial before it deleted the tie nets, and sign-off counted 19 tie cells as removed
+     - ECO database and GDS; 44 nets changed, 1 neighbour moved
+     - +19.3 at 833 ps (ECO extraction), +32.4 (sign-off)
+     - 0.0
+     - +10.8
+     -
+     - 0
+     - 1,995.6 (taps excluded)
+   * - release_2_1, ``pts_top_eco``, ``pts_top_eco_fast`` (``make signoff``, fresh clone)
+     - 4a9b3e4
+     - GDS; release bars PASS at all six configurations; 0 cells added, removed, moved, resized, 44 nets rerouted
+     - +32.4 at 833 ps, +199.4 at 1,000 ps
+     - 0.0
+     - +10.8
+     - 0
+     - 0
+     - 1,995.6 (taps excluded)
 
 The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
 recorded in ``top_routed.rst``. The first flat timing run of the routed top, whose hold misses into the SRAM
@@ -298,6 +334,7 @@ layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``.
 bars and the review run with another seed are in ``release_1_0.rst``, and release 1.1, the functional ECO on
 its top, in ``release_1_1.rst``; its rebuild from its own commit in ``release_1_1_rebuild.rst``. Release 2.0's
 first pass of both levels at 833 ps is in ``release_2_0_first_pass.rst``, and the release itself, with the
-top's hold margin by path class, in ``release_2_0.rst``. The reading of the top's
+top's hold margin by path class, in ``release_2_0.rst``. Release 2.1, the metal-only ECO of release 2.0's top,
+with its trials, is in ``release_2_1.rst``. The reading of the top's
 global routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives
 the last progress line for the runs before it and the final table from it on.
