@@ -7,20 +7,60 @@ threads, repeating release 2.0's layouts, then built release 2.1 on release 2.0'
 synthesis, the spare rewiring, GDS and the layer comparison) and the hand-off views of both releases. It ran the
 sign-off command with the release bars on the six configurations, two side by side on seven threads each, the
 project's own checks on release 2.0 beside release 2.1's runs, and last the same checks on release 2.1's
-layout. @STEPSUMMARY@
+layout. Every sign-off run and every check passed, and one step failed: the picture of release 2.0's GDS,
+whose make rule, changed for release 2.1's picture, passed its colours with a stray backslash
+(``invalid literal for int() with base 16: '\\#a8b4c8'``). Commit 2f6334d mends the rule, and the picture was
+drawn again in the run's folder from its GDS. The run took 132 minutes on 14 threads (the layouts on eight).
 
 ::
 
-@STEPS@
+   PASS tile_layout (95 s)
+   PASS tile_views (5 s)
+   PASS top_layout (85 s)
+   PASS release_2_1 (37 s)
+   PASS handoff (72 s)
+   PASS abstract_compare_case (1 s)
+   PASS eco_layers_case (7 s)
+   PASS signoff_pts_tile_fast (1069 s)
+   PASS signoff_pts_tile (1083 s)
+   PASS signoff_pts_top (1928 s)
+   PASS signoff_pts_top_fast (1993 s)
+   PASS floorplan_tile (1 s)
+   PASS floorplan_top (3 s)
+   PASS floorplan_abstract (4 s)
+   PASS scan_shift_tile (6 s)
+   PASS scan_shift_top (22 s)
+   PASS fourstate (1 s)
+   PASS vt_mix_tile (3 s)
+   PASS vt_mix_top (1 s)
+   PASS flat_timing (901 s)
+   PASS flat_timing_case (57 s)
+   PASS signoff_pts_top_eco (2188 s)
+   PASS signoff_pts_top_eco_fast (2204 s)
+   PASS hold_classes (1571 s)
+   PASS hold_classes_case (0 s)
+   PASS clock_report (1 s)
+   FAIL picture (1 s)
+   PASS eco_checks (1967 s)
+   PASS picture_eco (7 s)
+   failed steps: picture
+   run time: 132 min on 14 threads
+   28 passed, 1 failed
 
 Verdicts
 --------
 
 ::
 
-@VERDICTS@
+   SIGNOFF PASS pts_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (release bars)
+   SIGNOFF PASS pts_tile_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (release bars)
+   SIGNOFF PASS pts_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (release bars)
+   SIGNOFF PASS pts_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (release bars)
+   SIGNOFF PASS pts_top_eco: 31 passed; not applicable: antenna, rebuilt, faults   (release bars)
+   SIGNOFF PASS pts_top_eco_fast: 31 passed; not applicable: antenna, rebuilt, faults   (release bars)
 
-The figures that the release bars compare were recorded beforehand, in whole runs of ``pts_top_eco`` and
+Every run compared its figures with ``runs/signoff.csv`` (``record``, 18 of 18 items at each ECO
+configuration). The figures of the ECO configurations were recorded beforehand, in whole runs of ``pts_top_eco`` and
 ``pts_top_eco_fast`` on the same layout in the working build folder (both SIGNOFF PASS, 30 and 29 checks, the
 latter without the lock, which that run's checkout had no copy of), and committed with ``runs/signoff.csv``.
 Release 2.0's four configurations compared with release 2.0's recorded figures.
@@ -166,3 +206,33 @@ checks:
 The survivors (``rtl/pts_register_port.sv:72``, ``rtl/pts_clock_gate.sv:8``, ``rtl/pts_sync.sv:13``,
 ``rtl/pts_tile.sv:50``) are release 2.0's, discussed in ``doc/verification.rst``.
 
+
+The project's own checks on release 2.1
+---------------------------------------
+
+``make eco-checks`` in the same run: the floorplan check with the routed bands passed; scan shift through every
+chain at release 2.0's lengths (10,109, 10,116, 10,116, 10,116 and 52, 0 bits wrong); the four-state reset on the
+patched RTL; the Vt mix and leakage at TT:
+
+::
+
+   vt_mix: RVT    12681  81.5 %
+   vt_mix: SLVT    1375   8.8 %
+   vt_mix: leakage at TT 532.554 uW
+   vt_mix: PASS SLVT at most 32 %, RVT at least 30 %
+
+flat timing of both levels at both grades (worst inside a tile, as in release 2.0):
+
+::
+
+   flat_timing: 833 ps pts_top func slow setup wns 10.7 ps tns 0.0 ps, hold wns 27.6 ps tns 0.0 ps
+   flat_timing: 833 ps pts_top func fast worst hold slack across block boundaries 59.5 ps
+   flat_timing: 1000 ps pts_top func slow setup wns 171.3 ps tns 0.0 ps, hold wns 27.6 ps tns 0.0 ps
+
+and the hold classes, with the extraction of ``pts_top_eco_fast``:
+
+::
+
+   hold_classes: own func 833 ps, 5462 endpoints, worst hold 10.78 ps
+   hold_classes: flat shift 833 ps, 122075 endpoints, worst hold 10.63 ps
+   hold_classes: pass
