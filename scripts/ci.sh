@@ -26,10 +26,13 @@ signoff_step() {
   signoff run "$@" -j "$THREADS"
 }
 
-# top function, mutants apart
-# The mutants take most of the time and are the longest chain, so they start first on half the threads.
+# mutants of the top and of release 2.1's patched top, each apart from the other function checks
+# They take most of the time, so both start first, each on half the threads. The second makes the ECO's
+# copy of the sources itself, since a step that waited for it would find no threads free.
 step signoff_top_mutants 2 "" \
   'signoff_step signoff/pts_top.toml --only mutants --out build/signoff/ci_top_mutants'
+step signoff_eco_mutants 2 "" \
+  'make eco-source && signoff_step signoff/pts_top_eco.toml --only mutants --out build/signoff/ci_eco_mutants'
 
 # tile function
 step signoff_tile_function 1 "" \
@@ -74,8 +77,6 @@ step eco_source 1 "" 'make eco-source'
 step eco_model 1 "eco_source" 'make eco-model-test PYTHON="$PYTHON"'
 step eco_regfile 1 "eco_source" 'make eco-regfile eco-regfile-sim THREADS=$THREADS'
 step eco_formal 1 "eco_source" 'make eco-formal THREADS=$THREADS'
-step signoff_eco_mutants 2 "eco_source" \
-  'signoff_step signoff/pts_top_eco.toml --only mutants --out build/signoff/ci_eco_mutants'
 step signoff_eco_function 1 "eco_source" \
   'signoff_step signoff/pts_top_eco.toml --only lock,design,bench,coverage --out build/signoff/ci_eco_function'
 step signoff_eco_fast_bench 1 "eco_source" \
