@@ -1567,3 +1567,237 @@ Cells left in place
 A metal-only change removes no cell. The 19 tie cells whose spare inputs were taken stay in place, each on
 its own net with no load and no wire. No logic is left dead: every existing cell whose pin moved keeps at
 least one load on its output (the address decode ``_03902_`` keeps its load in the read data of bit 8).
+
+.. _spec-release-3-0:
+
+Release 3.0
+===========
+
+Release 3.0 is a base-layer spin of both levels that draws less power on the testbench's workload
+(``test=workload``). It keeps release 2.1's function and register map, release 2.0's outlines, pins, pin order,
+M6 bands and abstracts, and both clock grades, so that a chip planned with release 2.0 takes it unchanged.
+REVISION stays 0x0000_0102, because REVISION follows the register map, not the layout. Release 2.1's patch
+is part of the main sources, and ``eco/release_2_1.patch`` is kept as the record of that change.
+
+The specification sets a power goal at TT on the whole workload run for each configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - release 2.1
+     - goal
+   * - ``pts_tile`` (1.0 GHz)
+     - 8.06 mW
+     - at most 7.25 mW (90%)
+   * - ``pts_tile_fast`` (1.2 GHz)
+     - 9.62 mW
+     - at most 8.65 mW (90%)
+   * - ``pts_top`` (1.0 GHz)
+     - 85.32 mW
+     - at most 78.5 mW (92%)
+   * - ``pts_top_fast`` (1.2 GHz)
+     - 101.81 mW
+     - at most 93.6 mW (92%)
+
+The top counts each tile with its own run's power, and each SRAM with its Liberty clock power and 3 mW
+(3.6 mW at 1.2 GHz), about 15.6 mW (18.6 mW) for the four. With tiles at 7.1 mW the top's own logic may
+draw up to 6.1 mW at 1.0 GHz, against 5.2 mW in release 2.1.
+
+Power breakdown
+---------------
+
+``scripts/power_breakdown.py`` splits a sign-off run's power (``power/instances.tsv`` and the activity of
+the workload) by kind and by unit. A cell goes to the units of the flip-flops, macros and ports that its
+fan-out reaches through combinational cells. The flip-flops' clock pins are an estimate, the CLK pin's
+internal energy per cycle from the TT Liberty (1.21 fJ for SDFHx1) times the clock rate the pin sees, and
+are counted with the clock network. The figures below are from the sign-off runs of release 2.1
+(``pts_tile`` and ``pts_tile_fast`` of release 2.0, ``pts_top_eco`` and ``pts_top_eco_fast``).
+
+.. list-table:: Tile, by kind (mW and share at 1.0 GHz, mW at 1.2 GHz)
+   :header-rows: 1
+
+   * - kind
+     - 1.0 GHz
+     - share
+     - 1.2 GHz
+   * - clock network (buffers, gates, flip-flops' clock pins)
+     - 2.933
+     - 36.4%
+     - 3.503
+   * - of which the flip-flops' clock pins
+     - 1.878
+     - 23.3%
+     - 2.243
+   * - sequential (the rest of the flip-flops)
+     - 1.369
+     - 17.0%
+     - 1.633
+   * - combinational
+     - 3.205
+     - 39.8%
+     - 3.822
+   * - repair buffers
+     - 0.464
+     - 5.8%
+     - 0.554
+   * - hold buffers
+     - 0.066
+     - 0.8%
+     - 0.078
+   * - port buffers, spares and ties
+     - 0.025
+     - 0.3%
+     - 0.030
+   * - total
+     - 8.062
+     -
+     - 9.620
+
+.. list-table:: Tile, by unit (1.0 GHz; the 1.2 GHz shares are the same to 0.1%)
+   :header-rows: 1
+
+   * - unit
+     - mW
+     - share
+   * - clock network
+     - 2.933
+     - 36.4%
+   * - lane products (registers and multipliers)
+     - 2.757
+     - 34.2%
+   * - lane accumulators (registers and adders)
+     - 1.603
+     - 19.9%
+   * - chain
+     - 0.401
+     - 5.0%
+   * - lane post stages (round, square, root)
+     - 0.217
+     - 2.7%
+   * - broadcast group copies
+     - 0.077
+     - 1.0%
+   * - broadcast input registers, control, adder tree, scan
+     - 0.074
+     - 0.9%
+
+.. list-table:: Top, by kind and unit (1.0 GHz; mW at 1.2 GHz in the last column)
+   :header-rows: 1
+
+   * - part
+     - 1.0 GHz
+     - share
+     - 1.2 GHz
+   * - tiles (8 × 8.062 mW, each from its own run)
+     - 64.496
+     - 75.6%
+     - 76.960
+   * - SRAMs (Liberty clock power and 3 mW each)
+     - 15.592
+     - 18.3%
+     - 18.596
+   * - clock network (of which flip-flops' clock pins 1.376 mW)
+     - 2.583
+     - 3.0%
+     - 3.087
+   * - repair buffers
+     - 1.265
+     - 1.5%
+     - 1.512
+   * - combinational
+     - 0.560
+     - 0.7%
+     - 0.669
+   * - sequential
+     - 0.471
+     - 0.6%
+     - 0.563
+   * - hold buffers (1,756)
+     - 0.336
+     - 0.4%
+     - 0.402
+   * - by unit: averaging lanes
+     - 1.620
+     - 1.9%
+     -
+   * - by unit: feeder, broadcast, chain head
+     - 0.677
+     - 0.8%
+     -
+   * - by unit: input stage, packet control, result path, register file, reset and test
+     - 0.348
+     - 0.4%
+     -
+
+The array searches for 88.7% of the workload run (the duty of ``bc_valid``) and is idle for 11.3%. The
+groups' ``mac`` gates are open for those 88.7%, and the post and adder-tree gates for 3.9%. The workload
+holds six packets 4,160 cycles apart, and each search takes 4,135 cycles, so the run is a search almost
+throughout, and a saving that only idling gives is small. At the top, the head of the averaging lanes
+sees a valid word in 34.6% of the cycles and the partial-sum capture in 0.35%.
+
+Three things stand out. Products and accumulators, with the clock pins of their 1,408 flip-flops, are most
+of the tile. The tile's clock buffers (240 of them, BUFx10 to BUFx24 on nets of one to six loads near the
+root) are 1.05 mW, more than the hold and repair buffers together. At the top, wide registers that load
+every cycle (the averaging lanes' head pipeline, the partial-sum capture and the result path's adder tree)
+are clocked whether or not their word is valid.
+
+Measures
+--------
+
+A lane accumulates only when its chain operand carries the broadcast's tag. For lane k of the array the
+first k operands of each 128-operand window find the other window's tag, so on the average over the eight
+tiles a lane has no match in about half of the search cycles. Its product registers then load zero over zero,
+and its accumulator adds zero, but both are clocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 25 30
+
+   * - id
+     - measure
+     - saving the breakdown supports (1.0 GHz)
+     - how it is judged
+   * - P1
+     - Sum gate for each group of four lanes (RTL). A clock gate beside each group's ``mac`` gate clocks the
+       group's products and accumulators only while one of its lanes matches, for one cycle after (the
+       products return to zero), and when a sum starts. The start flag moves from the lanes to the group.
+     - 1,408 flip-flops clocked in about 46% of the cycles instead of 88.8%: 0.73 mW of clock pins and about
+       0.2 mW of the leaf clock nets, about 0.9 mW a tile, 7 mW at the top
+     - the tile's sign-off power on the routed tile; the RTL assertion and the bench
+   * - P2
+     - Clock tree of smaller buffers in the tile (flow). The tree builder is given BUFx4, BUFx6f and BUFx8
+       instead of the whole list, so that one- to six-load nets near the root no longer get BUFx24.
+     - part of the buffers' 0.43 mW internal power, about 0.15 mW a tile
+     - the tile's insertion delay, skew and buffer count after CTS, and the sign-off power
+   * - P3
+     - Data gates at the top (RTL). Clock gates on the valid bits of the averaging lanes' head pipeline (stage 2
+       on ``head_valid``, stage 3 on ``head_valid_2``, the write word on ``head_valid_3``) and of the result
+       path's capture, level 1 and level 2 registers (on ``psum_valid``, ``capture_valid`` and
+       ``level1_valid``).
+     - about 224 head flip-flops open 34.6% and 232 result flip-flops open 0.35% of the cycles: about
+       0.4 mW of clock pins, and the head's data toggles on idle words
+     - the top's sign-off power; an RTL assertion that each gated stage, when read, equals an ungated copy
+
+The tiles are most of the top's power, so P1 carries both levels. Measures considered and not taken:
+
+* Zeroing the broadcast operand of a lane without a match would keep the multipliers still (up to 1 mW a
+  tile), but its synthesis grew the tile by 100 µm², which gives a wider outline than release 2.0's.
+* Merging the product and accumulate stages would remove 768 flip-flops, but the accumulate path alone
+  has 15 ps of slack at 833 ps.
+* Downsizing and Vt changes have no room in the tile, whose paths at the slow corner at 1.2 GHz lie within
+  15 to 50 ps of the period, and leakage is 0.6% of the tile's power.
+
+None of the measures acts on glitches, which the sign-off power figure does not count.
+
+Each new gate is open during reset, because its enable includes ``reset`` as the ``mac`` gates' does, and in
+shift, because its test enable is ``scan_en``.
+
+Area and outline
+----------------
+
+P1 adds four clock gates and eight flip-flops to the tile and removes the lanes' sixteen start flip-flops.
+With it, the tile synthesizes to 29,129 cells with 4,759 flip-flops and 4,511.8 µm² with every flip-flop
+counted as its scan twin, against release 2.0's 4,516.1 µm², so the outline at 1.5:1 and 56% is release
+2.0's (112.806 × 75.060 µm).
+The spare cells stay as planned, 300 in the tile and 150 at the top, placed anew.
