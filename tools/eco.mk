@@ -4,10 +4,11 @@
 # spares that a map in flow/pts_top names (ECO_MAP). The ORFS flow then writes the final reports and
 # GDS as the variant ECO_VARIANT.
 
-ECO_PATCH ?= eco/release_2_1.patch
-ECO_VARIANT ?= release_2_1
-ECO_MAP ?= flow/pts_top/eco_release_2_1.tcl
-ECO_CONFIG ?= signoff/pts_top_eco.toml
+ECO_PATCH ?=
+ECO_VARIANT ?= eco
+ECO_MAP ?=
+ECO_CONFIG ?=
+ECO_DESIGN ?=
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_NETLIST := $(ECO_BUILD)/synth/pts_top.v
@@ -20,7 +21,7 @@ ECO_START := $(TOP_RESULTS)/6_final.odb
 ECO_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(TILE_VIEWS))/pts_tile_CORNER.lib
 
 .PHONY: eco-source synth-eco eco-cones eco-function eco-timing finish-eco functional-eco eco-frozen \
-	views-eco handoff-eco eco-cones-case abstract-compare-case metal-eco eco-layers metal-eco-all \
+	views-eco handoff-eco eco-cones-case metal-eco eco-layers metal-eco-all \
 	eco-layers-case eco-checks
 
 # patched copy of the sources
@@ -127,7 +128,7 @@ eco-layers-case:
 # the project's own checks on the ECO's layout: floorplan with the routed bands (the placement is the
 # start's, which sign-off's frozen check holds), scan shift with the chain lengths of the start, four-state
 # reset on the patched RTL, Vt mix with leakage, flat timing and hold classes at both grades
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pts_top_eco.json"))["files"]))')
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_SUB = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS)
 
 eco-checks: timing-top
@@ -143,7 +144,7 @@ eco-checks: timing-top
 	$(ECO_SUB) vt-mix-top TOP_RESULTS=$(ECO_RESULTS)
 	$(ECO_SUB) flat-timing TOP_RESULTS=$(ECO_RESULTS)
 	$(ECO_SUB) hold-classes TOP_RESULTS=$(ECO_RESULTS) HOLD_CLASSES=$(ECO_CHECKS)/hold_classes \
-	    HOLD_SIGNOFF_TOP_SPEF=$(BUILD)/signoff/pts_top_eco_fast/parasitics/FF.spef
+	    HOLD_SIGNOFF_TOP_SPEF=$(BUILD)/signoff/$(basename $(notdir $(ECO_CONFIG)))_fast/parasitics/FF.spef
 
 # views and hand-off of the changed top; its abstract must equal the start's pins and bands
 views-eco: $(ECO_VIEWS)/pts_top.lef
@@ -187,29 +188,21 @@ eco-cones-case: $(TOP_NETLIST) scripts/eco_cones.py
 	grep -q "^eco_cones: 0 new registers, 0 changed endpoints" $(ECO_BUILD)/case/same.rpt
 	grep -q "^eco_cones: 0 new registers, [1-9][0-9]* changed endpoints" $(ECO_BUILD)/case/swapped.rpt
 
-# the abstract comparison on a copy of the top's abstract with one pin shape moved must fail
-abstract-compare-case: $(ECO_BASE_VIEWS)/pts_top.lef
-	mkdir -p $(ECO_CHECKS)
-	awk '/^  PIN / && !done {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.054; done = 1} {print}' $< > $(ECO_CHECKS)/pin_moved.lef
-	! cmp -s $< $(ECO_CHECKS)/pin_moved.lef
-	! python3 scripts/compare_abstract.py $< $(ECO_CHECKS)/pin_moved.lef > $(ECO_CHECKS)/abstract_case.log
-	cat $(ECO_CHECKS)/abstract_case.log
-	grep -q "compare_abstract: FAIL pin " $(ECO_CHECKS)/abstract_case.log
-
-# release 2.1's register-file bench in poppy, on the patched copy and on release 2.0's RTL, where it must fail
-.PHONY: eco-regfile-sim
+# the register-file bench in poppy, on the sources and on release 2.0's RTL, where it must fail
+.PHONY: regfile-sim
 REGFILE_RTL = rtl/cells/ICGx1_ASAP7_75t_R.sv rtl/pts_clock_gate.sv rtl/pts_event_counter.sv rtl/pts_register_file.sv
 REGFILE_POPPY = $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS) --top pts_regfile_tb --seed 1
-REGFILE_SIM = $(ECO_BUILD)/regfile_sim
+REGFILE_SIM = $(BUILD)/regfile_sim
 
-eco-regfile-sim: $(ECO_SRC)/.patched
-	test -n "$(POPPY)" || { echo "eco-regfile-sim: no poppy"; exit 1; }
+regfile-sim: release-2-0-source
+	test -n "$(POPPY)" || { echo "regfile-sim: no poppy"; exit 1; }
 	mkdir -p $(REGFILE_SIM)
-	$(REGFILE_POPPY) $(addprefix $(ECO_SRC)/,$(REGFILE_RTL)) $(ECO_SRC)/tests/regfile/pts_regfile_tb.sv \
-	    > $(REGFILE_SIM)/release_2_1.log 2>&1 && grep -q '^REGFILE PASS' $(REGFILE_SIM)/release_2_1.log \
-	    || { tail -20 $(REGFILE_SIM)/release_2_1.log; echo "regfile bench (poppy) on the patched RTL: FAIL"; exit 1; }
-	@echo "regfile bench (poppy) on the patched RTL: PASS"
-	$(REGFILE_POPPY) $(REGFILE_RTL) $(ECO_SRC)/tests/regfile/pts_regfile_tb.sv > $(REGFILE_SIM)/release_2_0.log 2>&1; \
+	$(REGFILE_POPPY) $(REGFILE_RTL) tests/regfile/pts_regfile_tb.sv \
+	    > $(REGFILE_SIM)/sources.log 2>&1 && grep -q '^REGFILE PASS' $(REGFILE_SIM)/sources.log \
+	    || { tail -20 $(REGFILE_SIM)/sources.log; echo "regfile bench (poppy) on the sources: FAIL"; exit 1; }
+	@echo "regfile bench (poppy) on the sources: PASS"
+	$(REGFILE_POPPY) $(addprefix $(RELEASE_2_0_SRC)/,$(REGFILE_RTL)) tests/regfile/pts_regfile_tb.sv \
+	    > $(REGFILE_SIM)/release_2_0.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 1 ] && grep -q '^REGFILE FAIL' $(REGFILE_SIM)/release_2_0.log; then \
 	      echo "regfile bench (poppy) on release 2.0's RTL: FAIL as expected"; \

@@ -118,6 +118,6 @@ handoff-top: views-top
 	    $(abspath $(VIEWS))/pts_tile_CORNER.lib,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	    $(VIEWS)/pts_tile.lef,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(VIEWS)/pts_tile_typical.lib)
 
-handoff: handoff-tile handoff-top handoff-eco
+handoff: handoff-tile handoff-top abstract-compare
 	cd $(HANDOFF) && find pts_tile pts_top -type f | sort | xargs sha256sum > MANIFEST
 	cd $(HANDOFF) && find pts_tile pts_top -type f | sort | xargs ls -l
