@@ -45,15 +45,14 @@
 #   make hold-classes      hold at FF of every top endpoint by path class, in the top's own timing and flat,
 #                          with the flow's and the sign-off extraction's parasitics, at both grades and in
 #                          both modes (after the sign-off runs); hold-classes-case must fail
-#   make metal-eco-all     release 2.1, a metal-only ECO of the top: eco/release_2_1.patch applied to a copy of
+#   make metal-eco-all ECO_PATCH=eco/NAME.patch ECO_MAP=flow/pts_top/NAME.tcl ECO_CONFIG=signoff/NAME.toml
+#                          a metal-only ECO of the top, as release 2.1 was made: the patch applied to a copy of
 #                          the sources (eco-source), its top synthesized (synth-eco), the spares of the map
-#                          flow/pts_top/eco_release_2_1.tcl rewired on release 2.0's final top (metal-eco), final
-#                          reports and GDS (finish-eco) and the layers compared with the start (eco-layers);
-#                          eco-layers-case must fail; eco-checks runs the checks above on its layout
-#   make eco-model-test, eco-regfile, eco-regfile-sim, eco-formal
-#                          release 2.1's model tests, register-file bench (in Verilator and in the simulator)
-#                          and counter proofs on the patched copy; the bench and proofs also run on release
-#                          2.0's RTL, where they must fail
+#                          rewired on the final top (metal-eco), final reports and GDS (finish-eco) and the
+#                          layers compared with the start (eco-layers)
+#   make regfile, regfile-sim, formal
+#                          the register-file bench (in Verilator and in the simulator) and the counter proofs;
+#                          both also run on release 2.0's RTL (release-2-0-source), where they must fail
 #   make functional-eco ECO_PATCH=eco/NAME.patch ECO_VARIANT=NAME
 #                          a functional ECO of the top on its final database, as release 1.1 was made: the
 #                          patch applied to a copy of the sources (eco-source), its top synthesized
@@ -61,12 +60,11 @@
 #                          (eco-function), the timing stage (eco-timing), GDS (finish-eco) and the [frozen]
 #                          exceptions of its own sign-off configuration (eco-frozen); eco-cones-case runs the
 #                          cone list on a netlist with one gate changed, which must show a changed endpoint
-#   make signoff           every level to GDS with release 2.1, the sign-off command with the release bars on
-#                          the six configurations, and the checks above (SIGNOFF_RECORD=1 first records the
-#                          figures)
+#   make signoff           every level to GDS, the sign-off command with the release bars on the four
+#                          configurations, and the checks above (SIGNOFF_RECORD=1 first records the figures)
 #   make signoff-review    the sign-off command on each configuration with another draw of samples (SEED)
 #   make release-rebuild RELEASE=1.1
-#                          rebuilds a recorded release (1.0, 1.1, 2.0 or 2.1) from its commit with that commit's
+#                          rebuilds a recorded release (1.0, 1.1, 2.0, 2.1 or 3.0) from its commit with that commit's
 #                          make signoff, in build/releases/RELEASE/; verdicts.txt lists its steps and verdicts
 #   make ci                the continuous-integration run that .ci/run calls
 #
@@ -93,9 +91,9 @@ include $(wildcard tools/views.mk tools/checks.mk tools/eco.mk)
 clock-report:
 	python3 scripts/clock_report.py pts_tile pts_top
 
-# every level to GDS, release 2.1's metal-only change, the sign-off command with the release bars on all
-# six configurations and the project's own checks (outside CI); SIGNOFF_RECORD=1 first records each
-# configuration's figures in runs/signoff.csv in a whole run of its own
+# every level to GDS, the sign-off command with the release bars on all four configurations and the
+# project's own checks (outside CI); SIGNOFF_RECORD=1 first records each configuration's figures in
+# runs/signoff.csv in a whole run of its own
 .PHONY: signoff signoff-review
 signoff:
 	THREADS=$(THREADS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh
@@ -103,7 +101,7 @@ signoff:
 # the sign-off command once more on each configuration on the layouts as built, with another draw of DRC
 # windows and mutants (SEED), each in a folder of its own
 SEED ?= 2
-SIGNOFF_CONFIGS := pts_tile pts_tile_fast pts_top pts_top_fast pts_top_eco pts_top_eco_fast
+SIGNOFF_CONFIGS := pts_tile pts_tile_fast pts_top pts_top_fast
 signoff-review:
 	for level in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) --seed $(SEED) --out build/signoff/$$level.seed$(SEED) \
@@ -178,7 +176,7 @@ hold-classes-case:
 # the build writes it under build/pictures, and pictures-record copies it into runs/ with a run record
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURES := $(BUILD)/pictures
-.PHONY: picture-gds picture-eco pictures-record
+.PHONY: picture-gds pictures-record
 
 # $(1) merged GDS, $(2) picture, $(3) layers and colours, $(4) window in um (whole cell if empty), $(5) width
 gds_picture = mkdir -p $(PICTURES) && rm -f $(2) && \
@@ -191,18 +189,38 @@ TOP_GDS_COLOURS := 11:\#a8b4c8,60:\#d06030
 picture-gds:
 	$(call gds_picture,$(TOP_RESULTS)/6_final.gds,$(PICTURES)/pts_top_gds.png,$(TOP_GDS_COLOURS),,1000)
 
-# release 2.1's wiring beside the register file: the final layout's M1 to M4 and V1 to V3 in grey, with
-# what the change added in red and what it removed in blue
-ECO_WINDOW := 328,88,362,110
-picture-eco:
-	mkdir -p $(PICTURES)
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(TOP_RESULTS)/6_final.gds \
-	    --final $(ECO_RESULTS)/6_final.gds --window $(ECO_WINDOW) --out $(PICTURES)/pts_top_release_2_1_eco.png
-	convert $(PICTURES)/pts_top_release_2_1_eco.png -colors 16 $(PICTURES)/pts_top_release_2_1_eco.png
-
 pictures-record:
 	cp $(PICTURES)/pts_top_gds.png runs/
-	$(if $(wildcard $(PICTURES)/pts_top_release_2_1_eco.png),cp $(PICTURES)/pts_top_release_2_1_eco.png runs/)
+
+# power of each configuration's sign-off run by kind, by unit and by workload share, in build/checks/power
+.PHONY: power-breakdown
+POWER_BREAKDOWN := $(BUILD)/checks/power
+
+power-breakdown:
+	mkdir -p $(POWER_BREAKDOWN)
+	for config in pts_tile pts_tile_fast pts_top pts_top_fast; do \
+	    level=$$(echo $$config | sed 's/^pts_//; s/_fast$$//'); \
+	    python3 scripts/power_breakdown.py --config $(BUILD)/signoff/$$config --level $$level \
+	        --tsv $(POWER_BREAKDOWN)/$$config.tsv > $(POWER_BREAKDOWN)/$$config.rst || exit 1; \
+	    grep -A14 '^By kind' $(POWER_BREAKDOWN)/$$config.rst | sed "s/^/$$config: /"; \
+	done
+
+# both abstracts against release 2.0's, kept as summaries in tests/cases/abstracts; a copy of the tile's
+# abstract with one pin shape moved must fail
+.PHONY: abstract-compare abstract-compare-case
+ABSTRACTS_2_0 := tests/cases/abstracts
+
+abstract-compare: $(VIEWS)/pts_tile.lef $(VIEWS)/pts_top.lef
+	python3 scripts/compare_abstract.py $(ABSTRACTS_2_0)/pts_tile_release_2_0.json $(VIEWS)/pts_tile.lef
+	python3 scripts/compare_abstract.py $(ABSTRACTS_2_0)/pts_top_release_2_0.json $(VIEWS)/pts_top.lef
+
+abstract-compare-case: $(VIEWS)/pts_tile.lef
+	mkdir -p $(CHECKS)
+	awk '/^  PIN / && !done {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.054; done = 1} {print}' $< > $(CHECKS)/pin_moved.lef
+	! cmp -s $< $(CHECKS)/pin_moved.lef
+	! python3 scripts/compare_abstract.py $(ABSTRACTS_2_0)/pts_tile_release_2_0.json $(CHECKS)/pin_moved.lef > $(CHECKS)/abstract_case.log
+	cat $(CHECKS)/abstract_case.log
+	grep -q "compare_abstract: FAIL pin " $(CHECKS)/abstract_case.log
 
 # pin tables of doc/integration.rst from both abstracts, naming the run that built them (RUN)
 .PHONY: doc-pins
@@ -216,9 +234,8 @@ doc-spares:
 	  echo "The tables below list the spare cells of the run *$(RUN)*, from the final DEF of each level."; echo; \
 	  echo "\`\`pts_tile\`\` (µm from the tile's lower left corner, in every tile):"; echo; \
 	  python3 scripts/spare_list.py --rst $(TILE_RESULTS)/6_final.def; echo; \
-	  echo "\`\`pts_top\`\` after release 2.1 (µm from the top's lower left corner), from release 2.1's final DEF, where"; \
-	  echo "the spares that release 2.1 uses are marked:"; echo; \
-	  python3 scripts/spare_list.py --rst --used $(ECO_RESULTS)/6_final.def; } > doc/spares.inc
+	  echo "\`\`pts_top\`\` (µm from the top's lower left corner):"; echo; \
+	  python3 scripts/spare_list.py --rst $(TOP_RESULTS)/6_final.def; } > doc/spares.inc
 
 # supply feed points of the top's sign-off; the die comes from the top's own formula in its config.mk
 BUMP_SOURCES := signoff/pts_top_bumps.toml
@@ -241,20 +258,27 @@ bump-sources-case:
 	python3 scripts/bump_sources.py --die-area "0 0 450.136 183.000" --core-area "1.080 4.000 449.056 179.000" \
 	    --pdn flow/pts_top/pdn.tcl --expect tests/cases/bump_sources_release_1_0.toml
 
-# release 2.1's model tests, register-file bench and counter proofs on the patched copy; the bench and the
-# proofs run on release 2.0's RTL too, where they must fail
-.PHONY: eco-model-test eco-regfile eco-formal
+# release 2.0's sources, with release 2.1's patch taken back out, for the cases that must fail on them
+RELEASE_2_0_SRC := $(BUILD)/release_2_0/src
+.PHONY: release-2-0-source regfile formal
 
-eco-model-test: $(ECO_SRC)/.patched
-	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model
+release-2-0-source: $(RELEASE_2_0_SRC)/.reversed
 
-eco-regfile: $(ECO_SRC)/.patched
-	BUILD_DIR=$(abspath $(ECO_BUILD))/regfile THREADS=$(THREADS) sh $(ECO_SRC)/tests/regfile/run.sh $(ECO_SRC) pass
-	BUILD_DIR=$(abspath $(ECO_BUILD))/regfile_2_0 THREADS=$(THREADS) sh $(ECO_SRC)/tests/regfile/run.sh . fail
+$(RELEASE_2_0_SRC)/.reversed: eco/release_2_1.patch $(wildcard rtl/*.sv rtl/*/*.sv model/*.py tb/* tests/*/*)
+	rm -rf $(RELEASE_2_0_SRC)
+	mkdir -p $(RELEASE_2_0_SRC)
+	cp -r rtl model tb tests $(RELEASE_2_0_SRC)/
+	patch -d $(RELEASE_2_0_SRC) -p1 -R -s --no-backup-if-mismatch < eco/release_2_1.patch
+	touch $@
 
-eco-formal: $(ECO_SRC)/.patched
-	BUILD_DIR=$(abspath $(ECO_BUILD))/formal THREADS=$(THREADS) sh $(ECO_SRC)/tests/formal/run.sh $(ECO_SRC) pass
-	BUILD_DIR=$(abspath $(ECO_BUILD))/formal_2_0 THREADS=$(THREADS) sh $(ECO_SRC)/tests/formal/run.sh . fail
+# the register-file bench and the counter proofs pass on the sources and fail on release 2.0's RTL
+regfile: $(RELEASE_2_0_SRC)/.reversed
+	BUILD_DIR=$(abspath $(BUILD))/regfile THREADS=$(THREADS) sh tests/regfile/run.sh . pass
+	BUILD_DIR=$(abspath $(BUILD))/regfile_2_0 THREADS=$(THREADS) sh tests/regfile/run.sh $(RELEASE_2_0_SRC) fail
+
+formal: $(RELEASE_2_0_SRC)/.reversed
+	BUILD_DIR=$(abspath $(BUILD))/formal THREADS=$(THREADS) sh tests/formal/run.sh . pass
+	BUILD_DIR=$(abspath $(BUILD))/formal_2_0 THREADS=$(THREADS) sh tests/formal/run.sh $(RELEASE_2_0_SRC) fail
 
 # continuous integration, as .ci/run calls it
 .PHONY: ci model-test

@@ -24,7 +24,8 @@ OPERAND_MIN, OPERAND_MAX = -32, 31
 ACCUMULATOR_BITS = 20
 X12_MIN, X12_MAX = -2048, 2047
 OCCURRENCE_COUNT_MAX = 255
-REVISION = 0x0000_0101
+REVISION = 0x0000_0102
+ERROR_COUNT_MAX = 0xFFFF
 
 # The bank model counts clk cycles (one stream line each) and brackets what the RTL can do, because the
 # model has no pipeline: a close takes up to CLOSE_LATENCY cycles for the tails, a bank may be handed back
@@ -45,6 +46,10 @@ def wrap(value, bits):
     modulus = 1 << bits
     value = value & (modulus - 1)
     return np.where(value >= modulus >> 1, value - modulus, value)
+
+
+def count_up(value):
+    return min(value + 1, ERROR_COUNT_MAX)
 
 
 def saturate(value, low, high):
@@ -280,7 +285,7 @@ class Averager:
             return
         packet = self.open
         if packet.last_start is not None or marker_too_close(start, packet.latest_start):
-            self.counters.marker_errors += 1
+            self.counters.marker_errors = count_up(self.counters.marker_errors)
             return
         packet.occurrences.append(Occurrence(start, word.gb, word.neg))
         if word.last:
@@ -294,7 +299,7 @@ class Averager:
             packet.last_start = start
         self.counters.packets = (self.counters.packets + 1) & 0xFFFF
         if bank is None:
-            self.counters.drops = (self.counters.drops + 1) & 0xFFFF
+            self.counters.drops = count_up(self.counters.drops)
         else:
             self.banks[bank].averaging = True
         self.packets.append(packet)
@@ -308,7 +313,7 @@ class Averager:
             if word_index == span_complete_word(packet.last_start):
                 self.close(packet, cycle, "last")
         elif word_index == timeout_word(packet.latest_start):
-            self.counters.timeouts = (self.counters.timeouts + 1) & 0xFFFF
+            self.counters.timeouts = count_up(self.counters.timeouts)
             self.close(packet, cycle, "timeout")
 
     def close(self, packet, cycle, reason):

@@ -279,6 +279,57 @@ def test_marker_after_last_is_ignored():
     assert outcome.counters.packets == 1
 
 
+def counters_from(words, **start):
+    averager = model.Averager()
+    for name, value in start.items():
+        setattr(averager.counters, name, value)
+    return averager.run(words).counters
+
+
+def dropping_words():
+    # packets 2 and 3 are dropped, packets 0 and 1 give results
+    samples = [(1, 0)] * 8000
+    starts = {0: marker(last=1), 200: marker(gb=1), 264: marker(gb=1), 328: marker(last=1),
+              600: marker(gb=1), 664: marker(), 728: marker(last=1), 1000: marker(), 1064: marker(gb=1, last=1)}
+    return words_from_samples(samples, starts)
+
+
+def marker_error_words():
+    samples = [(1, 1)] * 1000
+    words = words_from_samples(samples, {0: marker(), 63: marker(gb=1, odd=1, last=1), 64: marker(gb=1, last=1),
+                                         100: marker(), 135: marker(gb=1)})
+    words.insert(20, model.Word(0, 0, 1, 1, 0, 0, 0))
+    return words
+
+
+def timeout_words():
+    samples = [(1, 0)] * 2400
+    return words_from_samples(samples, {0: marker(), 327: marker(gb=1)})
+
+
+@pytest.mark.parametrize("start, expected", [(0xFFFC, 0xFFFE), (0xFFFD, 0xFFFF), (0xFFFE, 0xFFFF),
+                                             (0xFFFF, 0xFFFF)])
+def test_drop_count_holds_at_limit(start, expected):
+    assert counters_from(dropping_words(), drops=start).drops == expected
+
+
+@pytest.mark.parametrize("start, expected", [(0xFFFB, 0xFFFE), (0xFFFC, 0xFFFF), (0xFFFE, 0xFFFF),
+                                             (0xFFFF, 0xFFFF)])
+def test_marker_errors_hold_at_limit(start, expected):
+    assert counters_from(marker_error_words(), marker_errors=start).marker_errors == expected
+
+
+@pytest.mark.parametrize("start, expected", [(0xFFFD, 0xFFFE), (0xFFFE, 0xFFFF), (0xFFFF, 0xFFFF)])
+def test_timeout_count_holds_at_limit(start, expected):
+    assert counters_from(timeout_words(), timeouts=start).timeouts == expected
+
+
+def test_sequence_counters_still_wrap():
+    counters = counters_from(dropping_words(), packets=0xFFFE, results=0xFFFF)
+    assert counters.packets == 2
+    assert counters.results == 1
+
+
 def test_marker_right_after_close_opens_a_packet():
     samples = [(1, 1)] * 600
     # span sample 143 of the occurrence at sample 0 is in word 71
@@ -413,7 +464,7 @@ def test_occurrences_register_fields():
     result = model.Result(0xA5, 3, 17, [], [], 0x12, 0xFF)
     assert result.occurrences_register == 0x00A5_FF12
     assert model.occurrences_register(255, 255, 0) == 0x00FF_00FF
-    assert model.REVISION == 0x0000_0101
+    assert model.REVISION == 0x0000_0102
 
 
 # case files

@@ -1,4 +1,6 @@
-module pts_event_counter (
+module pts_event_counter #(
+  parameter bit HOLD = 1'b0
+) (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        reset,
@@ -7,10 +9,14 @@ module pts_event_counter (
 );
 
   logic counter_clock;
+  logic full;
+
+  // an error counter holds at its limit; reset still clears it
+  assign full = HOLD & (&count);
 
   pts_clock_gate u_gate (
     .clk         (clk),
-    .enable      (event_pulse | reset),
+    .enable      ((event_pulse & ~full) | reset),
     .test_enable (scan_en),
     .gated_clk   (counter_clock)
   );

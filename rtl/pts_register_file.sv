@@ -38,7 +38,7 @@ module pts_register_file #(
   localparam logic [7:0] ADDRESS_OCCURRENCES = 8'h09;
   localparam logic [7:0] ADDRESS_REVISION = 8'h0A;
   localparam logic [31:0] ID = 32'h5054_5300 + LANES;
-  localparam logic [31:0] REVISION = 32'h0000_0101;
+  localparam logic [31:0] REVISION = 32'h0000_0102;
   localparam logic [3:0] ROUND_SHIFT_RESET = 4'd4;
   localparam logic [3:0] ROUND_SHIFT_MAX = 4'd10;
 
@@ -78,7 +78,7 @@ module pts_register_file #(
     .count       (packet_count)
   );
 
-  pts_event_counter u_drop_count (
+  pts_event_counter #(.HOLD(1'b1)) u_drop_count (
     .clk         (clk),
     .scan_en     (scan_en),
     .reset       (reset),
@@ -86,7 +86,7 @@ module pts_register_file #(
     .count       (drop_count)
   );
 
-  pts_event_counter u_timeout_count (
+  pts_event_counter #(.HOLD(1'b1)) u_timeout_count (
     .clk         (clk),
     .scan_en     (scan_en),
     .reset       (reset),
@@ -94,7 +94,7 @@ module pts_register_file #(
     .count       (timeout_count)
   );
 
-  pts_event_counter u_marker_errors (
+  pts_event_counter #(.HOLD(1'b1)) u_marker_errors (
     .clk         (clk),
     .scan_en     (scan_en),
     .reset       (reset),

@@ -26,13 +26,9 @@ signoff_step() {
   signoff run "$@" -j "$THREADS"
 }
 
-# mutants of the top and of release 2.1's patched top, each apart from the other function checks
-# They take most of the time, so both start first, each on half the threads. The second makes the ECO's
-# copy of the sources itself, since a step that waited for it would find no threads free.
+# mutants of the top, apart from the other function checks, since they take most of the time
 step signoff_top_mutants 2 "" \
   'signoff_step signoff/pts_top.toml --only mutants --out build/signoff/ci_top_mutants'
-step signoff_eco_mutants 2 "" \
-  'make eco-source && signoff_step signoff/pts_top_eco.toml --only mutants --out build/signoff/ci_eco_mutants'
 
 # tile function
 step signoff_tile_function 1 "" \
@@ -70,20 +66,9 @@ step signoff_tile_fast_bench 1 "" \
 # functional ECO tooling: the cone list must find the one changed gate of a netlist case
 step eco_cones_case 1 "synth_top" 'make eco-cones-case THREADS=$THREADS'
 
-# release 2.1: the patch on a copy of the sources, its model tests, register-file bench and counter proofs
-# (each also failing on release 2.0's RTL), the ECO configuration's function checks and its constraints on
-# the synthesized patch
-step eco_source 1 "" 'make eco-source'
-step eco_model 1 "eco_source" 'make eco-model-test PYTHON="$PYTHON"'
-step eco_regfile 1 "eco_source" 'make eco-regfile eco-regfile-sim THREADS=$THREADS'
-step eco_formal 1 "eco_source" 'make eco-formal THREADS=$THREADS'
-step signoff_eco_function 1 "eco_source" \
-  'signoff_step signoff/pts_top_eco.toml --only lock,design,bench,coverage --out build/signoff/ci_eco_function'
-step signoff_eco_fast_bench 1 "eco_source" \
-  'signoff_step signoff/pts_top_eco_fast.toml --only lock,design,bench --out build/signoff/ci_eco_fast_bench'
-step synth_eco 1 "eco_source synth_top" 'make synth-eco THREADS=$THREADS'
-step early_eco 1 "synth_eco" 'signoff_step signoff/pts_top_eco.toml --early build/eco/synth/pts_top.v'
-step early_eco_fast 1 "synth_eco" 'signoff_step signoff/pts_top_eco_fast.toml --early build/eco/synth/pts_top.v'
+# the error counters: register-file bench and counter proofs, each also failing on release 2.0's RTL
+step regfile 1 "" 'make regfile regfile-sim THREADS=$THREADS'
+step formal 1 "" 'make formal THREADS=$THREADS'
 
 # abstract bands and supply feed points, on their cases
 step floorplan_abstract 1 "" 'make floorplan-case-abstract'

@@ -52,54 +52,43 @@ pair() {
   wait $first
 }
 
-# layout of both levels, release 2.1's metal-only change on release 2.0's top, and the hand-off views
-# The layout runs on the thread count that built the releases, so that it repeats them exactly and the
-# spares stand where release 2.1's map places them.
+# layout of both levels and the hand-off views, whose abstracts must equal release 2.0's
+# The layout runs on the thread count that built the release, so that it repeats it exactly.
 layout_threads=${LAYOUT_THREADS:-8}
 step tile_layout make finish-tile THREADS="$layout_threads"
 step tile_views make views-tile THREADS="$layout_threads"
 step top_layout make place-top cts-top grt-top route-top eco-top finish-top THREADS="$layout_threads"
-step release_2_1 make metal-eco-all THREADS="$layout_threads"
 step handoff make handoff THREADS="$layout_threads"
 step abstract_compare_case make abstract-compare-case
-step eco_layers_case make eco-layers-case
 
 # sign-off, the tiles first, since each top's levels check reads its tile's run
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
-  for config in pts_tile pts_tile_fast pts_top pts_top_fast pts_top_eco pts_top_eco_fast; do
+  for config in pts_tile pts_tile_fast pts_top pts_top_fast; do
     step "record_$config" record_level "signoff/$config.toml"
   done
 fi
 pair signoff/pts_tile.toml signoff/pts_tile_fast.toml
 pair signoff/pts_top.toml signoff/pts_top_fast.toml
 
-# the project's own checks on release 2.0, on a quarter of the threads, beside release 2.1's sign-off;
-# hold-classes reads the runs' extractions of pts_top_fast and pts_tile_fast
-checks_threads=$(((THREADS + 3) / 4))
+# the project's own checks, once both tops are signed off, since hold-classes reads the runs' extractions
+# of pts_top_fast and pts_tile_fast
 (
   step floorplan_tile make floorplan-check
-  step floorplan_top make floorplan-check-top THREADS="$checks_threads"
-  step floorplan_abstract make floorplan-check-abstract floorplan-case-abstract THREADS="$checks_threads"
-  step scan_shift_tile make scan-shift-tile THREADS="$checks_threads"
-  step scan_shift_top make scan-shift-top THREADS="$checks_threads"
+  step floorplan_top make floorplan-check-top THREADS="$THREADS"
+  step floorplan_abstract make floorplan-check-abstract floorplan-case-abstract THREADS="$THREADS"
+  step scan_shift_tile make scan-shift-tile THREADS="$THREADS"
+  step scan_shift_top make scan-shift-top THREADS="$THREADS"
   step fourstate make fourstate
-  step vt_mix_tile make vt-mix-tile THREADS="$checks_threads"
-  step vt_mix_top make vt-mix-top THREADS="$checks_threads"
-  step flat_timing make flat-timing THREADS="$checks_threads"
+  step vt_mix_tile make vt-mix-tile THREADS="$THREADS"
+  step vt_mix_top make vt-mix-top THREADS="$THREADS"
+  step flat_timing make flat-timing THREADS="$THREADS"
   step flat_timing_case make flat-timing-case
-  step hold_classes make hold-classes THREADS="$checks_threads"
+  step hold_classes make hold-classes THREADS="$THREADS"
   step hold_classes_case make hold-classes-case
   step clock_report make clock-report
+  step power_breakdown make power-breakdown
   step picture make picture-gds
-) &
-checks=$!
-
-pair signoff/pts_top_eco.toml signoff/pts_top_eco_fast.toml
-wait $checks
-
-# the same checks on release 2.1's layout; its hold classes read pts_top_eco_fast's extraction
-step eco_checks make eco-checks THREADS="$THREADS"
-step picture_eco make picture-eco
+)
 
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")

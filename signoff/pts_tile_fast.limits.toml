@@ -12,6 +12,10 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# power is judged on the testbench's sustained workload run, over the whole run
+[power]
+workload = "test=workload"
+
 # core clock of the fast grade, functional: 1.2 GHz
 [[timing.clock]]
 name = "clk"
@@ -31,3 +35,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 8468
+
+# power budget of release 3.0 at 1.2 GHz, TT, on the workload run: at most 90% of release 2.0's 9.62 mW
+[[goal]]
+figure = "power_mw"
+max = 8.65

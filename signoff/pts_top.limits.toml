@@ -12,7 +12,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# power is judged on the testbench's sustained workload run, over the whole run
 [power]
+workload = "test=workload"
 macro_mw.fakeregfile_128x64 = 3.0
 
 # core clock
@@ -78,3 +80,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_search_cycles"
 max = 4160
+
+# power budget of release 3.0 at 1.0 GHz, TT, on the workload run: at most 92% of release 2.0's 85.32 mW
+# (the tiles at 90% of theirs, the SRAMs' share unchanged)
+[[goal]]
+figure = "power_mw"
+max = 78.5

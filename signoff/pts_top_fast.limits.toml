@@ -12,8 +12,10 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# power is judged on the testbench's sustained workload run, over the whole run;
 # each SRAM's 3 mW at 1.0 GHz, scaled to the fast grade's clock
 [power]
+workload = "test=workload"
 macro_mw.fakeregfile_128x64 = 3.6
 
 # core clock of the fast grade: 1.2 GHz
@@ -79,3 +81,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_search_cycles"
 max = 4160
+
+# power budget of release 3.0 at 1.2 GHz, TT, on the workload run: at most 92% of release 2.0's 101.81 mW
+# (the tiles at 90% of theirs, the SRAMs' share unchanged)
+[[goal]]
+figure = "power_mw"
+max = 93.6

@@ -22,8 +22,9 @@ module pts_tb;
   localparam bit [7:0] ADDR_LAST_RESULT = 8'h08;
   localparam bit [7:0] ADDR_OCCURRENCES = 8'h09;
   localparam bit [7:0] ADDR_REVISION = 8'h0a;
-  localparam bit [31:0] REVISION = 32'h0000_0101;
+  localparam bit [31:0] REVISION = 32'h0000_0102;
   localparam int COUNT_MAX = 255;
+  localparam int ERROR_COUNT_MAX = 65535;
 
   // design ports
   logic clk = 1'b0;
@@ -771,15 +772,19 @@ module pts_tb;
       fail($sformatf("read of %h not completed", addr));
   endtask
 
+  function automatic int error_count(int count);
+    return count > ERROR_COUNT_MAX ? ERROR_COUNT_MAX : count;
+  endfunction
+
   function automatic bit [31:0] expected_register(bit [7:0] addr);
     case (addr)
       ADDR_ID: return 32'h5054_5300 + lanes;
       ADDR_CONFIG: return config_now;
       ADDR_STATUS: return 0;
       ADDR_PKT_COUNT: return pkt_count % 65536;
-      ADDR_DROP_COUNT: return drop_count % 65536;
-      ADDR_TIMEOUT_COUNT: return timeout_count % 65536;
-      ADDR_MARKER_ERRORS: return marker_errors % 65536;
+      ADDR_DROP_COUNT: return error_count(drop_count);
+      ADDR_TIMEOUT_COUNT: return error_count(timeout_count);
+      ADDR_MARKER_ERRORS: return error_count(marker_errors);
       ADDR_RESULT_COUNT: return result_count % 65536;
       ADDR_LAST_RESULT: return last_result;
       ADDR_OCCURRENCES: return occurrences;
@@ -1918,6 +1923,97 @@ module pts_tb;
         fail("one-occurrence packet did not frame as intended");
       check_registers();
     end
+
+    marker_errors_limit();
+  endtask
+
+  function automatic word_t stream_word(bit marker, bit last, bit odd = 1'b0);
+    word_t w;
+    w = '0;
+    w.valid = 1'b1;
+    w.data = rng.next();
+    w.marker = marker;
+    w.gb = rng.below(2);
+    w.neg = rng.below(2);
+    w.odd = odd;
+    w.last = last;
+    return w;
+  endfunction
+
+  // an occurrence with mrk_last, then a marker error in each of the next `errors` words
+  task automatic error_packet(int errors);
+    word_queue.push_back(stream_word(1'b1, 1'b1));
+    for (int n = 0; n < errors; n++)
+      word_queue.push_back(stream_word(1'b1, rng.below(2), rng.below(2)));
+    for (int n = errors; n < SPAN; n++)
+      word_queue.push_back(stream_word(1'b0, 1'b0));
+  endtask
+
+  // MARKER_ERRORS to 0xFFFF in one packet: an occurrence every 64 words and a marker error in each word
+  // between, so that errors come in every cycle around the limit; the limit is reached at the 32nd error
+  // of an interval, and `after` intervals follow it
+  task automatic marker_errors_limit(int after = 4);
+    int base;
+    int needed;
+    int first;
+    int intervals;
+    base = rec_count;
+    needed = ERROR_COUNT_MAX - marker_errors;
+    first = (needed - 32) % 63;
+    intervals = (needed - 32) / 63 + 1 + after;
+    for (int k = 0; k <= intervals; k++) begin
+      word_queue.push_back(stream_word(1'b1, k == intervals));
+      for (int n = 1; n < 64; n++)
+        word_queue.push_back(stream_word(k != intervals && (k != 0 || n <= first), rng.below(2), rng.below(2)));
+    end
+    for (int n = 0; n < 40; n++)
+      word_queue.push_back(stream_word(1'b0, 1'b0));
+
+    // read while the errors go on
+    while (marker_errors < ERROR_COUNT_MAX + 8)
+      @(negedge clk);
+    reg_check(ADDR_MARKER_ERRORS, ERROR_COUNT_MAX);
+    if (marker_errors >= ERROR_COUNT_MAX + 63 * after - 32)
+      fail("MARKER_ERRORS read after the marker errors ended");
+    wait_drained();
+    wait_results();
+    if (rec_count != base + 1 || rec_occurrences[base] != intervals + 1 ||
+        marker_errors != ERROR_COUNT_MAX + 63 * after - 32)
+      fail($sformatf("marker error stimulus did not frame as intended: %0d packets, %0d occurrences, %0d errors",
+                     rec_count - base, rec_occurrences[base], marker_errors));
+    check_registers();
+
+    // rst_cfg_n alone keeps the count while errors go on
+    error_packet(40);
+    wait_open_count(base + 2);
+    wait_cycles(8);
+    fork
+      cfg_side_reset();
+      begin
+        #(1.0 * cfg_period_ns);
+        reg_check(ADDR_MARKER_ERRORS, ERROR_COUNT_MAX);
+      end
+    join
+    wait_results();
+    check_registers();
+
+    // rst_n with errors in the cycles before and during it clears the count; a read raised during the
+    // reset is served in the first cycle after it
+    error_packet(20);
+    wait_open_count(base + 3);
+    wait_cycles(8);
+    fork
+      core_reset();
+      begin
+        #(2.0 * cfg_period_ns);
+        reg_check(ADDR_MARKER_ERRORS, 0);
+      end
+    join
+    wait_drained();
+    wait_results();
+    if (marker_errors != 0)
+      fail("marker errors after rst_n in the reset stimulus");
+    check_registers();
   endtask
 
   // saturating spans at round_shift 10, full scale at round_shift 0, square root digit boundaries

@@ -6,7 +6,7 @@ module pts_extra_tb;
   localparam bit [7:0] ADDR_STATUS = 8'h02;
   localparam bit [7:0] ADDR_REVISION = 8'h0a;
   localparam bit [31:0] CONFIG_RESET = 32'd4;
-  localparam bit [31:0] REVISION = 32'h0000_0101;
+  localparam bit [31:0] REVISION = 32'h0000_0102;
 
   // design ports
   logic clk = 1'b0;
