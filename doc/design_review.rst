@@ -538,3 +538,152 @@ severity none are cases that were worked through and hold.
      - Holds: ((event or reset) and (not full or reset)) equals (event and not full) or reset, and clock gates
        are proved as enables. The ``rtl`` and ``equiv`` checks read the patched copy.
      - Sign-off ``equiv`` and ``rtl``.
+
+Release 3.0
+===========
+
+The power measures of release 3.0 (:ref:`spec-release-3-0`) were reviewed twice against the statement of work,
+the RTL as drafted and the breakdown: P1 to P3 before any layout, and P4 and P5, which the first review's V1
+led to, before the RTL was committed. The cases were worked through in RTL simulation with the tile bench and
+the top testbench's workload run. V1 and V2 came from the first review. Rows of severity none are cases
+that were worked through and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 11 30 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - serious
+     - The tile's power figure takes its activity from tile 0 (lags 0 to 15), and the top counts every tile at
+       that figure. There a group's sum gate is closed in only 2k - 3 of the 256 cycles of a hypothesis for
+       its smallest lag k, 39 of 1,024 group-cycles, and open 85.4% of the workload against 88.8% for the
+       ``mac`` gates. P1 then saves about 0.06 mW of clock pins in the tile that is measured, not 0.9 mW, and
+       neither goal is met with P1 to P3 (tile about 7.8 mW, top about 83 mW).
+     - The measures are judged on tile 0. P4 (the product's real and imaginary parts in the product registers)
+       and P5 (lane 0 of tile 0 unclocked) are added, and P1 stays for the rest of the array. The plan states
+       P1's cost in tile 0 and its saving in tile 3, and that the top's figure lies above the eight tiles'
+       sum.
+     - Sign-off ``power`` of ``pts_tile`` and ``pts_tile_fast``; the tile-3 study of :ref:`spec-release-3-0`.
+   * - V2
+     - moderate
+     - P1 moves 1,408 flip-flops to new gated branches and P2 changes the tile's buffers, so the tile's
+       insertion delay moves, and the top, balanced against the tile's timing view, moves with it. The
+       integration notes tell the chip to reach ``clk`` early by release 2.0's figures.
+     - The new insertion delays are given in the integration notes. Port budgets and skew at the ports are
+       held by sign-off at both levels as before.
+     - Sign-off ``clocks`` and ``slack`` of all four configurations; the figures table of
+       :ref:`integration`.
+   * - V3
+     - none
+     - First operand of a hypothesis: the accumulator must load zero plus the first product.
+     - Holds: ``start`` opens the sum gate, and the products are zero whenever the gate was closed, because
+       ``live`` gives one open cycle without a match after the last match.
+     - Tile bench; RTL assertion in ``pts_tile``.
+   * - V4
+     - none
+     - Last operand and the hypothesis boundary: a match on the last Gb operand is added two cycles later, and
+       the next ``start`` clears the accumulator on the edge where the round stage reads the sum.
+     - Holds.
+     - Tile bench; testbench runs ``test=directed`` and ``test=workload``.
+   * - V5
+     - none
+     - End of a search: a product left nonzero when the gate shuts.
+     - Holds: ``valid_at[3]`` keeps ``mac_enable`` high for the ``live`` cycle.
+     - Tile bench ``backtoback``; RTL assertion.
+   * - V6
+     - none
+     - Back-to-back searches and two passes (LANES 12 to 15, ``bc_pass``), and a partial last group.
+     - Holds: ``any_match`` counts only lanes below LANES.
+     - Tile bench at LANES 12 to 16.
+   * - V7
+     - none
+     - Reset in mid-search, and the first cycles after reset with ``live`` and ``start`` unreset.
+     - Holds: ``reset`` opens every sum gate, products are zero two cycles into a reset of at least 16, and
+       ``mac_enable`` is low after reset, so the unreset flags do not open a gate.
+     - Testbench runs with resets; ``make fourstate``.
+   * - V8
+     - none
+     - Scan: shift with closed enables, and capture.
+     - Holds: ``scan_en`` is every new gate's test enable; in capture the enables are functional, which is a
+       question of coverage, not of function.
+     - ``make scan-shift-tile`` and ``scan-shift-top``.
+   * - V9
+     - none
+     - Lags 124 to 127, where a group is open 3.9% of the cycles.
+     - Holds: their sums are correct.
+     - Tile bench at position 6 (tiles 6 and 7).
+   * - V10
+     - none
+     - P3: every reader of ``head_*_2``, ``head_*_3``, ``head_write_*``, ``capture``, ``level1`` and ``level2``.
+     - Holds: each reads only after a cycle in which its valid bit loaded it. ``head_span_3`` holds stale read
+       data when ``head_first_3`` is set, where the sum takes the sample alone. The SRAM's write port reads
+       the write word only under ``head_write_enable``, and ``earlier_pass`` reads ``total``, which loads on
+       ``level2_valid`` as before.
+     - RTL assertions against ungated copies in ``pts_averaging_lane`` and ``pts_result``, seen to fire with a
+       stage's enable moved by one cycle; every testbench run.
+   * - V11
+     - none
+     - A saving that only idling gives.
+     - Holds: the measures save in search cycles; the workload is a search in 88.7% of its cycles.
+     - The breakdown's workload shares.
+   * - V12
+     - none
+     - Vt mix, IR drop, and the outline rule.
+     - Holds: the measures change tens of cells against the 30% and 32% bounds, lower the current, and
+       shrink the synthesized area (4,259.2 µm² against 4,516.1 µm²).
+     - ``make vt-mix-tile`` and ``vt-mix-top``; sign-off ``ir``; the plan's area figure.
+   * - W1
+     - moderate
+     - The top counts tile 0's 7.078 mW eight times, 56.6 mW, while the eight tiles draw an estimated 46.5 to
+       49.3 mW. P5 saves 0.144 mW in tile 0 only and shows as 1.15 mW at the top, and without it the top
+       would count 78.57 mW before P3. The plan described the tile figure as each tile's own.
+     - The plan states once that the tile's figure is taken in tile 0 and counted eight times, gives the
+       size of the gap as an estimate from the tile-3 study, and says how much of the top's margin P5 carries.
+     - Sign-off ``power`` of ``pts_tile`` and ``pts_top``; the study in :ref:`spec-release-3-0`.
+   * - W2
+     - minor
+     - With P5 switched off (``lane_zero_enable = reset | sum_active[0]``) the tile bench passed: the new
+       assertion fires only on a gate that closes on a sum that is read, and the bench no longer compared
+       that lane's accumulator.
+     - The tile bench checks that at 16 lanes lane 0 of tile 0 is never clocked out of reset.
+     - Tile bench at 16 lanes, position 0, which fails on that mutant ("lane 0 of tile 0 clocked").
+   * - W3
+     - minor
+     - P4 moves a 13-bit add into the product stage, whose sums release 2.0 had moved out because they missed
+       833 ps. On the trial layout the path ``group[3].data[7]`` to ``lane[14].u_lane.product_real[11]`` had
+       +4.8 ps in the flow's timing at SS and 833 ps, and the plan named no timing check for P4.
+     - P4 is judged by sign-off ``slack`` at both grades; the plan gives the path's slack.
+     - Sign-off ``slack`` and ``corners`` of ``pts_tile_fast``.
+   * - W4
+     - none
+     - P4's arithmetic: operands of -32 to 31 (the feeder saturates), ii + qq and qi - iq over all 2^24
+       operand pairs, the -32 × -32 corner (2048), sign extension to 20 bits, and the sum against the old
+       acc + ii + qq and acc + qi + ~iq + 1 modulo 2^20.
+     - Holds: both 13-bit sums are exact (-1984 to 2048 and -2016 to 2016), and the accumulators agree.
+     - ``equiv``; the tile bench.
+   * - W5
+     - none
+     - Registers on each path and the fixed offsets of the pipeline after P4.
+     - Holds: unchanged; the bench's offsets (accumulator +4, magnitude +11, partial sum +15) pass, and
+       ``test=workload`` measures 4,135 search cycles.
+     - Tile bench; testbench ``test=workload``.
+   * - W6
+     - none
+     - P5's premise: lane 0 of tile 0 at 16 lanes is masked in every hypothesis and pass, and tiles 1 to 7
+       and LANES 12 to 15 are unchanged.
+     - Holds: ``energy`` is 1 and ``beyond`` is 1 there even if ``bc_pass`` were 1, and the top drives
+       ``bc_pass`` low at 16 lanes. Elsewhere ``lane_zero_enable`` reduces to the group's enable.
+     - Tile bench at LANES 12 to 16; the assertion in ``pts_tile``, seen to fire when moved to tile 1.
+   * - W7
+     - none
+     - A value leaving the tile (``psum_data``, ``psum_valid``, ``chain_out_*``) that differs from release 2.1's
+       in any cycle, after reset included.
+     - Holds: the old and new tile RTL gave the same outputs cycle for cycle over about 120,000 to 200,000
+       cycles a run, at LANES 16 and 12, positions 0 to 7, on protocol streams and random inputs with resets,
+       and in four-state simulation of the RTL and of a trial netlist.
+     - Testbench runs on the RTL and on both netlists; ``make fourstate``.

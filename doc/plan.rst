@@ -1600,9 +1600,10 @@ The specification sets a power goal at TT on the whole workload run for each con
      - 101.81 mW
      - at most 93.6 mW (92%)
 
-The top counts each tile with its own run's power, and each SRAM with its Liberty clock power and 3 mW
-(3.6 mW at 1.2 GHz), about 15.6 mW (18.6 mW) for the four. With tiles at 7.1 mW the top's own logic may
-draw up to 6.1 mW at 1.0 GHz, against 5.2 mW in release 2.1.
+The tile's figure is taken on the workload's activity in tile 0, and the top counts all eight tiles at that
+figure. Each SRAM counts with its Liberty clock power and 3 mW (3.6 mW at 1.2 GHz), about 15.6 mW
+(18.6 mW) for the four. With tiles at 7.1 mW the top's own logic may draw up to 6.1 mW at 1.0 GHz, against
+5.2 mW in release 2.1.
 
 Power breakdown
 ---------------
@@ -1689,7 +1690,7 @@ are counted with the clock network. The figures below are from the sign-off runs
      - 1.0 GHz
      - share
      - 1.2 GHz
-   * - tiles (8 × 8.062 mW, each from its own run)
+   * - tiles (8 × 8.062 mW, tile 0's figure)
      - 64.496
      - 75.6%
      - 76.960
@@ -1745,10 +1746,12 @@ are clocked whether or not their word is valid.
 Measures
 --------
 
-A lane accumulates only when its chain operand carries the broadcast's tag. For lane k of the array the
-first k operands of each 128-operand window find the other window's tag, so on the average over the eight
-tiles a lane has no match in about half of the search cycles. Its product registers then load zero over zero,
-and its accumulator adds zero, but both are clocked.
+The tile's power figure comes from the workload's activity in tile 0, and the top counts each of the
+eight tiles at that figure. Tile 0 holds lags 0 to 15, where nearly every lane matches in every cycle of a
+search, so a measure must save power in a lane that works all the time to show in either goal. A lane
+accumulates only when its chain operand carries the broadcast's tag. For lag k the first k operands of each
+128-operand window find the other window's tag, so over the whole array a lane has no match in about half
+of the search cycles, but in tile 0 in only 4% of them.
 
 .. list-table::
    :header-rows: 1
@@ -1756,33 +1759,46 @@ and its accumulator adds zero, but both are clocked.
 
    * - id
      - measure
-     - saving the breakdown supports (1.0 GHz)
+     - saving the breakdown supports (tile 0, 1.0 GHz)
      - how it is judged
    * - P1
      - Sum gate for each group of four lanes (RTL). A clock gate beside each group's ``mac`` gate clocks the
        group's products and accumulators only while one of its lanes matches, for one cycle after (the
        products return to zero), and when a sum starts. The start flag moves from the lanes to the group.
-     - 1,408 flip-flops clocked in about 46% of the cycles instead of 88.8%: 0.73 mW of clock pins and about
-       0.2 mW of the leaf clock nets, about 0.9 mW a tile, 7 mW at the top
-     - the tile's sign-off power on the routed tile; the RTL assertion and the bench
+     - In tile 0 the gates are open 85% of the cycles against 89%, so they save less than their own clock
+       branches cost. Over the array they are open 47%, 0.9 mW a tile on the average.
+     - sign-off power of tile 0 and, as a study, of tile 3; the RTL assertion and the bench
    * - P2
      - Clock tree of smaller buffers in the tile (flow). The tree builder is given BUFx4, BUFx6f and BUFx8
-       instead of the whole list, so that one- to six-load nets near the root no longer get BUFx24.
-     - part of the buffers' 0.43 mW internal power, about 0.15 mW a tile
+       instead of the whole list, so that nets of one to six loads near the root no longer get BUFx24.
+     - part of the buffers' 0.43 mW internal power, about 0.15 mW
      - the tile's insertion delay, skew and buffer count after CTS, and the sign-off power
    * - P3
      - Data gates at the top (RTL). Clock gates on the valid bits of the averaging lanes' head pipeline (stage 2
        on ``head_valid``, stage 3 on ``head_valid_2``, the write word on ``head_valid_3``) and of the result
        path's capture, level 1 and level 2 registers (on ``psum_valid``, ``capture_valid`` and
-       ``level1_valid``).
-     - about 224 head flip-flops open 34.6% and 232 result flip-flops open 0.35% of the cycles: about
+       ``level1_valid``). The result's total takes its own enable as a clock gate.
+     - about 224 head flip-flops open 34.6% and 232 result flip-flops open 0.35% of the cycles, about
        0.4 mW of clock pins, and the head's data toggles on idle words
      - the top's sign-off power; an RTL assertion that each gated stage, when read, equals an ungated copy
+   * - P4
+     - The real and imaginary parts of the product in the product registers (RTL). Each lane registers
+       ii + qq and qi − iq (13 bits each) instead of the four 12-bit partial products, and its accumulators
+       add one term each, with no carry-save step.
+     - 352 fewer flip-flops clocked in 89% of the cycles, 0.38 mW of clock pins, and the data and carry-save
+       toggles of the accumulators, about 0.6 mW in all
+     - sign-off power of the routed tile; the bench and ``equiv``
+   * - P5
+     - An own gate for lane 0's products and accumulator (RTL). In tile 0 at 16 lanes it stays closed after
+       reset, because that lane computes lag 0, which the post stage masks in every hypothesis.
+     - one lane's clock pins and accumulator toggles in tile 0, about 0.15 mW; nothing in tiles 1 to 7
+     - sign-off power of tile 0; an RTL assertion that the gate closes only on a masked sum
 
-The tiles are most of the top's power, so P1 carries both levels. Measures considered and not taken:
+The tiles are most of the top's power, so the tile's measures carry both levels. Measures considered and not
+taken:
 
-* Zeroing the broadcast operand of a lane without a match would keep the multipliers still (up to 1 mW a
-  tile), but its synthesis grew the tile by 100 µm², which gives a wider outline than release 2.0's.
+* Zeroing the broadcast operand of a lane without a match would keep the multipliers still, but in tile 0 a
+  lane matches 96% of the time, and with P1 alone the synthesized tile grew by 100 µm².
 * Merging the product and accumulate stages would remove 768 flip-flops, but the accumulate path alone
   has 15 ps of slack at 833 ps.
 * Downsizing and Vt changes have no room in the tile, whose paths at the slow corner at 1.2 GHz lie within
@@ -1790,14 +1806,66 @@ The tiles are most of the top's power, so P1 carries both levels. Measures consi
 
 None of the measures acts on glitches, which the sign-off power figure does not count.
 
-Each new gate is open during reset, because its enable includes ``reset`` as the ``mac`` gates' does, and in
-shift, because its test enable is ``scan_en``.
+Each new gate is open during reset, because its enable includes ``reset`` as the ``mac`` gates' does, or
+gates registers that have no reset and are read only after their valid bit, and in shift, because its test
+enable is ``scan_en``.
+
+Because the top counts every tile at tile 0's power, its figure is not the eight tiles' sum. P1 saves more in
+the tiles of longer lags than in tile 0, and P5 saves only in tile 0, where it ends lag 0's work. On tile 3's
+activity (lags 48 to 63) the tile draws 6.03 mW with P1 and 6.44 mW without it, against 7.08 mW on tile 0's.
+The eight tiles then draw about 46.5 to 49.3 mW together (an estimate: tile 0's figure, and tiles 1 to 7
+between tile 3's figure and a line through tiles 0 and 3 in lag), where the top counts 56.6 mW, so the top's
+figure lies 7 to 10 mW above them. P5 saves 0.14 mW in silicon, and the top counts it eight times, 1.15 mW.
+The top's margin to its goal rests on that count: without P5 the tiles would count 57.8 mW, and the top would
+meet its goal only with P3's saving.
+
+Each tile was judged on its own routed layout at three threads with sign-off's power check, before the
+measures were chosen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile RTL and tree
+     - tile 0
+     - tile 3
+   * - release 2.1
+     - 8.062 mW
+     -
+   * - P1
+     - 8.190 mW
+     -
+   * - P1, P2
+     - 8.014 mW
+     -
+   * - P4
+     - 7.237 mW
+     -
+   * - P4, P2
+     - 7.082 mW
+     - 6.440 mW
+   * - P1, P4, P2
+     - 7.222 mW
+     - 6.028 mW
+   * - P1, P4, P5
+     - 7.224 mW
+     -
+   * - P1, P4, P5, P2 (chosen)
+     - 7.078 mW
+     -
+
+P1 costs tile 0 0.14 mW, which P5 makes up, and saves 0.41 mW in tile 3. P2 saves 0.15 mW with P4, and
+cost 0.12 mW on release 2.1's RTL, whose tree had fewer gated branches.
+
+The top's clock insertion delay follows the tile's, since the top's tree is balanced against the tile's
+timing view. The new figures are given in the integration notes, and a chip that balances its clock to the
+top's insertion delay takes them from there.
 
 Area and outline
 ----------------
 
-P1 adds four clock gates and eight flip-flops to the tile and removes the lanes' sixteen start flip-flops.
-With it, the tile synthesizes to 29,129 cells with 4,759 flip-flops and 4,511.8 µm² with every flip-flop
-counted as its scan twin, against release 2.0's 4,516.1 µm², so the outline at 1.5:1 and 56% is release
-2.0's (112.806 × 75.060 µm).
+P1 adds four clock gates and eight flip-flops to the tile and removes the lanes' sixteen start flip-flops,
+P4 removes 352 flip-flops and the carry-save step, and P5 adds a clock gate. With all three the tile
+synthesizes to 28,126 cells with 4,407 flip-flops and 4,259.2 µm² with every flip-flop counted as its scan
+twin, against release 2.0's 4,516.1 µm², so the outline at 1.5:1 and 56% would be smaller, and release 2.0's
+(112.806 × 75.060 µm) stands. The cells then fill 52.8% of the core.
 The spare cells stay as planned, 300 in the tile and 150 at the top, placed anew.
