@@ -57,6 +57,9 @@ module pts_averaging_lane (
   logic [35:0]      head_sample_3;
   logic [63:0]      head_span_3;
   logic [63:0]      head_sum;
+  logic             head_clock_2;
+  logic             head_clock_3;
+  logic             head_clock_write;
 
   logic [3:0]       head_write_enable;
   logic [5:0]       head_write_address;
@@ -97,11 +100,37 @@ module pts_averaging_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The head's stages load only a valid word, so that they stay still between words and on idle
+  // input. Each stage is read only with the next valid bit, which follows its own.
+  pts_clock_gate u_gate_head_2 (
+    .clk         (clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock_2)
+  );
+
+  pts_clock_gate u_gate_head_3 (
+    .clk         (clk),
+    .enable      (head_valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock_3)
+  );
+
+  pts_clock_gate u_gate_head_write (
+    .clk         (clk),
+    .enable      (head_valid_3),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock_write)
+  );
+
+  always_ff @(posedge head_clock_2) begin
     head_ram_2 <= {head_bank, head_gb};
     head_index_2 <= head_index;
     head_first_2 <= head_first;
     head_sample_2 <= head_corrected;
+  end
+
+  always_ff @(posedge clk) begin
     tail_first_2 <= tail_valid & tail_first;
     tail_sample_2 <= tail_valid ? tail_corrected : 36'd0;
   end
@@ -114,7 +143,7 @@ module pts_averaging_lane (
       head_valid_3 <= head_valid_2;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clock_3) begin
     head_ram_3 <= head_ram_2;
     head_index_3 <= head_index_2;
     head_first_3 <= head_first_2;
@@ -139,7 +168,7 @@ module pts_averaging_lane (
       head_write_enable <= {4{head_valid_3}} & (4'b0001 << head_ram_3);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clock_write) begin
     head_write_address <= head_index_3;
     head_write_data <= head_sum;
   end
@@ -195,6 +224,26 @@ module pts_averaging_lane (
         else $error("head and tail write meet on one macro");
       assert ((head_read_enable & feed_read_enable) == 4'b0000)
         else $error("averaging and feeder read meet on one macro");
+    end
+  end
+
+  // each gated head stage, when the next stage or the macro reads it, holds what an ungated copy holds
+  logic [44:0]  head_stage_2_ungated;
+  logic [108:0] head_stage_3_ungated;
+  logic [69:0]  head_write_ungated;
+
+  always_ff @(posedge clk) begin
+    head_stage_2_ungated <= {{head_bank, head_gb}, head_index, head_first, head_corrected};
+    head_stage_3_ungated <= {head_ram_2, head_index_2, head_first_2, head_sample_2, ram_read_data[head_ram_2]};
+    head_write_ungated <= {head_index_3, head_sum};
+    if (reset_seen & !reset & !scan_en) begin
+      assert (!head_valid_2 | ({head_ram_2, head_index_2, head_first_2, head_sample_2} == head_stage_2_ungated))
+        else $error("gated head stage 2 read while it differs from its ungated copy");
+      assert (!head_valid_3
+              | ({head_ram_3, head_index_3, head_first_3, head_sample_3, head_span_3} == head_stage_3_ungated))
+        else $error("gated head stage 3 read while it differs from its ungated copy");
+      assert ((head_write_enable == 4'b0000) | ({head_write_address, head_write_data} == head_write_ungated))
+        else $error("gated head write word read while it differs from its ungated copy");
     end
   end
 `endif

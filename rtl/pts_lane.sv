@@ -1,14 +1,15 @@
 module pts_lane (
-  input  logic        clk_mac,
+  input  logic        clk_sum,
   input  logic        clk_post,
   input  logic [11:0] broadcast_data,
   input  logic [1:0]  broadcast_tag,
   input  logic        broadcast_valid,
-  input  logic        broadcast_first,
+  input  logic        sum_first,
   input  logic [11:0] chain_data,
   input  logic [1:0]  chain_tag,
   input  logic        chain_valid,
   input  logic        mask,
+  output logic        match,
   output logic [11:0] magnitude
 );
 
@@ -71,7 +72,6 @@ module pts_lane (
   logic signed [5:0]  broadcast_q;
   logic signed [5:0]  chain_i;
   logic signed [5:0]  chain_q;
-  logic               match;
   logic signed [11:0] product_ii_next;
   logic signed [11:0] product_qq_next;
   logic signed [11:0] product_qi_next;
@@ -87,18 +87,18 @@ module pts_lane (
   assign product_qi_next = broadcast_q * chain_i;
   assign product_iq_next = broadcast_i * chain_q;
 
-  logic signed [11:0] product_ii;
-  logic signed [11:0] product_qq;
-  logic signed [11:0] product_qi;
-  logic signed [11:0] product_iq;
-  logic               product_first;
+  // real and imaginary parts of the product, the sums of the partial products
+  logic signed [12:0] product_real_next;
+  logic signed [12:0] product_imag_next;
+  logic signed [12:0] product_real;
+  logic signed [12:0] product_imag;
 
-  always_ff @(posedge clk_mac) begin
-    product_ii <= match ? product_ii_next : 12'sd0;
-    product_qq <= match ? product_qq_next : 12'sd0;
-    product_qi <= match ? product_qi_next : 12'sd0;
-    product_iq <= match ? product_iq_next : 12'sd0;
-    product_first <= broadcast_first;
+  assign product_real_next = 13'(product_ii_next) + 13'(product_qq_next);
+  assign product_imag_next = 13'(product_qi_next) - 13'(product_iq_next);
+
+  always_ff @(posedge clk_sum) begin
+    product_real <= match ? product_real_next : 13'sd0;
+    product_imag <= match ? product_imag_next : 13'sd0;
   end
 
   // accumulate, one product a cycle
@@ -106,36 +106,17 @@ module pts_lane (
   logic [19:0] accumulator_q;
   logic [19:0] start_i;
   logic [19:0] start_q;
-  logic [19:0] term_ii;
-  logic [19:0] term_qq;
-  logic [19:0] term_qi;
-  logic [19:0] term_iq;
-  logic [19:0] partial_sum_i;
-  logic [19:0] partial_carry_i;
-  logic [19:0] partial_sum_q;
-  logic [19:0] partial_carry_q;
   logic [19:0] accumulator_i_next;
   logic [19:0] accumulator_q_next;
 
-  assign start_i = product_first ? 20'd0 : accumulator_i;
-  assign start_q = product_first ? 20'd0 : accumulator_q;
-  assign term_ii = {{8{product_ii[11]}}, product_ii};
-  assign term_qq = {{8{product_qq[11]}}, product_qq};
-  assign term_qi = {{8{product_qi[11]}}, product_qi};
-  // the subtrahend enters inverted, and its +1 as the carry-in of the q adder
-  assign term_iq = ~{{8{product_iq[11]}}, product_iq};
-
-  // carry-save step
-  assign partial_sum_i = start_i ^ term_ii ^ term_qq;
-  assign partial_carry_i = {(start_i[18:0] & term_ii[18:0]) | (start_i[18:0] & term_qq[18:0]) | (term_ii[18:0] & term_qq[18:0]), 1'b0};
-  assign partial_sum_q = start_q ^ term_qi ^ term_iq;
-  assign partial_carry_q = {(start_q[18:0] & term_qi[18:0]) | (start_q[18:0] & term_iq[18:0]) | (term_qi[18:0] & term_iq[18:0]), 1'b0};
+  assign start_i = sum_first ? 20'd0 : accumulator_i;
+  assign start_q = sum_first ? 20'd0 : accumulator_q;
 
   pts_prefix_adder #(
     .WIDTH (20)
   ) u_accumulate_i (
-    .a        (partial_sum_i),
-    .b        (partial_carry_i),
+    .a        (start_i),
+    .b        ({{7{product_real[12]}}, product_real}),
     .carry_in (1'b0),
     .sum      (accumulator_i_next)
   );
@@ -143,13 +124,13 @@ module pts_lane (
   pts_prefix_adder #(
     .WIDTH (20)
   ) u_accumulate_q (
-    .a        (partial_sum_q),
-    .b        (partial_carry_q),
-    .carry_in (1'b1),
+    .a        (start_q),
+    .b        ({{7{product_imag[12]}}, product_imag}),
+    .carry_in (1'b0),
     .sum      (accumulator_q_next)
   );
 
-  always_ff @(posedge clk_mac) begin
+  always_ff @(posedge clk_sum) begin
     accumulator_i <= accumulator_i_next;
     accumulator_q <= accumulator_q_next;
   end

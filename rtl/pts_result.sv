@@ -3,6 +3,7 @@ module pts_result #(
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
   input  logic [7:0]      psum_valid,
   input  logic [7:0][15:0] psum_data,
   input  logic [7:0]      search_packet,
@@ -38,6 +39,10 @@ module pts_result #(
   logic [18:0]              best_metric;
   logic [3:0]               best_hypothesis;
   logic                     better;
+  logic                     capture_clock;
+  logic                     level1_clock;
+  logic                     level2_clock;
+  logic                     total_clock;
 
   // capture under each tile column
   always_ff @(posedge clk) begin
@@ -47,7 +52,17 @@ module pts_result #(
       capture_valid <= psum_valid[0];
   end
 
-  always_ff @(posedge clk) begin
+  // The capture and the tree's registers load only the partial sums of a result, the cycle that each
+  // stage's valid bit gets, so that they stay still between results. Every reader of them waits for the
+  // same valid bit.
+  pts_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (psum_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     capture <= psum_data;
   end
 
@@ -84,8 +99,25 @@ module pts_result #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  pts_clock_gate u_gate_level1 (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (level1_clock)
+  );
+
+  pts_clock_gate u_gate_level2 (
+    .clk         (clk),
+    .enable      (level1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (level2_clock)
+  );
+
+  always_ff @(posedge level1_clock) begin
     level1 <= level1_next;
+  end
+
+  always_ff @(posedge level2_clock) begin
     level2 <= level2_next;
   end
 
@@ -113,11 +145,17 @@ module pts_result #(
       total_valid <= level2_valid & position_final;
   end
 
-  always_ff @(posedge clk) begin
-    if (level2_valid) begin
-      total <= {1'b0, level2[0]} + {1'b0, level2[1]} + earlier_pass;
-      total_hypothesis <= position_hypothesis;
-    end
+  // the sum's own enable, as a clock gate
+  pts_clock_gate u_gate_total (
+    .clk         (clk),
+    .enable      (level2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    total <= {1'b0, level2[0]} + {1'b0, level2[1]} + earlier_pass;
+    total_hypothesis <= position_hypothesis;
   end
 
   always_ff @(posedge clk) begin
@@ -182,6 +220,25 @@ module pts_result #(
     if (reset_seen & !reset) begin
       assert ((psum_valid == 8'h00) | (psum_valid == 8'hff))
         else $error("tiles disagree on psum_valid");
+    end
+  end
+
+  // each gated stage, when its valid bit lets it be read, holds what an ungated copy holds
+  logic [7:0][15:0] capture_ungated;
+  logic [3:0][16:0] level1_ungated;
+  logic [1:0][17:0] level2_ungated;
+
+  always_ff @(posedge clk) begin
+    capture_ungated <= psum_data;
+    level1_ungated <= level1_next;
+    level2_ungated <= level2_next;
+    if (reset_seen & !reset & !scan_en) begin
+      assert (!capture_valid | (capture == capture_ungated))
+        else $error("gated capture read while it differs from its ungated copy");
+      assert (!level1_valid | (level1 == level1_ungated))
+        else $error("gated level 1 read while it differs from its ungated copy");
+      assert (!level2_valid | (level2 == level2_ungated))
+        else $error("gated level 2 read while it differs from its ungated copy");
     end
   end
 `endif

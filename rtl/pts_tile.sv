@@ -85,10 +85,14 @@ module pts_tile #(
   // lane groups: clock gates and a copy of the broadcast register
   logic [GROUPS-1:0] mac_clock;
   logic [GROUPS-1:0] post_clock;
+  logic [GROUPS-1:0] sum_clock;
+  logic [GROUPS-1:0] sum_enable;
+  logic [GROUPS-1:0] sum_active;
+  logic [GROUPS-1:0] sum_first;
   logic [11:0]       group_data [GROUPS];
   logic [1:0]        group_tag [GROUPS];
   logic [GROUPS-1:0] group_valid;
-  logic [GROUPS-1:0] group_first;
+  logic [LANES-1:0]  lane_match;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
     pts_clock_gate u_gate_mac (
@@ -123,8 +127,54 @@ module pts_tile #(
     assign group_data[g] = data;
     assign group_tag[g] = tag;
     assign group_valid[g] = valid;
-    assign group_first[g] = first;
+
+    // sum gate of the group's products and accumulators
+    // It opens while a lane of the group loads a product, for one cycle after, when the products
+    // return to zero, and when a sum starts. When it is closed every product of the group is zero
+    // and the accumulators would add zero. It opens during reset and in shift.
+    logic any_match;
+    logic live;
+    logic start;
+
+    always_comb begin
+      any_match = 1'b0;
+      for (int j = 4 * g; j < 4 * g + 4; j++)
+        if (j < LANES)
+          any_match = any_match | lane_match[j];
+    end
+
+    always_ff @(posedge mac_clock[g]) begin
+      live <= any_match;
+      start <= first;
+    end
+
+    assign sum_first[g] = start;
+    assign sum_active[g] = mac_enable & (any_match | live | start);
+    assign sum_enable[g] = reset | sum_active[g];
+
+    pts_clock_gate u_gate_sum (
+      .clk         (clk),
+      .enable      (sum_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clock[g])
+    );
   end
+
+  // lane 0 of tile 0 computes lag 0, whose sum the post stage masks in every hypothesis at 16 lanes,
+  // so there its products and accumulator have a gate of their own that stays closed
+  logic lane_zero_masked;
+  logic lane_zero_enable;
+  logic lane_zero_clock;
+
+  assign lane_zero_masked = (LANES == 16) && (position == 3'd0);
+  assign lane_zero_enable = reset | (sum_active[0] & ~lane_zero_masked);
+
+  pts_clock_gate u_gate_lane_zero (
+    .clk         (clk),
+    .enable      (lane_zero_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_zero_clock)
+  );
 
   // chain and lanes
   logic [11:0]      chain_data [LANES];
@@ -172,19 +222,50 @@ module pts_tile #(
     assign lane_mask[j] = pass_at[4] ? beyond : energy;
 
     pts_lane u_lane (
-      .clk_mac         (mac_clock[j / 4]),
+      .clk_sum         (j == 0 ? lane_zero_clock : sum_clock[j / 4]),
       .clk_post        (post_clock[j / 4]),
       .broadcast_data  (group_data[j / 4]),
       .broadcast_tag   (group_tag[j / 4]),
       .broadcast_valid (group_valid[j / 4]),
-      .broadcast_first (group_first[j / 4]),
+      .sum_first       (sum_first[j / 4]),
       .chain_data      (chain_data[j]),
       .chain_tag       (chain_tag[j]),
       .chain_valid     (chain_valid[j]),
       .mask            (lane_mask[j]),
+      .match           (lane_match[j]),
       .magnitude       (magnitude[j])
     );
   end
+
+`ifndef SYNTHESIS
+  // gate checks start once a reset of two cycles or more has cleared the products
+  /* verilator lint_off PROCASSINIT */
+  logic gate_check = 1'b0;
+  int reset_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 2)
+      gate_check <= 1'b1;
+  end
+
+  // a closed sum gate holds exactly what the lane's registers would load: zero products, and a sum to
+  // which only zero products would be added
+  for (genvar j = 0; j < LANES; j++) begin : sum_gate_check
+    always_ff @(posedge clk)
+      if (gate_check & mac_enable & !scan_en & !sum_enable[j / 4])
+        assert ({lane[j].u_lane.product_real, lane[j].u_lane.product_imag} == 26'd0
+                && !lane_match[j] && !sum_first[j / 4])
+          else $error("sum gate of lane %0d closed while its registers would change", j);
+  end
+
+  // lane 0's own gate closes only on a sum that the post stage masks
+  always_ff @(posedge clk)
+    if (gate_check & !scan_en & sum_enable[0] & !lane_zero_enable)
+      assert (lane_mask[0])
+        else $error("lane 0's gate closed on a sum that the post stage reads");
+`endif
 
   for (genvar j = LANES; j < 16; j++) begin : absent
     assign magnitude[j] = 12'd0;

@@ -541,6 +541,7 @@ module pts_top #(
   ) u_result (
     .clk                (clk),
     .reset              (reset_result),
+    .scan_en            (scan_en),
     .psum_valid         (psum_valid),
     .psum_data          (psum_data),
     .search_packet      (search_packet_active),

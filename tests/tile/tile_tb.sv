@@ -128,6 +128,7 @@ module tile_tb #(
   int       pending_pass = 0;
   int       expect_acc_i [2][LANES];
   int       expect_acc_q [2][LANES];
+  bit       expect_summed [2][LANES];
   int       expect_magnitude [2][LANES];
   int       expect_psum [2];
   int       checks = 0;
@@ -248,6 +249,8 @@ module tile_tb #(
         x_i = round12(expect_acc_i[tile][j]);
         x_q = round12(expect_acc_q[tile][j]);
         masked = (pass == 0 && lag == 0) || (pass == 1 && lag > 127);
+        // at 16 lanes the lag-0 lane is masked in every hypothesis, and its accumulator stays unclocked
+        expect_summed[tile][j] = !(LANES == 16 && lag == 0);
         expect_magnitude[tile][j] = masked ? 0 : integer_root(x_i * x_i + x_q * x_q);
         expect_psum[tile] = expect_psum[tile] + expect_magnitude[tile][j];
       end
@@ -365,7 +368,8 @@ module tile_tb #(
         for (int tile = 0; tile < 2; tile++) begin
           for (int j = 0; j < LANES; j++) begin
             checks++;
-            if (probe_acc_i[tile][j] !== 20'(expect_acc_i[tile][j]) || probe_acc_q[tile][j] !== 20'(expect_acc_q[tile][j]))
+            if (expect_summed[tile][j]
+                && (probe_acc_i[tile][j] !== 20'(expect_acc_i[tile][j]) || probe_acc_q[tile][j] !== 20'(expect_acc_q[tile][j])))
               fail($sformatf("h %0d pass %0d tile %0d lane %0d: sum (%0d, %0d), expected (%0d, %0d)", pending_hypothesis, pending_pass, position + tile, j, $signed(probe_acc_i[tile][j]), $signed(probe_acc_q[tile][j]), expect_acc_i[tile][j], expect_acc_q[tile][j]));
           end
         end
@@ -426,6 +430,9 @@ module tile_tb #(
         gated[0]++;
       if (!post_expected)
         gated[1]++;
+      // at 16 lanes tile 0's lag-0 lane, masked in every hypothesis, is never clocked out of reset
+      if (LANES == 16 && position == 0 && u_tile_a.lane_zero_clock !== 1'b0)
+        fail("lane 0 of tile 0 clocked");
     end
   end
 
