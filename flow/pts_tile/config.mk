@@ -46,7 +46,9 @@ export TNS_END_PERCENT = 100
 
 # clock tree: skew bounded for the port budgets, timing repaired in the hook once the tree is built
 export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_tile/cts.tcl
-export CTS_ARGS = -max_skew 30
+# the tree is built of BUFx4 to BUFx8, since the whole list puts BUFx10 to BUFx24 on nets of one to six
+# loads near the root, and the tile's gated branches are short
+export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_tile/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
