@@ -216,8 +216,8 @@ def kind_of(name, cell, clock_cells, level):
 
 
 TILE_UNITS = [
-    (r"lane\[\d+\]\.u_lane\.product_(ii|qq|qi|iq)\[", "lane products"),
-    (r"lane\[\d+\]\.u_lane\.(accumulator_[iq]\[|product_first)", "lane accumulators"),
+    (r"lane\[\d+\]\.u_lane\.product_(ii|qq|qi|iq|real|imag)\[", "lane products"),
+    (r"lane\[\d+\]\.u_lane\.(accumulator_[iq]\[|product_first)|group\[\d+\]\.(live|start)\b", "lane accumulators"),
     (r"lane\[\d+\]\.u_lane\.(round|square|radicand|remainder|root|magnitude)", "lane post stages"),
     (r"lane\[\d+\]\.(data|tag|valid)", "chain"),
     (r"group\[\d+\]\.", "broadcast group copies"),
@@ -471,8 +471,8 @@ def breakdown(arguments):
         raise BreakdownError("activity.tcl has no toggling clk")
     if level == "tile":
         search_pin = "bc_valid"
-        gate_pattern = r"lane\[\d+\]\.u_lane\.product_ii\[0\]"
-        gate_label = "lane[*].u_lane.product_ii[0]"
+        gate_pattern = r"lane\[\d+\]\.u_lane\.product_(ii|real)\[0\]"
+        gate_label = "lane[*].u_lane.product_(ii|real)[0]"
     else:
         search_pin = "u_broadcast.bc_valid[0]$_DFF_P_.QN"
         gate_pattern = r"u_average\.u_tail_g[ab]\.word\[\d+\]\[0\]"
