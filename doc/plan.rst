@@ -1869,3 +1869,10 @@ synthesizes to 28,126 cells with 4,407 flip-flops and 4,259.2 µm² with every f
 twin, against release 2.0's 4,516.1 µm², so the outline at 1.5:1 and 56% would be smaller, and release 2.0's
 (112.806 × 75.060 µm) stands. The cells then fill 52.8% of the core.
 The spare cells stay as planned, 300 in the tile and 150 at the top, placed anew.
+
+RTL freeze
+----------
+
+Release 3.0's RTL is frozen at commit f5ff203, with P1, P3, P4 and P5 in. Synthesis gives the tile 28,126
+cells with 4,407 flip-flops and 4,259.2 µm² with every flip-flop counted as its scan twin, so release 2.0's
+outline stands. A later change to the RTL needs a reason from a report, a review or a failing test.
