@@ -750,3 +750,58 @@ extra testbench (26 by the testbench alone, two more proved equivalent) and 19 o
 survivors, lines 72 of ``rtl/pts_register_port.sv``, 8 of ``rtl/pts_clock_gate.sv``, 13 of ``rtl/pts_sync.sv``
 and 50 of ``rtl/pts_tile.sv``, are among release 2.0's draw with seed 2 and are discussed in
 :ref:`verification-review-seed-2`; none lies in the logic that release 2.1 changes.
+
+.. _verification-release-3-0:
+
+Release 3.0
+===========
+
+Release 2.1's patch is part of the main sources. The testbench is the one the patch gave, and the register-file
+bench and the counter proofs run on the sources (``make regfile``, ``regfile-sim`` and ``formal``). Each also
+runs on release 2.0's RTL, made by taking the patch back out of a copy of the sources
+(``make release-2-0-source``), where it must fail as before.
+
+The RTL of release 3.0 changes no port, register or latency, so the testbench, the model and the case files are
+unchanged. What its measures add is checked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - measure
+     - check
+     - seen to fail on
+   * - sum gates (P1)
+     - an assertion in ``pts_tile`` for each lane: when the lane's group gate is closed in a cycle in which the
+       ``mac`` gate is open, the lane's products are zero, it has no match and no sum starts, so the registers
+       hold what they would load
+     - ``live`` taken out of the enable: fires in lanes 0, 4 and 12 in every tile-bench run
+   * - lane 0 of tile 0 unclocked (P5)
+     - an assertion that lane 0's gate closes only on a sum that the post stage masks, and a tile-bench check
+       that at 16 lanes lane 0 of tile 0 is never clocked out of reset
+     - the gate moved to tile 1 (assertion); the gate left open (bench check)
+   * - product sums (P4)
+     - ``equiv`` of both levels, and the tile bench's accumulator check of every lane that is summed
+     - (a check of sign-off)
+   * - data gates at the top (P3)
+     - assertions in ``pts_averaging_lane`` and ``pts_result`` that each gated stage, when its valid bit lets
+       it be read, equals an ungated copy kept in simulation
+     - stage 3 of the head gated on ``head_valid``, and level 1 on ``level1_valid``, one cycle off each:
+       both fire in every testbench run
+
+The assertions run in every simulation of the RTL (tile bench and testbench), and the gate checks start
+once a reset of two cycles or more has cleared the products. At 16 lanes lane 0 of tile 0 computes lag 0,
+which is masked in every hypothesis, so the tile bench no longer compares that lane's accumulator there, and
+it checks its magnitude (zero) and the partial sum as before.
+
+Mutants of release 3.0
+----------------------
+
+In the default draw of the tile (mutants placed in ``u_tile_0`` of the top), the testbench catches 30 of 30
+(three more proved equivalent) and 15 of 20 in control logic. The five control survivors are of the kinds
+that earlier releases answered: a lost reset of a chain stage's valid bit (``rtl/pts_tile.sv``, line 208,
+twice), ``bc_valid_q`` stuck at 1 and the value after its reset stuck at 1 (lines 48 and 50), and a lane's
+``broadcast_valid`` stuck at 1 in its match (``rtl/pts_lane.sv``, line 84). The last now also opens the
+group's sum gate. The broadcast is invalid only after the last operand of a search, and the runs that this
+mutant passes show that what it lets in reaches the accumulator after the post stage has read the sum, and
+that the next start clears it.
