@@ -86,10 +86,15 @@ floorplan-check:
 	python3 scripts/check_floorplan.py --def $(TILE_RESULTS)/3_place.def --config flow/pts_tile/config.mk \
 	    --netlist $(TILE_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
+# a pin off its edge, and twice the tile's cells in its frozen outline, must each fail
 floorplan-case:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_pin_north.def --config flow/pts_tile/config.mk \
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(TILE_BUILD)/floorplan_case.log
 	grep -q "FAIL: pin tile_index\[1\] not on the south edge" $(TILE_BUILD)/floorplan_case.log
+	cat $(TILE_NETLIST) $(TILE_NETLIST) > $(TILE_BUILD)/floorplan_case_double.v
+	! python3 scripts/check_floorplan.py --def $(TILE_RESULTS)/3_place.def --config flow/pts_tile/config.mk \
+	    --netlist $(TILE_BUILD)/floorplan_case_double.v --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(TILE_BUILD)/floorplan_case.log
+	grep -q "FAIL: starting utilization .* is over 56% in the frozen outline" $(TILE_BUILD)/floorplan_case.log
 
 picture-tile:
 	mkdir -p runs
