@@ -227,7 +227,8 @@ module pts_averaging_lane (
     end
   end
 
-  // each gated head stage, when the next stage or the macro reads it, holds what an ungated copy holds
+  // each gated head stage, when the next stage or the macro reads it, holds what an ungated copy holds,
+  // unknown bits included, since the read data of a word not yet written is unknown
   logic [44:0]  head_stage_2_ungated;
   logic [108:0] head_stage_3_ungated;
   logic [69:0]  head_write_ungated;
@@ -237,12 +238,12 @@ module pts_averaging_lane (
     head_stage_3_ungated <= {head_ram_2, head_index_2, head_first_2, head_sample_2, ram_read_data[head_ram_2]};
     head_write_ungated <= {head_index_3, head_sum};
     if (reset_seen & !reset & !scan_en) begin
-      assert (!head_valid_2 | ({head_ram_2, head_index_2, head_first_2, head_sample_2} == head_stage_2_ungated))
+      assert (!head_valid_2 | ({head_ram_2, head_index_2, head_first_2, head_sample_2} === head_stage_2_ungated))
         else $error("gated head stage 2 read while it differs from its ungated copy");
       assert (!head_valid_3
-              | ({head_ram_3, head_index_3, head_first_3, head_sample_3, head_span_3} == head_stage_3_ungated))
+              | ({head_ram_3, head_index_3, head_first_3, head_sample_3, head_span_3} === head_stage_3_ungated))
         else $error("gated head stage 3 read while it differs from its ungated copy");
-      assert ((head_write_enable == 4'b0000) | ({head_write_address, head_write_data} == head_write_ungated))
+      assert ((head_write_enable == 4'b0000) | ({head_write_address, head_write_data} === head_write_ungated))
         else $error("gated head write word read while it differs from its ungated copy");
     end
   end

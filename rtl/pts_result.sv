@@ -233,11 +233,11 @@ module pts_result #(
     level1_ungated <= level1_next;
     level2_ungated <= level2_next;
     if (reset_seen & !reset & !scan_en) begin
-      assert (!capture_valid | (capture == capture_ungated))
+      assert (!capture_valid | (capture === capture_ungated))
         else $error("gated capture read while it differs from its ungated copy");
-      assert (!level1_valid | (level1 == level1_ungated))
+      assert (!level1_valid | (level1 === level1_ungated))
         else $error("gated level 1 read while it differs from its ungated copy");
-      assert (!level2_valid | (level2 == level2_ungated))
+      assert (!level2_valid | (level2 === level2_ungated))
         else $error("gated level 2 read while it differs from its ungated copy");
     end
   end

@@ -163,7 +163,11 @@ def check(arguments):
     if arguments.netlist:
         start = netlist_area(arguments.netlist, sizes) / core_area
         print(f"starting utilization {100 * start:.2f}% (target {100 * target:.0f}%)")
-        if abs(start - target) > UTILIZATION_TOLERANCE:
+        # a frozen outline stands while the cells would give no larger one at the target
+        if settings.get("DIE_AREA"):
+            if start > target + UTILIZATION_TOLERANCE:
+                failures.append(f"starting utilization {100 * start:.2f}% is over {100 * target:.0f}% in the frozen outline")
+        elif abs(start - target) > UTILIZATION_TOLERANCE:
             failures.append(f"starting utilization {100 * start:.2f}% is not {100 * target:.0f}%")
     placed = 0.0
     for name, (master, x, y, orient, fixed) in design["components"].items():
