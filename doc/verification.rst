@@ -805,3 +805,17 @@ twice), ``bc_valid_q`` stuck at 1 and the value after its reset stuck at 1 (line
 group's sum gate. The broadcast is invalid only after the last operand of a search, and the runs that this
 mutant passes show that what it lets in reaches the accumulator after the post stage has read the sum, and
 that the next start clears it.
+
+At the top (mutants placed over the whole design, the tiles as RTL), the default draw catches 29 of 30 with the
+extra testbench (28 by the testbench alone) and 18 of 20 in control logic (three more proved equivalent). The
+survivor of all logic is a bit of the first root step stuck at 1 (``rtl/pts_lane.sv``, line 54, in tile 7),
+which the extra testbench's ``turning_spans`` answers for the tile's draws but not in this lane. Both control
+survivors lie in the new sum gates of ``rtl/pts_tile.sv``, line 152, and change power alone:
+
+* ``sum_active[3]`` of tile 5 stuck at 1 keeps that group's gate open, and its registers then load zero products
+  and add zero while the ``mac`` clock is stopped. No port shows it. The tile bench now checks that a group's
+  sum clock never runs while its ``mac`` clock is stopped, and fails on this mutant.
+* ``mac_enable`` stuck at 1 in the enable of tile 6 opens the gate only when a match, ``live`` or ``start`` is
+  set while the ``mac`` clock is stopped. ``valid_at`` holds the ``mac`` clock for the cycles in which those
+  flags fall after the last operand, so from any reset on the mutant clocks the same edges as the design. It
+  differs only from an unreset power-up state, so no test can catch it.

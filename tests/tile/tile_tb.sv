@@ -430,6 +430,10 @@ module tile_tb #(
         gated[0]++;
       if (!post_expected)
         gated[1]++;
+      // a group's sum clock runs only within its mac clock
+      for (int g = 0; g < LANES / 4; g++)
+        if ((u_tile_a.sum_clock[g] & ~u_tile_a.mac_clock[g]) !== 1'b0 || (u_tile_b.sum_clock[g] & ~u_tile_b.mac_clock[g]) !== 1'b0)
+          fail($sformatf("sum clock of group %0d runs while its mac clock is stopped", g));
       // at 16 lanes tile 0's lag-0 lane, masked in every hypothesis, is never clocked out of reset
       if (LANES == 16 && position == 0 && u_tile_a.lane_zero_clock !== 1'b0)
         fail("lane 0 of tile 0 clocked");
