@@ -808,8 +808,8 @@ that the next start clears it.
 
 At the top (mutants placed over the whole design, the tiles as RTL), the default draw catches 29 of 30 with the
 extra testbench (28 by the testbench alone) and 18 of 20 in control logic (three more proved equivalent). The
-survivor of all logic is a bit of the first root step stuck at 1 (``rtl/pts_lane.sv``, line 54, in tile 7),
-which the extra testbench's ``turning_spans`` answers for the tile's draws but not in this lane. Both control
+survivor of all logic is a bit of the first root step's comparison stuck at 1 (``rtl/pts_lane.sv``, line 54,
+in lane 3 of tile 7), a root step that release 3.0 leaves as it was; no run was added for it. Both control
 survivors lie in the new sum gates of ``rtl/pts_tile.sv``, line 152, and change power alone:
 
 * ``sum_active[3]`` of tile 5 stuck at 1 keeps that group's gate open, and its registers then load zero products
