@@ -409,6 +409,25 @@ module tile_tb #(
 
   int distances [7];
 
+  // each group's matches and sum start just before a clock edge, and the matches of the last mac edge
+  logic [3:0] group_match_a;
+  logic [3:0] group_match_b;
+  logic [3:0] group_start_a;
+  logic [3:0] group_start_b;
+  logic [3:0] group_live_a = '0;
+  logic [3:0] group_live_b = '0;
+
+  always @(negedge clk) begin
+    group_match_a = '0;
+    group_match_b = '0;
+    for (int j = 0; j < LANES; j++) begin
+      group_match_a[j / 4] = group_match_a[j / 4] | u_tile_a.lane_match[j];
+      group_match_b[j / 4] = group_match_b[j / 4] | u_tile_b.lane_match[j];
+    end
+    group_start_a = 4'(u_tile_a.sum_first);
+    group_start_b = 4'(u_tile_b.sum_first);
+  end
+
   // clock gates: the MAC clock runs for three cycles after each operand, post-processing from 4 to 14 cycles after a last one
   always @(posedge clk) begin
     bit mac_expected;
@@ -430,13 +449,24 @@ module tile_tb #(
         gated[0]++;
       if (!post_expected)
         gated[1]++;
-      // a group's sum clock runs only within its mac clock
-      for (int g = 0; g < LANES / 4; g++)
+      // a group's sum clock runs only within its mac clock, and there exactly while a lane of the group
+      // matches, for one cycle after, and when a sum starts
+      for (int g = 0; g < LANES / 4; g++) begin
         if ((u_tile_a.sum_clock[g] & ~u_tile_a.mac_clock[g]) !== 1'b0 || (u_tile_b.sum_clock[g] & ~u_tile_b.mac_clock[g]) !== 1'b0)
           fail($sformatf("sum clock of group %0d runs while its mac clock is stopped", g));
+        if (u_tile_a.sum_clock[g] !== (u_tile_a.mac_clock[g] & (group_match_a[g] | group_live_a[g] | group_start_a[g]))
+            || u_tile_b.sum_clock[g] !== (u_tile_b.mac_clock[g] & (group_match_b[g] | group_live_b[g] | group_start_b[g])))
+          fail($sformatf("sum clock of group %0d, expected from its lanes' matches", g));
+      end
       // at 16 lanes tile 0's lag-0 lane, masked in every hypothesis, is never clocked out of reset
       if (LANES == 16 && position == 0 && u_tile_a.lane_zero_clock !== 1'b0)
         fail("lane 0 of tile 0 clocked");
+    end
+    for (int g = 0; g < LANES / 4; g++) begin
+      if (u_tile_a.mac_clock[g] === 1'b1)
+        group_live_a[g] = group_match_a[g];
+      if (u_tile_b.mac_clock[g] === 1'b1)
+        group_live_b[g] = group_match_b[g];
     end
   end
 
