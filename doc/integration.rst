@@ -10,11 +10,12 @@ the block needs at its ports are in :ref:`the specification <spec>` and :ref:`th
 Figures measured on the layouts are collected in :ref:`integration-figures`, which names the run that made
 them.
 
-These notes describe release 2.0: one layout of each level, closed at a ``clk`` period of 833 ps and
-delivered for two clock grades, 1.2 GHz and 1.0 GHz. Both grades share the layouts, the netlists, the
-abstracts, the Liberty views and the parasitics. They differ only in the ``clk`` period of ``func`` and in the
-figures that follow from it. Release 2.0 is signed off at commit cf5fe7d (run record *Release 2.0*). Release
-1.1's notes stand at its commit (f8530e7), which ``make release-rebuild RELEASE=1.1`` rebuilds.
+These notes describe release 3.0: one layout of each level, closed at a ``clk`` period of 833 ps and
+delivered for two clock grades, 1.2 GHz and 1.0 GHz, with release 2.1's function and release 2.0's outlines,
+pins and abstracts. Both grades share the layouts, the netlists, the abstracts, the Liberty views and the
+parasitics. They differ only in the ``clk`` period of ``func`` and in the figures that follow from it. Release
+3.0 is built at commit 1adc605 (run record *Release 3.0*). Earlier releases' notes stand at their commits,
+which ``make release-rebuild`` rebuilds.
 
 
 Hand-off views
@@ -372,10 +373,9 @@ the clock gates. The top holds 150 beside the register file, the packet control 
 spare flip-flops stand on no scan chain, and their clock pins are tied low. A change connects a spare by
 cutting its tie nets and routing its pins on metal.
 
-Release 2.1 uses ten of the top's spares (:ref:`spec-release-2-1`): one inverter, two NAND2, four NOR2 and
-three AO22. After it the top has 140 spares free: 39 INVx1, 28 NAND2x1, 26 NOR2x1, 17 AO22x1 and 30 SDFHx1.
-The tiles' spares are all free. The tie cells of the used spare inputs stay in place, each on a net of its
-own with no load. ``make doc-spares`` writes the list below from the final DEFs.
+Release 3.0 places every spare anew, and all are free. Release 2.1 used ten of release 2.0's top spares
+(:ref:`spec-release-2-1`), whose function release 3.0's RTL holds. ``make doc-spares`` writes the list below
+from the final DEFs.
 
 .. include:: spares.inc
 
@@ -428,14 +428,17 @@ typical-only SRAM view or on the assumed feed points, and are estimates.
 Figures of the layouts as built
 ===============================
 
-The figures below come from the run *Release 2.0* (``runs/release_2_0.rst``), one ``make signoff`` from a
-clean checkout at commit cf5fe7d, with the sign-off command's whole run on each of the four configurations
+The figures below come from the run *Release 3.0* (``runs/release_3_0.rst``), one ``make signoff`` from a
+clean checkout at commit 1adc605, with the sign-off command's whole run on each of the four configurations
 and the project's own checks. A later whole run replaces the table as a whole. The pin and spare-cell tables
-above are generated from the same run's abstracts and final DEFs. Both grades are judged on the same layouts,
-so most figures hold for both. Where the grades differ, a cell gives the figure at 1.2 GHz (``pts_top_fast``,
-``pts_tile_fast``) before the slash and the figure at 1.0 GHz (``pts_top``, ``pts_tile``) after it.
+above are generated from release 2.0's abstracts and final DEFs. Release 3.0's abstracts equal release 2.0's,
+and its spare cells are placed anew. Both grades are judged on the same layouts, so most figures hold for both.
+Where the grades differ, a cell gives the figure at 1.2 GHz (``pts_top_fast``, ``pts_tile_fast``) before the
+slash and the figure at 1.0 GHz (``pts_top``, ``pts_tile``) after it. Release 3.0's clock insertion delays are
+shorter than release 2.0's (401.9, 312.4 and 264.3 ps at the top), so a chip that balanced its clock to
+release 2.0 moves its tap by the difference.
 
-.. list-table:: Figures of the run *Release 2.0* (commit cf5fe7d)
+.. list-table:: Figures of the run *Release 3.0* (commit 1adc605)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -443,56 +446,56 @@ so most figures hold for both. Where the grades differ, a cell gives the figure 
      - ``pts_top``
      - ``pts_tile``
    * - ``clk`` insertion delay at SS, TT, FF
-     - 401.9, 312.4, 264.3 ps
-     - 286.9, 204.8, 158.1 ps
+     - 364.1, 280.1, 234.4 ps
+     - 246.4, 168.2, 124.1 ps
    * - ``clk_cfg`` insertion delay at SS, TT, FF
-     - 241.9, 182.8, 150.3 ps
+     - 173.3, 136.6, 115.7 ps
      -
    * - skew of the ``clk`` port registers at SS, TT, FF, ``func`` (limit 41.65 ps / 50 ps)
-     - 15.7, 12.7, 13.0 ps
-     - 3.4, 4.7, 5.5 ps
+     - 9.5, 10.0, 13.6 ps
+     - 9.5, 8.0, 6.7 ps
    * - skew of the ``clk_cfg`` port registers at SS, TT, FF, ``func`` (limit 200 ps)
-     - 1.7, 1.0, 1.2 ps
+     - 7.2, 8.7, 10.6 ps
      -
    * - clock skew, and clock-pin slew at TT (limit 60 ps)
-     - 39.3 ps, 25.5 ps
-     - 10.5 ps, 26.6 ps
+     - 24.5 ps, 29.3 ps
+     - 16.0 ps, 25.4 ps
    * - worst setup slack at SS, ``func``
-     - +54.3 ps / +221.3 ps (estimate)
-     - +14.8 ps / +75.2 ps
+     - +61.1 ps / +228.1 ps (estimate)
+     - +9.3 ps / +101.0 ps
    * - worst setup slack at SS, ``shift``
-     - +213.9 ps / +380.9 ps (estimate)
-     - +2,673.7 ps
+     - +245.1 ps / +412.1 ps (estimate)
+     - +2,696.6 ps
    * - worst hold slack at FF, ``func`` and ``shift``
-     - +10.8 ps, +10.8 ps (estimate)
+     - +10.7 ps, +10.7 ps (estimate)
      - +10.6 ps, +10.6 ps
    * - flat timing of both levels, worst setup at SS and hold at FF, both modes
-     - +10.7 ps / +171.3 ps and +9.5 ps, inside a tile; across tile boundaries +182.6 ps / +282.8 ps in
-       ``func``, +3,382.0 ps in ``shift``, and +59.5 ps
+     - +5.1 ps / +172.1 ps and +9.7 ps, inside a tile; across tile boundaries +166.9 ps / +290.7 ps in
+       ``func``, and +56.5 ps
      -
    * - static IR drop, VDD and VSS
-     - VDD 1.54% / 1.29% (10.8 / 9.0 mV at a ``clk`` leaf buffer), VSS 1.73% / 1.45% (12.1 / 10.2 mV at
-       ``u_tile_4``), at the assumed feed points (estimate)
-     - VDD 0.46% / 0.38%, VSS 0.63% / 0.53%, ideal supplies at the M6 pins
+     - VDD 1.37% / 1.15% (9.6 / 8.0 mV at an SRAM), VSS 1.52% / 1.28% (10.6 / 8.9 mV at ``u_tile_4``), at the
+       assumed feed points (estimate)
+     - VDD 0.48% / 0.40%, VSS 0.65% / 0.54%, ideal supplies at the M6 pins
    * - power at TT on the testbench's workload
-     - 101.8 mW / 85.3 mW, of which tiles and SRAMs 95.6 mW / 80.1 mW (estimate)
-     - 9.62 mW / 8.06 mW
+     - 90.7 mW / 76.1 mW, of which tiles and SRAMs 86.1 mW / 72.2 mW (estimate)
+     - 8.44 mW / 7.08 mW (tile 0's activity)
    * - Vt mix, RVT and SLVT share of cells
-     - 81.5%, 8.8%
-     - 66.9%, 9.7%
+     - 82.0%, 8.5%
+     - 60.9%, 12.5%
    * - ``search_cycles`` (at most 4,160)
      - 4,135
      -
    * - scan chains, flip-flops in each
-     - 10,109 (chain 0), 10,116 (chains 1 to 3), 52 (chain 4)
-     - 1,191 (chain 0), 1,192 (chains 1 to 3)
+     - 9,389 (chain 0), 9,396 (chains 1 to 3), 52 (chain 4)
+     - 1,101 (chain 0), 1,102 (chains 1 to 3)
    * - chains that return the pattern inverted
      - chain 0
      - chain 0
    * - scan flip-flops on a chain
-     - 40,509 of 40,509, tiles included
-     - 4,767 of 4,767
+     - 37,629 of 37,629, tiles included
+     - 4,407 of 4,407
    * - one load of the longest chain at 100 MHz
-     - 101.2 µs (10,116 cycles)
-     - 11.9 µs (1,192 cycles)
+     - 94.0 µs (9,396 cycles)
+     - 11.0 µs (1,102 cycles)
 

@@ -318,6 +318,42 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      - 0
      - 0
      - 1,995.6 (taps excluded)
+   * - tile_3_0_trials (P1 to P5 in combinations, three threads, ``--only power``)
+     - working copies of 2dbcf0d
+     - GDS; tile 0's power 7.078 to 8.190 mW (``release_3_0.rst``)
+     - +4.5 to +11.1 at 833 ps (flow)
+     - 0.0
+     -
+     -
+     -
+     -
+   * - top_3_0_small_clock_buffers (BUFx4 to BUFx12f at the top)
+     - working copy of 2dbcf0d
+     - GDS; 1,620 hold buffers, 521 ps insertion delay; dropped
+     - +41.2 at 833 ps (flow)
+     - 0.0
+     -
+     -
+     -
+     -
+   * - release_3_0, ``pts_tile``, ``pts_tile_fast`` (``make signoff``, fresh clone)
+     - 1adc605
+     - GDS; release bars PASS at both grades, 7.078 / 8.443 mW
+     - +9.3 at 833 ps, +101.0 at 1,000 ps
+     - 0.0
+     - +10.6
+     - 0
+     - 0
+     - 4,501.6 (taps excluded)
+   * - release_3_0, ``pts_top``, ``pts_top_fast`` (``make signoff``, fresh clone)
+     - 1adc605
+     - GDS; release bars PASS at both grades, 76.07 / 90.74 mW
+     - +61.1 at 833 ps, +228.1 at 1,000 ps
+     - 0.0
+     - +10.7
+     - 0
+     - 0
+     - 2,066.9 (taps excluded)
 
 The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
 recorded in ``top_routed.rst``. The first flat timing run of the routed top, whose hold misses into the SRAM
@@ -335,6 +371,7 @@ bars and the review run with another seed are in ``release_1_0.rst``, and releas
 its top, in ``release_1_1.rst``; its rebuild from its own commit in ``release_1_1_rebuild.rst``. Release 2.0's
 first pass of both levels at 833 ps is in ``release_2_0_first_pass.rst``, and the release itself, with the
 top's hold margin by path class, in ``release_2_0.rst``. Release 2.1, the metal-only ECO of release 2.0's top,
-with its trials, is in ``release_2_1.rst``. The reading of the top's
+with its trials, is in ``release_2_1.rst``, and release 3.0, the power recovery, with its trials, in
+``release_3_0.rst``. The reading of the top's
 global routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives
 the last progress line for the runs before it and the final table from it on.
