@@ -819,3 +819,22 @@ survivors lie in the new sum gates of ``rtl/pts_tile.sv``, line 152, and change 
   set while the ``mac`` clock is stopped. ``valid_at`` holds the ``mac`` clock for the cycles in which those
   flags fall after the last operand, so from any reset on the mutant clocks the same edges as the design. It
   differs only from an unreset power-up state, so no test can catch it.
+
+Review draw with seed 2
+-----------------------
+
+``make signoff-review SEED=2`` on release 3.0's layouts in the working build folder, whose DEFs have the same
+checksums as those of the run *Release 3.0*, gave SIGNOFF PASS on all four configurations. The tiles' runs
+were made first, and the tops' were made again after the tiles' default runs in that folder passed, since the
+top's ``levels`` check reads them. The draw catches 27 of 30 in the tile (16 of 20 in control logic) and 27 of
+30 at the top with the extra testbench (26 by the testbench alone, 19 of 20 in control logic).
+
+Five of the tile's seven survivors lie in release 3.0's gates and change power alone: ``sum_enable[2]`` stuck at
+1, the match OR of group 0 stuck at 1, ``lane_match[11]`` inverted in group 2's OR (lane 11 matches only where
+lane 8 does), lane 0's gate enable stuck at 1 and ``lane_zero_masked`` stuck at 0. The tile bench now checks
+each group's sum clock against its lanes' matches and fails on the first three, and its check that lane 0 of
+tile 0 stays unclocked fails on the other two. The sixth, ``post_enable`` stuck at 1, fails the tile bench's
+post-processing clock check. The seventh, lane 9's mask stuck at 0, changes nothing at 16 lanes, where that
+lane is never masked. The top's survivors (a reset of the register port's acknowledge synchronizer, the
+synchronizer's reset, a test enable stuck at 1 and the tile's ``bc_valid_q`` reset value) lie outside the
+logic that release 3.0 changes.
