@@ -30,11 +30,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-# outline fixed at the RTL freeze of release 2.0: 1.5:1 at 56% of the synthesized area with flops as scan flops
-# (112.806 x 75.060 um)
+# outline of release 4.0: 1.5:1 at 56% of release 3.0's frozen synthesized area (4,259.2 um2 with flops
+# as scan flops) and a margin of four rows, about 109.7 x 72.8 um; release 2.0's outline was 8,467.2 um2
 [[goal]]
 figure = "die_area_um2"
-max = 8468
+max = 8000
 
 # power budget of release 3.0 at 1.2 GHz, TT, on the workload run: at most 90% of release 2.0's 9.62 mW
 [[goal]]

@@ -82,6 +82,12 @@ load_ff = 5
 figure = "bench_search_cycles"
 max = 4160
 
+# outline of release 4.0: two rows of four tiles of the release 4.0 outline, with the spine, channels and
+# margins of release 2.0 at most (about 484.7 x 193.6 um); release 2.0's top was 98,510 um2
+[[goal]]
+figure = "die_area_um2"
+max = 94000
+
 # power budget of release 3.0 at 1.2 GHz, TT, on the workload run: at most 92% of release 2.0's 101.81 mW
 # (the tiles at 90% of theirs, the SRAMs' share unchanged)
 [[goal]]
