@@ -35,13 +35,19 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) \
 	-o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc
 
-# a new netlist or SDC starts the layout afresh
+# a new netlist, SDC or flow setting starts the layout afresh; the settings are compared by content,
+# since a build folder kept from an earlier checkout has newer dates than its inputs
+TILE_FLOW_FILES := $(sort $(wildcard flow/pts_tile/*)) $(sort $(wildcard flow/*.tcl))
+
 tile-inputs: $(TILE_NETLIST) $(TILE_SDC)
 	mkdir -p $(TILE_RESULTS)
-	if ! cmp -s $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v || ! cmp -s $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc; then \
+	cat $(TILE_FLOW_FILES) | sha256sum > $(TILE_BUILD)/flow.sha256
+	if ! cmp -s $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v || ! cmp -s $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc \
+	    || ! cmp -s $(TILE_BUILD)/flow.sha256 $(TILE_RESULTS)/flow.sha256; then \
 	    rm -f $(TILE_RESULTS)/*; \
 	    cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v; \
 	    cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc; \
+	    cp $(TILE_BUILD)/flow.sha256 $(TILE_RESULTS)/flow.sha256; \
 	fi
 
 place-tile: tile-inputs

@@ -53,14 +53,18 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_SDC=$(abspath $(TOP_SDC)) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" NUM_CORES=$(THREADS) \
 	SIGNOFF_MODE=$(SIGNOFF_MODE)
 
-# the layout starts afresh from each new netlist, SDC or tile view
+# the layout starts afresh from each new netlist, SDC, tile view or flow setting, compared by content
+TOP_FLOW_FILES := $(sort $(wildcard flow/pts_top/*)) $(sort $(wildcard flow/*.tcl))
+
 top-inputs: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS)/pts_tile.lef
 	mkdir -p $(TOP_RESULTS)
+	cat $(TOP_FLOW_FILES) $(TILE_VIEWS)/pts_tile.lef $(TILE_VIEWS)/pts_tile_*.lib | sha256sum > $(TOP_BUILD)/flow.sha256
 	if ! cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc \
-	    || [ $(TILE_VIEWS)/pts_tile.lef -nt $(TOP_RESULTS)/1_2_yosys.v ]; then \
+	    || ! cmp -s $(TOP_BUILD)/flow.sha256 $(TOP_RESULTS)/flow.sha256; then \
 	    rm -f $(TOP_RESULTS)/*; \
 	    cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v; \
 	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
+	    cp $(TOP_BUILD)/flow.sha256 $(TOP_RESULTS)/flow.sha256; \
 	fi
 
 place-top: top-inputs
