@@ -14,3 +14,4 @@ for a 1.0 GHz core clock.
    integration
    design_review
    verification
+   releases
