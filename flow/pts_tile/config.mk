@@ -21,10 +21,10 @@ export OUTLINE_UTILIZATION = 0.56
 export OUTLINE_ASPECT = 1.5
 export OUTLINE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/outline.tcl
-# frozen at release 2.0's RTL freeze (commit 2bd81af) from its first synthesis: 4,516.1 um2 with flops
-# as scan flops
-export DIE_AREA = 0 0 112.806 75.060
-export CORE_AREA = 1.080 1.080 111.726 73.980
+# frozen for release 4.0 from release 3.0's RTL freeze (commit f5ff203): 4,259.2 um2 with flops as scan
+# flops; release 2.0's outline was 112.806 x 75.060 um
+export DIE_AREA = 0 0 109.674 72.900
+export CORE_AREA = 1.080 1.080 108.594 71.820
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_FLOW_DIR)/pts_tile/pins.tcl
 export PDN_TCL = $(PROJECT_FLOW_DIR)/pts_tile/pdn.tcl
