@@ -205,22 +205,39 @@ power-breakdown:
 	    grep -A14 '^By kind' $(POWER_BREAKDOWN)/$$config.rst | sed "s/^/$$config: /"; \
 	done
 
-# both abstracts against release 2.0's, kept as summaries in tests/cases/abstracts; a copy of the tile's
-# abstract with one pin shape moved must fail
+# both abstracts against release 3.0's pin plan (names, edges, layers and order along each edge; outline and
+# coordinates may differ) and against release 4.0's own abstracts, shape for shape; all are kept as summaries
+# in tests/cases/abstracts. Copies of the tile's abstract with a pin moved to another edge, with two pins
+# swapped and with one pin shape moved must each fail.
 .PHONY: abstract-compare abstract-compare-case
-ABSTRACTS_2_0 := tests/cases/abstracts
+ABSTRACTS := tests/cases/abstracts
 
 abstract-compare: $(VIEWS)/pts_tile.lef $(VIEWS)/pts_top.lef
-	python3 scripts/compare_abstract.py $(ABSTRACTS_2_0)/pts_tile_release_2_0.json $(VIEWS)/pts_tile.lef
-	python3 scripts/compare_abstract.py $(ABSTRACTS_2_0)/pts_top_release_2_0.json $(VIEWS)/pts_top.lef
+	python3 scripts/compare_abstract.py --placement $(ABSTRACTS)/pts_tile_release_3_0.json $(VIEWS)/pts_tile.lef
+	python3 scripts/compare_abstract.py --placement $(ABSTRACTS)/pts_top_release_3_0.json $(VIEWS)/pts_top.lef
+	python3 scripts/compare_abstract.py $(ABSTRACTS)/pts_tile_release_4_0.json $(VIEWS)/pts_tile.lef
+	python3 scripts/compare_abstract.py $(ABSTRACTS)/pts_top_release_4_0.json $(VIEWS)/pts_top.lef
 
 abstract-compare-case: $(VIEWS)/pts_tile.lef
 	mkdir -p $(CHECKS)
-	awk '/^  PIN / && !done {pin = 1} pin && /RECT/ && !done {$$2 = $$2 + 0.054; done = 1} {print}' $< > $(CHECKS)/pin_moved.lef
-	! cmp -s $< $(CHECKS)/pin_moved.lef
-	! python3 scripts/compare_abstract.py $(ABSTRACTS_2_0)/pts_tile_release_2_0.json $(CHECKS)/pin_moved.lef > $(CHECKS)/abstract_case.log
-	cat $(CHECKS)/abstract_case.log
+	width=$$(awk '$$1 == "SIZE" {print $$2; exit}' $<); \
+	awk -v width=$$width '/^  PIN chain_in_valid$$/ {pin = 1} pin && /^ *RECT / {$$2 = width - 0.084; $$4 = width; pin = 0} {print}' \
+	    $< > $(CHECKS)/pin_other_edge.lef
+	awk '/^  PIN bc_first$$/ {first = 1} /^  PIN bc_last$$/ {last = 1} \
+	    /^ *RECT / && first == 1 {first = 2; a = NR} /^ *RECT / && last == 1 {last = 2; b = NR} {line[NR] = $$0} \
+	    END {swap = line[a]; line[a] = line[b]; line[b] = swap; for (i = 1; i <= NR; i++) print line[i]}' \
+	    $< > $(CHECKS)/pins_swapped.lef
+	awk '/^  PIN / && !done {pin = 1} pin && /^ *RECT / && !done {$$2 = $$2 + 0.054; $$4 = $$4 + 0.054; done = 1} {print}' $< > $(CHECKS)/pin_moved.lef
+	for case in pin_other_edge pins_swapped pin_moved; do ! cmp -s $< $(CHECKS)/$$case.lef || exit 1; done
+	! python3 scripts/compare_abstract.py --placement $(ABSTRACTS)/pts_tile_release_3_0.json $(CHECKS)/pin_other_edge.lef \
+	    > $(CHECKS)/abstract_case_edge.log
+	grep -q "compare_abstract: FAIL pin chain_in_valid is east M4 rank" $(CHECKS)/abstract_case_edge.log
+	! python3 scripts/compare_abstract.py --placement $(ABSTRACTS)/pts_tile_release_3_0.json $(CHECKS)/pins_swapped.lef \
+	    > $(CHECKS)/abstract_case_swap.log
+	grep -q "compare_abstract: FAIL pin bc_first is south M5 rank" $(CHECKS)/abstract_case_swap.log
+	! python3 scripts/compare_abstract.py $(ABSTRACTS)/pts_tile_release_4_0.json $(CHECKS)/pin_moved.lef > $(CHECKS)/abstract_case.log
 	grep -q "compare_abstract: FAIL pin " $(CHECKS)/abstract_case.log
+	cat $(CHECKS)/abstract_case_edge.log $(CHECKS)/abstract_case_swap.log $(CHECKS)/abstract_case.log
 
 # pin tables of doc/integration.rst from both abstracts, naming the run that built them (RUN)
 .PHONY: doc-pins
