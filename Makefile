@@ -42,6 +42,9 @@
 #                          when the committed file differs, bump-sources-case when release 1.0's die no
 #                          longer gives release 1.0's points (tests/cases/bump_sources_release_1_0.toml)
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
+#   make area-breakdown    area of both levels by unit after synthesis and after layout, by kind and, at the
+#                          top, by region, in build/checks/area; area-breakdown-case must fail on a DEF with
+#                          an unknown master
 #   make hold-classes      hold at FF of every top endpoint by path class, in the top's own timing and flat,
 #                          with the flow's and the sign-off extraction's parasitics, at both grades and in
 #                          both modes (after the sign-off runs); hold-classes-case must fail
@@ -204,6 +207,33 @@ power-breakdown:
 	        --tsv $(POWER_BREAKDOWN)/$$config.tsv > $(POWER_BREAKDOWN)/$$config.rst || exit 1; \
 	    grep -A14 '^By kind' $(POWER_BREAKDOWN)/$$config.rst | sed "s/^/$$config: /"; \
 	done
+
+# area of both levels by unit after synthesis and after layout, by kind after layout and, for the top, by
+# region, in build/checks/area (AREA_BREAKDOWN); AREA_RUN names the run in the titles
+AREA_BREAKDOWN ?= $(BUILD)/checks/area
+AREA_LEFS = --lef-dir $(PLATFORM_DIR)/lef
+area_breakdown = python3 scripts/area_breakdown.py $(AREA_LEFS) $(if $(AREA_RUN),--name "$(AREA_RUN)")
+.PHONY: area-breakdown area-breakdown-case
+
+area-breakdown:
+	mkdir -p $(AREA_BREAKDOWN)
+	$(area_breakdown) --level tile --netlist $(TILE_NETLIST) --def $(TILE_RESULTS)/6_final.def \
+	    --out $(AREA_BREAKDOWN)/pts_tile.rst --tsv $(AREA_BREAKDOWN)/pts_tile.tsv
+	$(area_breakdown) --level top --netlist $(TOP_NETLIST) --def $(TOP_RESULTS)/6_final.def \
+	    --lef $(TILE_VIEWS)/pts_tile.lef --out $(AREA_BREAKDOWN)/pts_top.rst --tsv $(AREA_BREAKDOWN)/pts_top.tsv
+	for level in pts_tile pts_top; do grep -A20 '^By kind' $(AREA_BREAKDOWN)/$$level.rst | sed "s/^/$$level: /"; done
+
+# a copy of the tile's final DEF with the first standard cell's master renamed must fail
+area-breakdown-case:
+	mkdir -p $(AREA_BREAKDOWN)
+	awk '/^COMPONENTS / {inside = 1} inside && !done && $$1 == "-" && $$3 ~ /_ASAP7_75t_/ {$$3 = "UNKNOWNx1_ASAP7_75t_R"; done = 1} {print}' \
+	    $(TILE_RESULTS)/6_final.def > $(AREA_BREAKDOWN)/unknown_master.def
+	! cmp -s $(TILE_RESULTS)/6_final.def $(AREA_BREAKDOWN)/unknown_master.def
+	! $(area_breakdown) --level tile --def $(AREA_BREAKDOWN)/unknown_master.def --out $(AREA_BREAKDOWN)/unknown_master.rst \
+	    2> $(AREA_BREAKDOWN)/unknown_master.log
+	cat $(AREA_BREAKDOWN)/unknown_master.log
+	grep -q "area_breakdown: error: .*unknown master UNKNOWNx1_ASAP7_75t_R" $(AREA_BREAKDOWN)/unknown_master.log
+	rm $(AREA_BREAKDOWN)/unknown_master.def
 
 # both abstracts against release 2.0's, kept as summaries in tests/cases/abstracts; a copy of the tile's
 # abstract with one pin shape moved must fail
