@@ -42,6 +42,7 @@
 #                          when the committed file differs, bump-sources-case when release 1.0's die no
 #                          longer gives release 1.0's points (tests/cases/bump_sources_release_1_0.toml)
 #   make clock-report      utilization, clock skew and insertion delay of both levels from sign-off
+#   make power-tile TILE=3 the routed tile's sign-off power on the activity of tile TILE of the top
 #   make hold-classes      hold at FF of every top endpoint by path class, in the top's own timing and flat,
 #                          with the flow's and the sign-off extraction's parasitics, at both grades and in
 #                          both modes (after the sign-off runs); hold-classes-case must fail
@@ -204,6 +205,27 @@ power-breakdown:
 	        --tsv $(POWER_BREAKDOWN)/$$config.tsv > $(POWER_BREAKDOWN)/$$config.rst || exit 1; \
 	    grep -A14 '^By kind' $(POWER_BREAKDOWN)/$$config.rst | sed "s/^/$$config: /"; \
 	done
+
+# power of the routed tile on the activity of another tile of the top (TILE), by the sign-off power check
+# alone; the tile's configuration and design are copied under build with the bench's instance changed
+.PHONY: power-tile
+TILE ?= 3
+POWER_TILE := $(BUILD)/power_tile/tile_$(TILE)
+POWER_TILE_OUT := $(BUILD)/signoff/pts_tile_t$(TILE)
+
+power-tile:
+	grep -q "^  pts_tile u_tile_$(TILE) " rtl/pts_top.sv || { echo "power-tile: pts_top has no u_tile_$(TILE)"; exit 1; }
+	rm -rf $(POWER_TILE)
+	mkdir -p $(POWER_TILE)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["instance"] = sys.argv[2]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' designs/pts_tile.json dut.u_tile_$(TILE) $(POWER_TILE)/pts_tile.json
+	sed 's|^design = .*|design = "$(POWER_TILE)/pts_tile.json"|' signoff/pts_tile.toml > $(POWER_TILE)/pts_tile.toml
+	grep -qx 'design = "$(POWER_TILE)/pts_tile.json"' $(POWER_TILE)/pts_tile.toml
+	signoff run $(POWER_TILE)/pts_tile.toml -j $(THREADS) --only power --out $(POWER_TILE_OUT)
+	python3 -c 'import json, sys; power = json.load(open(sys.argv[1]))["checks"]["power"]; \
+	    figure = power["figures"]["power_mw"]["value"] if power["status"] == "pass" else None; \
+	    sys.exit(f"power-tile: no power figure in {sys.argv[1]}") if not figure else \
+	    print(f"power-tile: pts_tile on the activity of u_tile_$(TILE): {figure:.3f} mW")' $(POWER_TILE_OUT)/report.json
 
 # both abstracts against release 2.0's, kept as summaries in tests/cases/abstracts; a copy of the tile's
 # abstract with one pin shape moved must fail
