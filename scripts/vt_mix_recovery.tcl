@@ -102,7 +102,9 @@ proc vt_mix_try {batch refusedVar} {
     return $done
 }
 
-set ::vt_max_slvt [expr {[info exists ::env(VT_MAX_SLVT)] ? $::env(VT_MAX_SLVT) : 32.0}]
+# VT_MAX_SLVT of "floors" swaps every SLVT cell that the floors allow, with no mix to reach
+set recover_all [expr {[info exists ::env(VT_MAX_SLVT)] && $::env(VT_MAX_SLVT) eq "floors"}]
+set ::vt_max_slvt [expr {$recover_all ? -1.0 : [info exists ::env(VT_MAX_SLVT)] ? $::env(VT_MAX_SLVT) : 32.0}]
 set ::vt_min_rvt [expr {[info exists ::env(VT_MIN_RVT)] ? $::env(VT_MIN_RVT) : 30.0}]
 set setup_margin [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 10.0}]
 set hold_margin [expr {[info exists ::env(VT_HOLD_MARGIN)] ? $::env(VT_HOLD_MARGIN) : 5.0}]
@@ -136,6 +138,6 @@ while {![vt_mix_met $counts]} {
 
 puts [format "vt_recovery: after RVT %.1f %%, SLVT %.1f %%, setup %.1f ps, hold %.1f ps, %d cells to RVT, %d refused" \
     [vt_mix_share $counts R] [vt_mix_share $counts SL] [worst_slack -max] [worst_slack -min] $swapped [dict size $refused]]
-if {![vt_mix_met $counts]} {
+if {!$recover_all && ![vt_mix_met $counts]} {
     puts "vt_recovery: FAIL the mix is not met"
 }

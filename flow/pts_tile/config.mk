@@ -52,6 +52,9 @@ export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R B
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/pts_tile/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Vt recovery after the ECO stage: SLVT cells go back to RVT while setup at SS keeps 12 ps at 833 ps,
+# since sign-off of release 3.0 read the 1.2 GHz grade 4.8 ps above the flow's own slack
+export VT_SETUP_FLOOR = 12
 export SKIP_BUFFER_REMOVAL = 1
 
 export NUM_CORES = 8
