@@ -16,7 +16,7 @@ TILE_NETLIST := $(TILE_BUILD)/synth/pts_tile.v
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/pts_tile/base
 TILE_REPORTS := $(TILE_BUILD)/reports/asap7/pts_tile/base
 
-.PHONY: synth-tile tile-inputs place-tile cts-tile route-tile eco-tile finish-tile timing-tile floorplan-check floorplan-case picture-tile
+.PHONY: synth-tile tile-inputs place-tile cts-tile route-tile eco-tile vt-tile finish-tile timing-tile floorplan-check floorplan-case picture-tile
 
 synth-tile: $(TILE_NETLIST)
 
@@ -85,7 +85,19 @@ TILE_HOLD_MARGIN ?= $(shell awk '$$2 == "HOLD_SLACK_MARGIN" {print $$4}' flow/pt
 eco-tile: route-tile
 	$(call eco_run,$(TILE_RESULTS),$(TILE_REPORTS),$(TILE_SDC),$(TILE_HOLD_MARGIN),)
 
-finish-tile: eco-tile
+# Vt recovery on the repaired database (flow/vt_recovery.tcl), which it replaces; the floors are the tile's
+TILE_VT_SETUP_FLOOR ?= $(shell awk '$$2 == "VT_SETUP_FLOOR" {print $$4}' flow/pts_tile/config.mk)
+
+vt-tile: eco-tile
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_4_eco_before_vt.odb
+	VT_INPUT=$(abspath $(TILE_RESULTS))/5_4_eco_before_vt.odb VT_OUTPUT=$(abspath $(TILE_RESULTS))/5_route.odb \
+	VT_OUT=$(abspath $(TILE_REPORTS))/5_5_vt VT_SDC=$(abspath $(TILE_SDC)) VT_SETUP_FLOOR=$(TILE_VT_SETUP_FLOOR) \
+	VT_HOLD_FLOOR=$(TILE_HOLD_MARGIN) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/vt_recovery.tcl > $(TILE_REPORTS)/5_5_vt.log 2>&1 \
+	    || { grep '^vt_recovery' $(TILE_REPORTS)/5_5_vt.log; tail -5 $(TILE_REPORTS)/5_5_vt.log; exit 1; }
+	grep '^vt_recovery' $(TILE_REPORTS)/5_5_vt.log
+
+finish-tile: vt-tile
 	$(TILE_ORFS) finish
 
 floorplan-check:
