@@ -1876,3 +1876,252 @@ RTL freeze
 Release 3.0's RTL is frozen at commit f5ff203, with P1, P3, P4 and P5 in. Synthesis gives the tile 28,126
 cells with 4,407 flip-flops and 4,259.2 µm² with every flip-flop counted as its scan twin, so release 2.0's
 outline stands. A later change to the RTL needs a reason from a report, a review or a failing test.
+
+Release 4.0
+===========
+
+Release 4.0 is a base-layer spin that recovers area. The tile's outline is derived again from release 3.0's
+frozen RTL by the outline rule, and the top is laid out around the smaller tiles. Function, ports, register
+map, clocks, port budgets and power goals are those of release 3.0, and the pins keep their names, edges,
+layers and order. Their coordinates change, so a chip planned with release 3.0 places the block again. The
+specification's die-area goals are at most 8,000 µm² for the tile and at most 94,000 µm² for the top.
+
+Area of release 3.0
+-------------------
+
+The figures come from ``make area-breakdown`` on release 3.0's build (commit 1adc605): the synthesized
+netlists, the final DEFs and the platform LEFs. Flip-flops, clock gates and macros belong to the unit of their
+instance name. Every other cell goes to the units that its fan-out reaches, its area split equally. The
+outline rule counts each flip-flop as the scan flip-flop of its drive and Vt, which the layout swaps in.
+
+.. list-table:: ``pts_tile`` by unit (µm²)
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - synthesis, flops as scan flops
+     - share
+     - after layout
+   * - lane products (product registers and multipliers)
+     - 416
+     - 796.6
+     - 18.7%
+     - 814.7
+   * - lane accumulators
+     - 648
+     - 570.5
+     - 13.4%
+     - 577.7
+   * - lane post stages (round and square)
+     - 1,088
+     - 1,193.1
+     - 28.0%
+     - 1,205.5
+   * - lane root (radicand, remainder, root and magnitude)
+     - 1,792
+     - 1,458.0
+     - 34.2%
+     - 1,461.0
+   * - chain
+     - 240
+     - 93.6
+     - 2.2%
+     - 100.0
+   * - broadcast group copies and input registers
+     - 82
+     - 30.9
+     - 0.7%
+     - 39.8
+   * - adder tree
+     - 118
+     - 98.0
+     - 2.3%
+     - 100.4
+   * - control and clock gates
+     - 23
+     - 18.3
+     - 0.4%
+     - 20.0
+   * - clock network, scan, spares and ties
+     -
+     - 0.2
+     -
+     - 182.5
+   * - total
+     - 4,407
+     - 4,259.2
+     - 100%
+     - 4,501.6
+
+.. list-table:: ``pts_tile`` by kind after layout
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - µm²
+   * - flip-flops
+     - 4,407
+     - 1,612.3
+   * - logic
+     - 23,706
+     - 2,657.9
+   * - clock buffers and gates
+     - 320
+     - 52.2
+   * - repair and port buffers
+     - 781
+     - 56.8
+   * - hold buffers
+     - 630
+     - 49.9
+   * - spares
+     - 1,020
+     - 72.6
+   * - taps
+     - 1,084
+     - 31.6
+   * - fill and decap
+     - 31,737
+     - 3,532.9
+
+The tile's die is 112.806 × 75.060 µm (8,467.2 µm²). Cells other than fill and decap take 4,533.2 µm² of its
+8,066.1 µm² core, 56.2%, so layout added 274 µm² (6.4%) to the synthesized area with scan flip-flops. The
+lanes hold 94% of the tile, and the post stages and the root alone 62%.
+
+.. list-table:: ``pts_top`` by region
+   :header-rows: 1
+
+   * - region
+     - boxes (µm)
+     - µm²
+     - share of the die
+     - cells in its rows
+   * - tiles
+     - 8 × 112.806 by 75.060
+     - 67,737.7
+     - 68.8%
+     -
+   * - channels
+     - 6 × 9.978 to 10.026 by 75.060
+     - 4,504.5
+     - 4.6%
+     - 3.0%
+   * - west and east margins
+     - 4 × 7.984 to 8.016 by 75.060
+     - 2,401.0
+     - 2.4%
+     - 3.8 to 7.3%
+   * - north and south margins
+     - 2 × 497.224 by 4.020
+     - 3,997.6
+     - 4.1%
+     - no rows
+   * - spine
+     - 497.224 by 39.960
+     - 19,869.1
+     - 20.2%
+     - 12.3%
+
+The top's own cells take 1,382.5 µm² after synthesis with scan flip-flops and 2,302.8 µm² after layout:
+flip-flops 875.9, logic 516.9, repair buffers 424.6 (5,078 cells), hold buffers 157.9 (1,924 cells), taps
+235.8, clock buffers and gates 36.1 and spares and ties 48.6 µm². The spine holds the four SRAMs
+(1,123.6 µm²) and their halos (381.2 µm²), and its rows are 87.7% empty. The top is therefore set by the
+tiles and by the fixed dimensions around them, not by its own cells.
+
+Tile outline
+------------
+
+The outline rule of the tile (``flow/pts_tile/outline.tcl``) gives a die 1.5 times as wide as it is high,
+whose core inside a margin of 1.08 µm holds the synthesized area, flip-flops counted as scan flip-flops, at
+56%. Release 3.0's RTL freeze (commit f5ff203) synthesizes to 4,259.2 µm², so the core is 7,605.7 µm². The
+core height is rounded to a pair of rows (0.54 µm) and the width to a site (0.054 µm):
+
+* core 107.514 × 70.740 µm (131 row pairs, 1,991 sites), 56.00%
+* die 109.674 × 72.900 µm, 7,995.2 µm², aspect 1.504
+
+The outline is frozen in ``flow/pts_tile/config.mk``. The M6 band over the middle third of the tile is 24.3 µm
+high, the grid keeps its straps at a pitch of 5.4 µm, and the spare cells stay at 300.
+
+Top dimensions
+--------------
+
+The top die is (4W + 3C + 2X) × (2H + S + 2Y) µm for a tile of W × H, channels C, west and east margins X,
+a spine S and north and south margins Y. Release 2.0's dimensions (C 10, X 8, S 40, Y 4) would give
+484.696 × 193.800 µm, 93,934 µm², 66 µm² under the goal. Each dimension is taken down as far as the need that
+sets it allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - release 3.0
+     - release 4.0
+     - what sets it
+   * - spine S
+     - 40 µm
+     - 40 µm
+     - An SRAM is 33.60 µm high. Its halo (2 × 1.08 µm) and the tiles' halos (2 × 1.08 µm) make 37.92 µm,
+       and about 1 µm of rows stays above and below each SRAM. Over an SRAM only M6 runs east and west, and
+       the rows beside it carry the cells and routes that pass the pairs, which filled M6 over the inner macro
+       to the router's adjusted capacity in release 1.0. The spine is not narrowed.
+   * - channel C
+     - 10 µm
+     - 5.4 µm
+     - Two tile halos (2.16 µm) and rows for taps and the few buffers that the chain's and scan's nets get
+       (98.5 µm² in all channels of release 3.0). The chain crosses straight on M4. 5.4 µm leaves 3.24 µm of
+       rows, one M7 strap pitch, and keeps within the specification's 12 µm.
+   * - west and east margins X
+     - 8 µm
+     - 4 µm
+     - The core's inset (1.08 µm) and the tile's halo (1.08 µm), and in the east the chain's turn from
+       tile 3 to tile 4, whose 23 nets run north and south within 8 µm of the spine, about 1.1 µm of M5
+       tracks. The pins of both edges lie within the spine's height.
+   * - north and south margins Y
+     - 4 µm
+     - 2.16 µm
+     - They hold no rows, pins or cells, only the grid's straps. 2.16 µm is twice the tile's own margin and
+       keeps the tiles' outer edges off the die's edge.
+
+Release 4.0's top is then 462.896 × 190.120 µm, 88,006 µm², 6.4% under the goal and 10.7% under release
+3.0's 98,510 µm². The tiles' origins are moved by up to half a track onto the top's M4 and M5 tracks, so
+channels are 5.39 to 5.44 µm wide.
+
+What moves with the outline
+---------------------------
+
+Every script finds its objects by query, so the outline carries through without a change of script:
+
+* The tile's pins keep their order on the same edges and layers, spread again about the middle of the south
+  edge and from 3 µm above the south edge on the west and east edges. The top's west pins spread over the
+  spine's height and the ``res_*`` pins stay packed about its middle.
+* The M6 bands are the middle third of each tile row, 24.3 µm, at both levels.
+* The grid's straps keep their pitches and offsets, so their count follows the outline. The top's M7 straps
+  still cross every tile's M6 supply pins.
+* The tiles' origins are set on the top's tracks from the tile outline, channel and margins.
+* The SRAM pairs start a clearance of 2.7 µm east of the spine pins of tiles 0 and 7, found by query.
+* The 300 spare cells of the tile and 150 of the top are placed again.
+* The bump sources (``signoff/pts_top_bumps.toml``) are laid again over the new die by ``make bump-sources``.
+
+``make abstract-compare`` holds both abstracts to release 3.0's pin plan (names, edges, layers and order along
+each edge) and to release 4.0's own abstracts, kept as summaries in ``tests/cases/abstracts``.
+
+Buffers and Vt
+--------------
+
+The tile's flow gains a Vt recovery stage after its ECO stage (``flow/vt_recovery.tcl``). It swaps SLVT cells
+back to RVT, most slack first, while setup at SS stays at 12 ps or more at 833 ps and hold at FF at 10 ps or
+more, and then times shift too. Release 3.0's sign-off read the 1.2 GHz grade 4.8 ps above the flow's own
+slack, so the floor keeps about 15 ps at sign-off. No timing target depends on it, and the Vt-mix rule was
+met without it.
+
+The top's hold buffers (1,924 in release 3.0) mostly serve scan shift and the tile pins. Their count is
+judged on the new layout. A narrower channel shortens the chain's wires between tiles by about 4.6 µm, which
+removes little delay from paths that the tiles' views already time with 10 ps of hold margin.
+
+Measures considered and not taken
+---------------------------------
+
+* Sharing the post stages and root among lanes would save most of the tile's area, but it changes the
+  result pipeline, its latency (20 cycles) and its schedule, which this release keeps.
+* A smaller spine would save 485 µm² a micron, and is bounded by the SRAM column above.
+* Raising the tile's utilization above 56% is not open, since the specification fixes the outline rule.
