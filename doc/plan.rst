@@ -1851,10 +1851,17 @@ measures were chosen:
      -
    * - P1, P4, P5, P2 (chosen)
      - 7.078 mW
-     -
+     - 6.009 mW
 
 P1 costs tile 0 0.14 mW, which P5 makes up, and saves 0.41 mW in tile 3. P2 saves 0.15 mW with P4, and
 cost 0.12 mW on release 2.1's RTL, whose tree had fewer gated branches.
+
+The chosen tile's figures come from release 3.0's routed tile and ``make power-tile``, which runs the
+sign-off power check on a copy of the tile's configuration whose bench instance is ``dut.u_tile_TILE``. With
+``TILE=0`` it gives the signed-off 7.078 mW, and with ``TILE=3`` 6.009 mW. The other figures of the tile-3
+column were measured on working layouts that are not kept: 6.028 mW for the tile without P5 lies 0.019 mW
+above, within the difference between two layouts, since outside tile 0 lane 0's gate opens with its group's
+sum gate.
 
 The top's clock insertion delay follows the tile's, since the top's tree is balanced against the tile's
 timing view. The new figures are given in the integration notes, and a chip that balances its clock to the

@@ -52,7 +52,8 @@ pair() {
   wait $first
 }
 
-# layout of both levels and the hand-off views, whose abstracts must equal release 2.0's
+# layout of both levels and the hand-off views, whose abstracts must keep release 3.0's pin plan and equal
+# release 4.0's own
 # The layout runs on the thread count that built the release, so that it repeats it exactly.
 layout_threads=${LAYOUT_THREADS:-8}
 step tile_layout make finish-tile THREADS="$layout_threads"
@@ -87,6 +88,8 @@ pair signoff/pts_top.toml signoff/pts_top_fast.toml
   step hold_classes_case make hold-classes-case
   step clock_report make clock-report
   step power_breakdown make power-breakdown
+  step power_tile_3 make power-tile TILE=3 THREADS="$THREADS"
+  step area_breakdown make area-breakdown area-breakdown-case
   step picture make picture-gds
 )
 
