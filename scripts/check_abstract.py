@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+import m6_band
+
 # the plan by level: layers that the abstract closes over the die, the band layer and its GDS layer
 PLAN = {
     "pts_tile": {"layers": ["M1", "M2", "M3", "M4", "M5", "M6"]},
@@ -137,16 +139,46 @@ def overlaps(rect, low, high):
 
 
 def bands_of(name, height, args):
-    """M6 bands as (low, high) in um: the middle third of the tile, or of each tile row at the top."""
+    """M6 bands as (low, high) in um, with each band's tracks as (held, needed) where the level's DEF gives
+    them: by the band rule on the DEF's M6 tracks and tile rows, else the middle third of each row."""
+    if args.def_file:
+        return rule_bands(name, args)
     if name == "pts_tile":
-        return [(height / 3, 2 * height / 3)]
+        return [(height / 3, 2 * height / 3, None)]
     if not args.tile_lef or not args.config:
         raise SystemExit("check_abstract: FAIL the top's bands need --tile-lef and --config")
     tile_height = read_lef(args.tile_lef)[2]
     config = read_config(args.config)
     south = float(config["TOP_MARGIN_Y"])
     north = south + tile_height + float(config["TOP_SPINE"])
-    return [(row + tile_height / 3, row + 2 * tile_height / 3) for row in (south, north)]
+    return [(row + tile_height / 3, row + 2 * tile_height / 3, None) for row in (south, north)]
+
+
+def rule_bands(name, args):
+    with open(args.def_file) as handle:
+        text = handle.read()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    try:
+        first, pitch, _ = m6_band.read_tracks(text)
+    except ValueError as error:
+        raise SystemExit(f"check_abstract: FAIL {args.def_file}: {error}")
+    die = [int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    if name == "pts_tile":
+        rows = [(die[1], die[3])]
+    else:
+        if not args.tile_lef:
+            raise SystemExit("check_abstract: FAIL the top's bands need --tile-lef")
+        tile_height = round(read_lef(args.tile_lef)[2] * dbu)
+        bottoms = {int(y) for y in re.findall(r"- \S+ pts_tile\s+\+ (?:FIXED|PLACED|FIRM) \( \S+ (\S+) \)", text)}
+        if len(bottoms) != 2:
+            raise SystemExit(f"check_abstract: FAIL {args.def_file} holds tile rows at {sorted(bottoms)}, not two")
+        rows = [(bottom, bottom + tile_height) for bottom in sorted(bottoms)]
+    bands = []
+    for row_low, row_high in rows:
+        low, high = m6_band.band(row_low, row_high, first, pitch, extra=1 if name == "pts_tile" else 0)
+        held = m6_band.third_held(low, high, row_low, row_high, first, pitch)
+        bands.append((low / dbu, high / dbu, held))
+    return bands
 
 
 def gds_metal(path, cell_name, bands, width):
@@ -163,7 +195,7 @@ def gds_metal(path, cell_name, bands, width):
         if layout.get_info(index).layer == BAND_GDS_LAYER:
             metal += db.Region(cell.begin_shapes_rec(index))
     found = []
-    for low, high in bands:
+    for low, high, _ in bands:
         box = db.DBox(-1.0, low + TOLERANCE, width + 1.0, high - TOLERANCE).to_itype(layout.dbu)
         inside = metal & db.Region(box)
         found.append(((low, high), inside.count(), inside.bbox().to_dtype(layout.dbu), metal.count()))
@@ -176,6 +208,8 @@ def main():
     parser.add_argument("--tile-lef", help="the tile abstract, for the top's band rows")
     parser.add_argument("--config", help="the top's flow settings, for the top's band rows")
     parser.add_argument("--gds", help="the level's GDS, whose own M6 metal must stay out of the bands")
+    parser.add_argument("--def", dest="def_file",
+                        help="the level's DEF, whose M6 tracks and tile rows give the bands by the band rule")
     args = parser.parse_args()
 
     name, width, height, pins, obstructions = read_lef(args.lef)
@@ -189,8 +223,11 @@ def main():
         if not condition:
             failures.append(message)
 
-    # bands free of obstructions and pins
-    for low, high in bands:
+    # bands free of obstructions and pins, each holding a third of its row's tracks
+    for low, high, held in bands:
+        if held is not None:
+            check(held[0] >= held[1], f"{BAND_LAYER} band y {low:.3f} to {high:.3f} um holds {held[0]} whole tracks, "
+                  f"a third of its row's is {held[1]}")
         blocking = [r for r in obstructions if r[1] == BAND_LAYER and overlaps(r, low, high)]
         check(not blocking, f"{BAND_LAYER} band y {low:.3f} to {high:.3f} um free of obstructions"
               + "".join(f" (covered by {r[2]:.3f} {r[3]:.3f} {r[4]:.3f} {r[5]:.3f})" for r in blocking[:3]))
@@ -204,7 +241,7 @@ def main():
         if layer != BAND_LAYER:
             check(covered((0.0, 0.0, width, height), rects), f"{layer} obstructed over the die")
             continue
-        edges = [0.0] + [y for low, high in sorted(bands) for y in (low - TOLERANCE, high + TOLERANCE)] + [height]
+        edges = [0.0] + [y for low, high, _ in sorted(bands) for y in (low - TOLERANCE, high + TOLERANCE)] + [height]
         strips = [(bottom, top) for bottom, top in zip(edges[::2], edges[1::2]) if top > bottom]
         check(all(covered((0.0, bottom, width, top), rects) for bottom, top in strips),
               f"{layer} obstructed over the die outside the bands")

@@ -8,6 +8,8 @@ import argparse
 import glob
 import math
 import re
+
+import m6_band
 import sys
 
 # the plan by level: pin sides and layers, band, top routing layer, macro orientations
@@ -70,6 +72,8 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [int(n) for n in re.findall(r"-?\d+", line)]
                 design["die"] = numbers[:4]
+            elif words[0] == "TRACKS" and words[1] == "Y" and words[-2] == "M6":
+                design["m6_tracks"] = (int(words[2]), int(words[6]), int(words[4]))
             elif words[0] == "ROW":
                 design.setdefault("rows", []).append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
             elif words[0] in ("PINS", "COMPONENTS", "BLOCKAGES", "SPECIALNETS", "NETS"):
@@ -222,6 +226,16 @@ def check(arguments):
                and b[2] <= band_low + slack and b[4] >= band_high - slack]
     if not covered:
         failures.append(f"no {band} blockage over the middle third of the height")
+    elif "m6_tracks" not in design:
+        failures.append(f"no {band} tracks in the DEF, so the band's tracks cannot be counted")
+    else:
+        first, pitch, _ = design["m6_tracks"]
+        low, high = covered[0][2], covered[0][4]
+        if (low, high) != m6_band.band(die_y0, die_y1, first, pitch, extra=1):
+            failures.append(f"{band} band from y {low / dbu:.3f} to {high / dbu:.3f} um is not the tile's band rule")
+        held, needed = m6_band.third_held(low, high, die_y0, die_y1, first, pitch)
+        if held < needed:
+            failures.append(f"{band} band holds {held} whole {band} tracks, fewer than a third of the tile's ({needed})")
     for layer, width, points in design["special"]:
         if layer != band:
             continue

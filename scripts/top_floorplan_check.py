@@ -3,6 +3,8 @@
 
 import argparse
 import re
+
+import m6_band
 import sys
 
 TOLERANCE = 0.2
@@ -57,7 +59,11 @@ def read_def(path):
         for match in re.finditer(r"- LAYER (\S+) RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section.group(0)):
             layer = match.group(1)
             blockages.append((layer, *[float(v) / dbu for v in match.groups()[1:]]))
-    return die, components, pins, blockages
+    try:
+        tracks = m6_band.read_tracks(text)
+    except ValueError as error:
+        raise SystemExit(f"top_floorplan_check: FAIL {path}: {error}")
+    return die, components, pins, blockages, (dbu, *tracks)
 
 
 def routed_m6(path):
@@ -127,7 +133,7 @@ def main():
     config = read_config(args.config)
     tile_width, tile_height, _ = read_macro(args.tile_lef)
     sram_width, sram_height, sram_side = read_macro(args.sram_lef)
-    die, components, pins, blockages = read_def(args.def_file)
+    die, components, pins, blockages, (dbu, m6_first, m6_pitch, _) = read_def(args.def_file)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     failures = []
 
@@ -198,18 +204,26 @@ def main():
             check(faces == [side, side], f"bank {bank} pins face {side}, toward the logic between the pairs")
 
     # M6 bands over the middle third of each row, west die edge to east
+    # each band ends on whole M6 track pitches and holds a third of the tracks over its row
+    bands = {}
     for row_name, bottom in (("south", south[0][1]), ("north", north_bottom)):
-        low, high = bottom + tile_height / 3, bottom + 2 * tile_height / 3
-        covered = any(layer == "M6" and x0 <= die[0] + 0.01 and x1 >= die[2] - 0.01
-                      and abs(y0 - low) < 0.05 and abs(y1 - high) < 0.05
-                      for layer, x0, y0, x1, y1 in blockages)
-        check(covered, f"{row_name} M6 band from y {low:.3f} to {high:.3f} um across the die")
+        row_low, row_high = round(bottom * dbu), round((bottom + tile_height) * dbu)
+        low, high = m6_band.band(row_low, row_high, m6_first, m6_pitch)
+        bands[row_name] = (low / dbu, high / dbu)
+        middle = (row_low + row_high) / 2 / dbu
+        found = [(y0, y1) for layer, x0, y0, x1, y1 in blockages
+                 if layer == "M6" and x0 <= die[0] + 0.01 and x1 >= die[2] - 0.01 and y0 < middle < y1]
+        check(any(abs(y0 - low / dbu) < 0.001 and abs(y1 - high / dbu) < 0.001 for y0, y1 in found),
+              f"{row_name} M6 band from y {low / dbu:.3f} to {high / dbu:.3f} um across the die")
+        held = max([m6_band.tracks_within(round(y0 * dbu), round(y1 * dbu), m6_first, m6_pitch) for y0, y1 in found],
+                   default=0)
+        needed = -(-m6_band.tracks_over(row_low, row_high, m6_first, m6_pitch) // 3)
+        check(held >= needed, f"{row_name} M6 band holds {held} whole M6 tracks, a third of its row's is {needed}")
 
     # routed M6 wires and straps outside the bands
     if args.routed_def:
         shapes = routed_m6(args.routed_def)
-        for row_name, bottom in (("south", south[0][1]), ("north", north_bottom)):
-            low, high = bottom + tile_height / 3, bottom + 2 * tile_height / 3
+        for row_name, (low, high) in bands.items():
             inside = [shape for shape in shapes if shape[2] < high and shape[4] > low]
             nets = sorted({shape[0] for shape in inside})
             check(not inside, f"{row_name} M6 band holds {len(inside)} routed shapes of {len(nets)} nets"

@@ -1,10 +1,19 @@
 source $::env(PROJECT_FLOW_DIR)/scan_swap.tcl
 
 # M6 band over the middle third of the tile height, kept for the top's buses
+# The band is widened to whole M6 track pitches and by one more pitch at each end, since the tiles' M6
+# tracks lie off the top's in a flipped row, and the top's band, which holds its own whole tracks, must
+# lie inside this one.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set band_low [expr {[$die yMin] + ([$die yMax] - [$die yMin]) / 3}]
-set band_high [expr {[$die yMin] + 2 * ([$die yMax] - [$die yMin]) / 3}]
 set m6 [[[ord::get_db] getTech] findLayer M6]
+lassign [[$block findTrackGrid $m6] getGridY] first second
+set pitch [expr {$second - $first}]
+set edge [expr {$first - $pitch / 2}]
+set height [expr {[$die yMax] - [$die yMin]}]
+set band_low [expr {$edge + (([$die yMin] + $height / 3 - $edge) / $pitch - 1) * $pitch}]
+set band_high [expr {$edge + (([$die yMin] + 2 * $height / 3 - $edge + $pitch - 1) / $pitch + 1) * $pitch}]
 odb::dbObstruction_create $block $m6 [$die xMin] $band_low [$die xMax] $band_high
-puts "band: M6 blockage from y [expr {$band_low / double([$block getDbUnitsPerMicron])}] to [expr {$band_high / double([$block getDbUnitsPerMicron])}] um"
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+puts [format "band: M6 blockage from y %.3f to %.3f um, %d M6 pitches" [expr {$band_low / $dbu}] \
+    [expr {$band_high / $dbu}] [expr {($band_high - $band_low) / $pitch}]]

@@ -200,19 +200,22 @@ foreach inst $srams {
     puts [format "macros: %s pins between M5 tracks, at x %.3f" [$inst getName] [expr {$x / double($dbu)}]]
 }
 
-# M6 bands over the middle third of each tile row, across channels and margins,
-# for signals and straps alike
+# M6 bands over the middle third of each tile row, across channels and margins, for signals and straps
+# alike, widened to whole M6 track pitches so that each holds a third of the tracks over its row
 set m6 [$tech findLayer M6]
+lassign [track_pattern M6 y] first pitch
+set edge [expr {$first - $pitch / 2}]
 set rows {}
 foreach inst $tiles {
     dict set rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
 }
 dict for {low high} $rows {
-    set band_low [expr {$low + ($high - $low) / 3}]
-    set band_high [expr {$low + 2 * ($high - $low) / 3}]
+    set third [expr {($high - $low) / 3}]
+    set band_low [expr {$edge + (($low + $third - $edge) / $pitch) * $pitch}]
+    set band_high [expr {$edge + (($high - $third - $edge + $pitch - 1) / $pitch) * $pitch}]
     odb::dbObstruction_create $block $m6 [$die xMin] $band_low [$die xMax] $band_high
-    puts [format "band: M6 blockage from y %.3f to %.3f um over the die width" \
-        [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}]]
+    puts [format "band: M6 blockage from y %.3f to %.3f um over the die width, %d M6 pitches" \
+        [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}] [expr {($band_high - $band_low) / $pitch}]]
 }
 
 # halos: placement blockages around every macro
