@@ -75,7 +75,7 @@ pair signoff/pts_top.toml signoff/pts_top_fast.toml
 # of pts_top_fast and pts_tile_fast
 (
   step floorplan_tile make floorplan-check
-  step floorplan_top make floorplan-check-top THREADS="$THREADS"
+  step floorplan_top make floorplan-check-top floorplan-case-top THREADS="$THREADS"
   step floorplan_abstract make floorplan-check-abstract floorplan-case-abstract THREADS="$THREADS"
   step scan_shift_tile make scan-shift-tile THREADS="$THREADS"
   step scan_shift_top make scan-shift-top THREADS="$THREADS"

@@ -27,11 +27,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/pts_tile_
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pts_top/tile_gds/pts_tile.gds
 
-# floorplan: two rows of four tiles about a spine, sized from the tile outline
-export TOP_CHANNEL = 10
+# floorplan: two rows of four tiles about a spine, sized from the tile outline; the plan derives each
+# dimension (channels and margins taken down from 10, 8 and 4 um in release 4.0)
+export TOP_CHANNEL = 5.4
 export TOP_SPINE = 40
-export TOP_MARGIN_X = 8
-export TOP_MARGIN_Y = 4
+export TOP_MARGIN_X = 4
+export TOP_MARGIN_Y = 2.16
 # SRAM pairs: pair A starts 2.7 um east of the pins that tiles 0 and 7 turn to the spine, whose
 # routes would otherwise come down through its channel; pair B stands 120 um further east, with
 # the averaging lanes and the feeder between the pairs
