@@ -104,7 +104,8 @@ floorplan-check:
 	python3 scripts/check_floorplan.py --def $(TILE_RESULTS)/3_place.def --config flow/pts_tile/config.mk \
 	    --netlist $(TILE_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
-# a pin off its edge, and twice the tile's cells in its frozen outline, must each fail
+# a pin off its edge, twice the tile's cells in its frozen outline, and a band of the middle third in microns,
+# which holds one M6 track too few, must each fail
 floorplan-case:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_pin_north.def --config flow/pts_tile/config.mk \
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(TILE_BUILD)/floorplan_case.log
@@ -113,6 +114,12 @@ floorplan-case:
 	! python3 scripts/check_floorplan.py --def $(TILE_RESULTS)/3_place.def --config flow/pts_tile/config.mk \
 	    --netlist $(TILE_BUILD)/floorplan_case_double.v --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(TILE_BUILD)/floorplan_case.log
 	grep -q "FAIL: starting utilization .* is over 56% in the frozen outline" $(TILE_BUILD)/floorplan_case.log
+	awk '/^DIEAREA/ {width = $$7; height = $$8} /^    - LAYER M6 RECT/ {$$0 = sprintf("    - LAYER M6 RECT ( 0 %d ) ( %d %d ) ;", \
+	    height / 3, width, 2 * height / 3)} {print}' $(TILE_RESULTS)/3_place.def > $(TILE_BUILD)/floorplan_case_band.def
+	! cmp -s $(TILE_RESULTS)/3_place.def $(TILE_BUILD)/floorplan_case_band.def
+	! python3 scripts/check_floorplan.py --def $(TILE_BUILD)/floorplan_case_band.def --config flow/pts_tile/config.mk \
+	    --netlist $(TILE_NETLIST) --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(TILE_BUILD)/floorplan_case.log
+	grep -q "FAIL: M6 band holds 379 whole M6 tracks, fewer than a third of the tile's (380)" $(TILE_BUILD)/floorplan_case.log
 
 picture-tile:
 	mkdir -p runs

@@ -15,7 +15,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_VIEWS ?= $(if $(wildcard $(BUILD)/views/pts_tile.lef),$(BUILD)/views,$(PROVISIONAL))
 
 .PHONY: provisional-tile synth-top top-inputs place-top cts-top grt-top route-top eco-top finish-top timing-top timing-top-cts \
-	picture-top picture-top-routed floorplan-check-top scan-check-top
+	picture-top picture-top-routed floorplan-check-top floorplan-case-top scan-check-top
 
 provisional-tile: $(PROVISIONAL)/pts_tile.lef
 
@@ -141,6 +141,18 @@ floorplan-check-top: timing-top
 	python3 scripts/top_floorplan_check.py --def $(TOP_RESULTS)/3_place.def --config flow/pts_top/config.mk \
 	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	    $(if $(wildcard $(TOP_RESULTS)/6_final.def),--routed-def $(TOP_RESULTS)/6_final.def)
+
+# a north band of the row's middle third in microns holds one M6 track too few and must fail
+floorplan-case-top: timing-top
+	tile_y=$$(awk '$$3 == "pts_tile" && $$4 == "+" && $$8 > max {max = $$8} END {print max}' $(TOP_RESULTS)/3_place.def); \
+	height=$$(awk '$$1 == "SIZE" {print $$4 * 1000; exit}' $(TILE_VIEWS)/pts_tile.lef); \
+	awk -v low=$$((tile_y + height / 3)) -v high=$$((tile_y + 2 * height / 3)) -v north=$$tile_y \
+	    '/^    - LAYER M6 RECT/ && $$7 > north {$$7 = low; $$11 = high} {print}' $(TOP_RESULTS)/3_place.def > $(TOP_BUILD)/floorplan_case_band.def
+	! cmp -s $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/floorplan_case_band.def
+	! python3 scripts/top_floorplan_check.py --def $(TOP_BUILD)/floorplan_case_band.def --config flow/pts_top/config.mk \
+	    --tile-lef $(TILE_VIEWS)/pts_tile.lef --sram-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef > $(TOP_BUILD)/floorplan_case.log
+	grep "north M6 band" $(TOP_BUILD)/floorplan_case.log
+	grep -q "FAIL  north M6 band holds 379 whole M6 tracks" $(TOP_BUILD)/floorplan_case.log
 
 scan-check-top:
 	CHECK_ODB=$(abspath $(TOP_RESULTS))/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \

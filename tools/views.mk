@@ -43,9 +43,9 @@ $(VIEWS)/pts_top.lef $(addprefix $(VIEWS)/pts_top_,$(addsuffix .lib,$(VIEWS_CORN
 .PHONY: floorplan-check-abstract floorplan-case-abstract
 
 floorplan-check-abstract: $(VIEWS)/pts_tile.lef $(VIEWS)/pts_top.lef
-	python3 scripts/check_abstract.py --lef $(VIEWS)/pts_tile.lef --gds $(TILE_RESULTS)/6_final.gds
+	python3 scripts/check_abstract.py --lef $(VIEWS)/pts_tile.lef --gds $(TILE_RESULTS)/6_final.gds --def $(TILE_RESULTS)/6_final.def
 	python3 scripts/check_abstract.py --lef $(VIEWS)/pts_top.lef --tile-lef $(VIEWS)/pts_tile.lef \
-	    --config flow/pts_top/config.mk --gds $(TOP_RESULTS)/6_final.gds
+	    --config flow/pts_top/config.mk --gds $(TOP_RESULTS)/6_final.gds --def $(TOP_RESULTS)/6_final.def
 
 floorplan-case-abstract:
 	mkdir -p $(BUILD)/checks
