@@ -687,3 +687,110 @@ that were worked through and hold.
        cycles a run, at LANES 16 and 12, positions 0 to 7, on protocol streams and random inputs with resets,
        and in four-state simulation of the RTL and of a trial netlist.
      - Testbench runs on the RTL and on both netlists; ``make fourstate``.
+
+Release 4.0
+===========
+
+The area recovery of release 4.0 (:ref:`spec-release-4-0`) was reviewed against the statement of work
+before the top's dimensions were changed, with the new tile and a trial top of the planned dimensions laid
+out and partly signed off. X1 to X6 are the faults found. Rows of severity none are cases that were worked
+through and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 11 30 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - X1
+     - moderate
+     - The M6 bands fall one track short of a third. Over the north row of the trial top lie 1,139 M6 tracks
+       (y = 0.016 + 0.064k), a third is 379.67, and the band of the row's middle third in microns (139.356 to
+       163.656 µm) holds 379 whole tracks. The south band and the tile's own band hold 380 track centres, but
+       a wire on the outermost one leaves the band. Release 3.0 held 391 of 1,173 at both levels.
+     - Bands are laid on the boundaries between M6 pitches around the row's middle third, which gives 381
+       tracks at the top. The tile's band is one pitch wider at each end, since a flipped tile's tracks lie
+       off the top's and the top's band must lie inside it (383 pitches).
+     - ``make floorplan-check``, ``floorplan-check-top`` and ``floorplan-check-abstract`` count the whole
+       tracks against a third rounded up; ``floorplan-case`` and ``floorplan-case-top`` fail on a band of the
+       middle third in microns (379).
+   * - X2
+     - minor
+     - The plan gave the east margin's chain turn as 23 nets and 1.1 µm of M5 tracks. The chain is 15 nets
+       (``chain_out_data[11:0]``, ``tag[1:0]``, ``valid``), and in the trial top 26 of their 31 buffers stand
+       in the spine's east end, five in the margin's rows. Setup on them is +465 ps at SS at 1.0 GHz and hold
+       at least +78 ps at FF.
+     - The plan gives 15 nets, 0.72 µm of tracks, and the spine as the place of the turn.
+     - Sign-off ``slack`` of ``pts_top_fast``.
+   * - X3
+     - minor
+     - The plan set the west margin by the core's inset and the tile halo alone. In the trial top its 1.84 µm
+       of rows hold 366 port and repair buffers of the input stage (32.2 µm²), and 78 of its 548 rows are
+       over 80% full, up to 15 µm beside the spine. A margin of 2.16 µm would leave them no rows.
+     - The plan states that these rows bound the west margin. ``smp_*`` setup is +266.5 ps at SS at
+       1.0 GHz, hold +20.3 ps at FF.
+     - Sign-off ``slack`` on the input ports at both grades; ``make area-breakdown``.
+   * - X4
+     - minor
+     - The channel row cited 98.5 µm² of buffers on the chain's and scan's nets in release 3.0's channels.
+       That figure belongs to another layout and counts taps. Release 3.0's channels hold 3,330 taps
+       (97.1 µm²) and 87 buffers, all on the chain (6.4 µm²). The trial top's hold 3,234 taps and 32 chain
+       buffers (2.7 µm²), and five of each channel's 15 chain nets pass one BUFx3.
+     - The plan gives release 3.0's figures and names the chain alone.
+     - ``make area-breakdown``.
+   * - X5
+     - minor
+     - Arithmetic of the plan: a micron of spine is 462.9 µm² at the new width, not 485; the top's parts
+       after layout summed to 2,295.8 µm² without the port buffers (6.9 µm²); the channels are 5.382 to
+       5.430 µm, not 5.39 to 5.44; 12 ps of floor and 4.8 ps give about 17 ps at sign-off, not 15.
+     - Corrected in the plan.
+     - ``make area-breakdown``; sign-off of ``pts_tile_fast``.
+   * - X6
+     - minor
+     - The comments of the specification's limits give the outlines as about 109.7 × 72.8 µm and
+       484.7 × 193.6 µm, where the rule gives 109.674 × 72.900 µm and 484.696 × 193.800 µm.
+     - None: the limits themselves (8,000 and 94,000 µm²) are right, and the comments do not bind.
+     - ``signoff lock``.
+   * - X7
+     - none
+     - Pin capacity at the new lengths: 15 chain pins on each of the tile's west and east edges (y 2.988 to
+       6.348 µm, tracks 62 to 132 of 1,519), 49 south pins over 11.52 µm of 109.674 µm, 129 west pins of the
+       top at 6 M4 tracks over 36.9 µm of the spine (416 would fit at 2 tracks), 41 ``res_*`` pins over
+       23.04 µm.
+     - Holds.
+     - ``make floorplan-check``, ``floorplan-check-top``.
+   * - X8
+     - none
+     - Taps in the narrower rows: channels of 3.19 to 3.24 µm, margin rows of 1.78 to 1.84 µm and the SRAM
+       pairs' 13.77 µm channels, against the tap distance of 25 µm and rows beside a macro that may get none.
+     - Holds: every row of the trial top holds a tap (7,874).
+     - Sign-off ``placement``.
+   * - X9
+     - none
+     - SRAM pairs against the tiles' spine pins, and the M7 straps against the tiles' M6 supply pins at the
+       new origins.
+     - Holds: tile 7's pins end at x 64.632 µm and pair A starts at 67.336 µm; each tile's M6 supply pins run
+       its core's width and about 20 M7 strap pairs cross each.
+     - Sign-off ``grid`` and ``macros``; ``make floorplan-check-top``.
+   * - X10
+     - none
+     - IR drop with the same current in a smaller area: the tile's current density rises 6.6% over a band gap
+       of 27.0 µm, unchanged; the top has 165 VDD and 150 VSS feed points against 180 and 165.
+     - Holds by estimate: about 0.69% in the tile at 1.2 GHz (limit 1%) and about 1.7% at the top (limit 2%).
+     - Sign-off ``ir`` of the four configurations.
+   * - X11
+     - none
+     - Congestion at 56% and in the narrower channels: the tile's global route ends with three M3 edges over
+       the adjusted capacity and free tracks, as in release 3.0, and the trial top with none, 105% at most on
+       pair B's inner macro (104% in release 3.0).
+     - Holds.
+     - Global-route logs of both levels; sign-off ``routing``.
+   * - X12
+     - none
+     - Setup at 1.2 GHz and hold at FF: the new tile reads +18.6 ps at sign-off before Vt recovery, hold
+       +11.0 ps; the chain between tiles +78.1 ps of hold in the top's own timing.
+     - Holds; the Vt recovery stage keeps the flow's slack at its floor.
+     - Sign-off ``slack`` at all four configurations; ``make flat-timing`` and ``hold-classes``.

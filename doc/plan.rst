@@ -1884,6 +1884,8 @@ Release 3.0's RTL is frozen at commit f5ff203, with P1, P3, P4 and P5 in. Synthe
 cells with 4,407 flip-flops and 4,259.2 µm² with every flip-flop counted as its scan twin, so release 2.0's
 outline stands. A later change to the RTL needs a reason from a report, a review or a failing test.
 
+.. _spec-release-4-0:
+
 Release 4.0
 ===========
 
@@ -2030,8 +2032,8 @@ lanes hold 94% of the tile, and the post stages and the root alone 62%.
      - 12.3%
 
 The top's own cells take 1,382.5 µm² after synthesis with scan flip-flops and 2,302.8 µm² after layout:
-flip-flops 875.9, logic 516.9, repair buffers 424.6 (5,078 cells), hold buffers 157.9 (1,924 cells), taps
-235.8, clock buffers and gates 36.1 and spares and ties 48.6 µm². The spine holds the four SRAMs
+flip-flops 875.9, logic 516.9, repair buffers 424.6 (5,078 cells), hold buffers 157.9 (1,924 cells), port
+buffers 6.9, taps 235.8, clock buffers and gates 36.1 and spares and ties 48.6 µm². The spine holds the four SRAMs
 (1,123.6 µm²) and their halos (381.2 µm²), and its rows are 87.7% empty. The top is therefore set by the
 tiles and by the fixed dimensions around them, not by its own cells.
 
@@ -2046,8 +2048,17 @@ core height is rounded to a pair of rows (0.54 µm) and the width to a site (0.0
 * core 107.514 × 70.740 µm (131 row pairs, 1,991 sites), 56.00%
 * die 109.674 × 72.900 µm, 7,995.2 µm², aspect 1.504
 
-The outline is frozen in ``flow/pts_tile/config.mk``. The M6 band over the middle third of the tile is 24.3 µm
-high, the grid keeps its straps at a pitch of 5.4 µm, and the spare cells stay at 300.
+The outline is frozen in ``flow/pts_tile/config.mk``. The grid keeps its straps at a pitch of 5.4 µm, and the
+spare cells stay at 300.
+
+The tile has 1,139 M6 tracks (0.016 + 0.064k µm), and the middle third of its height in microns (24.3 to
+48.6 µm) holds only 379 of them whole, one fewer than a third. Each band is therefore laid on the boundaries
+between M6 pitches, from the last boundary at or below the row's lower third to the first at or above its
+upper third. At the top this gives 381 whole tracks over each row (26.416 to 50.800 µm and 139.312 to
+163.696 µm). A tile in the south row is flipped, and its tracks lie off the top's by a fraction of a pitch
+that no tile origin on the top's M4 tracks can remove, so the tile's own band is one pitch wider at each end
+(24.176 to 48.688 µm, 383 pitches) and the top's band always lies inside it. The floorplan and abstract
+checks count the whole tracks in each band against a third of the row's, rounded up.
 
 Top dimensions
 --------------
@@ -2074,15 +2085,19 @@ sets it allows:
    * - channel C
      - 10 µm
      - 5.4 µm
-     - Two tile halos (2.16 µm) and rows for taps and the few buffers that the chain's and scan's nets get
-       (98.5 µm² in all channels of release 3.0). The chain crosses straight on M4. 5.4 µm leaves 3.24 µm of
-       rows, one M7 strap pitch, and keeps within the specification's 12 µm.
+     - Two tile halos (2.16 µm) and rows for the taps and for the chain's buffers. In release 3.0 the channels
+       held 3,330 taps (97.1 µm²) and 87 buffers on the chain's nets (6.4 µm²), and no other cell. The chain's
+       15 nets cross on M4, a few of them through one buffer. 5.4 µm leaves 3.19 to 3.24 µm of rows, each
+       with its tap, and keeps within the specification's 12 µm.
    * - west and east margins X
      - 8 µm
      - 4 µm
-     - The core's inset (1.08 µm) and the tile's halo (1.08 µm), and in the east the chain's turn from
-       tile 3 to tile 4, whose 23 nets run north and south within 8 µm of the spine, about 1.1 µm of M5
-       tracks. The pins of both edges lie within the spine's height.
+     - The core's inset (1.08 µm) and the tile's halo (1.08 µm), and the rows between them (1.84 µm). In the
+       west they hold the input stage's port and repair buffers, which fill rows up to 15 µm beside the
+       spine. In the east the chain's 15 nets turn from tile 3 to tile 4. Their buffers stand in the spine's
+       east end, and the margin carries only the wires between the spine and the tiles' chain pins, about
+       6.4 µm on either side of it, 15 M5 tracks (0.72 µm). The pins of both edges lie within the spine's
+       height.
    * - north and south margins Y
      - 4 µm
      - 2.16 µm
@@ -2091,7 +2106,8 @@ sets it allows:
 
 Release 4.0's top is then 462.896 × 190.120 µm, 88,006 µm², 6.4% under the goal and 10.7% under release
 3.0's 98,510 µm². The tiles' origins are moved by up to half a track onto the top's M4 and M5 tracks, so
-channels are 5.39 to 5.44 µm wide.
+the channels are 5.382 to 5.430 µm wide, the west and east margins 3.984 to 4.022 µm and the north and south
+margins 2.164 and 2.148 µm.
 
 What moves with the outline
 ---------------------------
@@ -2101,7 +2117,7 @@ Every script finds its objects by query, so the outline carries through without 
 * The tile's pins keep their order on the same edges and layers, spread again about the middle of the south
   edge and from 3 µm above the south edge on the west and east edges. The top's west pins spread over the
   spine's height and the ``res_*`` pins stay packed about its middle.
-* The M6 bands are the middle third of each tile row, 24.3 µm, at both levels.
+* The M6 bands hold a third of the M6 tracks over each tile row, in whole pitches, at both levels (above).
 * The grid's straps keep their pitches and offsets, so their count follows the outline. The top's M7 straps
   still cross every tile's M6 supply pins.
 * The tiles' origins are set on the top's tracks from the tile outline, channel and margins.
@@ -2116,10 +2132,10 @@ Buffers and Vt
 --------------
 
 The tile's flow gains a Vt recovery stage after its ECO stage (``flow/vt_recovery.tcl``). It swaps SLVT cells
-back to RVT, most slack first, while setup at SS stays at 12 ps or more at 833 ps and hold at FF at 10 ps or
-more, and then times shift too. Release 3.0's sign-off read the 1.2 GHz grade 4.8 ps above the flow's own
-slack, so the floor keeps about 15 ps at sign-off. No timing target depends on it, and the Vt-mix rule was
-met without it.
+back to RVT, most slack first, while setup at SS stays at 12 ps or more at 833 ps, or at the slack before
+recovery where that is lower, and hold at FF at 10 ps or more, and then times shift too. Release 3.0's
+sign-off read the 1.2 GHz grade 4.8 ps above the flow's own slack, so a floor of 12 ps keeps about 17 ps at
+sign-off. No timing target depends on it, and the Vt-mix rule was met without it.
 
 The top's hold buffers (1,924 in release 3.0) mostly serve scan shift and the tile pins. Their count is
 judged on the new layout. A narrower channel shortens the chain's wires between tiles by about 4.6 µm, which
@@ -2130,5 +2146,5 @@ Measures considered and not taken
 
 * Sharing the post stages and root among lanes would save most of the tile's area, but it changes the
   result pipeline, its latency (20 cycles) and its schedule, which this release keeps.
-* A smaller spine would save 485 µm² a micron, and is bounded by the SRAM column above.
+* A smaller spine would save 462.9 µm² a micron, and is bounded by the SRAM column above.
 * Raising the tile's utilization above 56% is not open, since the specification fixes the outline rule.
