@@ -10,13 +10,17 @@ the block needs at its ports are in :ref:`the specification <spec>` and :ref:`th
 Figures measured on the layouts are collected in :ref:`integration-figures`, which names the run that made
 them.
 
-These notes describe release 3.0: one layout of each level, closed at a ``clk`` period of 833 ps and
-delivered for two clock grades, 1.2 GHz and 1.0 GHz, with release 2.1's function and release 2.0's outlines,
-pins and abstracts. Both grades share the layouts, the netlists, the abstracts, the Liberty views and the
-parasitics. They differ only in the ``clk`` period of ``func`` and in the figures that follow from it. Release
-3.0 is built at commit 1adc605 (run record *Release 3.0*). Earlier releases' notes stand at their commits,
-which ``make release-rebuild`` rebuilds.
+These notes describe release 4.0: one layout of each level, closed at a ``clk`` period of 833 ps and
+delivered for two clock grades, 1.2 GHz and 1.0 GHz, with release 3.0's function. Release 4.0 recovers area.
+Both outlines are smaller, and the pins have new coordinates (only the tile's west pins stay where they were).
+The pins keep their names, edges, layers and order, but a chip planned with release 3.0 must place the block
+again. Both grades share the layouts, the netlists, the abstracts, the Liberty views and the parasitics.
+They differ only in the ``clk`` period of ``func`` and in the figures that follow from it. The commit of
+release 4.0 is given in its run record, *Release 4.0*. Earlier releases' notes stand at their commits, which
+``make release-rebuild`` rebuilds.
 
+
+.. _integration-handoff:
 
 Hand-off views
 ==============
@@ -70,12 +74,10 @@ at the other corners), so every timing and power figure that involves the SRAMs 
 
 The top's abstract obstructs every layer from M1 to M9 over the whole die, except the two M6 bands, which are
 left open across the full die width for the chip's buses (:ref:`integration-metal`). The tile's abstract
-obstructs M1 to M5 over its whole outline and M6 outside its own band (y 25.020 to 50.040 µm of the tile),
-which lies under the top's bands. ``make floorplan-check-abstract`` holds both abstracts and both GDS files to
-the bands.
-
-Release 2.0 changes the outline of both levels, the positions of the pins along their edges and the M6 bands,
-so a chip floorplanned with release 1.1 must be floorplanned again. The pins keep their edges and order.
+obstructs M1 to M5 over its whole outline and M6 outside its own band (y 24.176 to 48.688 µm of the tile,
+383 M6 pitches). This band is one pitch wider at each end than the top's band over the tile, so the top's band
+lies inside it in either tile orientation. ``make floorplan-check-abstract`` holds both abstracts and both GDS
+files to the bands.
 
 
 .. _integration-pins:
@@ -83,11 +85,17 @@ so a chip floorplanned with release 1.1 must be floorplanned again. The pins kee
 Outline and pins
 ================
 
-The top's outline is (4W + 46) × (2H + 48) µm for a tile of W × H µm, 497.224 × 198.120 µm with release 2.0's
-frozen tile of 112.806 × 75.060 µm. Its signal pins stand on M4 tracks on the west and east edges, spread evenly over
-the 40 µm height of the spine between the two tile rows. The sample input stage sits right behind the west
-pins because the front end abuts the block there, and the result registers sit right behind the east pins.
-The north and south edges carry no pins. Each pin shape reaches 0.084 µm into the block, and the chip's wire
+The top's outline is (4W + 3C + 2X) × (2H + S + 2Y) µm for a tile of W × H µm, with channels C of 5.4 µm
+between the tiles, west and east margins X of 4 µm, a spine S of 40 µm between the tile rows and north and
+south margins Y of 2.16 µm. Release 4.0's tile is 109.674 × 72.900 µm, so the top is 462.896 × 190.120 µm
+(88,006 µm²). The tile origins are set on the top's M4 and M5 tracks, which moves them by up to half a
+track, so the channels are 5.382 to 5.430 µm wide and the margins 3.984 µm (west), 4.022 µm (east),
+2.148 µm (south) and 2.164 µm (north).
+
+The top's signal pins stand on M4 tracks on the west and east edges, spread evenly over the 40 µm height of
+the spine between the two tile rows. The sample input stage sits right behind the west pins because the
+front end abuts the block there, and the result registers sit right behind the east pins. The north and
+south edges carry no pins. Each pin shape reaches 0.084 µm into the block, and the chip's wire
 meets it on M4 from outside. Each bus stands in bit order with bit 0 to the south (to the west on the tile's
 south edge).
 
@@ -105,7 +113,7 @@ Metal use, M6 bands and keep-outs
 The block routes signals on M1 to M7 and uses M8 and M9 for its power grid. Over the middle third of each
 tile row it leaves M6 empty, for signals and straps alike, across its full width from the west to the east
 edge, so that the chip's sample and result buses can pass over it without a jog. The tile rows stand at
-y 4.020 to 79.080 µm (south) and 119.040 to 194.100 µm (north), so the bands are
+y 2.148 to 75.048 µm (south) and 115.056 to 187.956 µm (north), so the bands are
 
 .. list-table:: M6 bands, in µm from the block's lower left corner
    :header-rows: 1
@@ -116,17 +124,20 @@ y 4.020 to 79.080 µm (south) and 119.040 to 194.100 µm (north), so the bands a
      - y
      - M6 tracks
    * - south
-     - 0 to 497.224
-     - 29.040 to 54.060
-     - 390
+     - 0 to 462.896
+     - 26.416 to 50.800
+     - 381
    * - north
-     - 0 to 497.224
-     - 144.060 to 169.080
-     - 390
+     - 0 to 462.896
+     - 139.312 to 163.696
+     - 381
 
-Each band is 25.02 µm high, a third of the tile's height. The top's flow places an M6 routing blockage over
-each band (``flow/pts_top/floorplan.tcl``), and the top floorplan check fails if the routed layout holds any
-M6 wire, via or strap there. The tiles keep the same band free inside their own outline.
+A band is laid in whole M6 pitches (0.064 µm), from the last pitch boundary at or below the lower third of
+its tile row to the first boundary at or above the upper third. Each band is therefore 24.384 µm high and
+holds 381 whole tracks, at least a third of the 1,139 M6 tracks over the row. The top's flow places an M6
+routing blockage over each band (``flow/pts_top/floorplan.tcl``), and the top floorplan check fails if the
+routed layout holds any M6 wire, via or strap there, or if a band holds fewer whole tracks than a third of
+its row's. Each tile keeps its own, wider band free inside its outline (:ref:`integration-handoff`).
 
 .. list-table:: Keep-outs for the chip
    :header-rows: 1
@@ -145,8 +156,9 @@ M6 wire, via or strap there. The tiles keep the same band free inside their own 
    * - the M9 straps
      - supply pins, reached from above (:ref:`integration-power`)
 
-Inside the block, standard cells stay 1.08 µm from the west and east edges and about 4 µm from the north and
-south edges.
+Inside the block, the top's rows span x 1.080 to 461.808 µm and y 2.160 to 187.920 µm, so standard cells
+stay about 1.08 µm from the west and east edges and about 2.16 µm from the north and south edges (2.160 µm
+south, 2.200 µm north).
 
 
 .. _integration-power:
@@ -155,8 +167,8 @@ Power
 =====
 
 ``VDD`` and ``VSS`` reach the chip on the block's M9 straps, 1.6 µm wide and 21.6 µm apart, running north and
-south. Their positions are given in the supply table above. The abstract lists
-the rest of the grid (M1 to M8) under the same pins, but the chip connects from above to M9 only.
+south. Their positions are given in the supply table of :ref:`integration-pins`. The abstract lists the rest
+of the grid (M1 to M8) under the same pins, but the chip connects from above to M9 only.
 
 The static IR drop of the block is at most 3% of the supply on each rail, shared out between the levels
 because their drops add. 1% is spent inside a tile, from its M6 supply pins to its cells, and 2% in the top,
@@ -164,11 +176,12 @@ from the M9 straps to the tiles' pins and the top's cells. Each SRAM counts as 3
 power at 1.0 GHz and 3.6 mW at 1.2 GHz. The chip's own drop to the M9 straps comes on top of the block's 3%.
 
 The top's 2% is computed with ideal supplies at the feed points below, the ``[power]`` sources that both top
-configurations include from ``signoff/pts_top_bumps.toml``, which ``make bump-sources`` writes from the die. They stand for 16 µm pads on every other M9 strap pair in three rows 55 µm apart,
-with the VSS columns between the VDD columns, and five points 4 µm apart along the strap under each pad. No
-document gives the chip's supply bumps yet, so this is an assumption that the chip must meet: every strap
-listed must be fed at least at these rows, from bumps or from the chip's own grid, with the chip's drop to
-them inside its own budget. A chip that feeds the block otherwise must run the block's IR analysis again with
+configurations include from ``signoff/pts_top_bumps.toml``, which ``make bump-sources`` writes from release
+4.0's die. They stand for 16 µm pads on every other M9 strap pair in three rows 55 µm apart, with the VSS
+columns between the VDD columns, and five points 4 µm apart along the strap under each pad. No document gives
+the chip's supply bumps yet, so this is an assumption that the chip must meet: every strap listed must be fed
+at least at these rows, from bumps or from the chip's own grid, with the chip's drop to them inside its own
+budget. A chip that feeds the block otherwise must run the block's IR analysis again with
 its own feed points.
 
 .. list-table:: Assumed feed points on the M9 straps, in µm
@@ -180,13 +193,13 @@ its own feed points.
      - strap centres, x
      - points along each strap, y
    * - ``VDD``
-     - 180
-     - 8.28 to 483.48, every 43.2 (12 straps)
-     - 37 to 53, 92 to 108 and 147 to 163, every 4
-   * - ``VSS``
      - 165
-     - 26.68 to 458.68, every 43.2 (11 straps)
-     - 37 to 53, 92 to 108 and 147 to 163, every 4
+     - 8.28 to 440.28, every 43.2 (11 straps)
+     - 32 to 48, 87 to 103 and 142 to 158, every 4
+   * - ``VSS``
+     - 150
+     - 26.68 to 415.48, every 43.2 (10 straps)
+     - 32 to 48, 87 to 103 and 142 to 158, every 4
 
 
 Clocks
@@ -373,9 +386,9 @@ the clock gates. The top holds 150 beside the register file, the packet control 
 spare flip-flops stand on no scan chain, and their clock pins are tied low. A change connects a spare by
 cutting its tie nets and routing its pins on metal.
 
-Release 3.0 places every spare anew, and all are free. Release 2.1 used ten of release 2.0's top spares
-(:ref:`spec-release-2-1`), whose function release 3.0's RTL holds. ``make doc-spares`` writes the list below
-from the final DEFs.
+Release 4.0 places every spare again on the new outlines, and all 300 of the tile and 150 of the top are
+free. The change that release 2.1 made on ten of the top's spares (:ref:`spec-release-2-1`) has been part
+of the RTL since release 3.0. ``make doc-spares`` writes the list below from the final DEFs.
 
 .. include:: spares.inc
 
@@ -428,74 +441,93 @@ typical-only SRAM view or on the assumed feed points, and are estimates.
 Figures of the layouts as built
 ===============================
 
-The figures below come from the run *Release 3.0* (``runs/release_3_0.rst``), one ``make signoff`` from a
-clean checkout at commit 1adc605, with the sign-off command's whole run on each of the four configurations
-and the project's own checks. A later whole run replaces the table as a whole. The pin and spare-cell tables
-above are generated from release 2.0's abstracts and final DEFs. Release 3.0's abstracts equal release 2.0's,
-and its spare cells are placed anew. Both grades are judged on the same layouts, so most figures hold for both.
-Where the grades differ, a cell gives the figure at 1.2 GHz (``pts_top_fast``, ``pts_tile_fast``) before the
-slash and the figure at 1.0 GHz (``pts_top``, ``pts_tile``) after it. Release 3.0's clock insertion delays are
-shorter than release 2.0's (401.9, 312.4 and 264.3 ps at the top), so a chip that balanced its clock to
-release 2.0 moves its tap by the difference.
+Every figure in the table below is still release 3.0's. It comes from the run *Release 3.0*
+(``runs/release_3_0.rst``), one ``make signoff`` from a clean checkout at commit 1adc605, with the sign-off
+command's whole run on each of the four configurations and the project's own checks, on release 3.0's larger
+layouts. The last column gives the release whose layout each row was measured on, and the run *Release 4.0*
+replaces the rows with its own figures. Release 4.0's outlines, bands, pins and spare cells are given in the
+sections above, from its own abstracts and final DEFs. Both grades are judged on the same layouts, so most
+figures hold for both. Where the grades differ, a cell gives the figure at 1.2 GHz (``pts_top_fast``,
+``pts_tile_fast``) before the slash and the figure at 1.0 GHz (``pts_top``, ``pts_tile``) after it. The clock
+insertion delays change with release 4.0's clock trees, so a chip balances its clock to the figures of the run
+*Release 4.0*, not to release 3.0's below.
 
-.. list-table:: Figures of the run *Release 3.0* (commit 1adc605)
+.. list-table:: Figures of the run *Release 3.0* (commit 1adc605), on release 3.0's layouts
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 36 28 26 10
 
    * - figure
      - ``pts_top``
      - ``pts_tile``
+     - release
    * - ``clk`` insertion delay at SS, TT, FF
      - 364.1, 280.1, 234.4 ps
      - 246.4, 168.2, 124.1 ps
+     - 3.0
    * - ``clk_cfg`` insertion delay at SS, TT, FF
      - 173.3, 136.6, 115.7 ps
      -
+     - 3.0
    * - skew of the ``clk`` port registers at SS, TT, FF, ``func`` (limit 41.65 ps / 50 ps)
      - 9.5, 10.0, 13.6 ps
      - 9.5, 8.0, 6.7 ps
+     - 3.0
    * - skew of the ``clk_cfg`` port registers at SS, TT, FF, ``func`` (limit 200 ps)
      - 7.2, 8.7, 10.6 ps
      -
+     - 3.0
    * - clock skew, and clock-pin slew at TT (limit 60 ps)
      - 24.5 ps, 29.3 ps
      - 16.0 ps, 25.4 ps
+     - 3.0
    * - worst setup slack at SS, ``func``
      - +61.1 ps / +228.1 ps (estimate)
      - +9.3 ps / +101.0 ps
+     - 3.0
    * - worst setup slack at SS, ``shift``
      - +245.1 ps / +412.1 ps (estimate)
      - +2,696.6 ps
+     - 3.0
    * - worst hold slack at FF, ``func`` and ``shift``
      - +10.7 ps, +10.7 ps (estimate)
      - +10.6 ps, +10.6 ps
+     - 3.0
    * - flat timing of both levels, worst setup at SS and hold at FF, both modes
      - +5.1 ps / +172.1 ps and +9.7 ps, inside a tile; across tile boundaries +166.9 ps / +290.7 ps in
        ``func``, and +56.5 ps
      -
+     - 3.0
    * - static IR drop, VDD and VSS
      - VDD 1.37% / 1.15% (9.6 / 8.0 mV at an SRAM), VSS 1.52% / 1.28% (10.6 / 8.9 mV at ``u_tile_4``), at the
        assumed feed points (estimate)
      - VDD 0.48% / 0.40%, VSS 0.65% / 0.54%, ideal supplies at the M6 pins
+     - 3.0
    * - power at TT on the testbench's workload
      - 90.7 mW / 76.1 mW, of which tiles and SRAMs 86.1 mW / 72.2 mW (estimate)
      - 8.44 mW / 7.08 mW (tile 0's activity)
+     - 3.0
    * - Vt mix, RVT and SLVT share of cells
      - 82.0%, 8.5%
      - 60.9%, 12.5%
+     - 3.0
    * - ``search_cycles`` (at most 4,160)
      - 4,135
      -
+     - 3.0
    * - scan chains, flip-flops in each
      - 9,389 (chain 0), 9,396 (chains 1 to 3), 52 (chain 4)
      - 1,101 (chain 0), 1,102 (chains 1 to 3)
+     - 3.0
    * - chains that return the pattern inverted
      - chain 0
      - chain 0
+     - 3.0
    * - scan flip-flops on a chain
      - 37,629 of 37,629, tiles included
      - 4,407 of 4,407
+     - 3.0
    * - one load of the longest chain at 100 MHz
      - 94.0 µs (9,396 cycles)
      - 11.0 µs (1,102 cycles)
+     - 3.0
 
