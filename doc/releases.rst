@@ -8,6 +8,39 @@ of the ``make signoff`` that built it from a clean checkout. ``make release-rebu
 N from its commit in ``build/releases/N/``. The sections below, newest first, give what each release changed
 and its figures, each from the run record that it names.
 
+.. _releases-4-0:
+
+Release 4.0
+===========
+
+Release 4.0 (commit 7ecb000) is an area recovery of both levels with release 3.0's function, ports, register
+map, clocks, port budgets and power goals. The specification's limits add a die-area goal of at most
+8,000 µm² for the tile and 94,000 µm² for the top. One ``make signoff THREADS=7`` from a clean checkout of that
+commit, with an empty build folder, gave SIGNOFF PASS with the release bars on the four configurations and
+passed every one of the project's own checks (run record *Release 4.0*, ``runs/release_4_0.rst``).
+
+An area breakdown of release 3.0 (``make area-breakdown``, ``doc/plan.rst``, section *Release 4.0*) came
+first. The lanes hold 94% of the tile, and the top is set by the tiles and the dimensions around them, since
+its own cells fill 12% of the spine's rows. The measures:
+
+* The tile's outline is derived again by the outline rule from release 3.0's frozen area, 109.674 × 72.900 µm
+  (7,995.2 µm², 56%), against release 2.0's 112.806 × 75.060 µm.
+* The top's channels go from 10 to 5.4 µm, its west and east margins from 8 to 4 µm and its north and south
+  margins from 4 to 2.16 µm, each to the need that sets it. The spine stays at 40 µm, set by the SRAM column.
+  The top is 462.896 × 190.120 µm, 88,006 µm², against 98,510 µm².
+* The M6 bands are laid on whole track pitches, so that each holds a third of the tracks over its row, which
+  the middle third in microns no longer did on the new outline (the design review's X1).
+* The tile's flow gains a Vt recovery stage after its ECO stage, which returned 1,298 cells to RVT, and the
+  tile's leakage at TT fell from 47.7 to 36.8 µW.
+
+The pins keep their names, edges, layers and order, and their coordinates change, so a chip planned with
+release 3.0 places the block again. ``make abstract-compare`` holds both abstracts to release 3.0's pin plan
+and to release 4.0's own, both kept as summaries in ``tests/cases/abstracts``. Of release 3.0's open items,
+the tile's setup slack at 1.2 GHz (+9.3 ps, now +13.4 ps) and its leakage are closed, and the tile-3 figure
+rebuilds from committed files with ``make power-tile``. The power of both levels rose a little
+(tile 7.08 to 7.13 mW, top 76.07 to 76.49 mW at 1.0 GHz), and both goals hold. The figures are in the README's
+targets table and in the run record.
+
 .. _releases-3-0:
 
 Release 3.0

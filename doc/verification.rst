@@ -838,3 +838,44 @@ post-processing clock check. The seventh, lane 9's mask stuck at 0, changes noth
 lane is never masked. The top's survivors (a reset of the register port's acknowledge synchronizer, the
 synchronizer's reset, a test enable stuck at 1 and the tile's ``bc_valid_q`` reset value) lie outside the
 logic that release 3.0 changes.
+
+Release 4.0
+===========
+
+Release 4.0 lays out release 3.0's RTL again, so the RTL, the testbench, the model, the case files and the
+benches are those of release 3.0, and its RTL freeze (commit f5ff203) stands. Sign-off ran the testbench at both
+grades on the RTL and on both levels' synthesized and final netlists, coverage, the mutants check on the
+default draw, ``equiv`` and ``rtl`` on the new layouts, first in the whole runs that recorded the figures and
+then in the release run. Coverage is 100% of lines at both levels, and 97.2% (tile) and 98.8% (top) of
+branches. The default draw is the same as release 3.0's, on the same RTL, and gave the same counts: 30 of 30
+and 15 of 20 in the tile, 29 of 30 and 18 of 20 at the top. No survivor is new.
+
+The project's checks that the new layout touches, and their failing cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - check
+     - what it holds
+     - seen to fail on
+   * - M6 band tracks (``make floorplan-check``, ``floorplan-check-top``, ``floorplan-check-abstract``)
+     - each band holds at least a third of the M6 tracks over its row, rounded up, in whole pitches, and the
+       band is the one that the rule gives
+     - a band of the row's middle third in microns, which holds 379 of 1,139 (``floorplan-case``,
+       ``floorplan-case-top``)
+   * - pin plan (``make abstract-compare``)
+     - both abstracts keep release 3.0's pin names, edges, layers and order, and equal release 4.0's own
+       summaries shape for shape
+     - a pin moved to another edge, two pins swapped, one shape moved (``abstract-compare-case``)
+   * - area breakdown (``make area-breakdown``)
+     - every cell is counted once, and units, kinds and regions add up to the totals
+     - a DEF with an unknown master (``area-breakdown-case``)
+   * - power on another tile's activity (``make power-tile``)
+     - the sign-off power check on a copy of the tile's configuration with the bench instance changed
+     - a tile index that the top does not hold, a missing final DEF, and a report without the figure, each
+       tried once by hand
+
+The scan shift simulation passed through every chain of both levels (four tile chains of 1,101 and 1,102
+flip-flops, the top's chains of 9,389 to 9,396 and 52 cells), the four-state reset simulation passed, and the
+Vt mix holds at both levels. Flat timing and the hold classes ran in the release run.

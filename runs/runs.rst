@@ -354,6 +354,51 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      - 0
      - 0
      - 2,066.9 (taps excluded)
+   * - tile_4_0_outline (outline by the rule, band of the middle third in microns)
+     - db2974a
+     - GDS; sign-off of ``pts_tile_fast`` PASS but ``record``, 8.488 mW; replaced when the bands changed
+     - +14.0 at 833 ps (flow), +18.6 (sign-off)
+     - 0.0
+     - +11.0
+     - 0
+     - 0
+     - 4,515.2 (taps excluded)
+   * - top_4_0_release_2_0_dimensions (channels 10, margins 8 and 4 µm around the new tile)
+     - db2974a
+     - GDS; 93,934 µm², 2,902 hold buffers; dropped
+     - +63.7 at 833 ps (flow)
+     - 0.0
+     - +11.2
+     - 0 (one edge over the adjusted capacity)
+     - 0
+     - 2,327.2 (taps included)
+   * - top_4_0_trial (channels 5.4, margins 4 and 2.16 µm; ``--only`` without power and ``ir``)
+     - working copy of e2a9b06
+     - GDS; 88,006 µm², 1,704 hold buffers; the review's layout
+     - +77.9 at 833 ps (flow)
+     - 0.0
+     - +11.1
+     - 0
+     - 0
+     - 2,240 (taps included)
+   * - release_4_0, ``pts_tile``, ``pts_tile_fast`` (``make signoff``, fresh clone)
+     - 7ecb000
+     - GDS; release bars PASS at both grades, 7.128 / 8.507 mW, 7,995.2 µm²
+     - +13.4 at 833 ps, +84.6 at 1,000 ps
+     - 0.0
+     - +10.5
+     - 0 (0 / 1 / 8 over the adjusted capacity)
+     - 0
+     - 4,522.1 (taps excluded)
+   * - release_4_0, ``pts_top``, ``pts_top_fast`` (``make signoff``, fresh clone)
+     - 7ecb000
+     - GDS; release bars PASS at both grades, 76.49 / 91.27 mW, 88,006 µm²
+     - +77.5 at 833 ps, +237.0 at 1,000 ps
+     - 0.0
+     - +10.7
+     - 0 (1 / 0 / 3 over the adjusted capacity)
+     - 0
+     - 2,010.6 (taps excluded)
 
 The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
 recorded in ``top_routed.rst``. The first flat timing run of the routed top, whose hold misses into the SRAM
@@ -371,7 +416,7 @@ bars and the review run with another seed are in ``release_1_0.rst``, and releas
 its top, in ``release_1_1.rst``; its rebuild from its own commit in ``release_1_1_rebuild.rst``. Release 2.0's
 first pass of both levels at 833 ps is in ``release_2_0_first_pass.rst``, and the release itself, with the
 top's hold margin by path class, in ``release_2_0.rst``. Release 2.1, the metal-only ECO of release 2.0's top,
-with its trials, is in ``release_2_1.rst``, and release 3.0, the power recovery, with its trials, in
-``release_3_0.rst``. The reading of the top's
+with its trials, is in ``release_2_1.rst``, release 3.0, the power recovery, with its trials, in
+``release_3_0.rst``, and release 4.0, the area recovery, with its trials, in ``release_4_0.rst``. The reading of the top's
 global routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives
 the last progress line for the runs before it and the final table from it on.
