@@ -68,7 +68,7 @@
 #                          configurations, and the checks above (SIGNOFF_RECORD=1 first records the figures)
 #   make signoff-review    the sign-off command on each configuration with another draw of samples (SEED)
 #   make release-rebuild RELEASE=1.1
-#                          rebuilds a recorded release (1.0, 1.1, 2.0, 2.1 or 3.0) from its commit with that commit's
+#                          rebuilds a recorded release (1.0, 1.1, 2.0, 2.1, 3.0 or 4.0) from its commit with that commit's
 #                          make signoff, in build/releases/RELEASE/; verdicts.txt lists its steps and verdicts
 #   make ci                the continuous-integration run that .ci/run calls
 #
@@ -117,7 +117,7 @@ signoff-review:
 # a recorded release rebuilt from its own commit in a worktree under build/releases, with that
 # commit's make signoff; the locked limits that the release was signed off against are its own copies
 # of them, put where its sign-off command looks for the lock
-RELEASE_COMMITS := 1.0=6784604 1.1=f8530e7 2.0=cf5fe7d 2.1=4a9b3e4 3.0=1adc605
+RELEASE_COMMITS := 1.0=6784604 1.1=f8530e7 2.0=cf5fe7d 2.1=4a9b3e4 3.0=1adc605 4.0=7ecb000
 RELEASE ?= 1.1
 RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASE_COMMITS)))
 RELEASE_DIR = $(BUILD)/releases/$(RELEASE)
