@@ -441,93 +441,70 @@ typical-only SRAM view or on the assumed feed points, and are estimates.
 Figures of the layouts as built
 ===============================
 
-Every figure in the table below is still release 3.0's. It comes from the run *Release 3.0*
-(``runs/release_3_0.rst``), one ``make signoff`` from a clean checkout at commit 1adc605, with the sign-off
-command's whole run on each of the four configurations and the project's own checks, on release 3.0's larger
-layouts. The last column gives the release whose layout each row was measured on, and the run *Release 4.0*
-replaces the rows with its own figures. Release 4.0's outlines, bands, pins and spare cells are given in the
-sections above, from its own abstracts and final DEFs. Both grades are judged on the same layouts, so most
-figures hold for both. Where the grades differ, a cell gives the figure at 1.2 GHz (``pts_top_fast``,
-``pts_tile_fast``) before the slash and the figure at 1.0 GHz (``pts_top``, ``pts_tile``) after it. The clock
-insertion delays change with release 4.0's clock trees, so a chip balances its clock to the figures of the run
-*Release 4.0*, not to release 3.0's below.
+Every figure below comes from the run *Release 4.0* (``runs/release_4_0.rst``), one ``make signoff`` from a
+clean checkout, with the sign-off command's whole run on each of the four configurations and the project's
+own checks. Both grades are judged on the same layouts, so most figures hold for both. Where the grades
+differ, a cell gives the figure at 1.2 GHz (``pts_top_fast``, ``pts_tile_fast``) before the slash and the figure
+at 1.0 GHz (``pts_top``, ``pts_tile``) after it. The clock insertion delays are larger than release 3.0's
+(364.1 ps at the top and 246.4 ps in the tile at SS), so a chip balances its clock to the figures below.
 
-.. list-table:: Figures of the run *Release 3.0* (commit 1adc605), on release 3.0's layouts
+.. list-table:: Figures of the run *Release 4.0*
    :header-rows: 1
-   :widths: 36 28 26 10
+   :widths: 38 34 28
 
    * - figure
      - ``pts_top``
      - ``pts_tile``
-     - release
    * - ``clk`` insertion delay at SS, TT, FF
-     - 364.1, 280.1, 234.4 ps
-     - 246.4, 168.2, 124.1 ps
-     - 3.0
+     - 388.2, 300.2, 252.6 ps
+     - 295.8, 203.0, 150.5 ps
    * - ``clk_cfg`` insertion delay at SS, TT, FF
-     - 173.3, 136.6, 115.7 ps
+     - 159.8, 125.3, 106.7 ps
      -
-     - 3.0
    * - skew of the ``clk`` port registers at SS, TT, FF, ``func`` (limit 41.65 ps / 50 ps)
-     - 9.5, 10.0, 13.6 ps
-     - 9.5, 8.0, 6.7 ps
-     - 3.0
+     - 7.0, 8.1, 10.8 ps
+     - 9.1, 6.2, 4.4 ps
    * - skew of the ``clk_cfg`` port registers at SS, TT, FF, ``func`` (limit 200 ps)
-     - 7.2, 8.7, 10.6 ps
+     - 0.8, 1.1, 1.9 ps
      -
-     - 3.0
    * - clock skew, and clock-pin slew at TT (limit 60 ps)
-     - 24.5 ps, 29.3 ps
-     - 16.0 ps, 25.4 ps
-     - 3.0
+     - 27.9 ps, 28.5 ps
+     - 15.1 ps, 25.0 ps
    * - worst setup slack at SS, ``func``
-     - +61.1 ps / +228.1 ps (estimate)
-     - +9.3 ps / +101.0 ps
-     - 3.0
+     - +77.5 ps / +237.0 ps (estimate)
+     - +13.4 ps / +84.6 ps
    * - worst setup slack at SS, ``shift``
-     - +245.1 ps / +412.1 ps (estimate)
-     - +2,696.6 ps
-     - 3.0
+     - +244.0 ps / +411.0 ps (estimate)
+     - +2,718.7 ps
    * - worst hold slack at FF, ``func`` and ``shift``
      - +10.7 ps, +10.7 ps (estimate)
-     - +10.6 ps, +10.6 ps
-     - 3.0
+     - +10.5 ps, +10.5 ps
    * - flat timing of both levels, worst setup at SS and hold at FF, both modes
-     - +5.1 ps / +172.1 ps and +9.7 ps, inside a tile; across tile boundaries +166.9 ps / +290.7 ps in
-       ``func``, and +56.5 ps
+     - +9.8 ps / +176.8 ps and +9.4 ps, inside a tile; across tile boundaries +175.4 ps / +298.0 ps in
+       ``func``, and +43.4 ps
      -
-     - 3.0
    * - static IR drop, VDD and VSS
-     - VDD 1.37% / 1.15% (9.6 / 8.0 mV at an SRAM), VSS 1.52% / 1.28% (10.6 / 8.9 mV at ``u_tile_4``), at the
-       assumed feed points (estimate)
-     - VDD 0.48% / 0.40%, VSS 0.65% / 0.54%, ideal supplies at the M6 pins
-     - 3.0
+     - VDD 1.43% / 1.20% (10.0 / 8.4 mV at ``u_tile_2``), VSS 1.54% / 1.29% (10.8 / 9.0 mV at ``u_tile_6``), at
+       the assumed feed points (estimate)
+     - VDD 0.51% / 0.42%, VSS 0.51% / 0.43%, ideal supplies at the M6 pins
    * - power at TT on the testbench's workload
-     - 90.7 mW / 76.1 mW, of which tiles and SRAMs 86.1 mW / 72.2 mW (estimate)
-     - 8.44 mW / 7.08 mW (tile 0's activity)
-     - 3.0
+     - 91.3 mW / 76.5 mW, of which tiles and SRAMs 86.6 mW / 72.6 mW (estimate)
+     - 8.51 mW / 7.13 mW (tile 0's activity)
    * - Vt mix, RVT and SLVT share of cells
-     - 82.0%, 8.5%
-     - 60.9%, 12.5%
-     - 3.0
+     - 82.4%, 8.5%
+     - 65.5%, 7.3%
    * - ``search_cycles`` (at most 4,160)
      - 4,135
      -
-     - 3.0
    * - scan chains, flip-flops in each
      - 9,389 (chain 0), 9,396 (chains 1 to 3), 52 (chain 4)
      - 1,101 (chain 0), 1,102 (chains 1 to 3)
-     - 3.0
    * - chains that return the pattern inverted
      - chain 0
      - chain 0
-     - 3.0
    * - scan flip-flops on a chain
      - 37,629 of 37,629, tiles included
      - 4,407 of 4,407
-     - 3.0
    * - one load of the longest chain at 100 MHz
      - 94.0 µs (9,396 cycles)
      - 11.0 µs (1,102 cycles)
-     - 3.0
-

@@ -848,7 +848,10 @@ grades on the RTL and on both levels' synthesized and final netlists, coverage, 
 default draw, ``equiv`` and ``rtl`` on the new layouts, first in the whole runs that recorded the figures and
 then in the release run. Coverage is 100% of lines at both levels, and 97.2% (tile) and 98.8% (top) of
 branches. The default draw is the same as release 3.0's, on the same RTL, and gave the same counts: 30 of 30
-and 15 of 20 in the tile, 29 of 30 and 18 of 20 at the top. No survivor is new.
+and 15 of 20 in the tile, and at the top 28 of 30 and 18 of 20 by the testbench alone in the release run, 29
+of 30 with the extra testbench in the whole runs. No survivor is new. ``make signoff-review SEED=2`` gave
+SIGNOFF PASS on the four configurations, with 27 of 30 and 16 of 20 in the tile and 27 of 30 and 19 of 20 at
+the top, the counts of release 3.0's draw with seed 2.
 
 The project's checks that the new layout touches, and their failing cases:
 
@@ -878,4 +881,4 @@ The project's checks that the new layout touches, and their failing cases:
 
 The scan shift simulation passed through every chain of both levels (four tile chains of 1,101 and 1,102
 flip-flops, the top's chains of 9,389 to 9,396 and 52 cells), the four-state reset simulation passed, and the
-Vt mix holds at both levels. Flat timing and the hold classes ran in the release run.
+Vt mix holds at both levels. Flat timing and the hold classes passed in the release run.
