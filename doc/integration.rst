@@ -347,10 +347,11 @@ clocks must run while either reset is low.
 
 No order is required between the two resets. Either may be asserted alone, with the effect that the
 specification gives, or both together. At power-up both must be asserted, each for at least its minimum length
-with its clock running. Sample words and markers in the first two ``clk`` cycles after ``rst_n`` rises are
-ignored, and traffic may start from the eighth. The register master may raise a request at any time during or
-after either reset, and the request is served once the block is out of reset. A master on ``clk_cfg`` drops
-``cfg_req`` while ``rst_cfg_n`` is low (:ref:`interface-reset`).
+with its clock running. Sample words and markers sampled at the first two ``clk`` edges after ``rst_n`` rises
+are ignored. Every word sampled from the eighth edge after the rise on is taken. The register master may raise
+a request at any time during or after either reset, and the request is served once the block is out of reset.
+A master may drop ``cfg_req`` during the reset, or hold it or raise a new request, which is then served once
+after the reset (:ref:`interface-reset`).
 
 In ``shift`` (``test_mode`` high) both reset pins act directly on the reset registers, past their
 synchronizers, and the tester holds them inactive while the chains shift.
@@ -359,17 +360,18 @@ synchronizers, and the tester holds them inactive while the chains shift.
 Result, register port and inputs
 ================================
 
-``res_valid`` is high for one ``clk`` cycle per result. ``res_hyp``, ``res_metric`` and ``res_pkt`` are valid in
-that cycle and held until the next result. ``res_drop`` is high for one cycle for each packet that found no free
-bank, with its number on ``res_drop_pkt``, which is held until the next drop. Both pulses can come in the same
-cycle, so the consumer must take both. Every packet number appears exactly once, on ``res_pkt`` or on
-``res_drop_pkt``, unless ``rst_n`` ends the packet first. Packet numbers start from 0 after ``rst_n`` and wrap
-after 255. Results come in packet order.
+``res_valid`` is high for one ``clk`` cycle per result. ``res_hyp``, ``res_metric`` and ``res_pkt`` are valid
+in that cycle and held until the next result. ``res_drop`` is high for one cycle for each packet that found no
+free bank, with its number on ``res_drop_pkt``, which is held until the next drop. The two pulses never come
+in the same cycle. Every packet number appears exactly once, on ``res_pkt`` or on ``res_drop_pkt``, unless
+``rst_n`` ends the packet first. Packet numbers start from 0 after ``rst_n`` and wrap after 255. Results come
+in packet order.
 
-A result follows 20 cycles after the last operand enters the array (at most 40). For a packet that closes while
-the block is idle, ``res_valid`` follows the word with span sample 143 of the packet's last occurrence by at
-most 4,160 cycles. Packets whose first markers are at least 4,160 cycles apart are never dropped. Closer
-packets wait behind the running search, and a packet that finds both banks busy is dropped.
+A result follows 20 cycles after the last operand enters the array (at most 40). For a packet that closes
+while the block is idle, ``res_valid`` follows the word that closes the packet (the word with span sample 143
+of its ``mrk_last`` occurrence, or the 256th valid word after it for a time-out) by at most 4,160 cycles.
+Packets whose first markers are at least 4,160 cycles apart are never dropped. Closer packets wait behind the
+running search, and a packet that finds both banks busy is dropped.
 
 The register master follows the four-phase handshake of :ref:`interface-handshake`. Every input is taken into
 a register at the pin, and every output comes from one.

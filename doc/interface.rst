@@ -232,7 +232,8 @@ floorplan section.
      - 1
      - south
      - in 0.65 ns
-     - synchronized core reset from the top, registered once inside
+     - synchronized core reset from the top, registered once inside; synchronous to ``clk``, at least
+       three cycles low
    * - ``tile_index``
      - in
      - 3
@@ -341,6 +342,9 @@ floorplan section.
      - south
      - out 0.65 ns
      - tied to 0 in the RTL
+
+The chain advances with the broadcast stream and holds between searches, so ``chain_out_*`` follows
+``chain_in_*`` by ``LANES`` cycles while operands stream without a gap.
 
 The chain pins stand on M4, each ``chain_out_*`` bit at the height of its ``chain_in_*`` twin, and the south
 pins on M5 in one cluster around the centre of the edge. ``VDD`` and ``VSS`` are pins on the tile's M6 straps,
@@ -530,9 +534,11 @@ The port uses a four-phase level handshake on ``clk_cfg``.
 #. The master drops ``cfg_req``.
 #. The port drops ``cfg_ack``. A new request may then be raised.
 
-Every request gets exactly one acknowledge. A request takes about five ``clk_cfg`` cycles from the rise of
-``cfg_req`` to ``cfg_ack`` (request register, request synchronizer and access within one ``clk_cfg`` cycle,
-acknowledge synchronizer, ``cfg_ack`` register), and as long again for the return to idle.
+Every request gets exactly one acknowledge. Outside reset, ``cfg_ack`` rises at the third ``clk_cfg`` edge after
+the edge that first samples ``cfg_req`` high (request register, core answer within one ``clk_cfg`` cycle at
+either grade, acknowledge synchronizer, ``cfg_ack`` register), so a master that raises ``cfg_req`` after one edge
+sees ``cfg_ack`` at the fifth edge after it, and the return to idle takes the same. A request raised during or
+just after either reset waits for its end.
 
 Inside, the ``clk_cfg`` side registers ``cfg_req`` as the request level, which ``rst_cfg_n`` clears. The
 address, write-enable and write-data holding registers load in the cycle in which the request level rises, and
@@ -580,10 +586,10 @@ order is free.
      - It closes 256 valid words after the word with span sample 143 of its latest occurrence, if those
        words hold no marker. TIMEOUT_COUNT counts it, and it is searched and gives a result like any other.
    * - ``res_valid`` and ``res_drop`` in the same cycle
-     - Both are high, each with its own packet number on ``res_pkt`` and ``res_drop_pkt``. RESULT_COUNT and
-       DROP_COUNT both count.
-   * - a marker in the first two ``clk`` cycles after ``rst_n`` rises
-     - Ignored, and no packet opens. From the eighth cycle on, words are taken.
+     - Cannot happen: the searched bank is free 26 cycles before ``res_valid``, and a packet that takes it
+       stays open for at least 71 valid words, so no packet can be dropped in the cycle of a result.
+   * - a marker sampled at the first two ``clk`` edges after ``rst_n`` rises
+     - Ignored, and no packet opens. Every word sampled from the eighth edge after the rise on is taken.
    * - a request pending across ``rst_n``
      - If the core had not performed it when the reset arrived, it waits, and it is performed once after the
        reset ends, against the reset values. If the core had performed it, the acknowledge and the read data
@@ -592,9 +598,10 @@ order is free.
    * - a request pending across ``rst_cfg_n``
      - The request level is cleared, so the transfer is cancelled. A cancelled write is performed once with
        its original address and data, or not at all. A cancelled read has no effect. After the reset
-       ``cfg_ack`` is low and ``cfg_rdata`` is 0. A master in the register domain drops ``cfg_req`` during
-       the reset. A request still held high after it is served as a new request, so a cancelled write can
-       then be performed a second time with the same values.
+       ``cfg_ack`` is low and ``cfg_rdata`` is 0. A master may drop ``cfg_req`` during the reset, or hold it
+       or raise a new request, which is then served once after the reset. A request still held high after it
+       is served as a new request, so a cancelled write can then be performed a second time with the same
+       values.
    * - a request raised during or in the first cycle after either reset
      - It waits while its side or the core is in reset and is then served once.
    * - both resets together

@@ -100,7 +100,8 @@ Within an open packet the following markers are ignored and counted in MARKER_ER
 A packet closes in one of two ways:
 
 * Its ``mrk_last`` occurrence is complete. Framing ends with the word that carries span sample 143 of that
-  occurrence, and the close-out then writes both tails into the bank (:ref:`spec-spans`).
+  occurrence, and the close-out then writes both tails into the bank (:ref:`spec-spans`). A marker in that
+  word still belongs to the packet and is ignored.
 * Time-out. Let W be the valid word that carries span sample 143 of the packet's latest occurrence. If the
   256 valid words after W carry no marker, the packet closes after the 256th of them, and TIMEOUT_COUNT
   is incremented. A marker in that 256th word still belongs to the packet. A time-out closes the packet
@@ -308,9 +309,10 @@ cycles against the limit of 40. An assertion in the RTL fails any result that co
 Search cycles
 -------------
 
-``search_cycles`` is counted from the cycle in which the input word that carries span sample 143 of the
-packet's last occurrence is at the pins to the cycle in which ``res_valid`` is high, for a packet that closes
-while the feeder is idle. The goal is at most 4,160 at 16 lanes. The plan's budget is:
+``search_cycles`` is counted from the cycle in which the word that closes the packet (the word with span
+sample 143 of its ``mrk_last`` occurrence, or the 256th valid word after it for a time-out) is at the pins to
+the cycle in which ``res_valid`` is high, for a packet that closes while the feeder is idle. The goal is at
+most 4,160 at 16 lanes. The plan's budget is:
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +354,10 @@ cycles apart, two conditions must hold.
 
 * The feeder must keep up, so P ≥ S. Otherwise full banks queue and the queue grows without bound.
 * Packet n + 2 needs the bank of packet n. With an idle feeder at its close, that bank is free L + 2 + 4,096
-  cycles after the first marker of packet n and is seen free one cycle later, so 2P ≥ L + 4,099.
+  cycles after the first marker of packet n, and a first marker at the pins one cycle earlier already finds it
+  free, because it is judged behind the input register, so 2P ≥ L + 4,097.
 
-The minimum spacing without drops is therefore max(4,097, (L + 4,099) / 2) at 16 lanes. A preamble of 16 Ga
+The minimum spacing without drops is therefore max(4,097, (L + 4,097) / 2) at 16 lanes. A preamble of 16 Ga
 and 9 Gb occurrences at a valid ratio of 0.88 gives L ≈ 1,840 cycles, well under a search, so the bound is
 4,097 cycles from first marker to first marker. The specification guarantees that packets whose first
 markers are at least 4,160 cycles apart (8,256 with two passes) are never dropped when L ≤ 4,200. Closer
@@ -467,10 +470,10 @@ handshake level is low when the reset ends.
 Leaving reset
 -------------
 
-Sample words and markers in the first two ``clk`` cycles after ``rst_n`` rises are ignored. Every word from
-the eighth cycle after the rise on is taken. Whether a word in between is taken is not specified, so traffic
-must not start there. A register request raised at any time during or after either reset is served once the
-reset has ended (:ref:`interface-reset`).
+Sample words and markers sampled at the first two ``clk`` edges after ``rst_n`` rises are ignored. Every
+word sampled from the eighth edge after the rise on is taken. Whether a word in between is taken is not
+specified, so traffic must not start there. A register request raised at any time during or after either
+reset is served once the reset has ended (:ref:`interface-reset`).
 
 
 .. _spec-dft:
