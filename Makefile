@@ -257,6 +257,41 @@ area-breakdown-case:
 	grep -q "area_breakdown: error: .*unknown master UNKNOWNx1_ASAP7_75t_R" $(AREA_BREAKDOWN)/unknown_master.log
 	rm $(AREA_BREAKDOWN)/unknown_master.def
 
+# hand-off Vt-mix reports against the Vt recovery of their level (scripts/vt_report_check.py)
+# Release 4.0's tile report, which gives the final figures only and says that no recovery ran, must fail for a
+# level that kept its database from before recovery, and pass for one that ran none. The report of a tile with
+# both states must pass, and fail without its leakage before recovery or with a line that does not parse.
+.PHONY: vt-report-case
+VT_REPORT_CASE := $(CHECKS)/vt_report_case
+VT_REPORT_CASES := tests/cases/vt_report
+
+vt-report-case:
+	mkdir -p $(VT_REPORT_CASE)
+	touch $(VT_REPORT_CASE)/5_4_eco_before_vt.odb
+	! python3 scripts/vt_report_check.py --report $(VT_REPORT_CASES)/pts_tile_release_4_0.txt --level pts_tile \
+	    --before-db $(VT_REPORT_CASE)/5_4_eco_before_vt.odb > $(VT_REPORT_CASE)/release_4_0.log
+	cat $(VT_REPORT_CASE)/release_4_0.log
+	grep -q "vt_report: FAIL pts_tile: the report lacks the leakage at TT before recovery" $(VT_REPORT_CASE)/release_4_0.log
+	grep -q "vt_report: FAIL pts_tile: the report says that no recovery ran" $(VT_REPORT_CASE)/release_4_0.log
+	python3 scripts/vt_report_check.py --report $(VT_REPORT_CASES)/pts_tile_release_4_0.txt --level pts_tile \
+	    --before-db $(VT_REPORT_CASE)/absent.odb
+	python3 scripts/vt_report_check.py --report $(VT_REPORT_CASES)/pts_tile_before_after.txt --level pts_tile \
+	    --before-db $(VT_REPORT_CASE)/5_4_eco_before_vt.odb
+	grep -v "^vt_mix: before Vt recovery: leakage at TT" $(VT_REPORT_CASES)/pts_tile_before_after.txt \
+	    > $(VT_REPORT_CASE)/no_leakage_before.txt
+	! cmp -s $(VT_REPORT_CASES)/pts_tile_before_after.txt $(VT_REPORT_CASE)/no_leakage_before.txt
+	! python3 scripts/vt_report_check.py --report $(VT_REPORT_CASE)/no_leakage_before.txt --level pts_tile \
+	    --before-db $(VT_REPORT_CASE)/5_4_eco_before_vt.odb > $(VT_REPORT_CASE)/no_leakage_before.log
+	cat $(VT_REPORT_CASE)/no_leakage_before.log
+	grep -q "vt_report: FAIL pts_tile: the report lacks the leakage at TT before recovery" $(VT_REPORT_CASE)/no_leakage_before.log
+	sed 's/^\(vt_mix: before Vt recovery: leakage at TT\) .*/\1 unknown/' $(VT_REPORT_CASES)/pts_tile_before_after.txt \
+	    > $(VT_REPORT_CASE)/unparsed.txt
+	! python3 scripts/vt_report_check.py --report $(VT_REPORT_CASE)/unparsed.txt --level pts_tile \
+	    --before-db $(VT_REPORT_CASE)/5_4_eco_before_vt.odb > $(VT_REPORT_CASE)/unparsed.log
+	cat $(VT_REPORT_CASE)/unparsed.log
+	grep -q "vt_report: FAIL pts_tile: line .* not understood: 'vt_mix: before Vt recovery: leakage at TT unknown'" \
+	    $(VT_REPORT_CASE)/unparsed.log
+
 # both abstracts against release 3.0's pin plan (names, edges, layers and order along each edge; outline and
 # coordinates may differ) and against release 4.0's own abstracts, shape for shape; all are kept as summaries
 # in tests/cases/abstracts. Copies of the tile's abstract with a pin moved to another edge, with two pins

@@ -63,7 +63,10 @@ parasitics reads the tile's as well.
        The ``shift`` files serve both grades. In the top's, the paths between ``clk`` and ``clk_cfg`` are
        bounded by 833 ps, which is tighter than the 1.0 ns of the 1.0 GHz grade.
    * - ``LEVEL_vt_mix.txt``
-     - cells and their share by Vt flavour, and the leakage at TT before and after Vt recovery
+     - cells and their share by Vt flavour and the leakage at TT of the final layout. The tile's flow runs Vt
+       recovery, so its file gives the same figures of its database before recovery (lines ``vt_mix: before
+       Vt recovery:``) and their difference (lines ``vt_mix: Vt recovery:``). The top's flow runs none, and
+       its file says that the figures hold before and after.
 
 The top's Liberty views are written in ``func`` mode, where ``scan_en`` and ``test_mode`` are held at 0 and have
 no arcs, so shift timing of the block takes the netlist, the parasitics and the ``shift`` SDC. The tile's

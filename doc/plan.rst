@@ -882,8 +882,14 @@ slack to RVT, those with the most slack first, until SLVT is at most 32% and RVT
 each level. Setup and hold are timed again at the slow and fast corners after recovery, and the leakage at
 the typical corner is reported before and after.
 
-Neither level needs recovery, so the leakage before and after it is the same. The mix and the leakage of
-both levels are given in :ref:`spec-figures`.
+The tile's flow runs a recovery stage after its ECO stage (``flow/vt_recovery.tcl``, :ref:`spec-release-4-0`).
+It goes on past the mix, swapping every SLVT cell that the timing floors allow, and keeps the database from
+before its swaps (``5_4_eco_before_vt.odb``). The top's flow runs none, since its mix holds without. The
+hand-off writes each level's mix and leakage at TT into ``LEVEL_vt_mix.txt`` from the final layout. For the
+tile it measures the database before recovery with the same scripts and writes those shares and that leakage
+as well, with their difference. For the top it states that the figures hold before and after. The hand-off
+stops if a level kept a database from before recovery and its report lacks the figures of it
+(``scripts/vt_report_check.py``). The run record of each release gives both of the tile's figures.
 
 Cell ceilings are 56,000 for a tile and 24,000 for the top's own cells, twice the estimates of 28,000 and
 12,000. The synthesized counts are given in :ref:`spec-figures`.

@@ -77,6 +77,9 @@ step bump_sources_case 1 "" 'make bump-sources-case'
 # the hold-class check on its failing tables
 step hold_classes_case 1 "" 'make hold-classes-case'
 
+# hand-off Vt-mix reports against their level's Vt recovery, on their cases
+step vt_report_case 1 "" 'make vt-report-case'
+
 # scheduling
 # Steps start in the order above as their needs end and threads free up, and never hold more than
 # THREADS threads together. Each runs in a process group of its own, so that an interrupt can end it.

@@ -53,7 +53,7 @@ pair() {
 }
 
 # layout of both levels and the hand-off views, whose abstracts must keep release 3.0's pin plan and equal
-# release 4.0's own
+# release 4.0's own, and whose Vt-mix reports must give the tile's figures before its Vt recovery
 # The layout runs on the thread count that built the release, so that it repeats it exactly.
 layout_threads=${LAYOUT_THREADS:-8}
 step tile_layout make finish-tile THREADS="$layout_threads"
@@ -61,6 +61,7 @@ step tile_views make views-tile THREADS="$layout_threads"
 step top_layout make place-top cts-top grt-top route-top eco-top finish-top THREADS="$layout_threads"
 step handoff make handoff THREADS="$layout_threads"
 step abstract_compare_case make abstract-compare-case
+step vt_report_case make vt-report-case
 
 # sign-off, the tiles first, since each top's levels check reads its tile's run
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
