@@ -65,6 +65,43 @@ HANDOFF_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYPNR) -exit -threads
 
 # $(1) cell, $(2) results folder, $(3) macro views (CORNER is replaced), $(4) macro LEFs and
 # $(5) macro Liberty for the leakage at TT
+# A level whose flow ran Vt recovery keeps the database from before it (VT_BEFORE_DB in its results
+# folder); its Vt-mix report then gives the shares and leakage at TT of that database too, and the
+# hand-off stops when the report lacks them (scripts/vt_report_check.py).
+VT_BEFORE_DB := 5_4_eco_before_vt.odb
+
+# $(1) cell, $(2) results folder, $(3) macro LEFs, $(4) macro Liberty
+define vt_report
+	python3 scripts/vt_mix.py --def $(2)/6_final.def --level $(1) > $(HANDOFF)/$(1)/$(1)_vt_mix.txt || true
+	grep -qE "^vt_mix: (PASS|FAIL)" $(HANDOFF)/$(1)/$(1)_vt_mix.txt
+	VT_LEFS="$(VT_LEFS) $(3)" VT_LIBS="$(call CHECK_LIBERTY,TT) $(4)" VT_DEF=$(abspath $(2))/6_final.def \
+	    $(HANDOFF_RUN) scripts/vt_mix_leakage.tcl > $(HANDOFF_WORK)/$(1)/leakage.log 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/$(1)/leakage.log; exit 1; }
+	grep "^vt_mix: leakage" $(HANDOFF_WORK)/$(1)/leakage.log >> $(HANDOFF)/$(1)/$(1)_vt_mix.txt
+	if [ -f $(2)/$(VT_BEFORE_DB) ]; then \
+	    VT_ODB=$(abspath $(2))/$(VT_BEFORE_DB) VT_DEF=$(abspath $(HANDOFF_WORK))/$(1)/before_vt.def \
+	        $(HANDOFF_RUN) scripts/vt_mix_def.tcl > $(HANDOFF_WORK)/$(1)/before_vt_def.log 2>&1 \
+	        || { tail -30 $(HANDOFF_WORK)/$(1)/before_vt_def.log; exit 1; }; \
+	    python3 scripts/vt_mix.py --def $(HANDOFF_WORK)/$(1)/before_vt.def --level $(1) \
+	        > $(HANDOFF_WORK)/$(1)/before_vt_mix.txt; \
+	    grep -qE "^vt_mix: (PASS|FAIL)" $(HANDOFF_WORK)/$(1)/before_vt_mix.txt || exit 1; \
+	    VT_LEFS="$(VT_LEFS) $(3)" VT_LIBS="$(call CHECK_LIBERTY,TT) $(4)" VT_DEF=$(abspath $(HANDOFF_WORK))/$(1)/before_vt.def \
+	        $(HANDOFF_RUN) scripts/vt_mix_leakage.tcl > $(HANDOFF_WORK)/$(1)/before_vt_leakage.log 2>&1 \
+	        || { tail -30 $(HANDOFF_WORK)/$(1)/before_vt_leakage.log; exit 1; }; \
+	    grep "^vt_mix: leakage" $(HANDOFF_WORK)/$(1)/before_vt_leakage.log >> $(HANDOFF_WORK)/$(1)/before_vt_mix.txt; \
+	    sed "s/^vt_mix: /vt_mix: before Vt recovery: /" $(HANDOFF_WORK)/$(1)/before_vt_mix.txt >> $(HANDOFF)/$(1)/$(1)_vt_mix.txt; \
+	else \
+	    echo "vt_mix: no recovery step runs in the flow, so the leakage at TT above holds before and after recovery" \
+	        >> $(HANDOFF)/$(1)/$(1)_vt_mix.txt; \
+	fi
+	python3 scripts/vt_report_check.py --report $(HANDOFF)/$(1)/$(1)_vt_mix.txt --level $(1) \
+	    --before-db $(2)/$(VT_BEFORE_DB) --summary > $(HANDOFF_WORK)/$(1)/vt_summary.txt \
+	    || { cat $(HANDOFF_WORK)/$(1)/vt_summary.txt; exit 1; }
+	cat $(HANDOFF_WORK)/$(1)/vt_summary.txt >> $(HANDOFF)/$(1)/$(1)_vt_mix.txt
+	python3 scripts/vt_report_check.py --report $(HANDOFF)/$(1)/$(1)_vt_mix.txt --level $(1) --before-db $(2)/$(VT_BEFORE_DB)
+	cat $(HANDOFF)/$(1)/$(1)_vt_mix.txt
+endef
+
 define handoff_level
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
@@ -96,15 +133,7 @@ define handoff_level
 	        test $$status -eq 0 || exit 1; \
 	    done; \
 	done
-	python3 scripts/vt_mix.py --def $(2)/6_final.def --level $(1) > $(HANDOFF)/$(1)/$(1)_vt_mix.txt || true
-	grep -qE "^vt_mix: (PASS|FAIL)" $(HANDOFF)/$(1)/$(1)_vt_mix.txt
-	VT_LEFS="$(VT_LEFS) $(4)" VT_LIBS="$(call CHECK_LIBERTY,TT) $(5)" VT_DEF=$(abspath $(2))/6_final.def \
-	    $(HANDOFF_RUN) scripts/vt_mix_leakage.tcl > $(HANDOFF_WORK)/$(1)/leakage.log 2>&1 \
-	    || { tail -30 $(HANDOFF_WORK)/$(1)/leakage.log; exit 1; }
-	grep "^vt_mix: leakage" $(HANDOFF_WORK)/$(1)/leakage.log >> $(HANDOFF)/$(1)/$(1)_vt_mix.txt
-	echo "vt_mix: no recovery step runs in the flow, so the leakage at TT above holds before and after recovery" \
-	    >> $(HANDOFF)/$(1)/$(1)_vt_mix.txt
-	cat $(HANDOFF)/$(1)/$(1)_vt_mix.txt
+	$(call vt_report,$(1),$(2),$(4),$(5))
 endef
 
 .PHONY: handoff-tile handoff-top
