@@ -117,7 +117,7 @@ signoff-review:
 # a recorded release rebuilt from its own commit in a worktree under build/releases, with that
 # commit's make signoff; the locked limits that the release was signed off against are its own copies
 # of them, put where its sign-off command looks for the lock
-RELEASE_COMMITS := 1.0=6784604 1.1=f8530e7 2.0=cf5fe7d 2.1=4a9b3e4 3.0=1adc605 4.0=7ecb000
+RELEASE_COMMITS := 1.0=6784604 1.1=f8530e7 2.0=cf5fe7d 2.1=4a9b3e4 3.0=1adc605 4.0=7ecb000 4.1=475cd02
 RELEASE ?= 1.1
 RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASE_COMMITS)))
 RELEASE_DIR = $(BUILD)/releases/$(RELEASE)
