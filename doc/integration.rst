@@ -10,14 +10,16 @@ the block needs at its ports are in :ref:`the specification <spec>` and :ref:`th
 Figures measured on the layouts are collected in :ref:`integration-figures`, which names the run that made
 them.
 
-These notes describe release 4.0: one layout of each level, closed at a ``clk`` period of 833 ps and
-delivered for two clock grades, 1.2 GHz and 1.0 GHz, with release 3.0's function. Release 4.0 recovers area.
-Both outlines are smaller, and the pins have new coordinates (only the tile's west pins stay where they were).
-The pins keep their names, edges, layers and order, but a chip planned with release 3.0 must place the block
-again. Both grades share the layouts, the netlists, the abstracts, the Liberty views and the parasitics.
-They differ only in the ``clk`` period of ``func`` and in the figures that follow from it. The commit of
-release 4.0 is given in its run record, *Release 4.0*. Earlier releases' notes stand at their commits, which
-``make release-rebuild`` rebuilds.
+These notes describe release 4.1: one layout of each level, closed at a ``clk`` period of 833 ps and
+delivered for two clock grades, 1.2 GHz and 1.0 GHz, with release 3.0's function. Release 4.0 recovered area,
+and release 4.1 rebuilds its layouts with a hand-off whose Vt-mix reports give the tile's figures before and
+after its Vt recovery. Release 4.0's outlines are smaller than release 3.0's, and the pins have new coordinates
+(only the tile's west pins stay where they were). The pins keep their names, edges, layers and order, but a
+chip planned with release 3.0 must place the block again; one planned with release 4.0 keeps its placement.
+Both grades share the layouts, the netlists, the abstracts, the Liberty views and the parasitics. They differ
+only in the ``clk`` period of ``func`` and in the figures that follow from it. The commit of release 4.1 is
+given in its run record, *Release 4.1*. Earlier releases' notes stand at their commits, which ``make
+release-rebuild`` rebuilds.
 
 
 .. _integration-handoff:
@@ -446,14 +448,15 @@ typical-only SRAM view or on the assumed feed points, and are estimates.
 Figures of the layouts as built
 ===============================
 
-Every figure below comes from the run *Release 4.0* (``runs/release_4_0.rst``), one ``make signoff`` from a
-clean checkout, with the sign-off command's whole run on each of the four configurations and the project's
-own checks. Both grades are judged on the same layouts, so most figures hold for both. Where the grades
-differ, a cell gives the figure at 1.2 GHz (``pts_top_fast``, ``pts_tile_fast``) before the slash and the figure
-at 1.0 GHz (``pts_top``, ``pts_tile``) after it. The clock insertion delays are larger than release 3.0's
-(364.1 ps at the top and 246.4 ps in the tile at SS), so a chip balances its clock to the figures below.
+Every figure below comes from the run *Release 4.1* (``runs/release_4_1.rst``), one ``make signoff`` from a
+clean checkout, with the sign-off command's whole run on each of the four configurations and the project's own
+checks. It repeated every figure of the run *Release 4.0*, and added the tile's leakage before Vt recovery. Both
+grades are judged on the same layouts, so most figures hold for both. Where the grades differ, a cell gives the
+figure at 1.2 GHz (``pts_top_fast``, ``pts_tile_fast``) before the slash and the figure at 1.0 GHz (``pts_top``,
+``pts_tile``) after it. The clock insertion delays are larger than release 3.0's (364.1 ps at the top and 246.4
+ps in the tile at SS), so a chip balances its clock to the figures below.
 
-.. list-table:: Figures of the run *Release 4.0*
+.. list-table:: Figures of the run *Release 4.1*
    :header-rows: 1
    :widths: 38 34 28
 
@@ -497,7 +500,10 @@ at 1.0 GHz (``pts_top``, ``pts_tile``) after it. The clock insertion delays are 
      - 8.51 mW / 7.13 mW (tile 0's activity)
    * - Vt mix, RVT and SLVT share of cells
      - 82.4%, 8.5%
-     - 65.5%, 7.3%
+     - 65.5%, 7.3% (61.3%, 11.5% before Vt recovery)
+   * - leakage at TT (``LEVEL_vt_mix.txt``)
+     - 16.9 µW in the top's own cells, no Vt recovery
+     - 36.8 µW (45.8 µW before Vt recovery)
    * - ``search_cycles`` (at most 4,160)
      - 4,135
      -

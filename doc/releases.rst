@@ -8,6 +8,39 @@ of the ``make signoff`` that built it from a clean checkout. ``make release-rebu
 N from its commit in ``build/releases/N/``. The sections below, newest first, give what each release changed
 and its figures, each from the run record that it names.
 
+.. _releases-4-1:
+
+Release 4.1
+===========
+
+Release 4.1 (commit 475cd02) is release 4.0's design with a hand-off whose Vt-mix reports say what each
+level's flow ran. Since release 4.0 the tile's flow runs a Vt recovery stage, but the tile's report gave the
+leakage at TT of the final layout only and said that no recovery ran. The hand-off now measures the tile's
+database from before recovery with the same scripts and writes its shares by Vt and its leakage at TT beside
+the final layout's; the top's flow runs none, and its report says so. ``scripts/vt_report_check.py`` stops the
+hand-off on a report that lacks the figures of what its level ran. One ``make signoff THREADS=7`` from a clean
+checkout of that commit, with an empty build folder, rebuilt release 4.0's layouts and gave SIGNOFF PASS with
+the release bars on the four configurations (run record *Release 4.1*, ``runs/release_4_1.rst``).
+
+.. list-table:: The tile's Vt recovery, from its hand-off report in the run *Release 4.1*
+   :header-rows: 1
+
+   * - ``pts_tile``
+     - before Vt recovery
+     - after (hand-off)
+   * - RVT, LVT, SLVT share of cells
+     - 61.3%, 27.2%, 11.5%
+     - 65.5%, 27.2%, 7.3%
+   * - leakage at TT
+     - 45.8 µW
+     - 36.8 µW (−9.0 µW, −19.7%)
+
+The specification, the interface and the integration notes were corrected in the same release: the packet
+spacing bound (2P ≥ L + 4,097), that ``res_valid`` and ``res_drop`` never come in the same cycle, the origin of
+``search_cycles`` for a packet closed by the time-out, and six gaps (the close word's marker, reset counted in
+clock edges, the register-port handshake time, requests during ``rst_cfg_n``, the tile's chain between searches
+and the tile's reset length). The RTL already did what the corrected text says.
+
 .. _releases-4-0:
 
 Release 4.0

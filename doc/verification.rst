@@ -882,3 +882,36 @@ The project's checks that the new layout touches, and their failing cases:
 The scan shift simulation passed through every chain of both levels (four tile chains of 1,101 and 1,102
 flip-flops, the top's chains of 9,389 to 9,396 and 52 cells), the four-state reset simulation passed, and the
 Vt mix holds at both levels. Flat timing and the hold classes passed in the release run.
+
+Release 4.1
+===========
+
+Release 4.1 builds release 4.0's sources again with one change to the hand-off: each level's Vt-mix report is
+held to whether its flow ran Vt recovery. The RTL, the testbench, the model, the case files, the benches, the
+constraints and the layout settings are release 4.0's, and release 3.0's RTL freeze (commit f5ff203) stands.
+The release run rebuilt release 4.0's layouts: the tile's and the top's abstracts equal release 4.0's
+summaries shape for shape (``make abstract-compare``), and the tile's Vt recovery returned the same 1,298 cells
+to RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - check
+     - what it holds
+     - seen to fail on
+   * - Vt-mix report (``scripts/vt_report_check.py``, in ``make handoff``)
+     - every line of a level's report parses; a level that kept its database from before Vt recovery reports
+       that database's shares by Vt and leakage at TT beside the final layout's, and does not say that no
+       recovery ran; a level without recovery says that its figures hold before and after
+     - release 4.0's tile report for a level that kept that database, a report without its leakage before
+       recovery, and one with a line that does not parse (``vt-report-case``, in CI and ``make signoff``);
+       release 4.0's report passes for a level without recovery
+
+In the release run, sign-off ran the testbench at both grades on the RTL and on both levels' synthesized and
+final netlists, coverage, the mutants check on the default draw, ``equiv`` and ``rtl``, with release 4.0's
+results: coverage 100% of lines at both levels and 97.2% (tile) and 98.8% (top) of branches, 30 of 30 and 15
+of 20 mutants in the tile, and 28 of 30 and 18 of 20 at the top by the testbench alone. The project's checks
+passed with release 4.0's figures: scan shift through every chain (tile 1,101 and 1,102 flip-flops, top 9,389,
+9,396 and 52), the four-state reset, the Vt mix of both levels, flat timing at both grades and the hold
+classes. ``make signoff-review`` with another seed was not run on these layouts.

@@ -399,6 +399,25 @@ scripts the layout was built from, and for a sign-off or check run that of the c
      - 0 (1 / 0 / 3 over the adjusted capacity)
      - 0
      - 2,010.6 (taps excluded)
+   * - release_4_1, ``pts_tile``, ``pts_tile_fast`` (``make signoff``, fresh clone; hand-off Vt-mix report
+       with the tile's figures before Vt recovery: 45.8 µW, after 36.8 µW)
+     - 475cd02
+     - GDS; release bars PASS at both grades, 7.128 / 8.507 mW, 7,995.2 µm²; release 4.0's figures
+     - +13.4 at 833 ps, +84.6 at 1,000 ps
+     - 0.0
+     - +10.5
+     - 0 (0 / 1 / 8 over the adjusted capacity)
+     - 0
+     - 4,522.1 (taps excluded)
+   * - release_4_1, ``pts_top``, ``pts_top_fast`` (``make signoff``, fresh clone)
+     - 475cd02
+     - GDS; release bars PASS at both grades, 76.49 / 91.27 mW, 88,006 µm²; release 4.0's figures
+     - +77.5 at 833 ps, +237.0 at 1,000 ps
+     - 0.0
+     - +10.7
+     - 0 (1 / 0 / 3 over the adjusted capacity)
+     - 0
+     - 2,010.6 (taps excluded)
 
 The top's placed and routed figures are those of the flow's detailed-placement and final reports of the run
 recorded in ``top_routed.rst``. The first flat timing run of the routed top, whose hold misses into the SRAM
@@ -410,13 +429,14 @@ Records: ``tile_synthesis_effort.rst``, ``tile_first_placement.rst``, ``tile_clo
 ``LANES``. The top's are ``top_first_placement.rst`` and ``top_routed.rst``. The project's own checks are in
 ``checks_equivalence.rst``, ``checks_scan_shift.rst``, ``checks_fourstate.rst``, ``checks_vt_mix.rst`` and
 ``checks_flat_timing.rst``. The run from a clean checkout is ``signoff_clean.rst``, and the figures that it
-replaced in the documents are in ``figures_before_clean_signoff.rst``. The ECO stage's runs on the clean
-layouts and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``. Release 1.0, its release
-bars and the review run with another seed are in ``release_1_0.rst``, and release 1.1, the functional ECO on
-its top, in ``release_1_1.rst``; its rebuild from its own commit in ``release_1_1_rebuild.rst``. Release 2.0's
-first pass of both levels at 833 ps is in ``release_2_0_first_pass.rst``, and the release itself, with the
-top's hold margin by path class, in ``release_2_0.rst``. Release 2.1, the metal-only ECO of release 2.0's top,
-with its trials, is in ``release_2_1.rst``, release 3.0, the power recovery, with its trials, in
-``release_3_0.rst``, and release 4.0, the area recovery, with its trials, in ``release_4_0.rst``. The reading of the top's
-global routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives
-the last progress line for the runs before it and the final table from it on.
+replaced in the documents are in ``figures_before_clean_signoff.rst``. The ECO stage's runs on the clean layouts
+and on a top built with a hold margin of 10 ps are in ``eco_stage.rst``. Release 1.0, its release bars and the
+review run with another seed are in ``release_1_0.rst``, and release 1.1, the functional ECO on its top, in
+``release_1_1.rst``; its rebuild from its own commit in ``release_1_1_rebuild.rst``. Release 2.0's first pass of
+both levels at 833 ps is in ``release_2_0_first_pass.rst``, and the release itself, with the top's hold margin by
+path class, in ``release_2_0.rst``. Release 2.1, the metal-only ECO of release 2.0's top, with its trials, is in
+``release_2_1.rst``, release 3.0, the power recovery, with its trials, in ``release_3_0.rst``, release 4.0, the
+area recovery, with its trials, in ``release_4_0.rst``, and release 4.1, which rebuilt release 4.0's layouts with
+the tile's Vt-mix report before and after its Vt recovery, in ``release_4_1.rst``. The reading of the top's global
+routing, which ends without overflow, is in ``top_global_route.rst``; the overflow column above gives the last
+progress line for the runs before it and the final table from it on.
